@@ -1,0 +1,111 @@
+// ============================================================================
+// dice_cordic.sv
+// Vectoring CORDIC, two iterations a stage
+// ============================================================================
+
+module dice_cordic (
+  input  logic        clk,
+  input  logic [17:0] in_i,
+  input  logic [17:0] in_q,
+  input  logic [15:0] phase_offset,
+  output logic [18:0] magnitude,
+  output logic [19:0] angle
+);
+
+  localparam int STAGES = 8;
+
+  localparam logic [19:0] ATAN [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753,
+    20'd10417,  20'd5213,  20'd2607,  20'd1304,
+    20'd652,    20'd326,   20'd163,   20'd81,
+    20'd41,     20'd20,    20'd10,    20'd5
+  };
+
+  typedef struct packed {
+    logic [19:0] x;
+    logic [19:0] y;
+    logic [19:0] z;
+  } vector_t;
+
+  // ---- One iteration -------------------------------------------------------
+
+  function automatic vector_t rotate(vector_t v, int shift);
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic signed [19:0] x_shifted;
+    logic signed [19:0] y_shifted;
+    vector_t            r;
+    x         = v.x;
+    y         = v.y;
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+    if (!y[19]) begin
+      r.x = x + y_shifted;
+      r.y = y - x_shifted;
+      r.z = v.z + ATAN[shift];
+    end else begin
+      r.x = x - y_shifted;
+      r.y = y + x_shifted;
+      r.z = v.z - ATAN[shift];
+    end
+    return r;
+  endfunction
+
+  // ---- Pre-rotation and iteration 0 --------------------------------------
+  // After the flip into the right half plane, iteration 0 always gives
+  // x = |I| + |Q| and y = +-(|Q| - |I|). Each is formed by one adder from the
+  // plain or inverted inputs with two carry-in bits, so the flip adds no
+  // adder of its own to this stage.
+  // The phase offset is loaded into the starting angle at a weight of 16
+  // angle steps, one output step, so the rounded phase comes out with the
+  // offset already added modulo 2^16.
+
+  logic               left_half;
+  logic               q_negative;
+  logic               y_positive;
+  logic               invert_i;
+  logic               invert_q;
+  logic signed [19:0] wide_i;
+  logic signed [19:0] wide_q;
+  logic        [19:0] start_angle;
+  vector_t            iteration_zero;
+
+  assign left_half  = in_i[17];
+  assign q_negative = in_q[17];
+  assign wide_i     = 20'(signed'(in_i));
+  assign wide_q     = 20'(signed'(in_q));
+
+  // y >= 0 after the flip
+  assign y_positive = left_half ? (q_negative || in_q == 18'd0) : !q_negative;
+
+  assign invert_i = left_half ^ y_positive;
+  assign invert_q = q_negative ^ !y_positive;
+
+  assign start_angle = {phase_offset[15] ^ left_half, phase_offset[14:0], 4'b0000};
+
+  assign iteration_zero.x = (wide_i ^ {20{left_half}}) + (wide_q ^ {20{q_negative}})
+                          + 20'(left_half) + 20'(q_negative);
+  assign iteration_zero.y = (wide_q ^ {20{invert_q}}) + (wide_i ^ {20{invert_i}})
+                          + 20'(invert_q) + 20'(invert_i);
+  assign iteration_zero.z = y_positive ? start_angle + ATAN[0] : start_angle - ATAN[0];
+
+  // ---- Iteration stages ----------------------------------------------------
+
+  vector_t stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    stage[0] <= rotate(iteration_zero, 1);
+  end
+
+  for (genvar k = 1; k < STAGES; k++) begin : g_stage
+    always_ff @(posedge clk) begin
+      stage[k] <= rotate(rotate(stage[k-1], 2*k), 2*k + 1);
+    end
+  end
+
+  // The magnitude stays below 2^19, because the CORDIC gain times the largest
+  // input radius (2^17 times the square root of 2) is about 305,000.
+  assign magnitude = stage[STAGES-1].x[18:0];
+  assign angle     = stage[STAGES-1].z;
+
+endmodule

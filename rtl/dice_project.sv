@@ -1,0 +1,119 @@
+// ============================================================================
+// dice_project.sv
+// Lane operands, pair sums, truncation and ambient clamp
+// ============================================================================
+
+module dice_project (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // capture registers, new pixel when capture_start is high (R+2)
+  input  logic [127:0] sample_word,
+  input  logic [319:0] coef_word,
+  input  logic         capture_start,
+
+  // lane operands and accumulators
+  output logic [15:0]  lane_sample_a,
+  output logic [15:0]  lane_sample_b,
+  output logic [71:0]  lane_coef,
+  output logic         lane_first,
+  input  logic [191:0] lane_acc,
+
+  // CORDIC inputs, stage R+9
+  output logic [17:0]  cordic_i,
+  output logic [17:0]  cordic_q,
+  output logic [15:0]  phase_offset,
+
+  // ambient, stage R+18
+  output logic [13:0]  ambient,
+  output logic         ambient_sat
+);
+
+  localparam int AMBIENT_DELAY = 10;
+
+  // ---- Subframe sequence ---------------------------------------------------
+
+  logic [2:0] step;
+  logic [1:0] subframe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 3'b000;
+    end else begin
+      step <= {step[1:0], capture_start};
+    end
+  end
+
+  assign subframe = {step[1] || step[2], step[0] || step[2]};
+
+  // ---- Operands ------------------------------------------------------------
+
+  logic [31:0] subframe_samples;
+
+  assign subframe_samples = sample_word[32*subframe +: 32];
+
+  always_ff @(posedge clk) begin
+    lane_sample_a <= subframe_samples[15:0];
+    lane_sample_b <= subframe_samples[31:16];
+    lane_coef     <= coef_word[72*subframe +: 72];
+    lane_first    <= capture_start;
+  end
+
+  // The offset is taken on the last subframe, the latest cycle before the
+  // capture registers may change, and held until the CORDIC takes it at R+9.
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      phase_offset <= coef_word[303:288];
+    end
+  end
+
+  // ---- Pair sums and truncation --------------------------------------------
+  // Each accumulator stays below 2^29 in magnitude, so a pair sum fits in 31
+  // bits and bits [30:13] are the truncated 18-bit value.
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] sum_i;
+  logic [31:0] sum_q;
+  logic [31:0] sum_ambient;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign sum_i       = lane_acc[31:0]    + lane_acc[63:32];
+  assign sum_q       = lane_acc[95:64]   + lane_acc[127:96];
+  assign sum_ambient = lane_acc[159:128] + lane_acc[191:160];
+
+  always_ff @(posedge clk) begin
+    cordic_i <= sum_i[30:13];
+    cordic_q <= sum_q[30:13];
+  end
+
+  // ---- Ambient clamp -------------------------------------------------------
+
+  logic        ambient_negative;
+  logic        ambient_high;
+  logic [14:0] ambient_clamped;
+  logic [14:0] ambient_delay [AMBIENT_DELAY];
+
+  assign ambient_negative = sum_ambient[30];
+  assign ambient_high     = |sum_ambient[29:27];
+
+  always_comb begin
+    if (ambient_negative) begin
+      ambient_clamped = {1'b1, 14'd0};
+    end else if (ambient_high) begin
+      ambient_clamped = {1'b1, 14'h3FFF};
+    end else begin
+      ambient_clamped = {1'b0, sum_ambient[26:13]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ambient_delay[0] <= ambient_clamped;
+    for (int k = 1; k < AMBIENT_DELAY; k++) begin
+      ambient_delay[k] <= ambient_delay[k-1];
+    end
+  end
+
+  assign ambient_sat = ambient_delay[AMBIENT_DELAY-1][14];
+  assign ambient     = ambient_delay[AMBIENT_DELAY-1][13:0];
+
+endmodule
