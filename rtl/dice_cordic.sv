@@ -14,12 +14,29 @@ module dice_cordic (
 
   localparam int STAGES = 8;
 
-  localparam logic [19:0] ATAN [16] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753,
-    20'd10417,  20'd5213,  20'd2607,  20'd1304,
-    20'd652,    20'd326,   20'd163,   20'd81,
-    20'd41,     20'd20,    20'd10,    20'd5
-  };
+  // ---- Arctangent table ---------------------------------------------------
+
+  function automatic logic [19:0] atan_step(int shift);
+    case (shift)
+      0       : atan_step = 20'd131072;
+      1       : atan_step = 20'd77376;
+      2       : atan_step = 20'd40884;
+      3       : atan_step = 20'd20753;
+      4       : atan_step = 20'd10417;
+      5       : atan_step = 20'd5213;
+      6       : atan_step = 20'd2607;
+      7       : atan_step = 20'd1304;
+      8       : atan_step = 20'd652;
+      9       : atan_step = 20'd326;
+      10      : atan_step = 20'd163;
+      11      : atan_step = 20'd81;
+      12      : atan_step = 20'd41;
+      13      : atan_step = 20'd20;
+      14      : atan_step = 20'd10;
+      15      : atan_step = 20'd5;
+      default : atan_step = 20'd0;
+    endcase
+  endfunction
 
   typedef struct packed {
     logic [19:0] x;
@@ -42,11 +59,11 @@ module dice_cordic (
     if (!y[19]) begin
       r.x = x + y_shifted;
       r.y = y - x_shifted;
-      r.z = v.z + ATAN[shift];
+      r.z = v.z + atan_step(shift);
     end else begin
       r.x = x - y_shifted;
       r.y = y + x_shifted;
-      r.z = v.z - ATAN[shift];
+      r.z = v.z - atan_step(shift);
     end
     return r;
   endfunction
@@ -87,7 +104,7 @@ module dice_cordic (
                           + 20'(left_half) + 20'(q_negative);
   assign iteration_zero.y = (wide_q ^ {20{invert_q}}) + (wide_i ^ {20{invert_i}})
                           + 20'(invert_q) + 20'(invert_i);
-  assign iteration_zero.z = y_positive ? start_angle + ATAN[0] : start_angle - ATAN[0];
+  assign iteration_zero.z = y_positive ? start_angle + atan_step(0) : start_angle - atan_step(0);
 
   // ---- Iteration stages ----------------------------------------------------
 

@@ -41,7 +41,7 @@ module dice_out (
 
   word_t incoming;
 
-  assign incoming = '{last: result_last, first: result_first, data: result_data};
+  assign incoming = {result_last, result_first, result_data};
 
   // ---- FIFO ----------------------------------------------------------------
   // Issue is held back by credits, so the FIFO never overflows. A result
