@@ -29,9 +29,21 @@
     "files": ["tb/dice_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=table",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=reset_xfer",
+      "+test=malformed",
+      "+test=fullscale",
+      "+test=pause"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dice_model.py",
