@@ -145,7 +145,22 @@ module dice_out (
   end
 
   always_ff @(posedge output_clk) begin
-    output_word <= skid_valid ? skid_word : head;
+    output_word.data <= skid_valid ? skid_word.data : head.data;
+  end
+
+  // tuser and tlast are reset with tvalid and cleared with it, so that no
+  // control output of the result port is unknown after reset.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_word.first <= 1'b0;
+      output_word.last  <= 1'b0;
+    end else if (skid_valid) begin
+      output_word.first <= skid_word.first;
+      output_word.last  <= skid_word.last;
+    end else begin
+      output_word.first <= pop && head.first;
+      output_word.last  <= pop && head.last;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
