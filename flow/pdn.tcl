@@ -1,0 +1,46 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of dice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Metal1 rails feed up to TopMetal1 straps, which carry the block's supply
+# pins. TopMetal2 is the chip's. Metal5 straps of the core grid would stop the
+# via stacks of the rails they cross, so Metal5 carries supply over the macros
+# only.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The macros' VDD!, VDDARRAY! and VSS! pins run north-south on Metal4. Metal5
+# straps cross them at a 25 um pitch, about one Metal5 track in six over a
+# macro, and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist
+                                          RM_IHPSG13_2P_512x16_c2_bm_bist
+                                          RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -voltage_domains CORE -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 25.00 -offset 6.00
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
