@@ -12,10 +12,8 @@ ports and registers. The function behind them is defined in the Vegreville-DICE 
 
 Budgets are the maximum external delays against the port's clock, for inputs and outputs alike,
 with a minimum of 0 ns. For the resets the budget is the maximum delay from the pin to the reset
-synchronizers. Every output is driven from a flop, except scan_out, which is tied to 0
-until scan insertion.
-
-The block has the following ports.
+synchronizers. Every output is driven from a flop, except scan_out, which is tied to 0 until
+scan insertion. The block has the following ports.
 
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | Port               | Dir  | Width | Clock       | Budget        | Description                               |
@@ -23,8 +21,8 @@ The block has the following ports.
 | core_clk           | in   | 1     |             |               | 120 MHz. 25 MHz in shift mode.            |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | ctl_clk            | in   | 1     |             |               | core_clk / 2, rising edge 0 to 0.5 ns     |
-|                    |      |       |             |               | after core_clk's. 25 MHz in shift mode,   |
-|                    |      |       |             |               | same clock as core_clk.                   |
+|                    |      |       |             |               | after core_clk's at every corner. In      |
+|                    |      |       |             |               | shift mode the same clock as core_clk.    |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | core_rst_n         | in   | 1     | async       | 8.333 ns max  | Reset of the core_clk domain, active low. |
 |                    |      |       |             | delay         |                                           |
@@ -40,7 +38,7 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axis_smp_tvalid  | in   | 1     | core_clk    | 3.7 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| s_axis_smp_tready  | out  | 1     | core_clk    | 3.7 ns        | From a flop.                              |
+| s_axis_smp_tready  | out  | 1     | core_clk    | 3.7 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axis_cls_tdata   | in   | 16    | core_clk    | 3.7 ns        | Class [7:0], defect [8], [15:9] ignored.  |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -48,7 +46,7 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axis_cls_tvalid  | in   | 1     | core_clk    | 3.7 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| s_axis_cls_tready  | out  | 1     | core_clk    | 3.7 ns        | From a flop.                              |
+| s_axis_cls_tready  | out  | 1     | core_clk    | 3.7 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | m_axis_res_tdata   | out  | 64    | core_clk    | 3.3 ns        | Result word (section 2.3).                |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -58,8 +56,7 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | m_axis_res_tvalid  | out  | 1     | core_clk    | 3.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| m_axis_res_tready  | in   | 1     | core_clk    | 3.3 ns        | Drives only the output-stage enables and  |
-|                    |      |       |             |               | one flop.                                 |
+| m_axis_res_tready  | in   | 1     | core_clk    | 3.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axil_awaddr      | in   | 16    | ctl_clk     | 8.3 ns        | Bits [1:0] ignored.                       |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -69,8 +66,7 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axil_wdata       | in   | 32    | ctl_clk     | 8.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| s_axil_wstrb       | in   | 4     | ctl_clk     | 8.3 ns        | Byte strobes, honoured for registers and  |
-|                    |      |       |             |               | table.                                    |
+| s_axil_wstrb       | in   | 4     | ctl_clk     | 8.3 ns        | Byte strobes.                             |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axil_wvalid      | in   | 1     | ctl_clk     | 8.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -88,7 +84,7 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axil_arready     | out  | 1     | ctl_clk     | 8.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| s_axil_rdata       | out  | 32    | ctl_clk     | 8.3 ns        | 0 with SLVERR.                            |
+| s_axil_rdata       | out  | 32    | ctl_clk     | 8.3 ns        |                                           |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | s_axil_rresp       | out  | 2     | ctl_clk     | 8.3 ns        | 00 OKAY, 10 SLVERR.                       |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -98,11 +94,9 @@ The block has the following ports.
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | scan_mode          | in   | 1     |             | 25% of period | 0 in func mode, 1 in shift mode.          |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| scan_en            | in   | 1     |             | 25% of period | 0 in func mode, 1 in shift mode. Test     |
-|                    |      |       |             |               | enable of every clock gate.               |
+| scan_en            | in   | 1     |             | 25% of period | 0 in func mode, 1 in shift mode.          |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
-| scan_in            | in   | 8     | shift clock | 25% of period | Chain inputs. Chain 0 is the ctl_clk      |
-|                    |      |       |             |               | domain.                                   |
+| scan_in            | in   | 8     | shift clock | 25% of period | Chain inputs.                             |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
 | scan_out           | out  | 8     | shift clock | 25% of period | Chain outputs.                            |
 +--------------------+------+-------+-------------+---------------+-------------------------------------------+
@@ -125,43 +119,46 @@ and beats, and only checks tuser (section 6).
 2.2 Class stream
 ----------------
 
-Each strip has one class row of 256 beats: class [7:0] and defect [8] of pixel n on beat n,
-tlast on beat 255. The row is normally sent alongside subframe 0, but the two streams have
+Each strip has one class row of 256 beats, with the class and defect bit of pixel n on beat n
+and tlast on beat 255. The row is normally sent alongside subframe 0, but the two streams have
 independent handshakes. Either stream can fill both strip buffers before the other starts, so
-either can run up to two strips ahead of the other, and either can stall for any time. A pixel is processed only when both its class beat and its subframe 3 beat
-have been stored, so a late class beat delays the results and never changes them.
+either can run up to two strips ahead of the other, and either can stall for any time. A pixel
+is processed only when both its class beat and its subframe 3 beat have been stored, so a late
+class beat delays the results and never changes them.
 
 2.3 Result stream
 -----------------
 
 One beat leaves per pixel, in strip and pixel order. Every strip gives exactly 256 beats, tuser
 is 1 on pixel 0 and tlast on pixel 255. Once tvalid is high, the beat and its data stay until
-tready is high, except at a core reset (section 7).
+tready is high, except at a core reset (section 7). While tready is low the block stops taking
+new pixels once eight results are owed, and both input treadys fall once the strip buffers are
+full. Nothing is lost or repeated.
 
-The result word carries these fields. The arithmetic is defined in the Vegreville-DICE
-specification, section 2.
+The result word carries the fields below, defined in the Vegreville-DICE specification,
+section 2.
 
-+----------+------------+----------------------------------------------------------------------------+
-| Bits     | Field      | Description                                                                |
-+==========+============+============================================================================+
-| [15:0]   | phase      | Phase plus the class's phase offset, modulo 2^16 (2^16 = one turn).        |
-+----------+------------+----------------------------------------------------------------------------+
-| [29:16]  | amplitude  | Fundamental amplitude, clamped to 16383.                                   |
-+----------+------------+----------------------------------------------------------------------------+
-| [43:30]  | ambient    | Ambient, clamped to 0 to 16383.                                            |
-+----------+------------+----------------------------------------------------------------------------+
-| [44]     | SAT        | Amplitude or ambient was clamped.                                          |
-+----------+------------+----------------------------------------------------------------------------+
-| [45]     | DEFECT     | Defect bit of the pixel's class beat.                                      |
-+----------+------------+----------------------------------------------------------------------------+
-| [46]     | LOWC       | Low contrast: amplitude < ambient >> CTRL.LC_SHIFT.                        |
-+----------+------------+----------------------------------------------------------------------------+
-| [47]     | CLIP       | At least one of the eight samples >= CLIP_LEVEL.                           |
-+----------+------------+----------------------------------------------------------------------------+
-| [48]     | INVALID    | Pixel missing from a short row. The word is then exactly bit 48 set.       |
-+----------+------------+----------------------------------------------------------------------------+
-| [63:49]  | spare      | Driven 0.                                                                  |
-+----------+------------+----------------------------------------------------------------------------+
++-----------+-------------+-------------------------------------------------------------------------------+
+| Bits      | Field       | Description                                                                   |
++===========+=============+===============================================================================+
+| [15:0]    | phase       | Phase including the class's phase offset, 2^16 = one turn.                    |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [29:16]   | amplitude   | Fundamental amplitude, clamped to 16383.                                      |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [43:30]   | ambient     | Ambient, clamped to 0 to 16383.                                               |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [44]      | SAT         | Amplitude or ambient was clamped.                                             |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [45]      | DEFECT      | Defect bit of the pixel's class beat.                                         |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [46]      | LOWC        | Low contrast.                                                                 |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [47]      | CLIP        | A sample reached CLIP_LEVEL.                                                  |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [48]      | INVALID     | Pixel missing from a short row. The word is then exactly 2^48.                |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [63:49]   | spare       | Driven 0.                                                                     |
++-----------+-------------+-------------------------------------------------------------------------------+
 
 3 Registers
 ===========
@@ -169,151 +166,144 @@ specification, section 2.
 3.1 AXI4-Lite behaviour
 -----------------------
 
-The slave serves one transaction at a time. AW and W may arrive in either order or together, and
-the write is done once both are held. If a read and a write are both ready in the same cycle, the
-write is done first. bvalid and rvalid stay high until bready and rready. The readys come from
-flops. An address outside the map below is answered with SLVERR, with read data 0, and a write to
-it is ignored. A write to a read-only register is ignored and answered with OKAY. Byte strobes
-apply per byte to registers and to table words.
+The slave serves one transaction at a time, with these rules:
+
+- awready, wready and arready are 1 while the slave is idle with nothing held. A ready falls
+  once its channel has been captured, and all three are 0 while a transaction is served, until
+  its response has been taken.
+- AW and W may arrive in either order or together. The write is done once both are held.
+- A write is done before a read when both AW and W are held at the moment the slave chooses. A
+  read that arrives while only AW or only W is held is served first.
+- bvalid and rvalid stay high until bready and rready.
+- An address outside the map is answered with SLVERR, and a write to it is ignored.
+- A write to a read-only register is ignored and answered with OKAY.
+- Every read answered with SLVERR returns 0.
+- Byte strobes apply per byte to registers and to table words.
 
 3.2 Register map
 ----------------
 
 The registers lie at offsets 0x0000 to 0x00FF and the coefficient table at 0x4000 to 0x7FFF.
 
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| Offset            | Name         | Access  | Reset       | Contents                                      |
-+===================+==============+=========+=============+===============================================+
-| 0x0000            | ID           | RO      | 0x44494345  | ASCII "DICE".                                 |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x0004            | CTRL         | RW      | 0x00000300  | Enable and low-contrast shift.                |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x0008            | STATUS       | RO      | see fields  | State of the core.                            |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x000C            | ERROR        | RW1C    | 0x00000000  | Sticky error bits.                            |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x0010            | CLIP_LEVEL   | RW      | 0x0000FFFF  | Clip threshold.                               |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x0014            | STRIP_COUNT  | RO      | 0x00000000  | Strips delivered.                             |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
-| 0x4000 to 0x7FFF  | TABLE        | RW      | kept        | Coefficient table (section 3.4).              |
-+-------------------+--------------+---------+-------------+-----------------------------------------------+
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| Offset            | Name         | Access  | Reset       | Contents                                        |
++===================+==============+=========+=============+=================================================+
+| 0x0000            | ID           | RO      | 0x44494345  | ASCII "DICE".                                   |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x0004            | CTRL         | RW      | 0x00000300  | Enable and low-contrast shift.                  |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x0008            | STATUS       | RO      | see fields  | State of the core.                              |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x000C            | ERROR        | RW1C    | 0x00000000  | Sticky error bits.                              |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x0010            | CLIP_LEVEL   | RW      | 0x0000FFFF  | Clip threshold.                                 |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x0014            | STRIP_COUNT  | RO      | 0x00000000  | Strips delivered.                               |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
+| 0x4000 to 0x7FFF  | TABLE        | RW      | kept        | Coefficient table (section 3.4).                |
++-------------------+--------------+---------+-------------+-------------------------------------------------+
 
 3.3 Fields
 ----------
 
-Bits that are not listed read 0 and ignore writes.
+Bits that are not listed read 0 and ignore writes. The fields are these.
 
-+-------------+---------+----------------+--------------------------------------------------------------+
-| Register    | Bits    | Field          | Description                                                  |
-+=============+=========+================+==============================================================+
-| CTRL        | [0]     | ENABLE         | 1 lets the block accept stream beats and process pixels.     |
-|             |         |                | Held at 0 while STATUS.CORE_RESET is 1.                      |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| CTRL        | [11:8]  | LC_SHIFT       | Shift applied to ambient in the LOWC test. Reset 3.          |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| CTRL        | [31:24] | spare          | Read 0, writes ignored.                                      |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| STATUS      | [0]     | IDLE           | ENABLE seen as 0 by the core, no issued pixel before its     |
-|             |         |                | coefficient read, core out of reset. The table may be        |
-|             |         |                | accessed.                                                    |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| STATUS      | [1]     | CORE_RESET     | The core domain is in reset (synchronized).                  |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| STATUS      | [2]     | STRIP_PENDING  | A buffer holds data not yet released.                        |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| STATUS      | [3]     | RESULT_PENDING | A result is in the pipeline, the FIFO or the output stage.   |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| ERROR       | [0]     | SMP_LEN        | A sample row was short or long.                              |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| ERROR       | [1]     | SMP_ORDER      | A sample beat had the wrong tuser.                           |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| ERROR       | [2]     | CLS_LEN        | A class row was short or long.                               |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| ERROR       | [3]     | CORE_RESET     | A core reset was seen.                                       |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| ERROR       | [4]     | TABLE_BUSY     | A table access was refused because the engine was not idle.  |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| CLIP_LEVEL  | [15:0]  | LEVEL          | A sample >= LEVEL sets CLIP. Reset 0xFFFF.                   |
-+-------------+---------+----------------+--------------------------------------------------------------+
-| STRIP_COUNT | [15:0]  | COUNT          | Strips whose tlast beat has been transferred, wrapping.      |
-|             |         |                | Reads 0 during and after a core reset.                       |
-+-------------+---------+----------------+--------------------------------------------------------------+
++-------------+---------+----------------+-------------------------------------------------------------------+
+| Register    | Bits    | Field          | Description                                                       |
++=============+=========+================+===================================================================+
+| CTRL        | [0]     | ENABLE         | 1 lets the block accept stream beats and process pixels. Held at  |
+|             |         |                | 0 while STATUS.CORE_RESET is 1, when writes to it are lost.       |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| CTRL        | [11:8]  | LC_SHIFT       | Shift applied to ambient in the LOWC test.                        |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| CTRL        | [31:24] | spare          | Read 0, writes ignored.                                           |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| STATUS      | [0]     | IDLE           | ENABLE seen as 0 by the core, no issued pixel before its          |
+|             |         |                | coefficient capture, core out of reset. The table may be          |
+|             |         |                | accessed.                                                         |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| STATUS      | [1]     | CORE_RESET     | The core domain is in reset (synchronized).                       |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| STATUS      | [2]     | STRIP_PENDING  | A strip buffer holds stored beats that the engine has not         |
+|             |         |                | released. Discarded beats (section 6) do not count.               |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| STATUS      | [3]     | RESULT_PENDING | A result is in the pipeline, the FIFO or the output stage.        |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| ERROR       | [0]     | SMP_LEN        | A sample row was short or long.                                   |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| ERROR       | [1]     | SMP_ORDER      | A stored sample beat had the wrong tuser.                         |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| ERROR       | [2]     | CLS_LEN        | A class row was short or long.                                    |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| ERROR       | [3]     | CORE_RESET     | Set in every ctl_clk cycle while STATUS.CORE_RESET is 1, so it    |
+|             |         |                | can be cleared only after the core has left reset.                |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| ERROR       | [4]     | TABLE_BUSY     | A table access was refused because the engine was not idle. Not   |
+|             |         |                | set by any other SLVERR.                                          |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| CLIP_LEVEL  | [15:0]  | LEVEL          | A sample >= LEVEL sets CLIP.                                      |
++-------------+---------+----------------+-------------------------------------------------------------------+
+| STRIP_COUNT | [15:0]  | COUNT          | Strips whose tlast beat has been transferred, wrapping. Reads 0   |
+|             |         |                | during and after a core reset.                                    |
++-------------+---------+----------------+-------------------------------------------------------------------+
 
 An ERROR bit is set by its event and cleared by writing 1 to it. When an event and a write of 1
 to the same bit fall in the same cycle, the bit stays set. Software changes LC_SHIFT and
-CLIP_LEVEL while STATUS.IDLE is 1 and STATUS.RESULT_PENDING is 0. Pixels in flight during such a
-write may use either value.
+CLIP_LEVEL while STATUS.IDLE is 1 and STATUS.RESULT_PENDING is 0. A pixel in flight during such
+a write uses either the old or the new value of each field, one value per pixel.
 
 3.4 Coefficient table
 ---------------------
 
 Table word w of class c lies at 0x4000 + 64c + 4w, so class = address[13:6] and word =
 address[5:2]. Words 0 to 9 exist, and words 10 to 15 answer SLVERR. Word w holds bits
-[32w+31:32w] of the class word: coefficient c[s][r][t] (signed 12-bit) at class-word bits
-[12k+11:12k] with k = 6s + 2r + t, the phase offset in word 9 bits [15:0], and word 9 bits
-[31:16] stored but unused. Byte strobe i of a table write covers word bits [8i+7:8i].
+[32w+31:32w] of the class word, whose fields are given in the specification, section 2.1. Byte
+strobe i of a table write covers word bits [8i+7:8i].
 
-The table is accessed only while the engine is idle (STATUS.IDLE). An access at any other time is
-answered with SLVERR, sets ERROR.TABLE_BUSY and touches no memory. A table read returns the stored
-word. The table has no reset value and is kept through every reset.
+The table is accessed only while the engine is idle (STATUS.IDLE). An access at any other time
+is answered with SLVERR, sets ERROR.TABLE_BUSY and touches no memory. A table read returns the
+stored word. The table has no reset value and is kept through every reset.
 
 4 Requests that meet
 ====================
 
-Where requests can meet on one address or resource, the outcome is fixed as below.
+Where requests can meet on one address or resource, the outcome is fixed as follows.
 
-+------------------------------------+------------------------------------------------------------+
-| Case                               | Outcome                                                    |
-+====================================+============================================================+
-| Table write or read while pixels   | SLVERR, ERROR.TABLE_BUSY set, no macro touched. Every      |
-| are processed, including pixels of | pixel uses the old table.                                  |
-| the same class                     |                                                            |
-+------------------------------------+------------------------------------------------------------+
-| Table access while the engine is   | Done. Issue is blocked from the grant until the access has |
-| idle                               | finished, so no pixel sees a partly served access. Pixels  |
-|                                    | issued after ENABLE is set again use the new contents.     |
-+------------------------------------+------------------------------------------------------------+
-| A class changed over ten writes    | Software writes all ten words before it sets ENABLE. A     |
-|                                    | class is never read while it is being written, because     |
-|                                    | every write needs an idle engine.                          |
-+------------------------------------+------------------------------------------------------------+
-| AXI4-Lite read and write to one    | The write is done first, and the read returns the new      |
-| register in the same cycle         | value. For ERROR, the read returns the value after the     |
-|                                    | clear.                                                     |
-+------------------------------------+------------------------------------------------------------+
-| Write of ENABLE = 1 and a table    | The write is done first, so the table access finds the     |
-| access presented in the same cycle | engine not idle: SLVERR, ERROR.TABLE_BUSY.                 |
-+------------------------------------+------------------------------------------------------------+
-| Write of ENABLE = 1 after a        | Pixels are issued only after that access has finished.     |
-| granted table access has been      |                                                            |
-| answered                           |                                                            |
-+------------------------------------+------------------------------------------------------------+
-| Table access while the core domain | SLVERR at once, no memory touched, ERROR.TABLE_BUSY not    |
-| is in reset (STATUS.CORE_RESET =   | set.                                                       |
-| 1)                                 |                                                            |
-+------------------------------------+------------------------------------------------------------+
-| Core reset during a table access   | The access is answered with SLVERR. A write is done whole  |
-|                                    | or not at all, never in part. A read returns 0.            |
-+------------------------------------+------------------------------------------------------------+
-| Control reset during a table       | The response is lost. A write that the core had granted is |
-| access                             | done whole, one it had not granted is not done.            |
-+------------------------------------+------------------------------------------------------------+
-| Error event and a write of 1 to    | The bit stays set.                                         |
-| its ERROR bit in one cycle         |                                                            |
-+------------------------------------+------------------------------------------------------------+
-| Result backpressure                | The result beat is held. Issue stops once eight results    |
-|                                    | are owed, then both input treadys fall. Nothing is lost or |
-|                                    | repeated, and the order is kept.                           |
-+------------------------------------+------------------------------------------------------------+
-| Sample and class streams out of    | Either may run up to two strips ahead or stall without     |
-| step                               | limit. A pixel waits for both its class beat and its       |
-|                                    | subframe 3 beat. The order in which the two streams        |
-|                                    | deliver is free.                                           |
-+------------------------------------+------------------------------------------------------------+
-| Stream write and engine read of    | Never in the same address. A stream writes only into a     |
-| one buffer                         | buffer that the engine has released.                       |
-+------------------------------------+------------------------------------------------------------+
++--------------------------------------+--------------------------------------------------------------+
+| Case                                 | Outcome                                                      |
++======================================+==============================================================+
+| Table access while pixels are        | Refused (section 3.4). Every pixel uses the old table.       |
+| processed, including pixels of the   |                                                              |
+| same class                           |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Table access while the engine is     | Done. Issue is blocked from the grant until the access has   |
+| idle                                 | finished, so no pixel sees a partly served access. Pixels    |
+|                                      | issued after ENABLE is set again use the new contents.       |
++--------------------------------------+--------------------------------------------------------------+
+| A class changed over ten writes      | Software writes all ten words before it sets ENABLE. A class |
+|                                      | is never read while it is being written, because every write |
+|                                      | needs an idle engine.                                        |
++--------------------------------------+--------------------------------------------------------------+
+| AXI4-Lite read and write to one      | The write is done first (section 3.1), and the read returns  |
+| register, both presented in one      | the new value. For ERROR, the read returns the value after   |
+| cycle                                | the clear.                                                   |
++--------------------------------------+--------------------------------------------------------------+
+| Table read and a write of ENABLE = 1 | The write is done first, so the table read finds the engine  |
+| presented in one cycle               | not idle. SLVERR, ERROR.TABLE_BUSY set.                      |
++--------------------------------------+--------------------------------------------------------------+
+| Write of ENABLE = 1 after a granted  | Pixels are issued only after that access has finished.       |
+| table access has been answered       |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Table access while STATUS.CORE_RESET | SLVERR, no memory touched, ERROR.TABLE_BUSY not set.         |
+| = 1                                  |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Core reset during a table access     | OKAY if the core finished the access first, otherwise        |
+|                                      | SLVERR. A write is done whole or not at all, and answered    |
+|                                      | OKAY only if done. A read answered with SLVERR returns 0.    |
++--------------------------------------+--------------------------------------------------------------+
+| Control reset during a table access  | The response is lost. A write that the core had granted is   |
+|                                      | done whole, one it had not granted is not done.              |
++--------------------------------------+--------------------------------------------------------------+
 
 5 Enable
 ========
@@ -329,66 +319,64 @@ delivered. Partly received strips stay buffered and continue when ENABLE is set 
 Rows are counted by position. A row ends at its first beat with tlast or at beat 255, whichever
 comes first. Malformed input has these outcomes.
 
-+------------------------------------+------------------------------------------------------------+
-| Input                              | Outcome                                                    |
-+====================================+============================================================+
-| Short sample or class row (tlast   | ERROR.SMP_LEN or ERROR.CLS_LEN. The row ends after n + 1   |
-| on beat n < 255)                   | beats, and the next beat starts the next row. Pixels n + 1 |
-|                                    | to 255 of the strip give INVALID words. The strip still    |
-|                                    | gives 256 beats with tlast.                                |
-+------------------------------------+------------------------------------------------------------+
-| Short subframe 3 row               | As above. Results of pixels up to n may already have left. |
-|                                    | The missing pixels follow at once as INVALID, the buffer   |
-|                                    | is released and the next strip is processed normally.      |
-+------------------------------------+------------------------------------------------------------+
-| Long row (beat 255 without tlast)  | ERROR.SMP_LEN or ERROR.CLS_LEN. The row ends at beat 255.  |
-|                                    | The following beats of that stream, up to and including    |
-|                                    | the next beat with tlast, are accepted and discarded. The  |
-|                                    | strip's pixels are valid.                                  |
-+------------------------------------+------------------------------------------------------------+
-| tuser[1:0] not equal to the row's  | ERROR.SMP_ORDER. The beat is stored by position and no     |
-| subframe, tuser[2] missing on beat | pixel is marked.                                           |
-| 0 of subframe 0 or set on another  |                                                            |
-| beat                               |                                                            |
-+------------------------------------+------------------------------------------------------------+
-| Streams that have lost their place | The block does not resynchronize on tuser. A core reset    |
-|                                    | and a restart of both streams at a strip start recover.    |
-+------------------------------------+------------------------------------------------------------+
++--------------------------------------+--------------------------------------------------------------+
+| Input                                | Outcome                                                      |
++======================================+==============================================================+
+| Short sample or class row (tlast on  | ERROR.SMP_LEN or ERROR.CLS_LEN. The row ends after n + 1     |
+| beat n < 255)                        | beats, and the next beat starts the next row. Pixels n + 1   |
+|                                      | to 255 of the strip give INVALID words. The strip still      |
+|                                      | gives 256 beats with tlast.                                  |
++--------------------------------------+--------------------------------------------------------------+
+| Short subframe 3 row                 | As above. Results of pixels up to n may already have left.   |
+|                                      | The missing pixels follow at once as INVALID, the buffer is  |
+|                                      | released and the next strip is processed normally.           |
++--------------------------------------+--------------------------------------------------------------+
+| Long row (beat 255 without tlast)    | ERROR.SMP_LEN or ERROR.CLS_LEN. The row ends at beat 255.    |
+|                                      | The following beats of that stream, up to and including the  |
+|                                      | next beat with tlast, are accepted and discarded without a   |
+|                                      | tuser check. The strip's pixels are valid.                   |
++--------------------------------------+--------------------------------------------------------------+
+| tuser[1:0] not equal to the row's    | ERROR.SMP_ORDER. The beat is stored by position and no pixel |
+| subframe, tuser[2] missing on beat 0 | is marked.                                                   |
+| of subframe 0 or set on another beat |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Streams that have lost their place   | The block does not resynchronize on tuser. A core reset and  |
+|                                      | a restart of both streams at a strip start recover.          |
++--------------------------------------+--------------------------------------------------------------+
 
 7 Resets
 ========
 
 A reset of one domain alone leaves the other running. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. Each reset must be held low for at least 4 ctl_clk cycles (8 core_clk
+cycles, 66.7 ns), alone or together, and may be asserted and released in any order and at any
+time. The derivation is in the specification, section 6.5. The resets are seen as follows.
 
-+-------------------+-----------------------------------------------------------------------------+
-| Event             | Seen at the ports                                                           |
-+===================+=============================================================================+
-| core_rst_n falls  | s_axis_smp_tready, s_axis_cls_tready and m_axis_res_tvalid fall at once. A  |
-|                   | result beat that was offered and not taken is withdrawn, and results in     |
-|                   | flight are lost. Beats of partly received strips are lost. The coefficient  |
-|                   | table is kept. Within 6 ctl_clk cycles STATUS.CORE_RESET reads 1,           |
-|                   | ERROR.CORE_RESET is set and CTRL.ENABLE reads 0. STRIP_COUNT reads 0.       |
-+-------------------+-----------------------------------------------------------------------------+
-| core_rst_n rises  | The treadys stay low until ENABLE is written to 1 after STATUS.CORE_RESET   |
-|                   | has returned to 0. A stream beat offered in the first cycle after the reset |
-|                   | therefore waits. A table access started while STATUS.CORE_RESET still reads |
-|                   | 1 is answered with SLVERR.                                                  |
-+-------------------+-----------------------------------------------------------------------------+
-| ctl_rst_n falls   | The AXI4-Lite readys, bvalid and rvalid fall at once and transactions in    |
-|                   | flight are lost. Every register returns to its reset value. Stream beats    |
-|                   | may still be accepted for up to 4 ctl_clk cycles, and every beat accepted   |
-|                   | is kept. Pixels already started complete and their results are delivered.   |
-+-------------------+-----------------------------------------------------------------------------+
-| ctl_rst_n rises   | The readys rise within 4 ctl_clk cycles. A transaction offered in the first |
-|                   | cycle after the reset waits for its ready and is then served normally.      |
-+-------------------+-----------------------------------------------------------------------------+
-| Both together     | Both outcomes. After release, ERROR.CORE_RESET may read 1 or 0, depending   |
-|                   | on which domain left reset first. Both are correct.                         |
-+-------------------+-----------------------------------------------------------------------------+
-
-Each reset must be held low for at least 4 ctl_clk cycles (8 core_clk cycles, 66.7 ns), alone or
-together. The derivation is in the Vegreville-DICE specification, section 6.5.
++--------------------+--------------------------------------------------------------------------------+
+| Event              | Seen at the ports                                                              |
++====================+================================================================================+
+| core_rst_n falls   | s_axis_smp_tready, s_axis_cls_tready and m_axis_res_tvalid fall at once. A     |
+|                    | result beat that was offered and not taken is withdrawn, and results in flight |
+|                    | are lost. Beats of partly received strips are lost. The coefficient table is   |
+|                    | kept. Within 6 ctl_clk cycles STATUS.CORE_RESET reads 1, ERROR.CORE_RESET is   |
+|                    | set and CTRL.ENABLE reads 0. STRIP_COUNT reads 0.                              |
++--------------------+--------------------------------------------------------------------------------+
+| core_rst_n rises   | The treadys stay low until ENABLE is written to 1 after STATUS.CORE_RESET has  |
+|                    | returned to 0, even if ENABLE was 1 before the reset. A stream beat offered in |
+|                    | the first cycle after the reset therefore waits. A table access started while  |
+|                    | STATUS.CORE_RESET still reads 1 is answered with SLVERR.                       |
++--------------------+--------------------------------------------------------------------------------+
+| ctl_rst_n falls    | The AXI4-Lite readys, bvalid and rvalid fall at once and transactions in       |
+|                    | flight are lost. Every register returns to its reset value. Stream beats may   |
+|                    | still be accepted for up to 4 ctl_clk cycles, and every beat accepted is kept. |
+|                    | Pixels already started complete and their results are delivered.               |
++--------------------+--------------------------------------------------------------------------------+
+| ctl_rst_n rises    | The readys rise within 4 ctl_clk cycles. A transaction offered in the first    |
+|                    | cycle after the reset waits for its ready and is then served normally.         |
++--------------------+--------------------------------------------------------------------------------+
+| Both together      | Both outcomes. After release, ERROR.CORE_RESET may read 1 or 0, depending on   |
+|                    | which domain left reset first. Both are correct.                               |
++--------------------+--------------------------------------------------------------------------------+
 
 8 Integration notes
 ===================
@@ -396,23 +384,13 @@ together. The derivation is in the Vegreville-DICE specification, section 6.5.
 8.1 Clocks
 ----------
 
-- ctl_clk must be core_clk divided by 2, with its rising edge 0 to 0.5 ns after the matching
-  core_clk edge at the block's pins, at every corner. Paths between the clocks are signed off as
-  synchronous paths across this window only. A larger lag breaks hold on core_clk to ctl_clk
-  paths.
+- Paths between the clocks are signed off as synchronous paths across the lag window of
+  ctl_clk (section 1) only. A larger lag breaks hold on core_clk to ctl_clk paths.
 - There is no other relation between the clocks and no asynchronous clock.
 - In shift mode both clock pins receive the same 25 MHz tester clock, and the chip's clock
   controller bypasses its divider.
 
-8.2 Resets
-----------
-
-- Both resets are active low, asserted asynchronously and released inside the block through
-  synchronizers. Each must be held low for at least 66.7 ns (8 core_clk cycles), and each arrives
-  within 8.333 ns of maximum delay at its synchronizer.
-- The resets may be asserted and released in any order and at any time.
-
-8.3 Software
+8.2 Software
 ------------
 
 - Start: after both resets, load the coefficient table (2560 writes), write CLIP_LEVEL and
@@ -426,21 +404,17 @@ together. The derivation is in the Vegreville-DICE specification, section 6.5.
 - After a control reset: write CLIP_LEVEL and CTRL.LC_SHIFT again and set ENABLE. The streams
   continue where they stopped, and the table is kept.
 
-8.4 Modes and scan
+8.3 Modes and scan
 ------------------
 
 - In func mode scan_mode and scan_en must be held at 0.
-- In shift mode scan_mode and scan_en are 1. Both reset synchronizers then pass the reset ports
-  straight through, so the tester controls the resets directly, and every clock gate is open.
-- Eight chains run from scan_in[n] to scan_out[n]. Chain 0 holds the ctl_clk domain, chains 1 to
-  7 the core_clk domain.
+- In shift mode both are 1, and the tester controls the resets directly. The eight chains of
+  the specification, section 7, run from scan_in[n] to scan_out[n].
 
-8.5 Physical
+8.4 Physical
 ------------
 
-- Both input streams are on the west edge, the result stream on the east edge, and AXI4-Lite,
-  clocks, resets and scan on the north edge.
+- The pin edges and the signal layers are given in the specification, section 8.4.
 - The block's supply pins are its TopMetal1 straps. TopMetal2 is free for the chip, whose straps
-  feed the block where they cross. The block's static IR-drop budget of 3% per rail starts at
-  its TopMetal1 pins.
-- Signals use Metal1 to Metal5.
+  feed the block where they cross. The static IR-drop budget of the specification, section 9,
+  starts at these pins.

@@ -7,102 +7,93 @@ runs two modulation frequencies at up to 45 depth frames/s. For every pixel it t
 phase-stepped samples (four subframes of two taps), applies the least-squares projection of the
 pixel's calibration class to obtain fundamental I, Q and ambient, and converts I and Q to phase
 and amplitude. The projection rows are fitted at calibration so that the third- and
-fifth-harmonic terms cancel. One 64-bit result leaves for the depth post-filter for every pixel,
-at a sustained rate of one pixel every four core_clk cycles.
+fifth-harmonic terms cancel. One 64-bit result per pixel leaves for the depth post-filter, at a
+sustained rate of one pixel every four core_clk cycles.
 
-The block is the flat level ``dice`` in IHP SG13G2, with ten SRAM macros. It runs on core_clk
-(120 MHz) and on ctl_clk (60 MHz), which the chip divides from core_clk. The ports, stream formats
-and registers are specified in the Vegreville-DICE interface document. This document gives the
-function, the arithmetic, the schedule and the physical plan.
+The block is the flat level ``dice`` in IHP SG13G2 with ten SRAM macros. It runs on core_clk
+(120 MHz) and on ctl_clk, which the chip divides from core_clk. Its ports, stream formats and
+registers are specified in the Vegreville-DICE interface document.
 
 1 Design
 ========
 
-1.1 Data organisation
----------------------
+1.1 Indices
+-----------
 
-The frame-buffer DMA sends each frame as strips of 256 pixels. A strip consists of one class row
-of 256 beats on the class stream and four sample rows of 256 beats on the sample stream, in
-subframe order 0, 1, 2, 3. Rows are placed by position, so beat n of a row belongs to pixel n of
-the strip. The class row is normally sent alongside subframe 0, but it may lead or lag the sample
-rows (section 3.2).
+A strip is 256 pixels, sent as four sample rows and one class row (interface document,
+section 2). The indices used below are numbered as follows.
 
-Strips, pixels and the other indices are numbered as follows.
-
-+--------------+----------------------------------------------------------------------------------+
-| Index        | Numbering                                                                        |
-+==============+==================================================================================+
-| strip        | Counted from 0 after every core reset. Results leave in strip order.             |
-+--------------+----------------------------------------------------------------------------------+
-| pixel p      | 0 to 255 within a strip, equal to the beat number within each of its rows.       |
-+--------------+----------------------------------------------------------------------------------+
-| subframe s   | 0 to 3, the order of the sample rows of a strip.                                 |
-+--------------+----------------------------------------------------------------------------------+
-| tap t        | 0 for tap A (tdata[15:0]), 1 for tap B (tdata[31:16]).                           |
-+--------------+----------------------------------------------------------------------------------+
-| row r        | Projection row: 0 for I, 1 for Q, 2 for ambient.                                 |
-+--------------+----------------------------------------------------------------------------------+
-| lane l       | l = 2r + t, 0 to 5.                                                              |
-+--------------+----------------------------------------------------------------------------------+
-| class        | 0 to 255, the coefficient-table entry that a pixel uses.                         |
-+--------------+----------------------------------------------------------------------------------+
-| buffer b     | 0 or 1. Strips fill the buffers alternately, and strip 0 after a core reset goes |
-|              | to buffer 0.                                                                     |
-+--------------+----------------------------------------------------------------------------------+
++--------------+-----------------------------------------------------------------------------------------+
+| Index        | Numbering                                                                               |
++==============+=========================================================================================+
+| strip        | Counted from 0 after every core reset. Results leave in strip order.                    |
++--------------+-----------------------------------------------------------------------------------------+
+| pixel p      | 0 to 255 within a strip, equal to the beat number within each of its rows.              |
++--------------+-----------------------------------------------------------------------------------------+
+| subframe s   | 0 to 3, the order of the sample rows of a strip.                                        |
++--------------+-----------------------------------------------------------------------------------------+
+| tap t        | 0 for tap A (tdata[15:0]), 1 for tap B (tdata[31:16]).                                  |
++--------------+-----------------------------------------------------------------------------------------+
+| row r        | Projection row: 0 for I, 1 for Q, 2 for ambient.                                        |
++--------------+-----------------------------------------------------------------------------------------+
+| lane l       | l = 2r + t, 0 to 5.                                                                     |
++--------------+-----------------------------------------------------------------------------------------+
+| class        | 0 to 255, the coefficient-table entry that a pixel uses.                                |
++--------------+-----------------------------------------------------------------------------------------+
+| buffer b     | 0 or 1. Strips fill the buffers alternately, and strip 0 after a core reset goes to     |
+|              | buffer 0.                                                                               |
++--------------+-----------------------------------------------------------------------------------------+
 
 1.2 Units
 ---------
 
-Each unit is one module in its own file. The top module ``dice`` contains one instance of each unit
-below, except dice_lane, which has six instances (u_lane0 to u_lane5).
+The top module ``dice`` holds one instance of each unit below, except dice_lane, which has six
+(g_lane[0].u_lane to g_lane[5].u_lane).
 
-+---------------+-----------+------------------------------------------------------------------------+
-| Module        | Clock     | Function                                                               |
-+===============+===========+========================================================================+
-| dice_ingest   | core_clk  | Accepts both input streams, checks row order and length, writes S0 to  |
-|               |           | S3 and K through their write ports, and keeps the state of the two     |
-|               |           | strip buffers.                                                         |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_fetch    | core_clk  | Issues one pixel every four cycles, reads K, then C and S, captures    |
-|               |           | the read data beside the macro pins, checks result credit, serves      |
-|               |           | granted coefficient-table accesses.                                    |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_lane     | core_clk  | One signed 17 x 12 multiply (unsigned 16-bit sample, zero-extended)    |
-|               |           | giving 28 bits, and a 32-bit accumulator.                              |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_project  | core_clk  | Operand selection for the lanes, lane-pair sums, truncation of I and Q |
-|               |           | to 18 bits, ambient clamp.                                             |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_cordic   | core_clk  | Vectoring CORDIC, 16 iterations, two per stage.                        |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_post     | core_clk  | CORDIC gain, phase offset, amplitude clamp, flags, result packing.     |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_out      | core_clk  | Eight-entry result FIFO, skid stage and the AXI4-Stream master.        |
-+---------------+-----------+------------------------------------------------------------------------+
-| dice_regs     | ctl_clk   | AXI4-Lite slave, registers, coefficient-table requests to the core.    |
-+---------------+-----------+------------------------------------------------------------------------+
++---------------+-----------+-----------------------------------------------------------------------------+
+| Module        | Clock     | Function                                                                    |
++===============+===========+=============================================================================+
+| dice_ingest   | core_clk  | Input registers and treadys of both streams, row and beat counting, row     |
+|               |           | checks, S0 to S3 and K write ports, state of the two strip buffers.         |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_fetch    | core_clk  | Issue, result credits, K, S and C reads, capture registers, CLIP test,      |
+|               |           | side-band pipeline, coefficient-table access.                               |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_lane     | core_clk  | Two registered partial products of a 17 x 12 multiply, 32-bit accumulator.  |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_project  | core_clk  | Lane operands, pair sums, truncation of I and Q to 18 bits, ambient clamp   |
+|               |           | and its delay, phase-offset register.                                       |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_cordic   | core_clk  | Vectoring CORDIC, 16 iterations in eight stages.                            |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_post     | core_clk  | Gain, phase rounding, amplitude clamp, flags, result packing.               |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_out      | core_clk  | Eight-entry result FIFO, output and skid registers, strip count.            |
++---------------+-----------+-----------------------------------------------------------------------------+
+| dice_regs     | ctl_clk   | AXI4-Lite slave, registers, coefficient-table requests to the core.         |
++---------------+-----------+-----------------------------------------------------------------------------+
 
-The macros, clock gates and synchronizers sit behind wrappers: dice_sram_2p_512x32,
-dice_sram_2p_512x16 and dice_sram_1p_256x64 for the macros, dice_clock_gate for
-sg13g2_slgcp_1, dice_reset_sync for the reset synchronizers and dice_sync for the two-flop
-synchronizers that carry each domain's reset state to the other domain.
+The macros and clock gates sit behind wrappers: dice_sram_2p_512x32, dice_sram_2p_512x16 and
+dice_sram_1p_256x64 for the macros and dice_clock_gate for sg13g2_slgcp_1. The top also holds
+the two reset synchronizers (dice_reset_sync), each domain's registered in-reset flop and the two
+dice_sync instances that carry these flops to the other domain (section 6.3).
 
 1.3 Lane count
 --------------
 
 A fit needs 24 products (4 subframes, 2 taps, 3 rows). With L lanes it takes 24 / L cycles, and
-the fit rate is 120 MHz x L / 24. The block is built with six lanes and has no lane-count
-parameter, for these reasons:
+the fit rate is 120 MHz x L / 24. The block has six lanes and no lane-count parameter, for these
+reasons:
 
 - Six lanes give 4 cycles a pixel, 30.0 Mfits/s, against the 30 Mfits/s target and the
   27.65 Mfits/s that the product needs (640 x 480 pixels x 2 frequencies x 45 frames/s).
 - Four lanes give 6 cycles a pixel, 20.0 Mfits/s (32 dual-frequency frames/s), below the target.
-- Five lanes cannot pair the 24 products. Each I, Q and ambient sum is the sum of one lane per
-  tap, so the lanes must come in pairs, and 24 / 5 is not a whole number of cycles.
+- Five lanes cannot pair the 24 products. Each I, Q and ambient sum takes one lane per tap, so
+  the lanes come in pairs, and 24 / 5 is not a whole number of cycles.
 
-In each of the four cycles of a pixel, the six lanes compute the six products of one subframe.
-The cell count of the first full synthesis (without scan, clock-tree, repair or ABC buffers) is
-recorded in the runs table and its run record, against the estimate of 30,000 cells.
+In each of the four cycles of a pixel the six lanes compute the six products of one subframe.
+The first synthesis gave 24,341 cells including the 10 macros (24,331 standard cells) and
+0.342 mm2 of standard-cell area, against the estimate of 30,000 cells and 0.45 mm2.
 
 2 Arithmetic
 ============
@@ -115,43 +106,39 @@ logical one.
 ----------
 
 The samples x[s][t] are unsigned 16-bit values, zero-extended to 17 bits before the multiply.
-The class word of a class is 320 bits wide. It is held as ten 32-bit table words, word w
-holding class-word bits [32w+31:32w]. Macro Cm holds class-word bits [64m+63:64m], so word w
-lies in macro C(w/2), in the lower half when w is even and in the upper half when w is odd.
+The class word of a class is 320 bits wide and is held as ten 32-bit table words, word w holding
+class-word bits [32w+31:32w]. Macro Cm holds class-word bits [64m+63:64m], so word w lies in
+macro C(w/2), in the lower half when w is even. The class word holds the following fields.
 
-The class word holds the following fields.
-
-+--------------------------------+----------------------------------------------------------------+
-| Class-word bits                | Field                                                          |
-+================================+================================================================+
-| [12k+11:12k], k = 6s + 2r + t  | Coefficient c[s][r][t], signed 12-bit (Q1.11 as fitted).       |
-|                                | Subframe s uses bits [72s+71:72s]. Example: c[1][2][1] has k = |
-|                                | 11 and lies in bits [143:132], which are bits [15:4] of table  |
-|                                | word 4.                                                        |
-+--------------------------------+----------------------------------------------------------------+
-| [303:288]                      | Phase offset O, unsigned 16-bit (table word 9, bits [15:0]).   |
-+--------------------------------+----------------------------------------------------------------+
-| [319:304]                      | Unused. Stored and read back, never used by the engine.        |
-+--------------------------------+----------------------------------------------------------------+
++-------------------------------+------------------------------------------------------------------------+
+| Class-word bits               | Field                                                                  |
++===============================+========================================================================+
+| [12k+11:12k], k = 6s + 2r + t | Coefficient c[s][r][t], signed 12-bit (Q1.11 as fitted). Subframe s    |
+|                               | uses bits [72s+71:72s]. Example: c[1][2][1] has k = 11 and lies in     |
+|                               | bits [143:132], which are bits [15:4] of table word 4.                 |
++-------------------------------+------------------------------------------------------------------------+
+| [303:288]                     | Phase offset O, unsigned 16-bit (table word 9, bits [15:0]).           |
++-------------------------------+------------------------------------------------------------------------+
+| [319:304]                     | Unused. Stored and read back, never used by the engine.                |
++-------------------------------+------------------------------------------------------------------------+
 
 2.2 Projection
 --------------
 
 For each lane l = 2r + t and each row r::
 
-    acc[l] = x[0][t]*c[0][r][t] + x[1][t]*c[1][r][t] + x[2][t]*c[2][r][t] + x[3][t]*c[3][r][t]
-    sum[r] = acc[2r] + acc[2r+1]
-    I18    = sum[0] >>> 13
-    Q18    = sum[1] >>> 13
-    A      = sum[2] >>> 13
-    amb14  = min(max(A, 0), 16383)
+    acc[l]  = x[0][t]*c[0][r][t] + x[1][t]*c[1][r][t] + x[2][t]*c[2][r][t] + x[3][t]*c[3][r][t]
+    sum[r]  = acc[2r] + acc[2r+1]
+    I18     = sum[0] >>> 13
+    Q18     = sum[1] >>> 13
+    A       = sum[2] >>> 13
+    amb14   = min(max(A, 0), 16383)
     amb_sat = (A < 0) or (A > 16383)
 
 Every step is exact. A product lies within 65535 x 2048 = 134,215,680 < 2^27 in magnitude, so
 28 signed bits hold it. A pair sum is at most 8 products, 1,073,725,440 = 2^30 - 16,384, so 31
 signed bits hold it and the 32-bit accumulators never overflow. I18 and Q18 lie within
--131,070 to 131,070, inside the 18-bit signed range. The truncation of I and Q to 18 bits is a
-floor, not a rounding (section 10).
+-131,070 to 131,070. The truncation of I and Q is a floor, not a rounding (section 10).
 
 2.3 Arctangent and magnitude
 ----------------------------
@@ -173,8 +160,14 @@ one turn::
     mag     = x
 
 x stays non-negative. Its largest value is the CORDIC gain 1.646760 times sqrt(2) x 131,070,
-which is 305,245 < 2^19, so 20 signed bits hold x and y through every iteration. The
-iterations run unconditionally, so I18 = Q18 = 0 gives a defined phase, as the loop computes it.
+which is 305,245 < 2^19, so 20 signed bits hold x and y through every iteration. With
+I18 = Q18 = 0 every iteration takes the y >= 0 branch, so phase16 = 0x4707 (the rounded sum of
+ATAN) and mag = 0.
+
+Because x and y carry no fraction bits, the phase error grows as the vector shrinks. Over
+400,000 random vectors of the model it is about 35,000 / \|v\| LSB and never more than
+55,000 / \|v\| + 1 LSB, where \|v\| is the magnitude of (I18, Q18). The amplitude error is at
+most 8 LSB.
 
 2.4 Post-processing and flags
 -----------------------------
@@ -192,12 +185,8 @@ The flags of a pixel are:
 - DEFECT = bit 8 of the pixel's class beat.
 - LOWC = amp14 < (amb14 >> CTRL.LC_SHIFT).
 - CLIP = 1 when any of the eight samples is greater than or equal to CLIP_LEVEL (unsigned).
-- INVALID = 1 when the pixel is missing from a short row (section 3.3).
-
-The result word of an INVALID pixel is exactly 2^48 (INVALID set, every other bit 0). The
-layout of the result word is given in the Vegreville-DICE interface document, section 2.3.
-Each pixel uses one value of LC_SHIFT and of CLIP_LEVEL. A pixel that is in flight while either
-register is written may use the old or the new value.
+- INVALID = 1 when the pixel is missing from a short row (section 3.3). The word is then fixed
+  (interface document, section 2.3).
 
 3 Ingest and strip buffers
 ==========================
@@ -205,70 +194,71 @@ register is written may use the old or the new value.
 3.1 Buffers
 -----------
 
-The two strip buffers b = 0 and 1 share the macros. The macro address is {b, p} (9 bits). Macro
-S0 to S3 hold subframe 0 to 3 (tap A in bits [15:0], tap B in [31:16]), and K holds the class
-beat as received (class in [7:0], defect in [8]). A sample write pointer sw and a class write
-pointer kw, both 0 after a core reset, select the buffer that each stream fills. sw toggles when
-the fourth sample row of a strip ends, kw when the class row ends. The engine pointer e starts at
-buffer 0 and toggles when the engine releases buffer e.
+The two strip buffers share the macros, at macro address {b, p}. S0 to S3 hold subframes 0 to 3
+(tap A in bits [15:0], tap B in [31:16]), and K holds the class beat as received. A sample write
+pointer sw and a class write pointer kw, both 0 after a core reset, select the buffer that each
+stream fills. sw toggles when the fourth sample row of a strip ends, kw when the class row ends.
+The engine pointer e starts at buffer 0 and toggles when the engine releases buffer e.
 
 3.2 Acceptance
 --------------
 
-A sample beat is accepted while CTRL.ENABLE (as seen by the core) is 1, the core domain is out of
-reset and buffer sw has fewer than four ended sample rows. A class beat is accepted while
-ENABLE is 1, the core domain is out of reset and the class row of buffer kw has not ended. A
-buffer's rows, including its class row, are cleared only when the engine releases it, so both
-streams write only into a buffer that the engine has released. Each tready is driven from a flop
-and computed one cycle ahead.
+A sample beat is accepted while ENABLE, as seen by the core, is 1 and buffer sw has fewer than
+four ended sample rows. A class beat is accepted while ENABLE is 1 and the class row of buffer
+kw has not ended. A buffer's rows are cleared only when the engine releases it, so both streams
+write only into released buffers. Each tready comes from a flop, is computed one cycle ahead and
+is cleared asynchronously by the core reset.
 
-As a result, either stream can fill both buffers before the other starts, running up to two
-strips ahead, and either can stall for any time. The engine waits for whichever of a pixel's writes comes last (section 4.1).
+After every core reset the ingest treats ENABLE as 0 until it has seen cfg_enable = 0 at least
+once. The control domain clears ENABLE only after it has seen the core reset (section 6.4), so a
+stale ENABLE = 1 from before the reset could otherwise restart the streams.
 
 3.3 Row ends and missing pixels
 -------------------------------
 
-A row ends at the first beat that has tlast or is beat 255.
+Rows are counted by position, with the row-end rule of the interface document, section 6.
 
-- A short row (tlast on beat n < 255) ends with length n + 1. Pixels n + 1 to 255 of the strip
-  are missing. They are marked INVALID and count as resolved at once, so the strip still yields
-  256 result beats with tlast on pixel 255.
-- A long row (beat 255 without tlast) ends at beat 255. The following beats of the same stream,
-  up to and including the next beat with tlast, are accepted while ENABLE is 1 and discarded.
-- On every sample beat tuser[1:0] must equal the row's subframe, and tuser[2] must be 1 exactly
-  on beat 0 of subframe 0. A mismatch is only reported. The beat is stored by position and no
-  pixel is marked.
+- A short row (tlast on beat n < 255) ends with length n + 1, which lowers min_len
+  (section 3.4). The end of a subframe 3 or class row sets s3_count or k_count to 256, so the
+  missing pixels n + 1 to 255 count as resolved at once and are issued as INVALID without
+  waiting. min_len includes the class row's length, so a short class row makes pixels INVALID
+  as a short sample row does.
+- The beats discarded after a long row belong to no row. They are accepted under the same
+  conditions as other beats of that stream, so after a long subframe 3 row they wait until the
+  next buffer has been released.
+- tuser is checked on every stored sample beat. A mismatch is only reported.
 
-The error bits that these cases set are given in the Vegreville-DICE interface document,
-sections 3.3 and 6. Error events are one-cycle events stretched to two core_clk cycles, so that
-ctl_clk samples each of them.
+Each row check gives a one-cycle event in core_clk. The level sent to the control domain is the
+event OR the event of the previous cycle, so ctl_clk samples every event.
 
 3.4 Buffer state
 ----------------
 
-The ingest keeps the following state for each buffer and passes it to the engine from registers.
+The ingest keeps the following registered state for each buffer.
 
-+--------------+-----------+------------------------------------------------------------------------+
-| Signal       | Range     | Meaning                                                                |
-+==============+===========+========================================================================+
-| rows[b]      | 0 to 4    | Sample rows of the strip that have ended.                              |
-+--------------+-----------+------------------------------------------------------------------------+
-| s3_count[b]  | 0 to 256  | Pixels of the subframe 3 row that are written or known to be missing.  |
-|              |           | 256 once four rows have ended.                                         |
-+--------------+-----------+------------------------------------------------------------------------+
-| k_count[b]   | 0 to 256  | Pixels of the class row that are written or known to be missing. 256   |
-|              |           | once the class row has ended.                                          |
-+--------------+-----------+------------------------------------------------------------------------+
-| min_len[b]   | 0 to 256  | Least length of the ended rows, sample or class. 256 after release.    |
-+--------------+-----------+------------------------------------------------------------------------+
++--------------+-----------+-----------------------------------------------------------------------------+
+| Signal       | Range     | Meaning                                                                     |
++==============+===========+=============================================================================+
+| rows[b]      | 0 to 4    | Sample rows of the strip that have ended.                                   |
++--------------+-----------+-----------------------------------------------------------------------------+
+| s3_count[b]  | 0 to 256  | Pixels of the subframe 3 row that are written or known to be missing.       |
++--------------+-----------+-----------------------------------------------------------------------------+
+| k_count[b]   | 0 to 256  | Pixels of the class row that are written or known to be missing.            |
++--------------+-----------+-----------------------------------------------------------------------------+
+| min_len[b]   | 1 to 256  | Least length of the ended rows of the strip, the class row included. 256    |
+|              |           | after release.                                                              |
++--------------+-----------+-----------------------------------------------------------------------------+
+| used[b]      | 0 or 1    | Set by every stored beat, cleared by release. STATUS.STRIP_PENDING is       |
+|              |           | used[0] or used[1].                                                         |
++--------------+-----------+-----------------------------------------------------------------------------+
 
-A beat transferred at core_clk edge a is in the ingest input register after edge a. The macro
-write pins are driven in the next cycle, the macro writes at edge a + 1, and the counts show the
-pixel as resolved after edge a + 1. A count therefore never shows a pixel whose write has not yet
-been sampled by the macro.
+A beat transferred at core_clk edge a is in the ingest input register after edge a. Its write
+address and enable are registered at edge a from the pins, the macro writes at edge a + 1, and
+the counts show the pixel as resolved after edge a + 1, so a count never shows a pixel whose
+write has not been sampled by the macro.
 
-Pixel p of buffer b is INVALID when p >= min_len[b] at its issue. This is well defined, because
-at issue every row that could still make p missing has either ended or written p.
+Pixel p of buffer b is INVALID when p >= min_len[b] at its issue. At issue every row that could
+still make p missing has either ended or written p, so the test is well defined.
 
 4 Engine and pipeline schedule
 ==============================
@@ -276,122 +266,136 @@ at issue every row that could still make p missing has either ended or written p
 4.1 Issue
 ---------
 
-The issue cycle of a pixel is the cycle in which its K address is presented (R - 2 below). Pixel
-p of buffer e is issued only when all of the following hold:
+Pixel p of buffer e is issued in a cycle in which all of the following hold:
 
-- ENABLE, as seen by the core, is 1.
+- cfg_enable, the core's copy of ENABLE, is 1.
 - No coefficient-table access has been granted and not yet finished (section 5.3).
-- rows[e] >= 3, s3_count[e] > p and k_count[e] > p, so the pixel's writes to S0 to S3 and to K
+- rows[e] >= 3, s3_count[e] > p and k_count[e] > p, so the pixel's writes to S0 to S3 and K
   are complete.
-- A result credit is free: the FIFO has a free entry for every pixel already in flight.
+- A result credit is free. There are eight credits, one for each FIFO entry.
 - At least four cycles have passed since the previous issue.
 
-Pixels are issued in order, 0 to 255 in buffer e. In the cycle after the S read of pixel 255 has
-been presented, the engine pulses release[e] for one cycle and moves to the other buffer.
+Pixels are issued in order, 0 to 255 in buffer e. The engine releases buffer e with a one-cycle
+pulse in the cycle after the S read of pixel 255 has been presented, and moves to the other
+buffer. After a core reset both buffers are empty, so no pixel is issued until new beats arrive
+and the ingest accepts them.
 
 4.2 Schedule
 ------------
 
-Cycles are counted in core_clk from R, the cycle in which the S0 to S3 and C0 to C4 read addresses
-of a pixel are presented to the macros.
+Cycles are counted in core_clk from R, the cycle in which the S0 to S3 and C0 to C4 read
+addresses of a pixel are presented to the macros. The stages are these.
 
-+------------------+---------------+-----------------------------------------------------------------+
-| Cycle            | Unit          | Stage                                                           |
-+==================+===============+=================================================================+
-| R - 2            | dice_fetch    | K read address presented.                                       |
-+------------------+---------------+-----------------------------------------------------------------+
-| R - 1            | dice_fetch    | K read data captured in the class register beside K, which      |
-|                  |               | drives the C address pins.                                      |
-+------------------+---------------+-----------------------------------------------------------------+
-| R                | dice_fetch    | C read (320 bits) and S read (128 bits) addresses presented.    |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 1            | dice_fetch    | Read data captured in registers at the macro pins, no logic     |
-|                  |               | between.                                                        |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 2            | dice_project  | Lane operands of subframe 0 registered (subframes 1 to 3 follow |
-|                  |               | in R + 3 to R + 5).                                             |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 3 to R + 6   | dice_lane     | Products of subframes 0 to 3 registered.                        |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 4 to R + 7   | dice_lane     | Accumulation, one subframe a cycle.                             |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 8            | dice_project  | Lane-pair sums, truncation to I18 and Q18, ambient clamp.       |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 9 to R + 16  | dice_cordic   | Eight stages of two iterations each (quadrant pre-rotation in   |
-|                  |               | the first stage).                                               |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 17           | dice_post     | Gain and amplitude clamp.                                       |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 18           | dice_post     | Phase offset, LOWC, SAT and the other flags, result packing.    |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 19           | dice_out      | FIFO write.                                                     |
-+------------------+---------------+-----------------------------------------------------------------+
-| R + 20           | dice_out      | Result beat valid on the port (empty FIFO, tready high).        |
-+------------------+---------------+-----------------------------------------------------------------+
++------------------+---------------+---------------------------------------------------------------------+
+| Cycle            | Unit          | Stage                                                               |
++==================+===============+=====================================================================+
+| R - 3            | dice_fetch    | Issue. K read address registered.                                   |
++------------------+---------------+---------------------------------------------------------------------+
+| R - 2            | dice_fetch    | K read address presented.                                           |
++------------------+---------------+---------------------------------------------------------------------+
+| R - 1            | dice_fetch    | K read data registered in the class register (through one           |
+|                  |               | multiplexer, section 5.2), which drives the C address pins. Defect  |
+|                  |               | bit registered.                                                     |
++------------------+---------------+---------------------------------------------------------------------+
+| R                | dice_fetch    | C read (320 bits) and S read (128 bits) presented.                  |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 1            | dice_fetch    | Read data registered in the capture registers at the macro pins.    |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 2            | dice_fetch,   | CLIP test. Lane operands of subframe 0 registered (subframes 1 to 3 |
+|                  | dice_project  | in R + 3 to R + 5).                                                 |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 3 to R + 6   | dice_lane     | Partial products of subframes 0 to 3 registered.                    |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 4 to R + 7   | dice_lane     | Partial products added into the accumulators, one subframe a cycle. |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 5            | dice_project  | Phase offset registered from the capture registers.                 |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 8            | dice_project  | Lane-pair sums, truncation to I18 and Q18, ambient clamp (delayed   |
+|                  |               | to R + 18).                                                         |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 9            | dice_cordic   | Pre-rotation folded into iteration 0, iterations 0 and 1. Phase     |
+|                  |               | offset loaded into the starting angle.                              |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 10 to R + 16 | dice_cordic   | Iterations 2 to 15, two a stage.                                    |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 17           | dice_post     | Gain and phase rounding.                                            |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 18           | dice_post     | Amplitude clamp, flags, result packing.                             |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 19           | dice_out      | FIFO write, or straight to the output register when the FIFO is     |
+|                  |               | empty.                                                              |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 20           | dice_out      | Result beat valid on the port (empty FIFO, tready high).            |
++------------------+---------------+---------------------------------------------------------------------+
 
-The capture registers hold a pixel's read data from R + 2 to R + 5, exactly the four cycles until
-the next pixel's capture. The operands of subframe s are selected from them in cycle R + 2 + s.
-A stage added before the operand stage would therefore need a second set of capture registers.
+The capture registers hold a pixel's read data from R + 2 to R + 5, the four cycles until the
+next pixel's capture, and the operands of subframe s are selected from them in R + 2 + s. A
+stage added before the operand stage would therefore need a second set of capture registers.
+
+Each lane splits the multiply on the coefficient. It registers the unsigned 16 x 6 product of
+coefficient bits [5:0] and the signed 17 x 6 product of bits [11:6], and adds both, the second
+weighted by 2^6, into the accumulator in the next cycle. No cycle holds a whole multiplier.
+
+The CORDIC starting angle is z0 = O x 2^4, plus 0x80000 when I18 < 0, so the rounded phase
+comes out with the offset already added. This is bit-exact with phase_out = (phase16 + O) mod
+2^16 of section 2.4. Iteration 0 forms x = \|I18\| + \|Q18\| and y = \|Q18\| - \|I18\| or its
+negation, each with one adder from the plain or inverted inputs, so the pre-rotation adds no
+adder stage. The gain 39797 is applied as seven signed-digit terms,
+2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1.
 
 4.3 Latency
 -----------
 
 The latency is 20 cycles, from the sample read R to the cycle R + 20 in which the result beat is
 valid, against the limit of 22 cycles. The two spare cycles are kept for a stage that timing
-closure may split, most likely a two-stage multiplier (section 11). Any stage that is split is
-recorded here with the latency that is built.
+closure may split.
 
-At the ports the latency is measured from the pixel's subframe 3 beat to its result beat. With an
-idle engine, an empty FIFO and tready high, the subframe 3 beat of pixel p is transferred at edge
-a, the macro writes it at edge a + 1, the issue logic loads the K address at edge a + 2, and the
-K address is presented in the cycle that ends at edge a + 3, which is R - 2. R therefore ends at
-edge a + 5, and the result beat is transferred at edge a + 25. In general::
+At the ports the latency is measured from the pixel's subframe 3 beat to its result beat. With
+an idle engine, an empty FIFO and tready high, the subframe 3 beat is transferred at edge a, the
+macro writes it at edge a + 1, the pixel is issued in the cycle that ends at edge a + 2 (R - 3),
+and R ends at edge a + 5. The result beat is transferred at edge a + 25::
 
     L_port = latency + 5 = 25 edges      (limit 27, for a latency of 22)
 
-The workload run reports ``latency_cycles = L_port - 5`` for a pixel sent to an idle engine.
+The workload run reports latency_cycles = L_port - 5 for pixel 0 of strip 0 and measures 20.
 
 4.4 Throughput
 --------------
 
-A strip brings 1024 sample beats and needs 256 x 4 = 1024 engine cycles. With gap-free input on
-both streams and tready high, the block therefore delivers one result every four cycles, 30.0
-Mfits/s at 120 MHz, with no bubble at a strip boundary. The derivation below takes the first
-sample beat of strip k at edge 1024k.
+A strip brings 1024 sample beats and needs 256 x 4 = 1024 engine cycles, so with gap-free input
+on both streams and tready high the block delivers one result every four cycles, with no bubble
+at a strip boundary. The derivation below takes the first sample beat of strip k at edge 1024k.
 
-- The subframe 3 beat of pixel p arrives at edge 1024k + 768 + p, so pixel p can be issued at the
-  earliest in the cycle that ends at edge 1024k + 771 + p.
-- Pixel 0 sets the pace. It is issued in the cycle ending at 1024k + 771, and pixel p at
-  1024k + 771 + 4p, which is 3p cycles after its data are complete.
-- Pixel 255 is issued at 1024k + 1791, and pixel 0 of strip k + 1 at 1024(k + 1) + 771 =
-  1024k + 1795, exactly four cycles later. The boundary costs no cycle.
-- The S read of pixel 255 is presented at 1024k + 1793, and buffer e is released at edge
-  1024k + 1794. The first beat of strip k + 2, which needs buffer e again, arrives at
-  1024k + 2048. The release margin is therefore 254 cycles (2.1 us), and the ingest never waits
-  for the engine.
+- The subframe 3 beat of pixel p arrives at edge 1024k + 768 + p, so pixel p can be issued at
+  the earliest in the cycle that ends at edge 1024k + 770 + p.
+- Pixel 0 sets the pace. Pixel p is issued in the cycle ending at 1024k + 770 + 4p.
+- Pixel 255 is issued at 1024k + 1790 and pixel 0 of strip k + 1 at 1024k + 1794, four cycles
+  later. The boundary costs no cycle.
+- The S read of pixel 255 is presented in the cycle ending at 1024k + 1793, and buffer e is
+  released at edge 1024k + 1794. The first beat of strip k + 2, which needs buffer e again,
+  arrives at edge 1024k + 2048, so the release margin is 254 cycles (2.1 us) and the ingest
+  never waits for the engine.
 
 A gap of n cycles in either input stream delays the following issues by at most n cycles, so
-the fit rate falls in proportion to the gaps and the DMA can leave 7.8% of the cycles idle at the
-required 27.65 Mfits/s. A pixel spends 21 cycles from issue (R - 2) to its FIFO write (R + 19),
-so at most six pixels are in flight. At most six of the eight result credits are therefore in
-use while tready is high, and the credit check never stops issue then.
+the DMA can leave 7.8% of the cycles idle at the required 27.65 Mfits/s. A credit is taken at
+issue (R - 3) and returned at the end of R + 20, the cycle after the result has left the FIFO.
+Held for 23 cycles, at most six credits are in use while tready is high, so the credit check
+never stops issue then.
 
-The workload run measures ``fit_rate_mfits = 1000 x pixels / (cycles x 8.333)`` over whole strips
-in steady state, from the first result beat of strip k to the first result beat of strip k + m,
-with pixels = 256m.
+The workload run measures fit_rate_mfits = 1000 x pixels / (cycles x 8.333) over whole strips in
+steady state, from the first result beat of strip 1 to that of strip 7, with pixels = 256 x 6.
+It measured 30.001 Mfits/s.
 
-4.5 Backpressure and enable
----------------------------
+4.5 Result output stage
+-----------------------
 
-While m_axis_res_tready is low the output stage holds its beat and the FIFO fills. Issue stops
-when every credit is in use, the pipeline keeps running, and every issued pixel lands in the
-FIFO. The buffers then fill and both input treadys fall. When tready returns the results continue
-in order, with none lost or repeated. m_axis_res_tready reaches only the enables and selects of
-the output-stage registers beside its pin and one flop.
+The output register drives the result port. When tready is low while the output register holds
+a beat, a word that leaves the FIFO in that cycle is kept in the skid register and moved to the
+output register when tready returns. m_axis_res_tready reaches only the enable of the output
+register's clock gate and the skid-valid flop.
 
-Clearing CTRL.ENABLE stops acceptance on both input streams and stops issue. Pixels already
-issued complete and their results are delivered. Partly received strips stay in the buffers and
-resume when ENABLE is set again.
+Issue stops when every credit is in use, but the pipeline keeps running, so every issued pixel
+lands in the FIFO and the FIFO never overflows.
 
 5 Memories
 ==========
@@ -401,74 +405,75 @@ resume when ENABLE is set again.
 
 The ten macros are the kit's own, instantiated through wrappers.
 
-+------------------+---------------------------------+-----------------+--------------------------------+
-| Instance         | Macro                           | Size (um)       | Contents and use               |
-+==================+=================================+=================+================================+
-| u_smp0 to u_smp3 | RM_IHPSG13_2P_512x32_c2_bm_bist | 685.49 x 219.77 | Subframe s of both buffers.    |
-| (S0 to S3)       |                                 |                 | Port A write (ingest), port B  |
-|                  |                                 |                 | read (fetch).                  |
-+------------------+---------------------------------+-----------------+--------------------------------+
-| u_cls (K)        | RM_IHPSG13_2P_512x16_c2_bm_bist | 402.61 x 219.77 | Class beats of both buffers.   |
-|                  |                                 |                 | Port A write, port B read.     |
-+------------------+---------------------------------+-----------------+--------------------------------+
-| u_coef0 to       | RM_IHPSG13_1P_256x64_c2_bm_bist | 784.48 x 118.78 | Class word bits [64m+63:64m]   |
-| u_coef4 (C0 to   |                                 |                 | of 256 classes. One read or    |
-| C4)              |                                 |                 | table access a cycle.          |
-+------------------+---------------------------------+-----------------+--------------------------------+
++------------------+---------------------------------+-----------------+----------------------------------+
+| Instance         | Macro                           | Size (um)       | Contents and use                 |
++==================+=================================+=================+==================================+
+| u_smp0 to u_smp3 | RM_IHPSG13_2P_512x32_c2_bm_bist | 685.49 x 219.77 | Subframe s of both buffers. Port |
+| (S0 to S3)       |                                 |                 | A write (ingest), port B read    |
+|                  |                                 |                 | (fetch).                         |
++------------------+---------------------------------+-----------------+----------------------------------+
+| u_cls (K)        | RM_IHPSG13_2P_512x16_c2_bm_bist | 402.61 x 219.77 | Class beats of both buffers.     |
+|                  |                                 |                 | Port A write, port B read.       |
++------------------+---------------------------------+-----------------+----------------------------------+
+| u_coef0 to       | RM_IHPSG13_1P_256x64_c2_bm_bist | 784.48 x 118.78 | Class word bits [64m+63:64m] of  |
+| u_coef4 (C0 to   |                                 |                 | 256 classes. One read or table   |
+| C4)              |                                 |                 | access a cycle.                  |
++------------------+---------------------------------+-----------------+----------------------------------+
 
 Together the ten macros cover 4 x 0.15065 + 0.08848 + 5 x 0.09318 = 1.157 mm2. The wrappers tie
-the delay pins (A_DLY, B_DLY) to 1, hold every BIST input inactive, and tie the bit masks of the
+the delay pins (A_DLY, B_DLY) to 1, hold every BIST input inactive and tie the bit masks of the
 two-port macros to all ones. The single-port wrapper passes a 64-bit bit mask, built from the
 byte strobes of a table write. MEN, WEN and REN are active high.
 
 5.2 Read-path budget
 --------------------
 
-A macro's read data appear after the edge that samples the read address, so they are captured at the
-next edge by a flop at the macro pins, with no logic between. The budget below uses the slow corner
-(1.08 V, 125 C), a 5% late derate on the macro's clock-to-output, the 0.25 ns setup uncertainty and
-0.35 ns setup for a scan flop at the macro's output slew.
+A macro's read data appear after the edge that samples the read address and are registered at
+the next edge beside the macro pins. The budget below uses the slow corner (1.08 V, 125 C), a 5%
+late derate on the macro's clock-to-output, the 0.25 ns setup uncertainty and 0.35 ns setup for a
+scan flop at the macro's output slew.
 
-+-----------+-----------------+----------+----------------------------------------+------------------------+
-| Macro     | Clock-to-output | Derated  | Left for wire and clock skew           | Capture                |
-+===========+=================+==========+========================================+========================+
-| S0 to S3  | 6.56 ns         | 6.89 ns  | 8.333 - 0.25 - 6.89 - 0.35 = 0.85 ns   | One flop per bit,      |
-|           |                 |          |                                        | nothing else on the    |
-|           |                 |          |                                        | pin.                   |
-+-----------+-----------------+----------+----------------------------------------+------------------------+
-| K         | 6.36 ns         | 6.68 ns  | 8.333 - 0.25 - 6.68 - 0.35 = 1.06 ns   | Class register (8      |
-|           |                 |          |                                        | bits) and defect flop, |
-|           |                 |          |                                        | nothing else on the    |
-|           |                 |          |                                        | pin.                   |
-+-----------+-----------------+----------+----------------------------------------+------------------------+
-| C0 to C4  | 5.15 ns         | 5.41 ns  | 8.333 - 0.25 - 5.41 - 0.35 = 2.33 ns   | Capture flop and the   |
-|           |                 |          |                                        | table read-data        |
-|           |                 |          |                                        | multiplexer.           |
-+-----------+-----------------+----------+----------------------------------------+------------------------+
++-----------+-----------------+----------+--------------------------------------+------------------------+
+| Macro     | Clock-to-output | Derated  | Left for wire, skew and logic        | Loads on the read data |
++===========+=================+==========+======================================+========================+
+| S0 to S3  | 6.56 ns         | 6.89 ns  | 8.333 - 0.25 - 6.89 - 0.35 = 0.85 ns | Capture flop only.     |
++-----------+-----------------+----------+--------------------------------------+------------------------+
+| K         | 6.36 ns         | 6.68 ns  | 8.333 - 0.25 - 6.68 - 0.35 = 1.06 ns | Class register through |
+|           |                 |          |                                      | a 2-to-1 multiplexer,  |
+|           |                 |          |                                      | defect flop.           |
++-----------+-----------------+----------+--------------------------------------+------------------------+
+| C0 to C4  | 5.15 ns         | 5.41 ns  | 8.333 - 0.25 - 5.41 - 0.35 = 2.33 ns | Capture flop, and the  |
+|           |                 |          |                                      | table read-data        |
+|           |                 |          |                                      | register through a     |
+|           |                 |          |                                      | 10-to-1 multiplexer.   |
++-----------+-----------------+----------+--------------------------------------+------------------------+
 
 The clock-to-output figures are those of the macros' slow Liberty at a light load. They rise to
-6.70 ns (S) at 64 fF, so the capture flop is placed within about 50 um of its pin. The class
-register is loaded only from K's read data. During a granted table access the C address pins are
-driven from the table address through a multiplexer placed after the class register, where the
-address path has slack. C's larger margin carries the second load of the table read-data
-register.
+6.70 ns (S) at 64 fF, so every flop on a read pin is placed within about 50 um of it. Two paths
+deviate from a bare flop on the pin:
+
+- The class register also loads the table class in the cycle that grants a table access, so
+  K's 8 class bits pass one multiplexer. Placing it there keeps the C address pins driven
+  straight from a flop. A timing estimate gave this path about 1.3 ns of slack.
+- The table read-data register is loaded from C's read data through a 10-to-1 word
+  multiplexer. It is loaded only by table reads, which have no throughput need, and C's
+  margin is the largest of the three.
 
 5.3 Access rules
 ----------------
 
 - A read never meets a write of the same address. A pixel is issued only after its S3 and K
   writes have been sampled by the macros (section 3.4), and the streams write only into a
-  released buffer, so the rows that the engine reads are never written while it reads them.
-- The coefficient table is accessed over AXI4-Lite only while the engine is idle. The core
-  decides in core_clk, when it sees a table request rise, whether the engine is idle (ENABLE seen
-  as 0 and no issued pixel before its C capture). If so it grants the access, blocks issue from
-  that cycle until the request has dropped, performs a single macro access and acknowledges with
-  OKAY. Otherwise it acknowledges with SLVERR and touches no macro. A table read loads a
-  dedicated 32-bit read-data register, never the pixel capture registers.
+  released buffer.
+- The core decides in core_clk, when it sees a table request rise, whether the engine is idle
+  (cfg_enable = 0 and no issued pixel before its C capture). If so it grants the access, blocks
+  issue from that cycle until the request has dropped, performs a single macro access and
+  acknowledges with OKAY. Otherwise it acknowledges with SLVERR and touches no macro. A table
+  read loads the table read-data register, never the pixel capture registers.
 - The registers that drive macro enable and write-enable pins are reset synchronously from the
-  domain's synchronous reset (section 6.3). Address, data and mask registers have no reset. No
+  domain's rst_n_sync (section 6.3). Address, data and mask registers have no reset. No
   asynchronous reset reaches a macro pin, so a reset asserted at any moment leaves the stored
-  contents intact. The coefficient table survives every reset.
+  contents intact, and the coefficient table survives every reset.
 
 6 Clocks and resets
 ===================
@@ -476,33 +481,33 @@ register.
 6.1 Clocks
 ----------
 
-Both clocks enter on the north edge. The table gives them in each mode.
+Both clocks enter on the north edge. Their constraints in each mode are these.
 
-+--------+-----------+---------------------------+--------------------------+----------------------------+
-| Mode   | Clock     | Period                    | Setup / hold uncertainty | Source latency             |
-+========+===========+===========================+==========================+============================+
-| func   | core_clk  | 8.333 ns (120 MHz)        | 0.25 / 0.05 ns           | 0 (reference)              |
-+--------+-----------+---------------------------+--------------------------+----------------------------+
-| func   | ctl_clk   | 16.666 ns (core_clk / 2)  | 0.50 / 0.05 ns           | 0 to 0.5 ns after core_clk |
-+--------+-----------+---------------------------+--------------------------+----------------------------+
-| shift  | core_clk  | 40 ns (25 MHz)            | 0.25 / 0.05 ns           | 0                          |
-+--------+-----------+---------------------------+--------------------------+----------------------------+
-| shift  | ctl_clk   | 40 ns, same tester clock  | 0.50 / 0.05 ns           | 0                          |
-+--------+-----------+---------------------------+--------------------------+----------------------------+
++--------+-----------+--------------------------+--------------------------+----------------------------+
+| Mode   | Clock     | Period                   | Setup / hold uncertainty | Source latency             |
++========+===========+==========================+==========================+============================+
+| func   | core_clk  | 8.333 ns (120 MHz)       | 0.25 / 0.05 ns           | 0 (reference)              |
++--------+-----------+--------------------------+--------------------------+----------------------------+
+| func   | ctl_clk   | 16.666 ns (core_clk / 2) | 0.50 / 0.05 ns           | 0 to 0.5 ns after core_clk |
++--------+-----------+--------------------------+--------------------------+----------------------------+
+| shift  | core_clk  | 40 ns (25 MHz)           | 0.25 / 0.05 ns           | 0                          |
++--------+-----------+--------------------------+--------------------------+----------------------------+
+| shift  | ctl_clk   | 40 ns, same tester clock | 0.50 / 0.05 ns           | 0                          |
++--------+-----------+--------------------------+--------------------------+----------------------------+
 
-The chip divides ctl_clk from core_clk outside the block, so a rising edge of ctl_clk reaches its
-pin 0 to 0.5 ns after the matching core_clk edge. The constraints give ctl_clk this window as
-source latency in func mode, and timing is signed off across it at both corners. The two clocks
-are related: they are created on their ports and timed together, and no other relation exists.
-Clock gates are dice_clock_gate (sg13g2_slgcp_1) with scan_en on the test enable. Register
-groups that share a load enable may be gated through it.
+The source-latency window is the lag of ctl_clk behind core_clk at the pins that the chip must
+keep (interface document, section 1), and timing is signed off across it at both corners. The
+two clocks are created on their ports and timed together. No other clock relation exists.
+
+The block has 11 clock gates, each a dice_clock_gate with scan_en on its test enable: the
+capture registers, the eight FIFO entries, the output register and the skid register.
 
 6.2 Paths between the clocks
 ----------------------------
 
 No synchronizer is used on data or control between core_clk and ctl_clk. Every path between them
 is a synchronous path, checked on the nearest pair of rising edges (8.333 ns) with 0.50 ns setup
-uncertainty. The window of section 6.1 gives these budgets:
+uncertainty, which gives these budgets:
 
 - core_clk to ctl_clk: 8.333 - 0.50 = 7.83 ns for setup at zero latency. For hold the data must
   not reach a ctl_clk flop earlier than 0.5 + 0.05 ns plus its hold time after the common edge.
@@ -512,22 +517,25 @@ ctl_clk samples a core_clk signal on every second core_clk edge, so such a signa
 least two core_clk cycles, and core_clk sees every ctl_clk value twice. Requests between the
 domains are therefore levels with an acknowledge, never one-cycle pulses.
 
-The signals between the domains are the following. All of them come from synchronously reset flops
-of the sending domain.
+The signals between the domains are listed below. Apart from the reset state, all of them come
+from flops of the sending domain that are reset from its rst_n_sync.
 
-+----------------------+--------------------------------------------------------------------------+
-| Direction            | Signals                                                                  |
-+======================+==========================================================================+
-| ctl_clk to core_clk  | cfg_enable, cfg_lc_shift[3:0], cfg_clip_level[15:0], tbl_req, tbl_we,    |
-|                      | tbl_class[7:0], tbl_word[3:0], tbl_wdata[31:0], tbl_wstrb[3:0]           |
-+----------------------+--------------------------------------------------------------------------+
-| core_clk to ctl_clk  | tbl_ack, tbl_slverr, tbl_rdata[31:0], sts_idle, sts_strip_pending,       |
-|                      | sts_result_pending, strip_count[15:0], evt_smp_len, evt_smp_order,       |
-|                      | evt_cls_len                                                              |
-+----------------------+--------------------------------------------------------------------------+
-| reset state          | core_in_reset into ctl_clk and ctl_in_reset into core_clk, each through  |
-|                      | a dice_sync two-flop synchronizer                                        |
-+----------------------+--------------------------------------------------------------------------+
++----------------------+---------------------------------------------------------------------------------+
+| Direction            | Signals                                                                         |
++======================+=================================================================================+
+| ctl_clk to core_clk  | cfg_enable, cfg_lc_shift[3:0], cfg_clip_level[15:0], tbl_req, tbl_we,           |
+|                      | tbl_class[7:0], tbl_word[3:0], tbl_wdata[31:0], tbl_wstrb[3:0]                  |
++----------------------+---------------------------------------------------------------------------------+
+| core_clk to ctl_clk  | tbl_ack, tbl_slverr, tbl_rdata[31:0], sts_idle, sts_strip_pending,              |
+|                      | sts_result_pending, strip_count[15:0], evt_smp_len, evt_smp_order, evt_cls_len  |
++----------------------+---------------------------------------------------------------------------------+
+| reset state          | core_in_reset into ctl_clk and ctl_in_reset into core_clk, each through a       |
+|                      | dice_sync                                                                       |
++----------------------+---------------------------------------------------------------------------------+
+
+The control domain loads the table request fields (tbl_we, tbl_class, tbl_word, tbl_wdata,
+tbl_wstrb) at least one ctl_clk cycle before it raises tbl_req, and it raises tbl_req only after
+it has seen tbl_ack low, so the core never takes a field in the cycle in which it changes.
 
 6.3 Reset structure
 -------------------
@@ -544,87 +552,81 @@ own domain, which has two outputs:
   macro enable or write enable.
 
 A register read by the other domain therefore changes only on its own clock edge, even when its
-reset arrives in the middle of a cycle. core_in_reset is the registered inverse of the core's
-rst_n_sync, and ctl_in_reset the same in ctl_clk. In shift mode both outputs equal the port.
-A port's ready rises no earlier than the cycle after both outputs of its domain are released, so
-no transfer is accepted while any register behind the port is in reset.
+reset arrives in the middle of a cycle. In shift mode both outputs equal the port. A port's
+ready rises no earlier than the cycle after both outputs of its domain are released.
 
-6.4 Effect of each reset
-------------------------
+Each domain's reset state is the registered inverse of its rst_n_sync (core_in_reset,
+ctl_in_reset), held in the top. Each crosses to the other domain through a two-flop dice_sync
+that is reset by the receiving domain's rst_n_async, with these starting values:
 
-A reset of one domain alone leaves the other domain running. The outcomes are these.
+- The core's view of the control reset starts at 1 after every core reset, including
+  power-up. This is the conservative value, and it holds only the core's table logic.
+- The control domain's view of the core reset starts at 0, so that a control reset alone does
+  not set a false ERROR.CORE_RESET.
 
-+-------------------+-----------------------------------------------------------------------------+
-| Reset             | Outcome                                                                     |
-+===================+=============================================================================+
-| core_rst_n alone  | All core state is cleared. Both buffers become empty, the pipeline and the  |
-|                   | result FIFO are flushed (pixels in flight are lost) and m_axis_res_tvalid   |
-|                   | and both stream treadys fall at once. The macro contents are kept. The      |
-|                   | control domain, once it sees core_in_reset, holds CTRL.ENABLE at 0, sets    |
-|                   | ERROR.CORE_RESET, ends a table access that waits for the core with SLVERR   |
-|                   | and answers every new table access with SLVERR without a request.           |
-|                   | STRIP_COUNT reads 0. After the reset the core treats ENABLE as 0 until it   |
-|                   | has seen ENABLE = 0, so both treadys stay low until software sets ENABLE    |
-|                   | again.                                                                      |
-+-------------------+-----------------------------------------------------------------------------+
-| ctl_rst_n alone   | Every register returns to its reset value (ENABLE = 0), AXI4-Lite           |
-|                   | transactions in flight are lost and the AXI4-Lite readys and valids fall at |
-|                   | once. Within three ctl_clk cycles the core sees ENABLE = 0, stops accepting |
-|                   | beats and stops issue. Issued pixels complete and their results are         |
-|                   | delivered. Partly received strips stay in the buffers. A table write that   |
-|                   | the core had granted completes whole, one it had not granted is not done.   |
-|                   | The core's table logic returns to idle when it sees the request drop or     |
-|                   | ctl_in_reset.                                                               |
-+-------------------+-----------------------------------------------------------------------------+
-| both              | Both outcomes together. The table is kept. After the release the core waits |
-|                   | for a request that rises after its own reset, and the streams wait for      |
-|                   | ENABLE.                                                                     |
-+-------------------+-----------------------------------------------------------------------------+
+6.4 Reset handling
+------------------
 
-The core starts a table access only on a request that it sees rise after its own reset. Its
-table logic leaves reset in a state that first waits for the request to be low, so a request
-raised before a core reset is never served after it.
+A reset of one domain alone leaves the other domain running. The outcomes at the ports and
+registers are given in the interface document, section 7. The mechanisms behind them are these.
+
++------------------------+-------------------------------------------------------------------------------+
+| Condition              | Handling                                                                      |
++========================+===============================================================================+
+| Core in reset, as seen | ENABLE is forced to 0 in every cycle, and writes of ENABLE are lost.          |
+| by ctl_clk             | ERROR.CORE_RESET is set in every cycle, so a write of 1 clears it only after  |
+|                        | the core has left reset. A table access waiting for the core ends with        |
+|                        | SLVERR, and a new one is answered with SLVERR without a request.              |
++------------------------+-------------------------------------------------------------------------------+
+| Core leaves reset      | The ingest waits for cfg_enable = 0 (section 3.2). The table logic starts in  |
+|                        | a state that waits for tbl_req to be low, so a request raised before the      |
+|                        | reset is never served after it.                                               |
++------------------------+-------------------------------------------------------------------------------+
+| Control in reset, as   | The table logic returns to that waiting state and tbl_ack is cleared. A table |
+| seen by core_clk       | write that the core had granted completes whole. One it had not granted is    |
+|                        | not done.                                                                     |
++------------------------+-------------------------------------------------------------------------------+
+| Control reset          | cfg_enable falls with rst_n_sync, so the core stops accepting beats and stops |
+|                        | issue. Issued pixels complete and partly received strips stay in the buffers. |
++------------------------+-------------------------------------------------------------------------------+
 
 6.5 Minimum reset length
 ------------------------
 
-Each of core_rst_n and ctl_rst_n must be held low for at least 4 ctl_clk cycles (8 core_clk
-cycles, 66.7 ns), alone or together. The length follows from the longest chain that a reset must
-clear:
+The minimum reset length of the interface document, section 7, follows from the longest chain
+that a reset must clear:
 
 - The domain's rst_n_sync asserts at most three cycles of its own clock after the port falls
   (one edge can be lost to metastability, then two flops). For ctl_rst_n that is 3 ctl_clk
   cycles.
-- The other domain's dice_sync must then see the reset state held over a full ctl_clk period and
-  its capture edge, one more ctl_clk cycle.
+- The other domain's dice_sync must then see the reset state held over a full ctl_clk period
+  and its capture edge, one more ctl_clk cycle.
 
-For ctl_rst_n this gives 3 + 1 = 4 ctl_clk cycles. For core_rst_n the chain is 3 core_clk cycles
-to assert, 1 for core_in_reset, and one ctl_clk period with its capture edge, 7 core_clk cycles
-in all, which the same 8-cycle figure covers. The reset ports are bounded by a maximum delay of
-8.333 ns to their synchronizers. There is no maximum length.
+For ctl_rst_n this gives 3 + 1 = 4 ctl_clk cycles. For core_rst_n the chain is 3 core_clk
+cycles to assert, 1 for core_in_reset, and one ctl_clk period with its capture edge, 7 core_clk
+cycles in all, which the same figure covers. There is no maximum length.
 
 7 Modes and scan
 ================
 
 The block has two modes, each with its own constraints.
 
-+--------+-----------+---------+--------------------------------+------------------------------------------+
-| Mode   | scan_mode | scan_en | Clocks                         | Notes                                    |
-+========+===========+=========+================================+==========================================+
-| func   | 0         | 0       | core_clk 120 MHz, ctl_clk =    | Both scan inputs held by the chip, set   |
-|        |           |         | core_clk / 2                   | by case analysis.                        |
-+--------+-----------+---------+--------------------------------+------------------------------------------+
-| shift  | 1         | 1       | Both clock ports driven by the | The chip's clock controller bypasses its |
-|        |           |         | same 25 MHz tester clock       | divider. Both reset synchronizers pass   |
-|        |           |         |                                | the reset ports through. Every clock     |
-|        |           |         |                                | gate is open through its test enable.    |
-+--------+-----------+---------+--------------------------------+------------------------------------------+
++--------+-----------+---------+--------------------------------+----------------------------------------+
+| Mode   | scan_mode | scan_en | Clocks                         | Notes                                  |
++========+===========+=========+================================+========================================+
+| func   | 0         | 0       | core_clk 120 MHz, ctl_clk =    | Both scan inputs held by the chip, set |
+|        |           |         | core_clk / 2                   | by case analysis.                      |
++--------+-----------+---------+--------------------------------+----------------------------------------+
+| shift  | 1         | 1       | Both clock ports driven by the | Both reset synchronizers pass the      |
+|        |           |         | same 25 MHz tester clock       | reset ports through. Every clock gate  |
+|        |           |         |                                | is open through its test enable.       |
++--------+-----------+---------+--------------------------------+----------------------------------------+
 
 Every flop is a scan flop, and the chains are stitched by placement. There are eight chains:
 
-- chain 0 holds the ctl_clk domain at its natural length (about 300 flops);
-- chains 1 to 7 hold the core_clk domain, with lengths within 5% of one another;
-- no chain mixes clocks, and no chain ends on the first stage of a synchronizer, because that
+- Chain 0 holds the ctl_clk domain at its natural length (about 300 flops).
+- Chains 1 to 7 hold the core_clk domain, with lengths within 5% of one another.
+- No chain mixes clocks, and no chain ends on the first stage of a synchronizer, because that
   flop can capture an unknown value, which would then reach the tester unmasked.
 
 Chain n runs from scan_in[n] to scan_out[n]. In the RTL scan_in is unread and scan_out is tied
@@ -643,61 +645,59 @@ plus the macro area, over the core area, measured on the floorplan database::
     core area = (1.157 mm2 + logic area) / 0.48
 
 The core is inset 20 um from the die edge on every side. With the estimate of 0.45 mm2 of logic
-the core area is 3.348 mm2, the die 2.366 x 1.479 mm and the core 2.326 x 1.439 mm. The logic
-area and the final outline are fixed at the first full synthesis, and the outline is then frozen
-with the RTL. Until then the figures in this section are computed from the estimate.
+the core area is 3.348 mm2, the die 2.366 x 1.479 mm and the core 2.326 x 1.439 mm. The
+figures of this section are computed from that estimate. The floorplan step computes the
+outline from the synthesized netlist, and the outline is then frozen with the RTL.
 
 8.2 Macros and channels
 -----------------------
 
 Data flows west to east. Every macro brings its signal pins out on its bottom long edge on
 Metal2, and its supply pins are Metal4 stripes over its full height. The macros therefore keep
-their long edges horizontal (orientation R0 or MX) and stand in facing pairs: the lower macro of
-a pair is mirrored (MX) so that its pins face up, the upper one is in R0 with its pins facing
-down, and the channel between them holds the registers at the pins. Pairs stand back to back
-with a 10 um gap that is kept free of cells.
+their long edges horizontal and stand in facing pairs: the lower macro of a pair is mirrored
+(MX) so that its pins face up, the upper one is in R0 with its pins facing down, and the channel
+between them holds the registers at the pins. Pairs stand back to back with a 10 um gap that is
+kept free of cells.
 
 The columns are placed against the south edge of the core, in this order from south to north.
 
-+------------------------+--------------------+------------------------------------------------------+
-| Column                 | x range (estimate) | South to north                                       |
-+========================+====================+======================================================+
-| S column (west)        | 65 to 750 um       | S0 (MX), channel SA, S1 (R0), gap, S2 (MX), channel  |
-|                        |                    | SB, S3 (R0). Height 1002 um.                         |
-+------------------------+--------------------+------------------------------------------------------+
-| C column (centre-east) | 1332 to 2116 um    | C0 (MX), channel CA, C1 (R0), gap, C2 (MX), channel  |
-|                        |                    | CB, C3 (R0), gap, C4 (MX), channel CK, K (R0) at the |
-|                        |                    | west end. Height 1030 um.                            |
-+------------------------+--------------------+------------------------------------------------------+
++------------------------+--------------------+----------------------------------------------------------+
+| Column                 | x range (estimate) | South to north                                           |
++========================+====================+==========================================================+
+| S column (west)        | 65 to 750 um       | S0 (MX), channel SA, S1 (R0), gap, S2 (MX), channel SB,  |
+|                        |                    | S3 (R0). Height 1002 um.                                 |
++------------------------+--------------------+----------------------------------------------------------+
+| C column (centre-east) | 1332 to 2116 um    | C0 (MX), channel CA, C1 (R0), gap, C2 (MX), channel CB,  |
+|                        |                    | C3 (R0), gap, C4 (MX), channel CK, K (R0) at the west    |
+|                        |                    | end. Height 1030 um.                                     |
++------------------------+--------------------+----------------------------------------------------------+
 
 A channel is as wide as the larger of two needs, plus a 5 um pin-access halo on each macro edge,
 rounded up to whole rows of 3.78 um:
 
-- cells: the channel's flops (sg13g2_sdfrbpq_1, 63.5 um2) and tie cells (one per eight tied
-  pins, 7.3 um2) at 50% density along the channel's length;
-- tracks: the nets that run along the channel to pins spread over its length, on Metal3 at a
+- Cells: the channel's flops (sg13g2_sdfrbpq_1, 63.5 um2) and tie cells (one per eight tied
+  pins, 7.3 um2) at 50% density along the channel's length.
+- Tracks: the nets that run along the channel to pins spread over its length, on Metal3 at a
   0.42 um pitch with half of the tracks usable.
 
 The capture outputs leave the channels upward to Metal5 and run over the macros to the lanes, so
-they do not count against the Metal3 tracks.
+they do not count against the Metal3 tracks. The five channels are sized as follows.
 
-The five channels are sized as follows.
-
-+-----------------+--------+---------------+----------+------------------+----------+-------------+
-| Channel         | Used   | Flops         | Cells    | Nets along       | Tracks   | Width       |
-|                 | pins   |               | need     |                  | need     |             |
-+=================+========+===============+==========+==================+==========+=============+
-| SA, SB (S pair) | 180    | 64 capture    | 13.2 um  | 53 (write 43,    | 44.5 um  | 56.7 um (15 |
-|                 |        |               |          | read 10)         |          | rows)       |
-+-----------------+--------+---------------+----------+------------------+----------+-------------+
-| CA, CB (C pair) | 414    | 128 capture   | 21.4 um  | 52 (address 8,   | 43.7 um  | 56.7 um (15 |
-|                 |        |               |          | enables 4, data  |          | rows)       |
-|                 |        |               |          | 32, mask 8)      |          |             |
-+-----------------+--------+---------------+----------+------------------+----------+-------------+
-| CK (C4 and K)   | 265    | 64 capture, 9 | 12.5 um  | 86 (C4 50, K 36) | 72.2 um  | 83.2 um (22 |
-|                 |        | class and     |          |                  |          | rows)       |
-|                 |        | defect        |          |                  |          |             |
-+-----------------+--------+---------------+----------+------------------+----------+-------------+
++-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
+| Channel         | Used  | Flops           | Cells    | Nets along        | Tracks  | Width             |
+|                 | pins  |                 | need     |                   | need    |                   |
++=================+=======+=================+==========+===================+=========+===================+
+| SA, SB (S pair) | 180   | 64 capture      | 13.2 um  | 53 (write 43,     | 44.5 um | 56.7 um (15 rows) |
+|                 |       |                 |          | read 10)          |         |                   |
++-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
+| CA, CB (C pair) | 414   | 128 capture     | 21.4 um  | 52 (address 8,    | 43.7 um | 56.7 um (15 rows) |
+|                 |       |                 |          | enables 4, data   |         |                   |
+|                 |       |                 |          | 32, mask 8)       |         |                   |
++-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
+| CK (C4 and K)   | 265   | 64 capture, 9   | 12.5 um  | 86 (C4 50, K 36)  | 72.2 um | 83.2 um (22 rows) |
+|                 |       | class and       |          |                   |         |                   |
+|                 |       | defect          |          |                   |         |                   |
++-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
 
 Metal2 and Metal4 are blocked over the macros and Metal5 runs east to west, so nets between
 channels of one column, such as the class register outputs to the C address pins, run beside the
@@ -709,25 +709,27 @@ SB, and the S and K read address registers in the fetch logic at their east ends
 
 The logic is placed in the following regions (x ranges at the estimated outline).
 
-+------------------+----------------------------+----------------------------------------------------+
-| Region           | Extent                     | Contents                                           |
-+==================+============================+====================================================+
-| West edge strip  | x 0 to 60 um               | Stream input registers, tready registers, ingest,  |
-|                  |                            | S write registers.                                 |
-+------------------+----------------------------+----------------------------------------------------+
-| West             | S column and its channels  | S capture registers.                               |
-+------------------+----------------------------+----------------------------------------------------+
-| Centre           | x 755 to 1327 um           | dice_fetch, operand registers, six lanes, pair     |
-|                  |                            | sums (dice_project). The most wire-heavy region.   |
-+------------------+----------------------------+----------------------------------------------------+
-| Centre-east      | C column and its channels  | C and K capture registers, class register.         |
-+------------------+----------------------------+----------------------------------------------------+
-| East             | x 2126 to 2326 um          | dice_cordic, dice_post, dice_out, result output    |
-|                  |                            | registers at the east pins.                        |
-+------------------+----------------------------+----------------------------------------------------+
-| North strip      | above both columns, 400 um | dice_regs under the AXI4-Lite pins, the reset      |
-|                  | or more                    | synchronizers near the reset pins.                 |
-+------------------+----------------------------+----------------------------------------------------+
++------------------+--------------------------+----------------------------------------------------------+
+| Region           | Extent                   | Contents                                                 |
++==================+==========================+==========================================================+
+| West edge strip  | x 0 to 60 um             | Stream input registers, tready registers, ingest, S      |
+|                  |                          | write registers.                                         |
++------------------+--------------------------+----------------------------------------------------------+
+| West             | S column and its         | S capture registers.                                     |
+|                  | channels                 |                                                          |
++------------------+--------------------------+----------------------------------------------------------+
+| Centre           | x 755 to 1327 um         | dice_fetch, operand registers, six lanes, pair sums      |
+|                  |                          | (dice_project). The most wire-heavy region.              |
++------------------+--------------------------+----------------------------------------------------------+
+| Centre-east      | C column and its         | C and K capture registers, class register.               |
+|                  | channels                 |                                                          |
++------------------+--------------------------+----------------------------------------------------------+
+| East             | x 2126 to 2326 um        | dice_cordic, dice_post, dice_out, result output          |
+|                  |                          | registers at the east pins.                              |
++------------------+--------------------------+----------------------------------------------------------+
+| North strip      | above both columns, 400  | dice_regs under the AXI4-Lite pins, the reset            |
+|                  | um or more               | synchronizers near the reset pins.                       |
++------------------+--------------------------+----------------------------------------------------------+
 
 8.4 Pins and layers
 -------------------
@@ -751,29 +753,30 @@ horizontal). The 128-bit sample gather and the 320-bit coefficient word reach th
 the channels and over the macros on Metal5. TopMetal1 carries the power grid, and TopMetal2 is
 left to the chip.
 
-The stream ports leave 8.333 - 3.7 - 0.25 = 4.38 ns inside the block, the result ports 8.333 -
-3.3 - 0.25 = 4.78 ns and the AXI4-Lite ports 16.666 - 8.3 - 0.50 = 7.87 ns. Every input and
-output therefore meets a flop beside its pin.
+With the port budgets of the interface document, section 1, the stream ports leave 8.333 - 3.7 -
+0.25 = 4.38 ns inside the block, the result ports 8.333 - 3.3 - 0.25 = 4.78 ns and the
+AXI4-Lite ports 16.666 - 8.3 - 0.50 = 7.87 ns. Every input and output therefore meets a flop
+beside its pin.
 
 9 Power grid
 ============
 
-The grid uses Metal1, Metal5 and TopMetal1, without a power ring. TopMetal2 stays with the chip.
+The grid uses Metal1, Metal5 and TopMetal1, without a power ring, as follows.
 
-+------------+------------+----------------------------------------+------------------------------------+
-| Layer      | Direction  | Shape                                  | Connects                           |
-+============+============+========================================+====================================+
-| Metal1     | horizontal | 0.44 um rails on every row (3.78 um),  | Standard cells.                    |
-|            |            | VDD and VSS alternating                |                                    |
-+------------+------------+----------------------------------------+------------------------------------+
-| Metal5     | horizontal | 2.0 um VDD and VSS straps over the     | The macros' Metal4 supply stripes  |
-|            |            | macros only, one pair every 37.8 um (5 | (VDD, VDDARRAY and VSS; VDDARRAY   |
-|            |            | pairs over S and K, 3 over C)          | on VDD) and TopMetal1.             |
-+------------+------------+----------------------------------------+------------------------------------+
-| TopMetal1  | vertical   | 2.2 um VDD and VSS straps, one pair    | Metal1 rails through via stacks    |
-|            |            | every 75.6 um across the core          | outside the macros, Metal5 over    |
-|            |            |                                        | them. The block's supply pins.     |
-+------------+------------+----------------------------------------+------------------------------------+
++-----------+------------+----------------------------------------+--------------------------------------+
+| Layer     | Direction  | Shape                                  | Connects                             |
++===========+============+========================================+======================================+
+| Metal1    | horizontal | 0.44 um rails on every row (3.78 um),  | Standard cells.                      |
+|           |            | VDD and VSS alternating                |                                      |
++-----------+------------+----------------------------------------+--------------------------------------+
+| Metal5    | horizontal | 2.0 um VDD and VSS straps over the     | The macros' Metal4 supply stripes    |
+|           |            | macros only, one pair every 37.8 um (5 | (VDD, VDDARRAY and VSS, with         |
+|           |            | pairs over S and K, 3 over C)          | VDDARRAY on VDD) and TopMetal1.      |
++-----------+------------+----------------------------------------+--------------------------------------+
+| TopMetal1 | vertical   | 2.2 um VDD and VSS straps, one pair    | Metal1 rails through via stacks      |
+|           |            | every 75.6 um across the core          | outside the macros, Metal5 over      |
+|           |            |                                        | them. The block's supply pins.       |
++-----------+------------+----------------------------------------+--------------------------------------+
 
 Over an S macro the Metal5 straps take about 60 of the 523 tracks, and over a C pair about 72
 of 565, leaving far more than the 64 and 128 capture outputs need. Metal5 straps are kept out
@@ -787,26 +790,26 @@ at the kit's reference pitch of 75.6 um until the chip team gives its own.
 The grid was sized with the following estimate. It rests on typical-corner SRAM energies and an
 assumed logic power, and is replaced by the analysis with the workload run's activity.
 
-+--------------------+----------------------------------------------------------------------------+
-| Item               | Estimate                                                                   |
-+====================+============================================================================+
-| SRAM power         | 18.1 mW: S 4 x (36.0 + 42.3) pJ, C 5 x 49.6 pJ, K 19.6 + 23.5 pJ, each at  |
-|                    | 30 M accesses/s (typical Liberty)                                          |
-+--------------------+----------------------------------------------------------------------------+
-| Logic power        | 40 mW (assumed)                                                            |
-+--------------------+----------------------------------------------------------------------------+
-| Design current     | 100 mA, twice the estimated 48 mA at 1.2 V                                 |
-+--------------------+----------------------------------------------------------------------------+
-| TopMetal1 strap    | 3.3 mA a strap, 0.0095 ohm/um: 5.7 mV if fed only at its north and south   |
-|                    | ends, under 0.1 mV with feeds every 75.6 um                                |
-+--------------------+----------------------------------------------------------------------------+
-| Metal1 rail        | 1.0 uA/um at three times the mean density, 0.31 ohm/um, 75.6 um between    |
-|                    | feeds: 0.2 mV                                                              |
-+--------------------+----------------------------------------------------------------------------+
-| Via stacks         | about 0.8 mV                                                               |
-+--------------------+----------------------------------------------------------------------------+
-| Total, worst feed  | about 7 mV (0.6% of 1.08 V) against 32.4 mV                                |
-+--------------------+----------------------------------------------------------------------------+
++--------------------+----------------------------------------------------------------------------------+
+| Item               | Estimate                                                                         |
++====================+==================================================================================+
+| SRAM power         | 18.1 mW: S 4 x (36.0 + 42.3) pJ, C 5 x 49.6 pJ, K 19.6 + 23.5 pJ, each at 30 M   |
+|                    | accesses/s (typical Liberty)                                                     |
++--------------------+----------------------------------------------------------------------------------+
+| Logic power        | 40 mW (assumed)                                                                  |
++--------------------+----------------------------------------------------------------------------------+
+| Design current     | 100 mA, twice the estimated 48 mA at 1.2 V                                       |
++--------------------+----------------------------------------------------------------------------------+
+| TopMetal1 strap    | 3.3 mA a strap, 0.0095 ohm/um: 5.7 mV if fed only at its north and south ends,   |
+|                    | under 0.1 mV with feeds every 75.6 um                                            |
++--------------------+----------------------------------------------------------------------------------+
+| Metal1 rail        | 1.0 uA/um at three times the mean density, 0.31 ohm/um, 75.6 um between feeds:   |
+|                    | 0.2 mV                                                                           |
++--------------------+----------------------------------------------------------------------------------+
+| Via stacks         | about 0.8 mV                                                                     |
++--------------------+----------------------------------------------------------------------------------+
+| Total, worst feed  | about 7 mV (0.6% of 1.08 V) against 32.4 mV                                      |
++--------------------+----------------------------------------------------------------------------------+
 
 The drop is far inside the limit, so the strap pitches are set by the routing tracks that they
 leave, not by the drop.
@@ -824,144 +827,197 @@ floor of section 2.2::
 which stays within -131,070 to 131,070. ECO B sets a spare flag bit when amp14[13:6] is below an
 8-bit threshold held in CTRL[31:24]. A threshold of 0 flags no pixel. It adds 8 threshold flops
 (ctl_clk, chain 0) and about 12 core_clk flops for the flag through dice_post, the FIFO and the
-output stage.
+output stage. The base carries these provisions for them.
 
-The base carries these provisions for them.
-
-+------------------+------------------------+----------------------------------+------------------------+
-| Provision        | Where                  | Size                             | For                    |
-+==================+========================+==================================+========================+
-| Spare control    | CTRL[31:24]            | 8 bits, read 0, writes ignored   | ECO B threshold        |
-| bits             |                        |                                  |                        |
-+------------------+------------------------+----------------------------------+------------------------+
-| Spare flag bits  | Result word [63:49]    | 15 bits, driven 0                | ECO B flag (bit 49)    |
-+------------------+------------------------+----------------------------------+------------------------+
-| Setup slack      | Truncation stage R + 8 | At least 2 ns at the slow corner | ECO A rounding adder,  |
-|                  | (dice_project)         |                                  | about 1.5 ns for 18    |
-|                  |                        |                                  | bits                   |
-+------------------+------------------------+----------------------------------+------------------------+
-| Clock-leaf slots | Near dice_regs,        | Leaves capped at 6 of the kit's  | ECO B flops, and ECO A |
-|                  | dice_post, dice_out    | 8 sinks: at least 6 ctl_clk      | if it needs one        |
-|                  | and dice_project       | leaves near dice_regs and 8      |                        |
-|                  |                        | core_clk leaves near dice_post   |                        |
-|                  |                        | and dice_out, so 12 and 16 free  |                        |
-|                  |                        | slots for 8 and 12 flops         |                        |
-+------------------+------------------------+----------------------------------+------------------------+
-| Placement room   | Within 100 um of the   | Density capped at 60%, at least  | Both ECOs              |
-|                  | four modules above     | 10,000 um2 free at each site,    |                        |
-|                  |                        | twice what 300 instances of 15   |                        |
-|                  |                        | um2 need                         |                        |
-+------------------+------------------------+----------------------------------+------------------------+
++------------------+----------------------+------------------------------------+-------------------------+
+| Provision        | Where                | Size                               | For                     |
++==================+======================+====================================+=========================+
+| Spare control    | CTRL[31:24]          | 8 bits, read 0, writes ignored     | ECO B threshold         |
+| bits             |                      |                                    |                         |
++------------------+----------------------+------------------------------------+-------------------------+
+| Spare flag bits  | Result word [63:49]  | 15 bits, driven 0                  | ECO B flag (bit 49)     |
++------------------+----------------------+------------------------------------+-------------------------+
+| Setup slack      | Truncation stage R + | At least 2 ns at the slow corner   | ECO A rounding adder,   |
+|                  | 8 (dice_project)     |                                    | about 1.5 ns for 18     |
+|                  |                      |                                    | bits                    |
++------------------+----------------------+------------------------------------+-------------------------+
+| Clock-leaf slots | Near dice_regs,      | Leaves capped at 6 of the kit's 8  | ECO B flops, and ECO A  |
+|                  | dice_post, dice_out  | sinks: at least 6 ctl_clk leaves   | if it needs one         |
+|                  | and dice_project     | near dice_regs and 8 core_clk      |                         |
+|                  |                      | leaves near dice_post and          |                         |
+|                  |                      | dice_out, so 12 and 16 free slots  |                         |
+|                  |                      | for 8 and 12 flops                 |                         |
++------------------+----------------------+------------------------------------+-------------------------+
+| Placement room   | Within 100 um of the | Density capped at 60%, at least    | Both ECOs               |
+|                  | four modules above   | 10,000 um2 free at each site,      |                         |
+|                  |                      | twice what 300 instances of 15 um2 |                         |
+|                  |                      | need                               |                         |
++------------------+----------------------+------------------------------------+-------------------------+
 
 11 Budgets
 ==========
 
-The targets of the requirements stand against the plan of this document as follows. Every figure of
-the plan column is derived above, and none is measured yet.
+The targets of the requirements stand against the plan and the results so far as follows.
+Figures marked as measured come from the first synthesis or the workload run, the others are
+derived above.
 
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Item           | Target                      | Plan                        | Margin or note           |
-+================+=============================+=============================+==========================+
-| Cells          | About 30,000 (estimate),    | Six lanes                   | Counted at first         |
-|                | limit 60,000                |                             | synthesis, recorded in   |
-|                |                             |                             | the runs                 |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Fit rate       | 30 Mfits/s (27.65 needed)   | 30.0 Mfits/s, one pixel     | 8.5% over the need, no   |
-|                |                             | every 4 cycles              | bubble at strip          |
-|                |                             |                             | boundaries               |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Latency        | 22 cycles from sample read  | 20 cycles (L_port = 25)     | 2 cycles                 |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| core_clk       | 120 MHz, slow corner, 5%    | Multiply 7.5 to 7.8 ns      | Two-stage multiplier as  |
-|                | OCV, 0.25 ns                | (estimate) against 8.08 ns  | fallback, within the 2   |
-|                |                             |                             | spare cycles             |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| SRAM read      | Inside one core_clk cycle   | 0.85, 1.06 and 2.33 ns left | Capture flop at the pins |
-| paths          |                             | for S, K and C              |                          |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| ctl_clk        | 60 MHz, 0.50 ns, source     | Crossings 7.33 ns (setup)   | Hold across the window   |
-|                | latency 0 to 0.5 ns         |                             | at the fast corner       |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Port budgets   | 3.7, 3.3 and 8.3 ns outside | 4.38, 4.78 and 7.87 ns      | Flops at the pins        |
-|                |                             | inside                      |                          |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Utilization    | 48% starting, 1.6:1 die     | 3.348 mm2 core at 0.45 mm2  | Outline fixed with the   |
-|                |                             | logic                       | RTL                      |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| IR drop        | 3% per rail                 | About 7 mV against 32.4 mV  | Checked with the         |
-|                |                             | (estimate)                  | workload activity        |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| Scan           | 8 chains, shift at 25 MHz   | Chain 0 ctl_clk, chains 1   |                          |
-|                |                             | to 7 within 5%              |                          |
-+----------------+-----------------------------+-----------------------------+--------------------------+
-| ECOs           | At most 300 instances each  | Provisions of section 10    | ECO B about 20 flops     |
-+----------------+-----------------------------+-----------------------------+--------------------------+
++---------------+----------------------------+--------------------------------+--------------------------+
+| Item          | Target                     | Plan or result                 | Margin or note           |
++===============+============================+================================+==========================+
+| Cells         | About 30,000 (estimate),   | 24,341 including macros        | Six lanes                |
+|               | limit 60,000               | (measured)                     |                          |
++---------------+----------------------------+--------------------------------+--------------------------+
+| Fit rate      | 30 Mfits/s (27.65 needed)  | 30.001 Mfits/s (measured)      | 8.5% over the need, no   |
+|               |                            |                                | bubble at strip          |
+|               |                            |                                | boundaries               |
++---------------+----------------------------+--------------------------------+--------------------------+
+| Latency       | 22 cycles from sample read | 20 cycles, L_port = 25         | 2 cycles                 |
+|               |                            | (measured)                     |                          |
++---------------+----------------------------+--------------------------------+--------------------------+
+| core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | Not yet timed at         |
+|               | OCV, 0.25 ns               | registered partial products    | sign-off                 |
++---------------+----------------------------+--------------------------------+--------------------------+
+| SRAM read     | Inside one core_clk cycle  | 0.85, 1.06 and 2.33 ns left    | Flops at the pins, two   |
+| paths         |                            | for S, K and C                 | multiplexers (section    |
+|               |                            |                                | 5.2)                     |
++---------------+----------------------------+--------------------------------+--------------------------+
+| ctl_clk       | 60 MHz, 0.50 ns, source    | Crossings 7.33 ns (setup)      | Hold across the window   |
+|               | latency 0 to 0.5 ns        |                                | at the fast corner       |
++---------------+----------------------------+--------------------------------+--------------------------+
+| Port budgets  | 3.7, 3.3 and 8.3 ns        | 4.38, 4.78 and 7.87 ns inside  | Flops at the pins        |
+|               | outside                    |                                |                          |
++---------------+----------------------------+--------------------------------+--------------------------+
+| Utilization   | 48% starting, 1.6:1 die    | 0.342 mm2 logic (measured),    | Outline fixed by the     |
+|               |                            | 3.348 mm2 core at the 0.45 mm2 | floorplan step           |
+|               |                            | estimate                       |                          |
++---------------+----------------------------+--------------------------------+--------------------------+
+| IR drop       | 3% per rail                | About 7 mV against 32.4 mV     | Checked with the         |
+|               |                            | (estimate)                     | workload activity        |
++---------------+----------------------------+--------------------------------+--------------------------+
+| Scan          | 8 chains, shift at 25 MHz  | Chain 0 ctl_clk, chains 1 to 7 | Chains not inserted yet  |
+|               |                            | within 5%                      |                          |
++---------------+----------------------------+--------------------------------+--------------------------+
+| ECOs          | At most 300 instances each | Provisions of section 10       | ECO B about 20 flops     |
++---------------+----------------------------+--------------------------------+--------------------------+
 
 12 Verification
 ===============
 
+12.1 Model and vectors
+----------------------
+
 The reference model (model/dice_model.py) implements sections 2 and 3 from the input streams and
 the coefficient table to the result words. The generator model/gen_vectors.py writes the test
-vectors into tests/cases/. The self-checking testbench (tb/dice_tb.sv) reads them with
-$readmemh, and each of its runs is selected with +test=NAME.
+vectors into tests/cases/, and the self-checking testbench (tb/dice_tb.sv) reads them with
+$readmemh. Every vector file is plain hexadecimal, one entry a line, with the number of entries
+on the first line. Eight strips are generated, in the files below.
 
-Every vector file is plain hexadecimal, one entry a line, with the number of entries on the first
-line. Eight strips are generated.
++----------------------------+------------------+--------------------------------------------------------+
+| File                       | Entry            | Contents                                               |
++============================+==================+========================================================+
+| table_a.hex, table_b.hex   | 8 digits         | 2560 table words, class c word w at entry 10c + w.     |
+|                            |                  | Table B differs from table A in every class.           |
++----------------------------+------------------+--------------------------------------------------------+
+| strips.hex                 | 9 digits {tlast, | Eight well-formed strips of 1024 beats. Strip 0 holds  |
+|                            | tuser, tdata}    | full-scale taps (0x0000, 0x7FFF, 0x8000, 40000,        |
+|                            |                  | 0xFFFF) with extreme coefficients, strips 1 to 7       |
+|                            |                  | plausible iToF samples with defects, clipped and dark  |
+|                            |                  | pixels.                                                |
++----------------------------+------------------+--------------------------------------------------------+
+| classes.hex                | 5 digits {tlast, | The eight class rows.                                  |
+|                            | tdata}           |                                                        |
++----------------------------+------------------+--------------------------------------------------------+
+| expect_a.hex, expect_b.hex | 16 digits        | Result words with table A or B, CLIP_LEVEL 0xFFFF,     |
+|                            |                  | LC_SHIFT 3.                                            |
++----------------------------+------------------+--------------------------------------------------------+
+| expect_a_cfg2.hex          | 16 digits        | Table A, CLIP_LEVEL 0xF000, LC_SHIFT 1.                |
++----------------------------+------------------+--------------------------------------------------------+
+| bad_smp.hex, bad_cls.hex   | 9 and 5 digits   | Malformed streams: short subframe 1 row, long subframe |
+|                            |                  | 2 row, wrong tuser, short class row, short subframe 3  |
+|                            |                  | row, then two well-formed strips.                      |
++----------------------------+------------------+--------------------------------------------------------+
+| bad_expect.hex             | 16 digits        | Result words for the malformed streams, table A,       |
+|                            |                  | default configuration.                                 |
++----------------------------+------------------+--------------------------------------------------------+
 
-+----------------------------+--------------------+--------------------------------------------------+
-| File                       | Entry              | Contents                                         |
-+============================+====================+==================================================+
-| table_a.hex, table_b.hex   | 8 digits           | 2560 table words, class c word w at entry 10c +  |
-|                            |                    | w. Table B differs from table A in every class.  |
-+----------------------------+--------------------+--------------------------------------------------+
-| strips.hex                 | 9 digits {tlast,   | Eight well-formed strips of 1024 beats. Strip 0  |
-|                            | tuser, tdata}      | holds full-scale taps (0x0000, 0x7FFF, 0x8000,   |
-|                            |                    | 40000, 0xFFFF) with extreme coefficients, strips |
-|                            |                    | 1 to 7 plausible iToF samples with defects,      |
-|                            |                    | clipped and dark pixels.                         |
-+----------------------------+--------------------+--------------------------------------------------+
-| classes.hex                | 5 digits {tlast,   | The eight class rows.                            |
-|                            | tdata}             |                                                  |
-+----------------------------+--------------------+--------------------------------------------------+
-| expect_a.hex, expect_b.hex | 16 digits          | Result words with table A or B, CLIP_LEVEL       |
-|                            |                    | 0xFFFF, LC_SHIFT 3.                              |
-+----------------------------+--------------------+--------------------------------------------------+
-| expect_a_cfg2.hex          | 16 digits          | Table A, CLIP_LEVEL 0xF000, LC_SHIFT 1.          |
-+----------------------------+--------------------+--------------------------------------------------+
-| bad_smp.hex, bad_cls.hex   | 9 and 5 digits     | Malformed streams: short subframe 1 row, long    |
-|                            |                    | subframe 2 row, wrong tuser, short class row,    |
-|                            |                    | short subframe 3 row, then two well-formed       |
-|                            |                    | strips.                                          |
-+----------------------------+--------------------+--------------------------------------------------+
-| bad_expect.hex             | 16 digits          | Result words for the malformed streams, table A, |
-|                            |                    | default configuration.                           |
-+----------------------------+--------------------+--------------------------------------------------+
+12.2 Runs
+---------
 
-The testbench runs are the following.
+The testbench has 11 runs, each selected with +test=NAME. In every run it checks each result
+word, tuser and tlast in order against the expected words, that a stalled result beat is held,
+that the spare result bits are 0, that both treadys and tvalid are low in a core reset, that
+every AXI4-Lite response answers a request with OKAY or SLVERR and is held until taken, and that
+the AXI4-Lite readys and valids are low in a control reset. The runs add these checks.
 
-+--------------------+----------------------------------------------------------------------------+
-| Run                | Checks                                                                     |
-+====================+============================================================================+
-| +test=workload     | Gap-free strips with tready high against the model. Prints fit_rate_mfits  |
-|                    | and latency_cycles and gives the activity for power.                       |
-+--------------------+----------------------------------------------------------------------------+
-| +test=random       | Random gaps on both input streams (inside subframe 3 rows too), class      |
-|                    | stream held back or ahead, random result backpressure.                     |
-+--------------------+----------------------------------------------------------------------------+
-| +test=table        | Table reads and writes while streaming (SLVERR, results unchanged) and     |
-|                    | while idle (new table in use), ENABLE written together with a table        |
-|                    | access, table read-back.                                                   |
-+--------------------+----------------------------------------------------------------------------+
-| +test=reset_core   | core_rst_n alone in mid-traffic and in every cycle of a table access,      |
-|                    | lengths from the minimum upward, table read back, restart after the reset. |
-+--------------------+----------------------------------------------------------------------------+
-| +test=reset_ctl    | ctl_rst_n alone in mid-traffic and in every cycle of a table access, table |
-|                    | read back, an access in the first cycle after the reset ends.              |
-+--------------------+----------------------------------------------------------------------------+
-| +test=reset_xfer   | Both resets, alone and together, at the minimum length, from a random      |
-|                    | state, in each cycle of a transfer between the clocks.                     |
-+--------------------+----------------------------------------------------------------------------+
-| +test=malformed    | The malformed streams against bad_expect.hex and the error bits.           |
-+--------------------+----------------------------------------------------------------------------+
-| +test=fullscale    | Strip 0 with full-scale taps and extreme coefficients against the model.   |
-+--------------------+----------------------------------------------------------------------------+
++----------------------------+---------------------------------------------------------------------------+
+| Run                        | Checks                                                                    |
++============================+===========================================================================+
+| +test=workload             | Eight gap-free strips with table A and tready high. One result every 4    |
+|                            | cycles from strip 1, fit_rate_mfits at least 30.0, latency_cycles at most |
+|                            | 22, final STRIP_COUNT, ERROR and STATUS.                                  |
++----------------------------+---------------------------------------------------------------------------+
+| +test=random +seed=1,      | Random gaps and pauses on both streams, a late class stream, random       |
+| +test=random +seed=2       | backpressure and stalls, random AXI4-Lite timing, then gap-free input     |
+|                            | behind heavy backpressure. STRIP_COUNT and STATUS polled throughout.      |
++----------------------------+---------------------------------------------------------------------------+
+| +test=table                | Table accesses refused while streaming (SLVERR, TABLE_BUSY), a pass with  |
+|                            | the second configuration, table B loaded with partial strobes and read    |
+|                            | back, register corner cases, table reads one ctl cycle ahead of, beside   |
+|                            | and behind a write of ENABLE = 1, table writes before and after one.      |
++----------------------------+---------------------------------------------------------------------------+
+| +test=config               | 16 strips with 16 CLIP_LEVEL values and every LC_SHIFT, against words     |
+|                            | derived from expect_a.hex, which must also give expect_a_cfg2.hex.        |
++----------------------------+---------------------------------------------------------------------------+
+| +test=reset_core           | Ten core resets of 8 to 200 cycles in mid-traffic. In the long ones       |
+|                            | STATUS, CTRL, ERROR and STRIP_COUNT, a lost ENABLE write, SLVERR table    |
+|                            | accesses and a W1C of CORE_RESET without effect. After each, an access in |
+|                            | the first ctl cycle, table kept, treadys low until ENABLE, restart at a   |
+|                            | strip start.                                                              |
++----------------------------+---------------------------------------------------------------------------+
+| +test=reset_ctl            | Six control resets of 4 to 8 ctl cycles in mid-traffic with a read in     |
+|                            | flight. treadys low within 4 ctl cycles, register reset values,           |
+|                            | STRIP_COUNT kept, issued pixels delivered, an access in the first ctl     |
+|                            | cycle, resumption after ENABLE.                                           |
++----------------------------+---------------------------------------------------------------------------+
+| +test=reset_xfer           | Core, control and both resets of minimum length, starting at every core   |
+|                            | cycle from 14 before a table write or read to 2 after its end. A write is |
+|                            | done whole or not at all and only OKAY if done, a read returns the stored |
+|                            | word or SLVERR with 0. Table checked afterwards.                          |
++----------------------------+---------------------------------------------------------------------------+
+| +test=malformed            | The malformed streams strip by strip and in one go with gaps and          |
+|                            | backpressure, against bad_expect.hex and the ERROR bits. Nine further     |
+|                            | strips built by the bench (long class and subframe 3 rows, rows of length |
+|                            | 1 and 255, short rows in both streams, tuser[2] on a wrong beat).         |
+|                            | Well-formed strips afterwards.                                            |
++----------------------------+---------------------------------------------------------------------------+
+| +test=fullscale            | Reset values of every register, writes to read-only registers, address    |
+|                            | bits [1:0] ignored, then strip 0 against the model.                       |
++----------------------------+---------------------------------------------------------------------------+
+| +test=pause                | Streams refused before ENABLE, ENABLE cleared in mid-strip (treadys,      |
+|                            | results, STATUS, table access while paused), results held back until both |
+|                            | inputs stop, quick ENABLE toggles.                                        |
++----------------------------+---------------------------------------------------------------------------+
+
+12.3 Coverage and known weaknesses
+----------------------------------
+
+Over the 11 runs the sign-off tool measures 99.2% line and 96.9% branch coverage of the RTL. Its
+mutation check catches 26 of 30 mutants over all modules (26 required) and 17 of 20 in control
+logic (14 required).
+
+The surviving mutants show where the bench is blind. None of them is visible at the ports under
+the bench's conditions:
+
+- A CORDIC bit stuck at 0 that matters only when the amplitude is already clamped.
+- The skid register's clock gate fed with the inverted clock, which zero-delay simulation
+  cannot tell apart.
+- The scan-mode multiplexer of a reset synchronizer, since scan_mode is held at 0 in every
+  run.
+- !table_hold stuck at 1 in the issue condition. ENABLE cannot become 1 while a table access is
+  granted, because the slave serves one transaction at a time.
+- The armed flop of the ingest never reset. In the bench the control domain has always cleared
+  ENABLE before the core leaves reset.
+- The credit_return flop never reset. It takes its reset value anyway at the clock edges inside
+  the reset.
+- The core-reset test in the TABLE_ARM state of dice_regs removed. The SLVERR answer then comes
+  one cycle later, and no response latency is specified.
