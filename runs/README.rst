@@ -1,0 +1,56 @@
+======================
+Vegreville-DICE runs
+======================
+
+1 Runs table
+============
+
+Each row is one run of the flow that decided something. Setup figures are at the slow corner
+(1.08 V, 125 C) in functional mode with 5% OCV, hold figures at the fast corner. Before the clock
+tree the clocks are ideal, so hold is not yet repaired and is shown for reference only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - 01
+     - 2b3c4fa
+     - global placement
+     - -0.391
+     - -4.12
+     - -0.473 (ideal clocks)
+     - 0
+     - not run
+     - 430,769
+     - `Run 01 <run01-place.rst>`_
+
+2 Own checks
+============
+
+The project's own checks were each seen to fail once on a bad input before they were trusted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``scripts/xcheck.sh`` (four-state reset check)
+     - the synthesized netlist before the result port's tuser and tlast were reset
+     - failed: tuser and tlast unknown for 56 cycles after reset; the RTL was fixed
+   * - ``flow/place_check.tcl`` (legal macros, supplies)
+     - the placed database of run 01 before ``flow/connect.tcl`` was added
+     - failed: 5,916 open supply pins on repair buffers; the flow was fixed
+   * - ``scripts/check_floorplan.py``
+     - a macro flipped away from its channel, a scan port moved to the south edge, a 1.5 aspect,
+       a cut scan chain, an unreadable database
+     - failed in each case (exit 1, or 2 when the input could not be read)
