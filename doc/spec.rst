@@ -95,6 +95,13 @@ In each of the four cycles of a pixel the six lanes compute the six products of 
 The first synthesis gave 24,341 cells including the 10 macros (24,331 standard cells) and
 0.342 mm2 of standard-cell area, against the estimate of 30,000 cells and 0.45 mm2.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at the commit named in the README. From then on, an RTL change needs a reason
+from a report, a review finding or a failing test. The outline is fixed at the figures of
+section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and no longer follows synthesis.
+
 2 Arithmetic
 ============
 
@@ -640,118 +647,168 @@ to 0. The flow drives them once the chains are inserted.
 
 The die is a 1.6:1 rectangle, wider than tall. Its core is sized for 48% starting utilization,
 defined as the synthesized standard-cell area (without scan, clock-tree, repair or ABC buffers)
-plus the macro area, over the core area, measured on the floorplan database::
+plus the macro area, over the core area, measured on the synthesized netlist::
 
     core area = (1.157 mm2 + logic area) / 0.48
 
-The core is inset 20 um from the die edge on every side. With the estimate of 0.45 mm2 of logic
-the core area is 3.348 mm2, the die 2.366 x 1.479 mm and the core 2.326 x 1.439 mm. The
-figures of this section are computed from that estimate. The floorplan step computes the
-outline from the synthesized netlist, and the outline is then frozen with the RTL.
+The core is inset from the die edge by 32 sites (15.36 um) on the west and east sides and by 4
+rows (15.12 um) on the south and north sides, so that it lies on the cell grid. The floorplan
+step finds the die of aspect 1.6 whose core holds the core area, rounds the core height to whole
+rows and its width to whole sites, and adds the margins. The built outline is given below.
+
++-------------------------------------+----------------------------------------------------------+
+| Item                                | Value                                                    |
++=====================================+==========================================================+
+| Standard cells, synthesized,        | 330,426 um2                                              |
+| without ABC buffers                 |                                                          |
++-------------------------------------+----------------------------------------------------------+
+| Macros                              | 1,156,985 um2                                            |
++-------------------------------------+----------------------------------------------------------+
+| Core area at 48%                    | 3,098,773 um2                                            |
++-------------------------------------+----------------------------------------------------------+
+| Core                                | 2237.28 x 1387.26 um (4661 sites, 367 rows), from        |
+|                                     | (15.36, 15.12) to (2252.64, 1402.38) um, 3,103,689 um2   |
++-------------------------------------+----------------------------------------------------------+
+| Die                                 | 2268.00 x 1417.50 um, aspect 1.600, 3,214,890 um2        |
++-------------------------------------+----------------------------------------------------------+
+| Starting utilization                | 47.92%                                                   |
++-------------------------------------+----------------------------------------------------------+
+
+The rounding leaves the utilization 0.08 points under 48%. The floorplan check accepts the
+utilization within 1 point of 48% and the aspect within 0.5% of 1.6. The outline is frozen with
+the RTL (section 1.4).
 
 8.2 Macros and channels
 -----------------------
 
 Data flows west to east. Every macro brings its signal pins out on its bottom long edge on
 Metal2, and its supply pins are Metal4 stripes over its full height. The macros therefore keep
-their long edges horizontal and stand in facing pairs: the lower macro of a pair is mirrored
-(MX) so that its pins face up, the upper one is in R0 with its pins facing down, and the channel
-between them holds the registers at the pins. Pairs stand back to back with a 10 um gap that is
-kept free of cells.
+their long edges horizontal and stand in facing pairs. The lower macro of a pair is mirrored (MX)
+so that its pins face up, the upper one is in R0 with its pins facing down, and the channel
+between them holds the registers at the pins. Pairs stand back to back 12 um apart, a gap that
+the halos of the two macros fill.
 
-The columns are placed against the south edge of the core, in this order from south to north.
+Each column is centred vertically in the core. The macros stand as follows.
 
-+------------------------+--------------------+----------------------------------------------------------+
-| Column                 | x range (estimate) | South to north                                           |
-+========================+====================+==========================================================+
-| S column (west)        | 65 to 750 um       | S0 (MX), channel SA, S1 (R0), gap, S2 (MX), channel SB,  |
-|                        |                    | S3 (R0). Height 1002 um.                                 |
-+------------------------+--------------------+----------------------------------------------------------+
-| C column (centre-east) | 1332 to 2116 um    | C0 (MX), channel CA, C1 (R0), gap, C2 (MX), channel CB,  |
-|                        |                    | C3 (R0), gap, C4 (MX), channel CK, K (R0) at the west    |
-|                        |                    | end. Height 1030 um.                                     |
-+------------------------+--------------------+----------------------------------------------------------+
++------------------------+-----------------+----------------------------------------------------+
+| Column                 | x range         | South to north                                     |
++========================+=================+====================================================+
+| S column (west)        | 61 to 747 um    | S0 (MX), channel, S1 (R0), gap, S2 (MX), channel,  |
+|                        |                 | S3 (R0). y 142 to 1275 um, height 1133 um.         |
++------------------------+-----------------+----------------------------------------------------+
+| C column (centre-east) | 1261 to 2046 um | C0 (MX), channel, C1 (R0), gap, C2 (MX), channel,  |
+|                        |                 | K (R0) at the west end, gap, C3 (MX), channel, C4  |
+|                        |                 | (R0). y 107 to 1311 um, height 1204 um.            |
++------------------------+-----------------+----------------------------------------------------+
 
-A channel is as wide as the larger of two needs, plus a 5 um pin-access halo on each macro edge,
-rounded up to whole rows of 3.78 um:
+K is paired with C2 in the middle of the column, so that the class register fed by K's read data
+lies close to every C address pin. K is 402.61 um long against C2's 784.48 um, which leaves a
+pocket east of K (x 1664 to 2046 um) open to logic.
 
-- Cells: the channel's flops (sg13g2_sdfrbpq_1, 63.5 um2) and tie cells (one per eight tied
-  pins, 7.3 um2) at 50% density along the channel's length.
-- Tracks: the nets that run along the channel to pins spread over its length, on Metal3 at a
-  0.42 um pitch with half of the tracks usable.
+The columns are placed by the widths of the strips beside them. The west strip is 46.0 um wide,
+the 40 um floor for dice_ingest plus a 6 um halo. The east strip holds dice_cordic, dice_post and
+dice_out at half density over the core height, which with the halo gives 206.9 um. The centre
+between the columns takes the remaining 514.4 um. Flat synthesis keeps only the names of
+registers, so the logic of a unit is taken as its register area times the design's ratio of
+logic to register area.
 
-The capture outputs leave the channels upward to Metal5 and run over the macros to the lanes, so
-they do not count against the Metal3 tracks. The five channels are sized as follows.
+A channel is as high as the larger of two needs, plus a 6 um halo on each macro edge, rounded up
+to whole rows of 3.78 um. Both needs are counted over the signal nets of the two macros, leaving
+out the clocks and the pins tied to a constant.
 
-+-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
-| Channel         | Used  | Flops           | Cells    | Nets along        | Tracks  | Width             |
-|                 | pins  |                 | need     |                   | need    |                   |
-+=================+=======+=================+==========+===================+=========+===================+
-| SA, SB (S pair) | 180   | 64 capture      | 13.2 um  | 53 (write 43,     | 44.5 um | 56.7 um (15 rows) |
-|                 |       |                 |          | read 10)          |         |                   |
-+-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
-| CA, CB (C pair) | 414   | 128 capture     | 21.4 um  | 52 (address 8,    | 43.7 um | 56.7 um (15 rows) |
-|                 |       |                 |          | enables 4, data   |         |                   |
-|                 |       |                 |          | 32, mask 8)       |         |                   |
-+-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
-| CK (C4 and K)   | 265   | 64 capture, 9   | 12.5 um  | 86 (C4 50, K 36)  | 72.2 um | 83.2 um (22 rows) |
-|                 |       | class and       |          |                   |         |                   |
-|                 |       | defect          |          |                   |         |                   |
-+-----------------+-------+-----------------+----------+-------------------+---------+-------------------+
+- Cells: the registers on these nets at 50% density along the upper macro, with their area
+  counted twice to leave room for the logic that drives them.
+- Tracks: every net leaves the channel on a horizontal track of Metal3, or of Metal5 over the
+  macros, at a 0.42 um pitch. Only 35% of the tracks of each layer are counted for the macros'
+  nets, because the channels also carry traffic between the strips. A net then takes
+  0.42 / (2 x 0.35) = 0.6 um of channel height.
 
-Metal2 and Metal4 are blocked over the macros and Metal5 runs east to west, so nets between
-channels of one column, such as the class register outputs to the C address pins, run beside the
-column's west end. The S write registers sit in the ingest at the west ends of channels SA and
-SB, and the S and K read address registers in the fetch logic at their east ends.
+The first sizing counted half of the tracks, and the top coefficient channel (C3/C4) then
+overflowed by 118 at global routing. The channels are sized as follows. Tracks set the height of
+every channel.
+
++---------------+------+------------------+-------------+-------------+----------------------+
+| Pair          | Nets | Registers        | Cells need  | Tracks need | Height               |
++===============+======+==================+=============+=============+======================+
+| S0/S1, S2/S3  | 181  | 117 (7,430 um2)  | 43.4 um     | 108.6 um    | 121.0 um (32 rows)   |
++---------------+------+------------------+-------------+-------------+----------------------+
+| C0/C1         | 180  | 179 (11,367 um2) | 58.0 um     | 108.0 um    | 121.0 um (32 rows)   |
++---------------+------+------------------+-------------+-------------+----------------------+
+| C2/K          | 183  | 160 (10,161 um2) | 101.0 um    | 109.8 um    | 124.7 um (33 rows)   |
++---------------+------+------------------+-------------+-------------+----------------------+
+| C3/C4         | 180  | 163 (10,351 um2) | 52.8 um     | 108.0 um    | 121.0 um (32 rows)   |
++---------------+------+------------------+-------------+-------------+----------------------+
+
+The cells of C2/K are spread along K, the shorter upper macro, which is why their need is the
+largest.
+
+Every macro has a 6 um halo and a hard placement blockage over the macro and its halo, so that
+no cell sits on a pin's escape and the rows beside the macro are cut. Soft blockages 20 um long
+cover both mouths of every channel, at the column's west edge and at the east end of the longer
+macro, to keep general logic out of the way of the buses entering the channel. The rest of each
+channel is open to logic.
+
+The 433 registers that take a macro's read data straight on their D input are placed before
+global placement, each in the channel row nearest its macro pin that has room, and locked. They
+are released before resizing so that they can be sized and legalized.
+
+The macros obstruct Metal1 to Metal4, so Metal5 is the only signal layer that crosses them.
 
 8.3 Regions
 -----------
 
-The logic is placed in the following regions (x ranges at the estimated outline).
+The flow sets no placement regions. Placement puts the logic in the regions below, given with
+the x ranges of the built floorplan.
 
 +------------------+--------------------------+----------------------------------------------------------+
 | Region           | Extent                   | Contents                                                 |
 +==================+==========================+==========================================================+
-| West edge strip  | x 0 to 60 um             | Stream input registers, tready registers, ingest, S      |
-|                  |                          | write registers.                                         |
+| West strip       | x 15 to 61 um            | Most of the sample input registers, beside the west      |
+|                  |                          | pins.                                                    |
 +------------------+--------------------------+----------------------------------------------------------+
-| West             | S column and its         | S capture registers.                                     |
-|                  | channels                 |                                                          |
+| West             | x 61 to 747 um, S column | S capture registers, S write address and enable          |
+|                  | and its channels         | registers, the rest of the sample input registers.       |
 +------------------+--------------------------+----------------------------------------------------------+
-| Centre           | x 755 to 1327 um         | dice_fetch, operand registers, six lanes, pair sums      |
-|                  |                          | (dice_project). The most wire-heavy region.              |
+| Centre           | x 747 to 1261 um         | Six lanes, half of dice_project, the row and buffer      |
+|                  |                          | state of dice_ingest, issue and side-band registers of   |
+|                  |                          | dice_fetch, configuration and table registers of         |
+|                  |                          | dice_regs. The most wire-heavy region.                   |
 +------------------+--------------------------+----------------------------------------------------------+
-| Centre-east      | C column and its         | C and K capture registers, class register.               |
-|                  | channels                 |                                                          |
+| Centre-east      | x 1261 to 2046 um, C     | C and K capture registers and the table read-data        |
+|                  | column and its channels  | register. The pocket east of K and the C2/K and C3/C4    |
+|                  |                          | channels also hold the other half of dice_project, most  |
+|                  |                          | of dice_post and about two thirds of dice_cordic.        |
 +------------------+--------------------------+----------------------------------------------------------+
-| East             | x 2126 to 2326 um        | dice_cordic, dice_post, dice_out, result output          |
-|                  |                          | registers at the east pins.                              |
+| East             | x 2046 to 2253 um        | dice_out with the result output registers at the east    |
+|                  |                          | pins, the rest of dice_cordic and dice_post.             |
 +------------------+--------------------------+----------------------------------------------------------+
-| North strip      | above both columns, 400  | dice_regs under the AXI4-Lite pins, the reset            |
-|                  | um or more               | synchronizers near the reset pins.                       |
+| North strip      | above the columns, y     | AXI4-Lite registers of dice_regs under their pins, the   |
+|                  | 1281 um (S) and 1317 um  | reset synchronizers near the reset pins.                 |
+|                  | (C) to 1402 um           |                                                          |
 +------------------+--------------------------+----------------------------------------------------------+
 
 8.4 Pins and layers
 -------------------
 
-Pins are placed by interface on the edges below. Pins on the west and east edges are on Metal3,
-those on the north edge on Metal4.
+Pins are placed by interface on the edges below, each bus in bit order, on the routing tracks and
+evenly spread. The west and east pins take the middle 60% of their edges, the north pins the
+middle 80%.
 
-+--------+------------------------------------------------------------------------------+--------+
-| Edge   | Pins                                                                         | Count  |
-+========+==============================================================================+========+
-| West   | s_axis_smp (38), s_axis_cls (19)                                             | 57     |
-+--------+------------------------------------------------------------------------------+--------+
-| East   | m_axis_res                                                                   | 68     |
-+--------+------------------------------------------------------------------------------+--------+
-| North  | AXI4-Lite (114), core_clk, ctl_clk, core_rst_n, ctl_rst_n, scan_mode,        | 136    |
-|        | scan_en, scan_in[7:0], scan_out[7:0]                                         |        |
-+--------+------------------------------------------------------------------------------+--------+
++--------+--------+----------+------------------------------------------------------------+-------+
+| Edge   | Layer  | Pitch    | Pins, south to north or west to east                       | Count |
++========+========+==========+============================================================+=======+
+| West   | Metal3 | 14.70 um | s_axis_cls (19), s_axis_smp (38)                           | 57    |
++--------+--------+----------+------------------------------------------------------------+-------+
+| East   | Metal3 | 12.18 um | m_axis_res                                                 | 68    |
++--------+--------+----------+------------------------------------------------------------+-------+
+| North  | Metal2 | 12.96 um | Scan chains 1 to 3, AXI4-Lite write (60), core_clk,        | 136   |
+|        |        |          | core_rst_n, scan_mode, scan_en, scan chain 0, ctl_rst_n,   |       |
+|        |        |          | ctl_clk, AXI4-Lite read (54), scan chains 4 to 7           |       |
++--------+--------+----------+------------------------------------------------------------+-------+
 
-Signals use Metal1 to Metal5 (Metal2 and Metal4 vertical, Metal1, Metal3 and Metal5
-horizontal). The 128-bit sample gather and the 320-bit coefficient word reach the lanes through
-the channels and over the macros on Metal5. TopMetal1 carries the power grid, and TopMetal2 is
-left to the chip.
+Signals are routed on Metal2 to Metal5 (Metal2 and Metal4 vertical, Metal3 and Metal5
+horizontal), and Metal1 is used inside the cells and for the rails. TopMetal1 carries the power
+grid, and TopMetal2 is left to the chip.
 
 With the port budgets of the interface document, section 1, the stream ports leave 8.333 - 3.7 -
 0.25 = 4.38 ns inside the block, the result ports 8.333 - 3.3 - 0.25 = 4.78 ns and the
