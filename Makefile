@@ -11,6 +11,8 @@ RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/dice/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/dice/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/ihp-sg13g2/dice/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
@@ -31,6 +33,13 @@ INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pd
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/scan_chains.tcl flow/report.tcl \
                    flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_tree.tcl \
+                   flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
+                   constraints/func.sdc flow/config.mk
+INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/slack.tcl \
+                   flow/config.mk
+INPUTS_final     = $(RESULTS)/5_route.odb flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
+                   flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -39,15 +48,24 @@ $(BUILD)/%.hash: FORCE
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.done
 $(BUILD)/place.hash: $(BUILD)/floorplan.done
+$(BUILD)/cts.hash: $(BUILD)/place.done
+$(BUILD)/route.hash: $(BUILD)/cts.done
+$(BUILD)/final.hash: $(BUILD)/route.done
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place check-floorplan check-place early xcheck model-test bench test clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-place early xcheck model-test bench \
+        scan-shift signoff test clean FORCE
+
+all: final
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
+cts: $(BUILD)/cts.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
 
 $(BUILD)/synth.done: $(BUILD)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -71,6 +89,43 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 	  DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=place RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 	  RUN_LOG_NAME_STEM=report_place run
 	cp $(ORFS_WORK)/logs/ihp-sg13g2/dice/base/report_place.log $(REPORTS)/place.log
+	grep -h '^Scan chain' $(ORFS_LOGS)/3_3_place_gp.log > $(REPORTS)/scan_chains.rpt
+	touch $@
+
+# Clock tree with timing repair, then its timing on placement parasitics and
+# the free leaf slots.
+$(BUILD)/cts.done: $(BUILD)/cts.hash
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(RESULTS)/
+	QT_QPA_PLATFORM=offscreen $(ORFS) DICE_ODB=$(CURDIR)/$(RESULTS)/4_cts.odb \
+	  DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=cts RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
+	  RUN_LOG_NAME_STEM=report_cts run
+	cp $(ORFS_LOGS)/report_cts.log $(REPORTS)/cts.log
+	DICE_ROOT=$(CURDIR) DICE_ODB=$(RESULTS)/4_cts.odb DICE_REPORTS=$(REPORTS) \
+	  openroad -exit -no_init flow/clock_leaves.tcl
+	touch $@
+
+# Global route with repair and antenna diodes, detailed route, fill.
+$(BUILD)/route.done: $(BUILD)/route.hash
+	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(RESULTS)/
+	cp $(ORFS_REPORTS)/dice_grt_slack.rpt $(REPORTS)/grt.slack.rpt
+	cp $(ORFS_REPORTS)/congestion.rpt $(REPORTS)/grt.congestion.rpt
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(REPORTS)/route_drc.rpt
+	cp $(ORFS_REPORTS)/drt_antennas.log $(REPORTS)/route_antennas.log
+	touch $@
+
+# Final database, extraction and GDS, then timing on the extracted
+# parasitics at both corners and the free leaf slots.
+$(BUILD)/final.done: $(BUILD)/final.hash
+	$(ORFS) do-finish do-gds
+	cp $(addprefix $(ORFS_RESULTS)/6_final.,odb sdc gds v def spef) $(RESULTS)/
+	QT_QPA_PLATFORM=offscreen $(ORFS) DICE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
+	  DICE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=final \
+	  RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=report_final run
+	cp $(ORFS_LOGS)/report_final.log $(REPORTS)/final.log
+	DICE_ROOT=$(CURDIR) DICE_ODB=$(RESULTS)/6_final.odb DICE_REPORTS=$(REPORTS) \
+	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -95,6 +150,20 @@ model-test:
 # Function checks of the sign-off tool on the RTL and testbench
 bench:
 	signoff run signoff/dice.toml --only lock,design,bench,coverage,mutants
+
+# Scan chains flushed through the final netlist in shift mode
+scan-shift: $(BUILD)/final.done
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
+	  --work $(BUILD)/scan_shift
+
+# ----------------------------------------------------------------------------
+# Sign-off: the project's own checks on the final layout, then every check
+# of the sign-off tool
+# ----------------------------------------------------------------------------
+signoff: $(BUILD)/final.done scan-shift
+	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl
+	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check
+	signoff run signoff/dice.toml -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement

@@ -88,3 +88,31 @@ export POST_DETAIL_PLACE_TCL  = $(DICE_ROOT)/flow/connect.tcl
 export CTS_CLUSTER_SIZE     = 6
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
+
+# The SRAM clock pins leave the net for the tree builder and join register
+# leaves after it. Timing is repaired in POST_CTS_TCL, once the constraints
+# have been read again with the tree built. The flow unsets SDC_FILE before
+# this step, so the constraints travel under a name of their own.
+export PRE_CTS_TCL            = $(DICE_ROOT)/flow/clock_macros.tcl
+export POST_CTS_TCL           = $(DICE_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DICE_SDC               = $(DICE_ROOT)/flow/dice.sdc
+
+# Repair at both corners, with hold margin for the extraction to come.
+export HOLD_SLACK_MARGIN = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(DICE_ROOT)/flow/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DICE_ROOT)/flow/post_grt.tcl
+
+# Plain fill only: the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# Supply drop is judged at sign-off, against the chip's feed points.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -18,16 +18,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Metal1 rails feed up to TopMetal1 straps, which carry the block's supply
-# pins. TopMetal2 is the chip's. Metal5 straps of the core grid would stop the
-# via stacks of the rails they cross, so Metal5 carries supply over the macros
-# only.
+# Metal1 rails rise by via stacks to the TopMetal1 straps, which carry the
+# block's supply pins. TopMetal2 is the chip's.
+#
+# The Metal5 straps run parallel to the rails, so each one lies midway
+# between two rails (1.89 um from either) and joins only TopMetal1. Over a
+# rail it would stop that rail's via stacks. They stay under 1.4 um wide,
+# since the two-cut rule of wider Metal5 also cost the neighbouring rails
+# their stacks (PDN-0179).
+#
+# Each TopMetal1 pair stands 12.2 um apart, so that both nets cross the
+# narrow west strip beside the sample buffers.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe -grid core -layer Metal5    -width 1.20 -pitch 75.60 -offset 1.29 -spacing 2.58
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 8.00 -spacing 10.00
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # SRAM grid

@@ -1,24 +1,46 @@
 # ============================================================================
 # report.tcl
-# Timing, congestion and picture of a placed database
+# Timing, congestion and picture of a flow stage
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DICE_ROOT)/flow/slack.tcl
 read_db $::env(DICE_ODB)
-read_sdc $::env(DICE_ROOT)/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set stage  $::env(DICE_STAGE)
 set folder $::env(DICE_REPORTS)
 file mkdir $folder
 
 # ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# The placement estimate until the layout is routed, then the final
+# extraction at both corners. They are loaded again after the constraints,
+# whose port loads would otherwise be timed wrongly, and before them, so that
+# the mean clock arrival of the port budgets sees them.
+proc load_parasitics {} {
+  if {[info exists ::env(DICE_SPEF)]} {
+    foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_SPEF) }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+load_parasitics
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+read_sdc $::env(DICE_ROOT)/constraints/func.sdc
+load_parasitics
+
+# ----------------------------------------------------------------------------
 # Timing, functional mode
 # ----------------------------------------------------------------------------
 set report $folder/$stage.rpt
 check_setup -verbose > $report
+set out [open $report a]
+puts $out "\nSlack by corner (ns)\n[corner_slack]\n"
+close $out
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
@@ -31,11 +53,95 @@ report_checks -path_delay min -corner fast -group_path_count 2 -digits 3 >> $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+# Cells count without fill, macros apart, utilization over the core.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_count 0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set out [open $report a]
+puts $out [format "Cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
+             $cell_count $cell_area $macro_area $core_area \
+             [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $out
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+if {$stage ne "place"} {
+  set out [open $report a]
+  foreach clock {core_clk ctl_clk} {
+    puts $out [format "Mean clock arrival %s: slow %.3f ns, fast %.3f ns" $clock \
+                 [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+  }
+  close $out
+  report_clock_skew -digits 3 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# Each macro clock pin's latest rising arrival against that of the registers
+# which capture the macro's read data.
+proc rise_arrival {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [sta::time_sta_ui $latest]
+}
+
+if {$stage ne "place"} {
+  set out [open $report a]
+  puts $out "\nSRAM clock arrival at the slow corner (ns)"
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set captures {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+          lappend captures [rise_arrival [$inst getName]/CLK]
+        }
+      }
+    }
+    set capture_mean [expr {[llength $captures] ? [tcl::mathop::+ {*}$captures] / [llength $captures] : 0.0}]
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      puts $out [format "  %-28s %-6s %6.3f   capture registers %6.3f (%d)" [$macro getName] \
+                   [[$iterm getMTerm] getName] [rise_arrival [$macro getName]/[[$iterm getMTerm] getName]] \
+                   $capture_mean [llength $captures]]
+    }
+  }
+  close $out
+}
+
+# ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $folder/$stage.congestion.rpt \
-  -verbose
+if {$stage eq "place"} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_report_file $folder/$stage.congestion.rpt \
+    -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -1,0 +1,63 @@
+# ============================================================================
+# pre_route.tcl
+# Layer capacities and SRAM pin diodes before global routing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Layer capacities
+# ----------------------------------------------------------------------------
+# Metal2 carries most pin access, so the detailed router gets more room
+# there than the placer's flat 0.3 gave it. Set here, so that placement keeps
+# its own figure. With 0.5 on Metal3 and 0.15 on Metal5, a few GCells at
+# the east end of the class buffer's channel overflowed by one track.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# ----------------------------------------------------------------------------
+# SRAM pin diodes
+# ----------------------------------------------------------------------------
+# The SRAMs' LEFs state no antenna areas, so check_antennas passes nets
+# across a macro edge that can break the rule in silicon. A diode goes beside
+# every macro input that a cell drives and beside every gate that a macro
+# output drives. Tie cells stand beside their pins, and the clock pins sit on
+# nearby leaves, so those nets get none.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set placed 0
+
+proc place_diode {iterm} {
+  upvar block block diode diode placed placed
+  set box  [$iterm getBBox]
+  set inst [odb::dbInst_create $block $diode "macro_diode_$placed"]
+  [$inst findITerm A] connect [$iterm getNet]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  incr placed
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[$iterm isInputSignal]} {
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {!$tied} { place_diode $iterm }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} { place_diode $other }
+      }
+    }
+  }
+}
+puts "Placed $placed diodes at SRAM pins"
+
+global_connect
+detailed_placement
+check_placement -verbose
