@@ -49,11 +49,15 @@ Closed:
 - the four-state reset check on the synthesized netlist
 
 Open:
-- clock tree, routing, GDS and the full sign-off run (the design is not signed off)
-- setup repair of the placed design (WNS -0.391 ns before repair)
-- the scan shift simulation through every chain
+- the first full pass to GDS: the clock-tree, routing, final, scan-shift and signoff targets of the
+  Makefile are written (`make all`, `make signoff`), but no run from a committed state has reached
+  GDS yet, so the design is not signed off
 - hold, IR drop, DRC, LVS and antennas, which need the routed database
-- the free clock-leaf slots near the ECO sites, and both ECOs
+- the coefficient macros' read-data pins each drive a second load (the table read path), which
+  breaks their 60 fF limit after placement and misses setup at global route
+- the clock-tree check (`scripts/check_clocks.tcl`) on a routed database, the free clock-leaf slots
+  near the ECO sites on the routed base, and both ECOs
+- RTL freeze is not declared yet
 
 The block is one flat level, so its timing is the flat timing.
 
@@ -68,7 +72,8 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model checks, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | one flow stage; each is redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one flow stage; each is redone only when the content of its inputs changes |
+| `make all`, `make signoff` | the flow to GDS; then the project's own checks on the final layout and every check of the sign-off tool |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases/ |
 
 ## Layout of the repository
