@@ -98,9 +98,11 @@ The first synthesis gave 24,341 cells including the 10 macros (24,331 standard c
 1.4 RTL freeze
 --------------
 
-The RTL is frozen at the commit named in the README. From then on, an RTL change needs a reason
-from a report, a review finding or a failing test. The outline is fixed at the figures of
-section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and no longer follows synthesis.
+RTL freeze is declared in the README, with its commit, once the first full pass to GDS has run.
+From then on, an RTL change needs a reason from a report, a review finding or a failing test, and
+the outline is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2)
+instead of following synthesis. Until then the floorplan step computes the outline from the
+synthesized netlist.
 
 2 Arithmetic
 ============
