@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 01: trial netlist, global placement
-=====================================
+=======================================
 
 1 Setup
 =======
@@ -11,6 +11,10 @@ in before the power grid, eight chains stitched by location after global placeme
 macro read-data registers placed at their pins. Timing is read at the slow corner in functional
 mode with ideal clocks, placement parasitics and 5% OCV, before any setup repair. Flow at commit
 ba73ba8; the same figures were read again by ``make test`` on commit ddcc87a.
+
+The synthesized size decides the lane count. At six lanes the block has 24,371 cells including
+the macros, below the planned 30,000 (an estimate), and six is the only lane count that reaches
+the 30 Mfits/s target (four lanes give 20 Mfits/s), so LANES stays at 6.
 
 2 Results
 =========
