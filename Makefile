@@ -30,14 +30,14 @@ INPUTS_synth     = design.json $(RTL) constraints/func.sdc flow/dice.sdc flow/se
 INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
-INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/scan_chains.tcl flow/report.tcl \
-                   flow/connect.tcl \
+INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/channels.tcl flow/scan_chains.tcl \
+                   flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
-INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/slack.tcl \
-                   flow/config.mk
+INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/post_route.tcl \
+                   flow/slack.tcl flow/config.mk
 INPUTS_final     = $(RESULTS)/5_route.odb flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
@@ -105,7 +105,8 @@ $(BUILD)/cts.done: $(BUILD)/cts.hash
 	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@
 
-# Global route with repair and antenna diodes, detailed route, fill.
+# Global route with repair and antenna diodes, detailed route, repair on
+# extracted parasitics, fill.
 $(BUILD)/route.done: $(BUILD)/route.hash
 	$(ORFS) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(RESULTS)/

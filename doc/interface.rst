@@ -218,8 +218,8 @@ Bits that are not listed read 0 and ignore writes. The fields are these.
 +-------------+---------+----------------+-------------------------------------------------------------------+
 | CTRL        | [31:24] | spare          | Read 0, writes ignored.                                           |
 +-------------+---------+----------------+-------------------------------------------------------------------+
-| STATUS      | [0]     | IDLE           | ENABLE seen as 0 by the core, no issued pixel before its          |
-|             |         |                | coefficient capture, core out of reset. The table may be          |
+| STATUS      | [0]     | IDLE           | ENABLE seen as 0 by the core, every issued pixel done with its    |
+|             |         |                | coefficient operands, core out of reset. The table may be         |
 |             |         |                | accessed.                                                         |
 +-------------+---------+----------------+-------------------------------------------------------------------+
 | STATUS      | [1]     | CORE_RESET     | The core domain is in reset (synchronized).                       |
@@ -262,7 +262,8 @@ strobe i of a table write covers word bits [8i+7:8i].
 
 The table is accessed only while the engine is idle (STATUS.IDLE). An access at any other time
 is answered with SLVERR, sets ERROR.TABLE_BUSY and touches no memory. A table read returns the
-stored word. The table has no reset value and is kept through every reset.
+stored word, which the core takes through the same registers as a pixel's coefficients. The
+table has no reset value and is kept through every reset.
 
 4 Requests that meet
 ====================

@@ -451,22 +451,19 @@ scan flop at the macro's output slew.
 |           |                 |          |                                      | a 2-to-1 multiplexer,  |
 |           |                 |          |                                      | defect flop.           |
 +-----------+-----------------+----------+--------------------------------------+------------------------+
-| C0 to C4  | 5.15 ns         | 5.41 ns  | 8.333 - 0.25 - 5.41 - 0.35 = 2.33 ns | Capture flop, and the  |
-|           |                 |          |                                      | table read-data        |
-|           |                 |          |                                      | register through a     |
-|           |                 |          |                                      | 10-to-1 multiplexer.   |
+| C0 to C4  | 5.15 ns         | 5.41 ns  | 8.333 - 0.25 - 5.41 - 0.35 = 2.33 ns | Capture flop only.     |
 +-----------+-----------------+----------+--------------------------------------+------------------------+
 
 The clock-to-output figures are those of the macros' slow Liberty at a light load. They rise to
-6.70 ns (S) at 64 fF, so every flop on a read pin is placed within about 50 um of it. Two paths
-deviate from a bare flop on the pin:
+6.70 ns (S) at 64 fF, so every flop on a read pin is placed within about 50 um of it. One path
+deviates from a bare flop on the pin. The class register also loads the table class in the
+cycle that grants a table access, so K's 8 class bits pass one multiplexer. Placing it there
+keeps the C address pins driven straight from a flop. A timing estimate gave this path about
+1.3 ns of slack.
 
-- The class register also loads the table class in the cycle that grants a table access, so
-  K's 8 class bits pass one multiplexer. Placing it there keeps the C address pins driven
-  straight from a flop. A timing estimate gave this path about 1.3 ns of slack.
-- The table read-data register is loaded from C's read data through a 10-to-1 word
-  multiplexer. It is loaded only by table reads, which have no throughput need, and C's
-  margin is the largest of the three.
+A table read loads the C capture registers in the same way as a pixel, and the table read-data
+register takes the addressed word from them one cycle later through a 10-to-1 word multiplexer.
+The C read pins therefore drive nothing but their capture flops.
 
 5.3 Access rules
 ----------------
@@ -475,10 +472,12 @@ deviate from a bare flop on the pin:
   writes have been sampled by the macros (section 3.4), and the streams write only into a
   released buffer.
 - The core decides in core_clk, when it sees a table request rise, whether the engine is idle
-  (cfg_enable = 0 and no issued pixel before its C capture). If so it grants the access, blocks
-  issue from that cycle until the request has dropped, performs a single macro access and
-  acknowledges with OKAY. Otherwise it acknowledges with SLVERR and touches no macro. A table
-  read loads the table read-data register, never the pixel capture registers.
+  (cfg_enable = 0 and every issued pixel past R + 5, its last operand selection from the capture
+  registers). If so it grants the access, blocks issue from that cycle until the request has
+  dropped, performs a single macro access and acknowledges with OKAY. Otherwise it acknowledges
+  with SLVERR and touches no macro. A table read also reloads the C capture registers, which no
+  pixel uses any more, and the next pixel's own C read loads them again before its operands are
+  selected.
 - The registers that drive macro enable and write-enable pins are reset synchronously from the
   domain's rst_n_sync (section 6.3). Address, data and mask registers have no reset. No
   asynchronous reset reaches a macro pin, so a reset asserted at any moment leaves the stored
@@ -508,8 +507,8 @@ The source-latency window is the lag of ctl_clk behind core_clk at the pins that
 keep (interface document, section 1), and timing is signed off across it at both corners. The
 two clocks are created on their ports and timed together. No other clock relation exists.
 
-The block has 11 clock gates, each a dice_clock_gate with scan_en on its test enable: the
-capture registers, the eight FIFO entries, the output register and the skid register.
+The block has 12 clock gates, each a dice_clock_gate with scan_en on its test enable: the S
+and the C capture registers, the eight FIFO entries, the output register and the skid register.
 
 6.2 Paths between the clocks
 ----------------------------

@@ -1,14 +1,15 @@
 # ============================================================================
 # clock_tree.tcl
-# Leaves of a built clock tree, read from the database
+# Leaves and arrivals of a built clock tree
 # ============================================================================
 
 # dict of leaf buffer name -> {x y fanout gated loads}: every buffer of the
 # tree under the port whose output net drives a register, gate or macro pin,
-# with its loads as {instance pin} pairs. The walk passes through buffers,
-# inverters and clock gates. A dummy load (no output net) counts as a load of
-# its leaf, an antenna diode does not.
-proc ::clock_leaves {port} {
+# with its loads as {instance pin} pairs. With branches set, the buffers that
+# drive only other tree cells come too, with no loads. The walk passes
+# through buffers, inverters and clock gates. A dummy load (no output net)
+# counts as a load of its leaf, an antenna diode does not.
+proc ::clock_leaves {port {branches 0}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -46,7 +47,7 @@ proc ::clock_leaves {port} {
       }
     }
 
-    if {$driver ne "" && [llength $loads]} {
+    if {$driver ne "" && ([llength $loads] || $branches)} {
       set box [[$block findInst $driver] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -54,4 +55,19 @@ proc ::clock_leaves {port} {
     }
   }
   return $leaves
+}
+
+# The latest rising clock arrival at a pin over all corners (the slow one),
+# in ns, once the clocks are propagated. Asking for the worst slack brings
+# the arrivals up to date.
+proc ::rise_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [sta::time_sta_ui $latest]
 }

@@ -75,7 +75,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(DICE_ROOT)/flow/capture.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(DICE_ROOT)/flow/channels.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DICE_ROOT)/flow/scan_chains.tcl
 export PRE_RESIZE_TCL         = $(DICE_ROOT)/flow/capture.tcl
 export POST_DETAIL_PLACE_TCL  = $(DICE_ROOT)/flow/connect.tcl
@@ -106,6 +106,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(DICE_ROOT)/flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DICE_ROOT)/flow/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(DICE_ROOT)/flow/post_route.tcl
 
 # Plain fill only: the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

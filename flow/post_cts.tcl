@@ -9,55 +9,73 @@ set block       [ord::get_db_block]
 set fanout_max  8
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on register leaves
+# Constraints with the tree built
 # ----------------------------------------------------------------------------
-# Each pin joins the nearest ungated core_clk leaf that clocks registers and
-# has a free slot, so that a macro is clocked with the registers around it.
-set leaves {}
-dict for {name leaf} [clock_leaves core_clk] {
+# Port budgets now count from the registers' mean clock arrival, which leaves
+# the macros out.
+set ::clock_tree_built 1
+source $::env(DICE_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# Each macro's clock pins join the ungated core_clk tree buffer, leaf or
+# branch, with a free slot whose output arrives closest to the clock of the
+# registers that capture the macro's read data. Distance costs 0.2 ns per
+# 100 um, so that the clock wire stays short.
+set dbu [$block getDbUnitsPerMicron]
+set candidates {}
+dict for {name leaf} [clock_leaves core_clk 1] {
   lassign $leaf x y fanout gated loads
-  if {$gated || $fanout >= $fanout_max} continue
-  set registers 0
-  foreach load $loads {
-    set inst [$block findInst [lindex $load 0]]
-    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { incr registers }
-  }
-  if {!$registers} continue
-  dict set leaves $name [list $x $y $fanout]
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$gated || $fanout >= $fanout_max || ![string match sg13g2_buf_* $master]} continue
+  dict set candidates $name [list $x $y $fanout [rise_arrival $name/X]]
 }
 
+set pins_of {}
 foreach held $::dice_macro_clocks {
-  lassign $held inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box   [$iterm getBBox]
+  dict lappend pins_of [lindex $held 0] [lindex $held 1]
+}
+
+dict for {macro_name pin_names} $pins_of {
+  set macro [$block findInst $macro_name]
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend captures [rise_arrival [$inst getName]/CLK]
+      }
+    }
+  }
+  if {![llength $captures]} { utl::error FLW 953 "$macro_name drives no register" }
+  set target [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+
+  set box   [[$macro findITerm [lindex $pin_names 0]] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set best_distance 0
-  dict for {name leaf} $leaves {
-    lassign $leaf x y fanout
-    if {$fanout >= $fanout_max} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
+  dict for {name candidate} $candidates {
+    lassign $candidate x y fanout arrival
+    if {$fanout + [llength $pin_names] > $fanout_max} continue
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {abs($arrival - $target) + 0.002 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      lassign [list $name $cost $distance $arrival] best best_cost best_distance best_arrival
     }
   }
-  if {$best eq ""} { utl::error FLW 952 "No free core_clk leaf for $inst_name/$pin_name" }
-  $iterm connect [[[$block findInst $best] findITerm X] getNet]
-  set entry [dict get $leaves $best]
-  lset entry 2 [expr {[lindex $entry 2] + 1}]
-  dict set leaves $best $entry
-  puts [format "Clock of %s/%s on %s, %.1f um away" $inst_name $pin_name $best \
-          [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+  if {$best eq ""} { utl::error FLW 952 "No free core_clk tree buffer for $macro_name" }
 
-# ----------------------------------------------------------------------------
-# Constraints with the tree built
-# ----------------------------------------------------------------------------
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-source $::env(DICE_SDC)
+  set net [[[$block findInst $best] findITerm X] getNet]
+  foreach pin_name $pin_names { [$macro findITerm $pin_name] connect $net }
+  set entry [dict get $candidates $best]
+  lset entry 2 [expr {[lindex $entry 2] + [llength $pin_names]}]
+  dict set candidates $best $entry
+  puts [format "Clock of %s on %s, %.0f um away, %.3f ns against %.3f ns at its %d capture registers" \
+          $macro_name $best $best_distance $best_arrival $target [llength $captures]]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -99,9 +117,12 @@ puts [format "ctl_clk root delayed by %d buffers: ctl_clk %.3f ns, fast corner c
 # ----------------------------------------------------------------------------
 # Timing repair, both corners
 # ----------------------------------------------------------------------------
-# Setup is repaired with 0.3 ns in hand, because global-route parasitics read
-# worse than the placement estimate and repair there is slow.
-repair_timing_helper -setup_margin 0.3
+# Setup is repaired with 0.5 ns in hand: global-route parasitics read the
+# deep CORDIC paths about 0.6 ns worse than the placement estimate, and
+# repair there is slow. Rebuffering is left out, since it strung chains of
+# up to 30 buffers onto CORDIC paths that then failed by 1.5 ns.
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
+repair_timing_helper -setup_margin 0.5
 
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,14 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 # ----------------------------------------------------------------------------
+# Repair moves
+# ----------------------------------------------------------------------------
+# As after the tree, repair resizes, swaps, clones and splits only:
+# rebuffering strung chains of up to 25 buffers onto CORDIC paths and then
+# failed on them.
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
+
+# ----------------------------------------------------------------------------
 # SRAM pin diodes
 # ----------------------------------------------------------------------------
 # The SRAMs' LEFs state no antenna areas, so check_antennas passes nets

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(DICE_ROOT)/flow/slack.tcl
+source $::env(DICE_ROOT)/flow/clock_tree.tcl
 read_db $::env(DICE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -97,17 +98,6 @@ if {$stage ne "place"} {
 # ----------------------------------------------------------------------------
 # Each macro clock pin's latest rising arrival against that of the registers
 # which capture the macro's read data.
-proc rise_arrival {pin_name} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set latest 0.0
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
-  }
-  $paths finish
-  return [sta::time_sta_ui $latest]
-}
-
 if {$stage ne "place"} {
   set out [open $report a]
   puts $out "\nSRAM clock arrival at the slow corner (ns)"

@@ -89,6 +89,7 @@ module dice_fetch (
     IDLE,
     ACCESS,
     READ,
+    SELECT,
     DONE,
     REFUSED
   } table_state_t;
@@ -96,6 +97,7 @@ module dice_fetch (
   table_state_t table_state;
   logic         table_start;
   logic         table_hold;
+  logic         table_capture;
   logic         engine_idle;
 
   // ---- Issue ---------------------------------------------------------------
@@ -261,9 +263,15 @@ module dice_fetch (
   end
 
   // ---- Capture registers ---------------------------------------------------
-  // Read data go straight into these registers, clocked once a pixel.
+  // Read data go straight into these registers, clocked once a pixel. The C
+  // registers are also clocked by a table read, and the table read-data
+  // register takes its word from them, so every C read pin drives only its
+  // capture flop. The S registers keep their own gate to avoid loading S
+  // outputs that no read has driven.
 
   logic capture_clk;
+  logic coef_clk;
+  logic coef_enable;
 
   dice_clock_gate u_capture_gate (
     .clk         (clk),
@@ -272,9 +280,21 @@ module dice_fetch (
     .gated_clk   (capture_clk)
   );
 
+  assign coef_enable = valid_front[3] || table_capture;
+
+  dice_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
   always_ff @(posedge capture_clk) begin
     sample_word <= smp_rd_data;
-    coef_word   <= coef_dout;
+  end
+
+  always_ff @(posedge coef_clk) begin
+    coef_word <= coef_dout;
   end
 
   // ---- Clipping ------------------------------------------------------------
@@ -317,16 +337,26 @@ module dice_fetch (
   assign pixel_clip    = info_tail[TAIL-1].clip;
 
   // ---- Table access --------------------------------------------------------
-  // A request is served only while no pixel is on its way to the C capture
-  // and ENABLE is low. Issue stays blocked from the grant until the request
-  // drops, so pixels never see a partly written class.
+  // A request is served only while ENABLE is low and every issued pixel has
+  // taken its last operands from the capture registers (R + 5), because a
+  // table read reloads them. Issue stays blocked from the grant until the
+  // request drops, so pixels never see a partly written class, and the next
+  // pixel recaptures its own C word before using it.
 
-  assign engine_idle = !cfg_enable && valid_front == 4'b0000;
-  assign table_start = table_state == IDLE && tbl_req && engine_idle;
-  assign table_hold  = table_start
-                    || table_state == ACCESS
-                    || table_state == READ
-                    || table_state == DONE;
+  logic pixel_in_capture;
+
+  assign pixel_in_capture = valid_front != 4'b0000
+                         || valid_start
+                         || valid_tail[2:0] != 3'b000;
+
+  assign engine_idle   = !cfg_enable && !pixel_in_capture;
+  assign table_start   = table_state == IDLE && tbl_req && engine_idle;
+  assign table_capture = table_state == READ && !tbl_we;
+  assign table_hold    = table_start
+                      || table_state == ACCESS
+                      || table_state == READ
+                      || table_state == SELECT
+                      || table_state == DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +368,8 @@ module dice_fetch (
         WAIT_LOW: if (!tbl_req) table_state <= IDLE;
         IDLE:     if (tbl_req)  table_state <= engine_idle ? ACCESS : REFUSED;
         ACCESS:                 table_state <= READ;
-        READ:                   table_state <= DONE;
+        READ:                   table_state <= tbl_we ? DONE : SELECT;
+        SELECT:                 table_state <= DONE;
         DONE,
         REFUSED:  if (!tbl_req) table_state <= IDLE;
         default:                table_state <= WAIT_LOW;
@@ -350,16 +381,16 @@ module dice_fetch (
 
   always_comb begin
     case (tbl_word)
-      4'd0:    read_word = coef_dout[31:0];
-      4'd1:    read_word = coef_dout[63:32];
-      4'd2:    read_word = coef_dout[95:64];
-      4'd3:    read_word = coef_dout[127:96];
-      4'd4:    read_word = coef_dout[159:128];
-      4'd5:    read_word = coef_dout[191:160];
-      4'd6:    read_word = coef_dout[223:192];
-      4'd7:    read_word = coef_dout[255:224];
-      4'd8:    read_word = coef_dout[287:256];
-      4'd9:    read_word = coef_dout[319:288];
+      4'd0:    read_word = coef_word[31:0];
+      4'd1:    read_word = coef_word[63:32];
+      4'd2:    read_word = coef_word[95:64];
+      4'd3:    read_word = coef_word[127:96];
+      4'd4:    read_word = coef_word[159:128];
+      4'd5:    read_word = coef_word[191:160];
+      4'd6:    read_word = coef_word[223:192];
+      4'd7:    read_word = coef_word[255:224];
+      4'd8:    read_word = coef_word[287:256];
+      4'd9:    read_word = coef_word[319:288];
       default: read_word = 32'd0;
     endcase
   end
@@ -368,7 +399,7 @@ module dice_fetch (
     if (!rst_n_sync || ctl_in_reset) begin
       tbl_ack    <= 1'b0;
       tbl_slverr <= 1'b0;
-    end else if (table_state == READ) begin
+    end else if ((table_state == READ && tbl_we) || table_state == SELECT) begin
       tbl_ack    <= 1'b1;
       tbl_slverr <= 1'b0;
     end else if (table_state == IDLE && tbl_req && !engine_idle) begin
@@ -383,7 +414,7 @@ module dice_fetch (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       tbl_rdata <= 32'd0;
-    end else if (table_state == READ && !tbl_we) begin
+    end else if (table_state == SELECT) begin
       tbl_rdata <= read_word;
     end
   end
@@ -393,6 +424,14 @@ module dice_fetch (
       sts_idle <= 1'b0;
     end else begin
       sts_idle <= engine_idle;
+    end
+  end
+
+  // ---- Checks --------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (table_start && !tbl_we) begin
+      assert (valid_front[3:2] == 2'b00 && !valid_start && valid_tail[2:0] == 3'b000);
     end
   end
 
