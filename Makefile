@@ -56,7 +56,7 @@ $(BUILD)/final.hash: $(BUILD)/route.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route final check-floorplan check-place early xcheck model-test bench \
-        scan-shift signoff test clean FORCE
+        scan-shift signoff views test clean FORCE
 
 all: final
 
@@ -129,6 +129,24 @@ $(BUILD)/final.done: $(BUILD)/final.hash
 	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@
 
+# Hand-off views in build/views: GDS, abstract LEF, Liberty for each corner,
+# netlist, SPEF and the SDC of each mode. Each Liberty view is written in a
+# session with only its own corner loaded, since with both loaded the fast
+# view takes the slow corner's clock-to-output.
+VIEWS := build/views
+
+views: $(BUILD)/final.done
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(ORFS_RESULTS)/dice_$$corner.lib $(VIEWS)/dice_$$corner.lib || exit 1; \
+	done
+	cp $(ORFS_RESULTS)/dice.lef $(VIEWS)/dice.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dice.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/dice.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dice.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -161,10 +179,18 @@ scan-shift: $(BUILD)/final.done
 # Sign-off: the project's own checks on the final layout, then every check
 # of the sign-off tool
 # ----------------------------------------------------------------------------
-signoff: $(BUILD)/final.done scan-shift
-	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl
-	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check
-	signoff run signoff/dice.toml -j $(NUM_CORES)
+signoff: $(BUILD)/final.done
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final.spef \
+	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
+	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
+	  || failed="$$failed power-sources"; \
+	signoff run signoff/dice.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement

@@ -13,7 +13,7 @@ source $::env(DICE_ROOT)/flow/clock_tree.tcl
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set fanout_max 8
-set modules    {dice_regs u_regs dice_post u_post dice_out u_out}
+set modules    {dice_regs u_regs dice_project u_project dice_post u_post dice_out u_out}
 
 # ----------------------------------------------------------------------------
 # Leaves of both trees
@@ -34,7 +34,7 @@ if {![dict size $leaves]} {
 # A leaf is near a module when it clocks at least one of its registers.
 file mkdir $::env(DICE_REPORTS)
 set report [open $::env(DICE_REPORTS)/clock_leaves.rpt w]
-puts $report "Clock leaves that clock registers of dice_regs, dice_post and dice_out"
+puts $report "Clock leaves that clock registers of dice_regs, dice_project, dice_post and dice_out"
 puts $report "Free slots are counted against the fanout limit of $fanout_max.\n"
 
 set summary {}

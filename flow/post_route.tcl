@@ -47,11 +47,14 @@ set before [net_signatures]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Slew and load with a fifth in hand, since sign-off times the slow corner at
-# 1.12 times the nominal capacitance.
+# Load with a fifth in hand, since sign-off times the slow corner at 1.12
+# times the nominal capacitance. Slew with 40% in hand: the macros' input
+# pins allow 0.38 ns at the fast corner and 0.476 ns at the typical one,
+# which the flow does not load, and typical slews run about 1.75 times the
+# fast ones.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
 repair_timing -setup -hold -hold_margin 0.08 -sequence unbuffer,sizeup,swap,clone,split \
   -match_cell_footprint
 detailed_placement
