@@ -42,7 +42,8 @@
       "+test=reset_xfer",
       "+test=malformed",
       "+test=fullscale",
-      "+test=pause"
+      "+test=pause",
+      "+test=reset_scan"
     ]
   },
   "spec": "doc/spec.rst",

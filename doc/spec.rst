@@ -98,11 +98,10 @@ The first synthesis gave 24,341 cells including the 10 macros (24,331 standard c
 1.4 RTL freeze
 --------------
 
-RTL freeze is declared in the README, with its commit, once the first full pass to GDS has run.
-From then on, an RTL change needs a reason from a report, a review finding or a failing test, and
-the outline is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2)
-instead of following synthesis. Until then the floorplan step computes the outline from the
-synthesized netlist.
+The RTL was frozen at commit 1d4e7be, the RTL of the first full pass to GDS (run 02). From then
+on, an RTL change needs a reason from a report, a review finding or a failing test. The outline
+is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and is set in
+the flow configuration instead of being computed from synthesis.
 
 2 Arithmetic
 ============
@@ -653,31 +652,33 @@ plus the macro area, over the core area, measured on the synthesized netlist::
     core area = (1.157 mm2 + logic area) / 0.48
 
 The core is inset from the die edge by 32 sites (15.36 um) on the west and east sides and by 4
-rows (15.12 um) on the south and north sides, so that it lies on the cell grid. The floorplan
-step finds the die of aspect 1.6 whose core holds the core area, rounds the core height to whole
-rows and its width to whole sites, and adds the margins. The built outline is given below.
+rows (15.12 um) on the south and north sides, so that it lies on the cell grid. The die is the
+one of aspect 1.6 whose core holds the core area, with the core height rounded to whole rows and
+its width to whole sites, and the margins added. The derivation on the frozen RTL is given below,
+and the flow configuration holds its result as fixed die and core areas.
 
 +-------------------------------------+----------------------------------------------------------+
 | Item                                | Value                                                    |
 +=====================================+==========================================================+
-| Standard cells, synthesized,        | 330,426 um2                                              |
+| Standard cells, synthesized,        | 331,083 um2                                              |
 | without ABC buffers                 |                                                          |
 +-------------------------------------+----------------------------------------------------------+
 | Macros                              | 1,156,985 um2                                            |
 +-------------------------------------+----------------------------------------------------------+
-| Core area at 48%                    | 3,098,773 um2                                            |
+| Core area at 48%                    | 3,100,142 um2                                            |
 +-------------------------------------+----------------------------------------------------------+
 | Core                                | 2237.28 x 1387.26 um (4661 sites, 367 rows), from        |
 |                                     | (15.36, 15.12) to (2252.64, 1402.38) um, 3,103,689 um2   |
 +-------------------------------------+----------------------------------------------------------+
 | Die                                 | 2268.00 x 1417.50 um, aspect 1.600, 3,214,890 um2        |
 +-------------------------------------+----------------------------------------------------------+
-| Starting utilization                | 47.92%                                                   |
+| Starting utilization                | 47.95%                                                   |
 +-------------------------------------+----------------------------------------------------------+
 
-The rounding leaves the utilization 0.08 points under 48%. The floorplan check accepts the
-utilization within 1 point of 48% and the aspect within 0.5% of 1.6. The outline is frozen with
-the RTL (section 1.4).
+The figures are those of the frozen RTL (run 02). The rounding leaves the utilization 0.05 points
+under 48%. The floorplan check accepts the utilization within 1 point of 48% and the aspect within
+0.5% of 1.6. The outline is frozen with the RTL (section 1.4), so the floorplan check then measures
+how far a later netlist has moved the utilization.
 
 8.2 Macros and channels
 -----------------------
@@ -1001,7 +1002,7 @@ on the first line. Eight strips are generated, in the files below.
 12.2 Runs
 ---------
 
-The testbench has 11 runs, each selected with +test=NAME. In every run it checks each result
+The testbench has 12 runs, each selected with +test=NAME. In every run it checks each result
 word, tuser and tlast in order against the expected words, that a stalled result beat is held,
 that the spare result bits are 0, that both treadys and tvalid are low in a core reset, that
 every AXI4-Lite response answers a request with OKAY or SLVERR and is held until taken, and that
@@ -1021,7 +1022,9 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 | +test=table                | Table accesses refused while streaming (SLVERR, TABLE_BUSY), a pass with  |
 |                            | the second configuration, table B loaded with partial strobes and read    |
 |                            | back, register corner cases, table reads one ctl cycle ahead of, beside   |
-|                            | and behind a write of ENABLE = 1, table writes before and after one.      |
+|                            | and behind a write of ENABLE = 1, table writes before and after one. A    |
+|                            | table update as soon as STATUS.IDLE is seen with results held back:       |
+|                            | pixels already issued use the old class, later ones the new.              |
 +----------------------------+---------------------------------------------------------------------------+
 | +test=config               | 16 strips with 16 CLIP_LEVEL values and every LC_SHIFT, against words     |
 |                            | derived from expect_a.hex, which must also give expect_a_cfg2.hex.        |
@@ -1040,7 +1043,9 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 | +test=reset_xfer           | Core, control and both resets of minimum length, starting at every core   |
 |                            | cycle from 14 before a table write or read to 2 after its end. A write is |
 |                            | done whole or not at all and only OKAY if done, a read returns the stored |
-|                            | word or SLVERR with 0. Table checked afterwards.                          |
+|                            | word or SLVERR with 0. Table checked afterwards. A 64-cycle core reset    |
+|                            | at every core cycle of a table write and read: the access is answered     |
+|                            | before the reset ends.                                                    |
 +----------------------------+---------------------------------------------------------------------------+
 | +test=malformed            | The malformed streams strip by strip and in one go with gaps and          |
 |                            | backpressure, against bad_expect.hex and the ERROR bits. Nine further     |
@@ -1049,33 +1054,42 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 |                            | Well-formed strips afterwards.                                            |
 +----------------------------+---------------------------------------------------------------------------+
 | +test=fullscale            | Reset values of every register, writes to read-only registers, address    |
-|                            | bits [1:0] ignored, then strip 0 against the model.                       |
+|                            | bits [1:0] ignored, then strip 0 against the model. Classes 252 to 255    |
+|                            | rewritten for I and Q up to 92,000 in all four quadrants, one strip       |
+|                            | against the bench's own copy of the arithmetic of section 2, which must   |
+|                            | first reproduce expect_a.hex, expect_b.hex and expect_a_cfg2.hex.         |
 +----------------------------+---------------------------------------------------------------------------+
 | +test=pause                | Streams refused before ENABLE, ENABLE cleared in mid-strip (treadys,      |
 |                            | results, STATUS, table access while paused), results held back until both |
 |                            | inputs stop, quick ENABLE toggles.                                        |
 +----------------------------+---------------------------------------------------------------------------+
+| +test=reset_scan           | scan_mode = 1 with scan_en = 0, so both reset outputs follow the raw      |
+|                            | resets. Readys within 4 ctl cycles of each reset, register access, a      |
+|                            | table load and read-back, two strips, a control reset idle and in         |
+|                            | mid-strip, a core reset in mid-strip, each with its reset values and      |
+|                            | restart.                                                                  |
++----------------------------+---------------------------------------------------------------------------+
 
 12.3 Coverage and known weaknesses
 ----------------------------------
 
-Over the 11 runs the sign-off tool measures 99.2% line and 96.9% branch coverage of the RTL. Its
-mutation check catches 26 of 30 mutants over all modules (26 required) and 17 of 20 in control
-logic (14 required).
+Over the 12 runs the sign-off tool measures 99.2% line and 97.7% branch coverage of the RTL
+(commit of RTL freeze, section 1.4). Its mutation check catches 27 of 30 mutants over all modules
+(26 required) and 17 of 20 in control logic (14 required).
 
 The surviving mutants show where the bench is blind. None of them is visible at the ports under
 the bench's conditions:
 
-- A CORDIC bit stuck at 0 that matters only when the amplitude is already clamped.
-- The skid register's clock gate fed with the inverted clock, which zero-delay simulation
-  cannot tell apart.
-- The scan-mode multiplexer of a reset synchronizer, since scan_mode is held at 0 in every
-  run.
-- !table_hold stuck at 1 in the issue condition. ENABLE cannot become 1 while a table access is
-  granted, because the slave serves one transaction at a time.
-- The armed flop of the ingest never reset. In the bench the control domain has always cleared
-  ENABLE before the core leaves reset.
-- The credit_return flop never reset. It takes its reset value anyway at the clock edges inside
-  the reset.
-- The core-reset test in the TABLE_ARM state of dice_regs removed. The SLVERR answer then comes
-  one cycle later, and no response latency is specified.
+- The skid register's clock gate fed with the inverted clock. In zero-delay simulation the
+  register takes at the falling edge the value it would take at the next rising edge, and nothing
+  reads it in between.
+- !table_hold stuck at 1 in the issue condition. A grant needs ENABLE = 0 and issue needs
+  ENABLE = 1, and ENABLE can only be set by a CTRL write, which the slave serves after the table
+  response, when the table access has long ended.
+- Two mutants of dice_regs that start the table-field load on a register read or write. The load
+  reloads the request fields without raising tbl_req, the core reads the fields only during a
+  granted access, and the next access loads them again.
+- The armed flop of the ingest never reset. It matters only if ENABLE is 1 when the core leaves
+  reset, and with resets of legal length the control domain has always cleared ENABLE first.
+- The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
+  edge inside the reset.
