@@ -25,25 +25,31 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # A stage is redone when the content of its inputs changes, not their dates:
 # each .hash file is rewritten only when the digest of its inputs differs,
 # and a stage's .done stamp depends on its .hash file alone.
-INPUTS_synth     = design.json $(RTL) constraints/func.sdc flow/dice.sdc flow/setrc.tcl \
-                   flow/config.mk
+INPUTS_synth     = $(RTL) constraints/func.sdc flow/dice.sdc flow/setrc.tcl flow/config.mk
 INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/channels.tcl flow/scan_chains.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_tree.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_branches.tcl \
+                   flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/post_route.tcl \
-                   flow/slack.tcl flow/config.mk
+                   flow/extract.tcl flow/slack.tcl flow/config.mk
 INPUTS_final     = $(RESULTS)/5_route.odb flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
+# Of design.json only the keys that synthesis reads count, so that a change
+# of the bench's runs does not start the flow again.
+DIGEST_synth = python3 -c 'import json; d = json.load(open("design.json")); \
+               print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines", "params")}, sort_keys=True))' \
+               | sha256sum | sed 's/-$$/design.json (synthesis keys)/'
+
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*) && $(or $(DIGEST_$*),true); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.done
@@ -111,7 +117,11 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 	$(ORFS) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(RESULTS)/
 	cp $(ORFS_REPORTS)/dice_grt_slack.rpt $(REPORTS)/grt.slack.rpt
-	cp $(ORFS_REPORTS)/congestion.rpt $(REPORTS)/grt.congestion.rpt
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then \
+	  cp $(ORFS_REPORTS)/congestion.rpt $(REPORTS)/grt.congestion.rpt; \
+	else \
+	  echo "No global-route overflow: the router wrote no congestion report." > $(REPORTS)/grt.congestion.rpt; \
+	fi
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(REPORTS)/route_drc.rpt
 	cp $(ORFS_REPORTS)/drt_antennas.log $(REPORTS)/route_antennas.log
 	touch $@
@@ -168,7 +178,7 @@ model-test:
 
 # Function checks of the sign-off tool on the RTL and testbench
 bench:
-	signoff run signoff/dice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done

@@ -53,6 +53,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export DICE_UTILIZATION = 48
 export DICE_ASPECT      = 1.6
 
+# Outline fixed at RTL freeze (specification, section 8.1)
+export DIE_AREA  = 0 0 2268.00 1417.50
+export CORE_AREA = 15.36 15.12 2252.64 1402.38
+
 export PRE_FLOORPLAN_TCL     = $(DICE_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL   = $(DICE_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL         = $(DICE_ROOT)/flow/pins.tcl

@@ -57,14 +57,25 @@ if {[[$block getDieArea] dx] == 0} {
   set core_width [expr {$sites * $site_width}]
   set die_width  [expr {$core_width + 2.0 * $margin_x}]
 
+  puts [format "Outline at %.0f%%: logic %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f" \
+          $::env(DICE_UTILIZATION) $logic_area $macro_area $die_width $die_height \
+          $core_width $core_height [expr {$die_width / $die_height}]]
+
+  # The outline is fixed at RTL freeze: the configured die and core stand,
+  # and the derivation above only shows how far the netlist has moved.
+  if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)]} {
+    lassign $::env(CORE_AREA) x1 y1 x2 y2
+    set fixed_core [expr {($x2 - $x1) * ($y2 - $y1)}]
+    puts [format "Outline fixed: die %s, core %s, starting utilization %.2f%%" \
+            $::env(DIE_AREA) $::env(CORE_AREA) [expr {100.0 * ($logic_area + $macro_area) / $fixed_core}]]
+    return
+  }
+
   set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
   set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
                           [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
-
-  puts [format "Outline: logic %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, aspect %.4f" \
-          $logic_area $macro_area $die_width $die_height $core_width $core_height \
-          [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}] \
-          [expr {$die_width / $die_height}]]
+  puts [format "Outline computed: starting utilization %.2f%%" \
+          [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
   return
 }
 

@@ -18,6 +18,13 @@ source $::env(DICE_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+source $::env(DICE_ROOT)/flow/clock_branches.tcl
+puts "Registers moved from branch nets onto leaves: [move_branch_registers $fanout_max]"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each macro's clock pins join the ungated core_clk tree buffer, leaf or

@@ -13,14 +13,17 @@ source $::env(DICE_ROOT)/flow/slack.tcl
 # ----------------------------------------------------------------------------
 # Extraction at both corners
 # ----------------------------------------------------------------------------
+# The database is extracted by a separate process (flow/extract.tcl), since
+# extraction in this session would drop the router's Min_Area patches from
+# the database that the stage writes.
 proc load_extraction {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-  write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  set ::env(DICE_EXTRACT_ODB)  $::env(RESULTS_DIR)/5_2_route_repair.odb
+  set ::env(DICE_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_2_route_repair.spef
+  write_db $::env(DICE_EXTRACT_ODB)
+  exec openroad -exit -no_init $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_EXTRACT_SPEF) }
 }
 
-define_process_corner -ext_model_index 0 X
 load_extraction
 puts "Routed, before repair\n[corner_slack]"
 
@@ -51,12 +54,22 @@ set before [net_signatures]
 # times the nominal capacitance. Slew with 40% in hand: the macros' input
 # pins allow 0.38 ns at the fast corner and 0.476 ns at the typical one,
 # which the flow does not load, and typical slews run about 1.75 times the
-# fast ones.
+# fast ones. Setup with 0.3 ns in hand for the same capacitance factor.
+#
+# Nets that repair creates have no extracted parasitics. Global-route
+# estimates are therefore the source for changed nets, and the extracted
+# values, read again, stand for every net that they cover. A second round
+# repairs what the moves of the first one left.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
-repair_timing -setup -hold -hold_margin 0.08 -sequence unbuffer,sizeup,swap,clone,split \
-  -match_cell_footprint
+estimate_parasitics -global_routing
+foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_EXTRACT_SPEF) }
+foreach round {1 2} {
+  repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
+  repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.08 \
+    -sequence unbuffer,sizeup,swap,clone,split -match_cell_footprint
+  puts "Repair round $round (estimate for changed nets)\n[corner_slack]"
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -77,7 +90,9 @@ global_route -end_incremental
 puts "Routing $changed changed nets again"
 detailed_route {*}$::all_args
 
-if {[repair_antennas]} {
+# Antenna repair until clean, three rounds at most
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route {*}$::all_args
 }
 
