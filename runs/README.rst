@@ -7,7 +7,9 @@ Vegreville-DICE runs
 
 Each row is one run of the flow that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) in functional mode with 5% OCV, hold figures at the fast corner. Before the clock
-tree the clocks are ideal, so hold is not yet repaired and is shown for reference only.
+tree the clocks are ideal, so hold is not yet repaired and is shown for reference only. The
+sign-off tool times the slow corner with 1.12 times the extracted capacitance, so its setup
+figures read worse than the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +34,16 @@ tree the clocks are ideal, so hold is not yet repaired and is shown for referenc
      - not run
      - 430,769
      - `Run 01 <run01-place.rst>`_
+   * - 02
+     - cd5a4b6 (flow), 950ec4c (bench)
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -0.777 (sign-off), -0.450 (flow)
+     - -7.12 (sign-off), -1.77 (flow)
+     - met at every corner (sign-off)
+     - 0
+     - 27,240 (minimum area and width)
+     - 507,976
+     - `Run 02 <run02-full.rst>`_
 
 2 Own checks
 ============
@@ -50,6 +62,16 @@ The project's own checks were each seen to fail once on a bad input before they 
    * - ``flow/place_check.tcl`` (legal macros, supplies)
      - the placed database of run 01 before ``flow/connect.tcl`` was added
      - failed: 5,916 open supply pins on repair buffers; the flow was fixed
+   * - ``scripts/check_clocks.tcl`` (tree spread and insertion gap)
+     - the placed database of run 01, with no clock tree
+     - failed (exit 1); on the final database of run 02 it fails on the spread within each tree
+   * - ``scripts/scan_shift.py`` (chains flushed through the final netlist)
+     - the final netlist of run 02 with one scan input of chain 4 moved to another flop, and a
+       chain list one flop short
+     - failed: 32 wrong bits on chain 4; 2,917 scan flops against 2,916 listed
+   * - ``scripts/power_sources.py --check`` (feed points against the grid)
+     - the sign-off configuration with one VDD feed point moved by 0.02 um
+     - failed: sources.VDD differs from the grid
    * - ``scripts/check_floorplan.py``
      - a macro flipped away from its channel, a scan port moved to the south edge, a 1.5 aspect,
        a cut scan chain, an unreadable database
