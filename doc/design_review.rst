@@ -38,21 +38,21 @@ The findings, their fixes and their coverage are these.
 |      | and the core then did a write  |          | length is derived (4 ctl_clk   |                              |                        |
 |      | already answered SLVERR.       |          | cycles).                       |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| DR-4 | The chip's divider can delay   | medium   | ctl_clk gets a 0 to 0.5 ns     | sign-off timing at fast and  | not run yet            |
-|      | ctl_clk at the pin by about    |          | source-latency window in the   | slow corners                 |                        |
-|      | 0.6 ns. A core_clk to ctl_clk  |          | constraints, and timing is     |                              |                        |
-|      | path signed off with 0.03 ns   |          | signed off across it. The chip |                              |                        |
+| DR-4 | The chip's divider can delay   | medium   | ctl_clk gets a 0 to 0.5 ns     | sign-off timing at fast and  | run 02: hold met at    |
+|      | ctl_clk at the pin by about    |          | source-latency window in the   | slow corners                 | every corner and mode  |
+|      | 0.6 ns. A core_clk to ctl_clk  |          | constraints, and timing is     |                              | across the 0 to 0.5 ns |
+|      | path signed off with 0.03 ns   |          | signed off across it. The chip |                              | window                 |
 |      | of hold slack at aligned edges |          | must keep the lag within 0.5   |                              |                        |
 |      | then fails.                    |          | ns at every corner, so a 0.6   |                              |                        |
 |      |                                |          | ns lag is for the chip's       |                              |                        |
 |      |                                |          | clocking to remove.            |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| DR-5 | ECO B needs new flops for the  | medium   | Leaves near dice_regs,         | count of free clock-leaf     | not run yet            |
-|      | threshold and for the flag     |          | dice_post, dice_out and        | slots near the ECO sites on  |                        |
-|      | through dice_post and the      |          | dice_project keep at most 6    | the routed base              |                        |
-|      | FIFO, since synthesis removes  |          | sinks, and placement room is   |                              |                        |
-|      | constant bits. With leaves     |          | kept near them.                |                              |                        |
-|      | filled to the kit's 8 sinks,   |          |                                |                              |                        |
+| DR-5 | ECO B needs new flops for the  | medium   | Leaves near dice_regs,         | count of free clock-leaf     | run 02: free slots     |
+|      | threshold and for the flag     |          | dice_post, dice_out and        | slots near the ECO sites on  | dice_regs 58 on 32     |
+|      | through dice_post and the      |          | dice_project keep at most 6    | the routed base              | leaves, dice_project   |
+|      | FIFO, since synthesis removes  |          | sinks, and placement room is   |                              | 252 on 105, dice_post  |
+|      | constant bits. With leaves     |          | kept near them.                |                              | 64 on 27, dice_out 159 |
+|      | filled to the kit's 8 sinks,   |          |                                |                              | on 100                 |
 |      | no leaf near dice_regs or      |          |                                |                              |                        |
 |      | dice_out has room, and the     |          |                                |                              |                        |
 |      | clock tree is frozen.          |          |                                |                              |                        |
@@ -74,25 +74,25 @@ The findings, their fixes and their coverage are these.
 |      |                                |          |                                |                              | 30,000 (estimate) and  |
 |      |                                |          |                                |                              | 0.45 mm2               |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| DR-8 | The ctl_clk domain (about 300  | low      | Chains 1 to 7 are within 5% of | floorplan and scan check     | not run yet            |
-|      | flops) fills one chain against |          | one another, and chain 0 keeps | (scripts/check_floorplan.py) |                        |
-|      | about 460 per core chain, so   |          | its natural length.            |                              |                        |
-|      | eight chains within 5% cannot  |          |                                |                              |                        |
+| DR-8 | The ctl_clk domain (about 300  | low      | Chains 1 to 7 are within 5% of | floorplan and scan check     | run 02: chain 0 195    |
+|      | flops) fills one chain against |          | one another, and chain 0 keeps | (scripts/check_floorplan.py) | flops, chains 1 to 7   |
+|      | about 460 per core chain, so   |          | its natural length.            |                              | 388 to 389, check      |
+|      | eight chains within 5% cannot  |          |                                |                              | passes                 |
 |      | be had without mixing clocks.  |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| DR-9 | K's clock-to-output was taken  | note     | Figures corrected. Each lane   | sign-off timing at fast and  | not run yet            |
-|      | as 6.56 ns instead of 6.36 ns, |          | registers two partial products | slow corners                 |                        |
-|      | and one 16 x 12 multiply is    |          | (coefficient bits [5:0] and    |                              |                        |
-|      | estimated at 7.5 to 7.8 ns     |          | [11:6]) and adds them into its |                              |                        |
-|      | against 8.08 ns available.     |          | accumulator in the next cycle, |                              |                        |
-|      |                                |          | so no cycle holds a whole      |                              |                        |
+| DR-9 | K's clock-to-output was taken  | note     | Figures corrected. Each lane   | sign-off timing at fast and  | run 02: setup missed   |
+|      | as 6.56 ns instead of 6.36 ns, |          | registers two partial products | slow corners                 | by 0.777 ns; the       |
+|      | and one 16 x 12 multiply is    |          | (coefficient bits [5:0] and    |                              | reported worst paths   |
+|      | estimated at 7.5 to 7.8 ns     |          | [11:6]) and adds them into its |                              | are in the CORDIC and  |
+|      | against 8.08 ns available.     |          | accumulator in the next cycle, |                              | the clip level, none   |
+|      |                                |          | so no cycle holds a whole      |                              | in a lane              |
 |      |                                |          | multiply and the latency stays |                              |                        |
 |      |                                |          | at 20 cycles.                  |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
 | SR-1 | ctl_rst_n falls just before    | serious  | Registers read by the other    | +test=reset_ctl,             | reset_ctl passes,      |
 |      | the edge that loads a table    |          | domain take a synchronous      | +test=reset_xfer, sign-off   | reset_xfer passes,     |
-|      | request. The asynchronous      |          | reset from a separate two-flop | clock-domain crossing check  | crossing check not run |
-|      | clear moves the registers      |          | synchronizer without           |                              | yet                    |
+|      | request. The asynchronous      |          | reset from a separate two-flop | clock-domain crossing check  | crossing check passes  |
+|      | clear moves the registers      |          | synchronizer without           |                              | (run 02)               |
 |      | inside their setup window, so  |          | asynchronous clear. Its delay  |                              |                        |
 |      | core_clk can see the request   |          | is part of the minimum reset   |                              |                        |
 |      | with part of the address       |          | length.                        |                              |                        |
@@ -101,8 +101,8 @@ The findings, their fixes and their coverage are these.
 |      | simulation shows it.           |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
 | SR-2 | A core reset near a core_clk   | serious  | Registers that drive macro     | +test=reset_core, sign-off   | reset_core passes,     |
-|      | edge cleared the class         |          | enable and write-enable pins   | clock-domain crossing check  | crossing check not run |
-|      | register and the macro enables |          | reset synchronously from the   |                              | yet                    |
+|      | edge cleared the class         |          | enable and write-enable pins   | clock-domain crossing check  | crossing check passes  |
+|      | register and the macro enables |          | reset synchronously from the   |                              | (run 02)               |
 |      | asynchronously, inside the     |          | same kind of synchronizer.     |                              |                        |
 |      | coefficient macros' setup and  |          | Address, data and mask         |                              |                        |
 |      | hold window, which can damage  |          | registers have no reset.       |                              |                        |
