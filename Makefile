@@ -189,6 +189,9 @@ scan-shift: $(BUILD)/final.done
 # Sign-off: the project's own checks on the final layout, then every check
 # of the sign-off tool
 # ----------------------------------------------------------------------------
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final.done
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
@@ -199,7 +202,7 @@ signoff: $(BUILD)/final.done
 	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
-	signoff run signoff/dice.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
