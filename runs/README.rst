@@ -44,6 +44,16 @@ figures read worse than the flow's.
      - 27,240 (minimum area and width)
      - 507,976
      - `Run 02 <run02-full.rst>`_
+   * - 03
+     - 819e970 (flow), 38bd321 (bench)
+     - GDS and sign-off (open: slack, electrical, clocks, antenna)
+     - -0.707 (sign-off), -0.240 (flow)
+     - -4.18 (sign-off), -0.57 (flow)
+     - +0.021 (sign-off)
+     - 0
+     - 0
+     - 507,139
+     - `Run 03 <run03-full.rst>`_
 
 2 Own checks
 ============

@@ -8,9 +8,9 @@ and streams one 64-bit result per pixel. It is one flat block (`dice`) in IHP SG
 macros, clocked at 120 MHz (core_clk) and 60 MHz (ctl_clk, AXI4-Lite registers and coefficient
 table).
 
-![Final layout, run 02](runs/img/run02-final.png)
+![Final layout, run 03](runs/img/run03-final.png)
 
-The picture shows run 02 after routing: the four sample buffers stand as facing pairs in the west,
+The picture shows run 03 after routing: the four sample buffers stand as facing pairs in the west,
 the class buffer and the five coefficient macros in the centre-east, and the lanes, CORDIC and
 output logic between and east of them. The dense horizontal bands are the wiring along the macro
 channels.
@@ -18,30 +18,30 @@ channels.
 ## Targets and results
 
 The table below compares the specification's targets with the latest measurements. Layout and
-timing figures come from run 02 (the first full pass to GDS, flow inputs of commit cd5a4b6, bench
-of commit 950ec4c), read by the sign-off tool unless the source says otherwise. The block is one
-flat level, so its timing is the flat timing.
+timing figures come from run 03 (flow inputs of commit 819e970, bench of commit 38bd321), read by
+the sign-off tool unless the source says otherwise. The block is one flat level, so its timing is
+the flat timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
 | Latency, sample read to result beat | at most 22 cycles | 20 cycles | bench, `+test=workload` |
-| Setup, func, slow corner | 0 ns slack | -0.777 ns, 22 endpoints, -7.12 ns in all (missed) | run 02, sign-off |
-| Hold, every mode and corner | 0 ns slack | met | run 02, sign-off |
-| Slew and capacitance | Liberty limits | 117 pins over slew at the slow corner, 2 over capacitance (missed) | run 02, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 643 ps, 26 pins over (missed) | run 02, sign-off |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.190 ns | run 02, `scripts/check_clocks.tcl` |
-| Spread within each clock tree | at most 0.30 ns | core_clk 1.101 ns, ctl_clk 0.791 ns (missed) | run 02, `scripts/check_clocks.tcl` |
-| Starting utilization | 48% | 47.95% | run 02, floorplan check |
-| Die outline | 1.6:1 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 02 |
-| Cells | about 30,000 (estimate), at most 60,000 | 23,020 after synthesis, 34,773 standard cells at the end | run 02 |
-| Global-route overflow | 0 | 0 | run 02 |
-| Static IR drop | at most 3% per rail | VDD 0.127%, VSS 0.139% | run 02, sign-off |
-| Power, workload at the typical corner | none | 33.4 mW | run 02, sign-off |
-| LVS | clean | clean | run 02, sign-off |
-| Routing rules, antennas | clean | 9,701 Min_Area and 1 NS_Metal, 2 antenna nets (missed) | run 02, sign-off |
-| DRC | clean | 27,240 errors: 27,238 minimum-area on Metal2 to Metal4, 2 Metal2 width (missed) | run 02, sign-off |
-| Scan chains | 8, chains 1 to 7 within 5% | 195, then 388 to 389; every chain shifts clean | run 02, scan shift simulation |
+| Setup, func, slow corner | 0 ns slack | -0.707 ns, 17 endpoints, -4.18 ns in all (missed) | run 03, sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.021 ns | run 03, sign-off |
+| Slew and capacitance | Liberty limits | 3 pins over slew at the slow corner, 2 over capacitance (missed) | run 03, sign-off |
+| Buffer at every switching port | every port | scan_in[2] unbuffered (missed) | run 03, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 396 ps, 20 pins over (missed) | run 03, sign-off |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.194 ns | run 03, `scripts/check_clocks.tcl` |
+| Spread within each clock tree | at most 0.30 ns | core_clk 0.998 ns, ctl_clk 0.797 ns (missed) | run 03, `scripts/check_clocks.tcl` |
+| Starting utilization | 48% | 47.95% | run 03, floorplan check |
+| Die outline | 1.6:1 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 03 |
+| Cells | about 30,000 (estimate), at most 60,000 | 24,335 after synthesis, 34,626 standard cells at the end | run 03 |
+| Global-route overflow | 0 | 0 | run 03 |
+| Static IR drop | at most 3% per rail | VDD 0.133%, VSS 0.176% | run 03, sign-off |
+| Power, workload at the typical corner | none | 33.4 mW | run 03, sign-off |
+| DRC, routing rules, LVS | clean | clean | run 03, sign-off |
+| Antennas | clean | 1 net at ratio 212.8 against 200 (missed) | run 03, sign-off |
+| Scan chains | 8, chains 1 to 7 within 5% | 195, then 388 to 389; every chain shifts clean | run 03, scan shift simulation |
 | Line and branch coverage | 90% | 99.2% lines, 97.7% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants |
 
@@ -58,26 +58,22 @@ Closed:
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
   and mutant checks, in CI
 - constraints for the func and shift modes; the flow from synthesis to GDS with scan, clock tree,
-  routing, antenna repair and fill; `make signoff` run end to end (run 02)
+  routing, antenna repair and fill; `make signoff` run end to end (runs 02 and 03), with DRC,
+  routing rules, LVS, IR drop, crossings, equivalence and gate-level simulation passing in run 03
 - the four-state reset check, the scan shift simulation, the floorplan, place and feed-point
-  checks on the final layout
+  checks on the final layout; the hand-off views (`make views`) written from run 03
 
-Open (each listed with its figure in signoff/pending; the verdict of run 02 is SIGNOFF FAIL):
-- setup at the slow corner (-0.777 ns) on CORDIC stages 0 to 2 and the clip-level path
-- slew and capacitance on macro inputs, left by the post-route repair, which sized new nets
-  without parasitics; a scan input port without a buffer
-- clock-pin slew at the typical corner, on registers that the tree builder hung on branch nets
-- the router's Min_Area patches, lost to the extraction inside the routing session, which the
-  routing check and DRC count (27,238 minimum-area errors), one Metal2 width error, two antenna
-  nets
-- runs/signoff.csv is not recorded yet, so the sign-off tool's record check cannot pass
-- the spread within each clock tree (project check, 1.101 ns against 0.30 ns)
-- the hand-off views (`make views`) are written by the Makefile but were not produced from run 02
+Open, each listed with its figure in signoff/pending. The sign-off tool's verdict for run 03 was
+SIGNOFF FAIL because it still read run 02's rows for routing, DRC and the record, which no longer
+fail; the checks that failed (slack, electrical, clocks, antenna) were all covered by rows and
+reported as open:
+- setup at the slow corner (-0.707 ns) on the lane operand select and CORDIC stages 0 to 1
+- 3 slew and 2 capacitance pins, from a macro clock pin and a register that joined distant clock
+  leaves and two unbuffered capture registers; scan_in[2] without a buffer
+- 20 clock pins over 150 ps at the typical corner
+- one antenna net, from scan_in[1] to its first scan flop
+- the spread within each clock tree (project check, 0.998 ns against 0.30 ns)
 - both ECOs
-
-The flow at commit 819e970 addresses the patches, the parasitics of new nets, the antenna rounds
-and the registers on branch nets. No run from that commit has been recorded yet, so the figures
-above stay those of run 02.
 
 ## Tools
 
