@@ -86,3 +86,10 @@ The project's own checks were each seen to fail once on a bad input before they 
      - a macro flipped away from its channel, a scan port moved to the south edge, a 1.5 aspect,
        a cut scan chain, an unreadable database
      - failed in each case (exit 1, or 2 when the input could not be read)
+
+3 Recorded figures
+==================
+
+runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
+SIGNOFF_ARGS=--record``), and its record check compares later runs with it. The file holds the
+figures of run 03.
