@@ -140,6 +140,11 @@ Scan input. scan_in[2] still meets its first flop with no buffer, and the only a
 is the wire from scan_in[1] to its first flop (ratio 212.8 against 200), which three rounds of
 repair did not clear. A buffer at each scan input would remove both.
 
+Clock leaves. The leaves near the ECO sites were to hold at most 6 sinks. Counting the tree's
+dummy loads and the pins moved after the tree, 7 are held by 6 of 32 leaves near dice_regs, 3 of
+25 near dice_post and 65 of 100 near dice_out, each with one free slot, and 8 by 5 of 105 leaves
+near dice_project. Free slots: dice_regs 58, dice_project 242, dice_post 56, dice_out 158.
+
 4 Not run
 =========
 

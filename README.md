@@ -73,6 +73,8 @@ reported as open:
 - 20 clock pins over 150 ps at the typical corner
 - one antenna net, from scan_in[1] to its first scan flop
 - the spread within each clock tree (project check, 0.998 ns against 0.30 ns)
+- clock leaves near the ECO sites with more than 6 sinks (65 of 100 near dice_out hold 7), though
+  every leaf near dice_regs, dice_post and dice_out keeps at least one free slot
 - both ECOs
 
 ## Tools
