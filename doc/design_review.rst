@@ -47,14 +47,14 @@ The findings, their fixes and their coverage are these.
 |      |                                |          | ns lag is for the chip's       |                              |                        |
 |      |                                |          | clocking to remove.            |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| DR-5 | ECO B needs new flops for the  | medium   | Leaves near dice_regs,         | count of free clock-leaf     | run 02: free slots     |
-|      | threshold and for the flag     |          | dice_post, dice_out and        | slots near the ECO sites on  | dice_regs 58 on 32     |
-|      | through dice_post and the      |          | dice_project keep at most 6    | the routed base              | leaves, dice_project   |
-|      | FIFO, since synthesis removes  |          | sinks, and placement room is   |                              | 252 on 105, dice_post  |
-|      | constant bits. With leaves     |          | kept near them.                |                              | 64 on 27, dice_out 159 |
-|      | filled to the kit's 8 sinks,   |          |                                |                              | on 100                 |
-|      | no leaf near dice_regs or      |          |                                |                              |                        |
-|      | dice_out has room, and the     |          |                                |                              |                        |
+| DR-5 | ECO B needs new flops for the  | medium   | Leaves near dice_regs,         | count of free clock-leaf     | run 03: every leaf     |
+|      | threshold and for the flag     |          | dice_post, dice_out and        | slots near the ECO sites on  | near dice_regs,        |
+|      | through dice_post and the      |          | dice_project keep at most 6    | the routed base              | dice_post and dice_out |
+|      | FIFO, since synthesis removes  |          | sinks, and placement room is   |                              | has a free slot (58,   |
+|      | constant bits. With leaves     |          | kept near them.                |                              | 56 and 158 slots), but |
+|      | filled to the kit's 8 sinks,   |          |                                |                              | 74 of those 157 leaves |
+|      | no leaf near dice_regs or      |          |                                |                              | hold 7 sinks, above    |
+|      | dice_out has room, and the     |          |                                |                              | the 6 planned (open)   |
 |      | clock tree is frozen.          |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
 | DR-6 | With a tvalid gap inside a     | medium   | A pixel is issued only after   | +test=random                 | random passes (seeds 1 |
