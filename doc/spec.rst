@@ -917,8 +917,8 @@ output stage. The base carries these provisions for them.
 ==========
 
 The targets of the requirements stand against the plan and the results so far as follows.
-Figures marked as measured come from the first synthesis or the workload run, the others are
-derived above.
+Figures marked as measured come from the first synthesis or the workload run, those marked with
+a run from that run's sign-off, and the others are derived above.
 
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Item          | Target                     | Plan or result                 | Margin or note           |
@@ -933,28 +933,27 @@ derived above.
 | Latency       | 22 cycles from sample read | 20 cycles, L_port = 25         | 2 cycles                 |
 |               |                            | (measured)                     |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | Not yet timed at         |
-|               | OCV, 0.25 ns               | registered partial products    | sign-off                 |
+| core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | -0.707 ns at sign-off    |
+|               | OCV, 0.25 ns               | registered partial products    | (run 03), 17 endpoints   |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | SRAM read     | Inside one core_clk cycle  | 0.85, 1.06 and 2.33 ns left    | Flops at the pins, two   |
 | paths         |                            | for S, K and C                 | multiplexers (section    |
 |               |                            |                                | 5.2)                     |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| ctl_clk       | 60 MHz, 0.50 ns, source    | Crossings 7.33 ns (setup)      | Hold across the window   |
-|               | latency 0 to 0.5 ns        |                                | at the fast corner       |
+| ctl_clk       | 60 MHz, 0.50 ns, source    | Crossings 7.33 ns (setup)      | Hold met across the      |
+|               | latency 0 to 0.5 ns        |                                | window (run 03)          |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Port budgets  | 3.7, 3.3 and 8.3 ns        | 4.38, 4.78 and 7.87 ns inside  | Flops at the pins        |
 |               | outside                    |                                |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| Utilization   | 48% starting, 1.6:1 die    | 0.342 mm2 logic (measured),    | Outline fixed by the     |
-|               |                            | 3.348 mm2 core at the 0.45 mm2 | floorplan step           |
-|               |                            | estimate                       |                          |
+| Utilization   | 48% starting, 1.6:1 die    | 0.331 mm2 logic (frozen RTL),  | Outline fixed at RTL     |
+|               |                            | 47.95% of a 3.104 mm2 core     | freeze (section 8.1)     |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| IR drop       | 3% per rail                | About 7 mV against 32.4 mV     | Checked with the         |
-|               |                            | (estimate)                     | workload activity        |
+| IR drop       | 3% per rail                | 0.18% worst rail (run 03)      | Checked with the         |
+|               |                            |                                | workload activity        |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| Scan          | 8 chains, shift at 25 MHz  | Chain 0 ctl_clk, chains 1 to 7 | Chains not inserted yet  |
-|               |                            | within 5%                      |                          |
+| Scan          | 8 chains, shift at 25 MHz  | Chain 0 ctl_clk, 195 flops,    | Inserted and shifted     |
+|               |                            | chains 1 to 7 388 to 389       | (run 03)                 |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | ECOs          | At most 300 instances each | Provisions of section 10       | ECO B about 20 flops     |
 +---------------+----------------------------+--------------------------------+--------------------------+
