@@ -126,8 +126,11 @@ The select signal fans out over the lanes through a chain of small buffers, each
    8  162.4071  1.0205  1.0895  7.6322 ^ place11203/X (sg13g2_buf_1)
                                      -0.7066  slack (VIOLATED)
 
-The post-route repair runs with -match_cell_footprint, which is the likely reason that these
-buffers were not sized up. This has not been tested yet. The CORDIC stage-0 and stage-1 paths
+Every buffer size of the kit shares one footprint, so the footprint restriction of the
+post-route repair did not keep these buffers small. Why the repair left them has not been read
+yet. The flow's final extracted view reads -0.04 ns at this endpoint against sign-off's
+-0.707 ns: sign-off times the slow corner with 1.12 times the extracted capacitance, and the
+delays of small buffers on 200 fF nets grow fast with it. The CORDIC stage-0 and stage-1 paths
 follow at -0.55 ns.
 
 Electrical and clocks. Two kinds of clock connection made after the tree reach far. The clock
