@@ -104,8 +104,9 @@ Sign-off against run 02 is given below.
      - 0
      - 0
 
-With the stale rows of run 02 taken out of signoff/pending, the open checks of this run are
-slack, electrical, clocks and antenna. Lock, design, size, structure, equiv, rtl, crossings,
+With the stale rows of run 02 taken out of signoff/pending, a partial run of the sign-off tool on
+this layout (slack, electrical, clocks, antenna, routing and record) read routing and record as
+passing and the other four as open, each miss under its row. Lock, design, size, structure, equiv, rtl, crossings,
 bench, coverage, mutants, gatesim, placement, grid, routing, drc, lvs, parasitics, corners,
 macros, power, ir, constrained, sdc, exceptions and goals pass. The own checks pass except the
 clock check (spread within core_clk 0.998 ns and within ctl_clk 0.797 ns against 0.30 ns,
