@@ -1,6 +1,6 @@
 // ============================================================================
 // dice_cordic.sv
-// Vectoring CORDIC, two iterations a stage
+// Vectoring CORDIC, up to two iterations a stage
 // ============================================================================
 
 module dice_cordic (
@@ -108,10 +108,16 @@ module dice_cordic (
 
   // ---- Iteration stages ----------------------------------------------------
 
+  // Iteration 0 is registered on its own: with iteration 1 behind it, the
+  // stage held three adders in series and missed setup at the slow corner.
+  // This takes one of the two spare cycles of latency.
+
+  vector_t start;
   vector_t stage [STAGES];
 
   always_ff @(posedge clk) begin
-    stage[0] <= rotate(iteration_zero, 1);
+    start    <= iteration_zero;
+    stage[0] <= rotate(start, 1);
   end
 
   for (genvar k = 1; k < STAGES; k++) begin : g_stage

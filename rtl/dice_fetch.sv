@@ -63,7 +63,7 @@ module dice_fetch (
   output logic [319:0] coef_word,
   output logic         capture_start,
 
-  // side-band, stage R+18
+  // side-band, stage R+19
   output logic         pixel_valid,
   output logic         pixel_first,
   output logic         pixel_last,
@@ -72,7 +72,7 @@ module dice_fetch (
   output logic         pixel_clip
 );
 
-  localparam int       TAIL    = 16;
+  localparam int       TAIL    = 17;
   localparam int       CREDITS = 8;
   localparam bit [3:0] FULL    = 4'(CREDITS);
 

@@ -7,11 +7,11 @@ module dice_post (
   input  logic        clk,
   input  logic        rst_n,
 
-  // CORDIC outputs, stage R+17
+  // CORDIC outputs, stage R+18
   input  logic [18:0] magnitude,
   input  logic [19:0] angle,
 
-  // ambient and pixel side-band, stage R+18
+  // ambient and pixel side-band, stage R+19
   input  logic [13:0] ambient,
   input  logic        ambient_sat,
   input  logic        pixel_valid,
@@ -23,7 +23,7 @@ module dice_post (
 
   input  logic [3:0]  cfg_lc_shift,
 
-  // result, stage R+19
+  // result, stage R+20
   output logic        result_valid,
   output logic [48:0] result_data,
   output logic        result_first,

@@ -24,45 +24,62 @@ module dice_project (
   output logic [17:0]  cordic_q,
   output logic [15:0]  phase_offset,
 
-  // ambient, stage R+18
+  // ambient, stage R+19
   output logic [13:0]  ambient,
   output logic         ambient_sat
 );
 
-  localparam int AMBIENT_DELAY = 10;
+  localparam int AMBIENT_DELAY = 11;
 
   // ---- Subframe sequence ---------------------------------------------------
+  // Each lane, and each sample operand, keeps its own copy of the sequence,
+  // held apart in synthesis, so that every select register sits by the
+  // operands that it steers. A single copy drove all 104 operand selects
+  // across the lane columns and missed setup at the slow corner.
 
-  logic [2:0] step;
-  logic [1:0] subframe;
+  localparam int LANES    = 6;
+  localparam int SAMPLE_A = LANES;
+  localparam int SAMPLE_B = LANES + 1;
+  localparam int COPIES   = LANES + 2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= 3'b000;
-    end else begin
-      step <= {step[1:0], capture_start};
+  logic [2:0] step     [COPIES];
+  logic [1:0] subframe [COPIES];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_sequence
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step[c] <= 3'b000;
+      end else begin
+        step[c] <= {step[c][1:0], capture_start};
+      end
     end
-  end
 
-  assign subframe = {step[1] || step[2], step[0] || step[2]};
+    assign subframe[c] = {step[c][1] || step[c][2], step[c][0] || step[c][2]};
+  end
 
   // ---- Operands ------------------------------------------------------------
 
-  logic [31:0] subframe_samples;
-
-  assign subframe_samples = sample_word[32*subframe +: 32];
+  logic [11:0] coef_operand [LANES];
 
   always_ff @(posedge clk) begin
-    lane_sample_a <= subframe_samples[15:0];
-    lane_sample_b <= subframe_samples[31:16];
-    lane_coef     <= coef_word[72*subframe +: 72];
+    lane_sample_a <= sample_word[32*subframe[SAMPLE_A] +: 16];
+    lane_sample_b <= sample_word[32*subframe[SAMPLE_B] + 16 +: 16];
     lane_first    <= capture_start;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_operand
+    always_ff @(posedge clk) begin
+      coef_operand[l] <= coef_word[72*subframe[l] + 12*l +: 12];
+    end
+
+    assign lane_coef[12*l +: 12] = coef_operand[l];
   end
 
   // The offset is taken on the last subframe, the latest cycle before the
   // capture registers may change, and held until the CORDIC takes it at R+9.
   always_ff @(posedge clk) begin
-    if (step[2]) begin
+    if (step[SAMPLE_A][2]) begin
       phase_offset <= coef_word[303:288];
     end
   end
