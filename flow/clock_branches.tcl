@@ -7,14 +7,33 @@
 # hundreds of microns to the next level of buffers. Such a register sees the
 # branch's slew (up to 640 ps at the typical corner). Each one joins the
 # nearest buffer driven by the same branch that has a free slot, so that it
-# stays in the same gated tree, one buffer later.
+# stays in the same gated tree, one buffer later, and at most 100 um away.
 
 proc ::tree_buffer {inst} {
   return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
 
+# A register with no free leaf within reach gets a leaf buffer of its own
+# beside it, of the same size as the branch's other loads, so that its clock
+# wire stays short.
+proc ::branch_leaf {branch sibling iterm} {
+  set block  [ord::get_db_block]
+  set name   "clkbuf_branch_[incr ::dice_branch_leaves]"
+  set leaf   [odb::dbInst_create $block [$sibling getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect [[$branch findITerm X] getNet]
+  [$leaf findITerm X] connect $net
+  $leaf setLocation {*}[[$iterm getInst] getLocation]
+  $leaf setPlacementStatus PLACED
+  return $net
+}
+
+set ::dice_branch_leaves 0
+
 proc ::move_branch_registers {fanout_max} {
   set block [ord::get_db_block]
+  set distance_max [expr {100 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach inst [$block getInsts] {
     if {![tree_buffer $inst]} continue
@@ -47,9 +66,8 @@ proc ::move_branch_registers {fanout_max} {
           set best_distance $distance
         }
       }
-      if {$best eq ""} {
-        utl::warn FLW 981 "No free leaf below [$inst getName] for [[$iterm getInst] getName]"
-        continue
+      if {$best eq "" || $best_distance > $distance_max} {
+        set best [branch_leaf $inst [lindex $children 0] $iterm]
       }
       $iterm disconnect
       $iterm connect $best

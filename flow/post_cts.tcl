@@ -6,7 +6,9 @@
 source $::env(DICE_ROOT)/flow/clock_tree.tcl
 
 set block       [ord::get_db_block]
-set fanout_max  8
+# Registers and macro pins moved after the tree fill a leaf to 6 sinks at
+# most, which keeps two of the kit's 8 free for the ECO flops.
+set fanout_max  6
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree built
@@ -29,8 +31,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Each macro's clock pins join the ungated core_clk tree buffer, leaf or
 # branch, with a free slot whose output arrives closest to the clock of the
-# registers that capture the macro's read data. Distance costs 0.2 ns per
-# 100 um, so that the clock wire stays short.
+# registers that capture the macro's read data, within 150 um of the pin.
+# Distance costs 0.2 ns per 100 um, so that the clock wire stays short; a
+# leaf 600 um away broke the macro pin's slew limit.
 set dbu [$block getDbUnitsPerMicron]
 set candidates {}
 dict for {name leaf} [clock_leaves core_clk 1] {
@@ -64,22 +67,47 @@ dict for {macro_name pin_names} $pins_of {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  dict for {name candidate} $candidates {
-    lassign $candidate x y fanout arrival
-    if {$fanout + [llength $pin_names] > $fanout_max} continue
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival - $target) + 0.002 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      lassign [list $name $cost $distance $arrival] best best_cost best_distance best_arrival
+  foreach reach {150.0 100000.0} {
+    dict for {name candidate} $candidates {
+      lassign $candidate x y fanout arrival
+      if {$fanout + [llength $pin_names] > $fanout_max} continue
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$distance > $reach} continue
+      set cost [expr {abs($arrival - $target) + 0.002 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        lassign [list $name $cost $distance $arrival] best best_cost best_distance best_arrival
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} { utl::error FLW 952 "No free core_clk tree buffer for $macro_name" }
 
-  set net [[[$block findInst $best] findITerm X] getNet]
+  # With no free leaf within reach, the macro gets a leaf of its own beside
+  # its clock pins, driven by the branch that drives the chosen leaf, so
+  # that it keeps that leaf's arrival without its wire.
+  set leaf [$block findInst $best]
+  if {$best_distance > 150.0} {
+    set own  [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_name]
+    set net  [odb::dbNet_create $block clkbuf_macro_${macro_name}_net]
+    $net setSigType CLOCK
+    [$own findITerm A] connect [[$leaf findITerm A] getNet]
+    [$own findITerm X] connect $net
+    set outline [$macro getBBox]
+    if {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y} {
+      set leaf_y [expr {[$outline yMin] - 8 * $dbu}]
+    } else {
+      set leaf_y [expr {[$outline yMax] + 4 * $dbu}]
+    }
+    $own setLocation [expr {$pin_x - 2 * $dbu}] $leaf_y
+    $own setPlacementStatus PLACED
+    puts "Clock of $macro_name on its own leaf [$own getName], beside the pins"
+  } else {
+    set net [[$leaf findITerm X] getNet]
+    set entry [dict get $candidates $best]
+    lset entry 2 [expr {[lindex $entry 2] + [llength $pin_names]}]
+    dict set candidates $best $entry
+  }
   foreach pin_name $pin_names { [$macro findITerm $pin_name] connect $net }
-  set entry [dict get $candidates $best]
-  lset entry 2 [expr {[lindex $entry 2] + [llength $pin_names]}]
-  dict set candidates $best $entry
   puts [format "Clock of %s on %s, %.0f um away, %.3f ns against %.3f ns at its %d capture registers" \
           $macro_name $best $best_distance $best_arrival $target [llength $captures]]
 }

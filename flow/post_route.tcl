@@ -16,12 +16,17 @@ source $::env(DICE_ROOT)/flow/slack.tcl
 # The database is extracted by a separate process (flow/extract.tcl), since
 # extraction in this session would drop the router's Min_Area patches from
 # the database that the stage writes.
+proc read_corner_spefs {} {
+  set stem [file rootname $::env(DICE_EXTRACT_SPEF)]
+  foreach corner {slow fast} { read_spef -corner $corner ${stem}_$corner.spef }
+}
+
 proc load_extraction {} {
   set ::env(DICE_EXTRACT_ODB)  $::env(RESULTS_DIR)/5_2_route_repair.odb
   set ::env(DICE_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_2_route_repair.spef
   write_db $::env(DICE_EXTRACT_ODB)
   exec openroad -exit -no_init $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_EXTRACT_SPEF) }
+  read_corner_spefs
 }
 
 load_extraction
@@ -50,11 +55,11 @@ set before [net_signatures]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Load with a fifth in hand, since sign-off times the slow corner at 1.12
-# times the nominal capacitance. Slew with 40% in hand: the macros' input
+# Both corners are read at sign-off's capacitance (flow/extract.tcl). Load
+# with a fifth in hand. Slew with 40% in hand: the macros' input
 # pins allow 0.38 ns at the fast corner and 0.476 ns at the typical one,
 # which the flow does not load, and typical slews run about 1.75 times the
-# fast ones. Setup with 0.3 ns in hand for the same capacitance factor.
+# fast ones. Setup with 0.1 ns in hand.
 #
 # Nets that repair creates have no extracted parasitics. Global-route
 # estimates are therefore the source for changed nets, and the extracted
@@ -63,10 +68,10 @@ set before [net_signatures]
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
-foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_EXTRACT_SPEF) }
+read_corner_spefs
 foreach round {1 2} {
   repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
-  repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.08 \
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.08 \
     -sequence unbuffer,sizeup,swap,clone,split -match_cell_footprint
   puts "Repair round $round (estimate for changed nets)\n[corner_slack]"
 }

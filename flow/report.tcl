@@ -18,12 +18,13 @@ file mkdir $folder
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 # The placement estimate until the layout is routed, then the final
-# extraction at both corners. They are loaded again after the constraints,
+# extraction, in its copy for each corner (flow/extract.tcl). They are loaded again after the constraints,
 # whose port loads would otherwise be timed wrongly, and before them, so that
 # the mean clock arrival of the port budgets sees them.
 proc load_parasitics {} {
   if {[info exists ::env(DICE_SPEF)]} {
-    foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_SPEF) }
+    set stem [file rootname $::env(DICE_SPEF)]
+    foreach corner {slow fast} { read_spef -corner $corner ${stem}_$corner.spef }
   } else {
     estimate_parasitics -placement
   }

@@ -147,12 +147,30 @@ proc port_net {name} {
   return $net
 }
 
+# Each scan input gets a buffer by its pin, since the ports were buffered
+# before the chains existed and the first flop may lie far from the pin.
+proc scan_in_buffer {index} {
+  set block  [ord::get_db_block]
+  set name   "scan_in\[$index\]"
+  set core   [$block getCoreArea]
+  set pin    [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x      [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y      [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
+  set net    [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect [port_net $name]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 set scan_enable [port_net scan_en]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set flops [concat {*}[lindex $chains $index]]
-  set previous [port_net "scan_in\[$index\]"]
+  set previous [scan_in_buffer $index]
   foreach name $flops {
     set inst [$block findInst $name]
     [$inst findITerm SCD] connect $previous
