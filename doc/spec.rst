@@ -64,7 +64,7 @@ The top module ``dice`` holds one instance of each unit below, except dice_lane,
 | dice_project  | core_clk  | Lane operands, pair sums, truncation of I and Q to 18 bits, ambient clamp   |
 |               |           | and its delay, phase-offset register.                                       |
 +---------------+-----------+-----------------------------------------------------------------------------+
-| dice_cordic   | core_clk  | Vectoring CORDIC, 16 iterations in eight stages.                            |
+| dice_cordic   | core_clk  | Vectoring CORDIC, 16 iterations in nine stages.                             |
 +---------------+-----------+-----------------------------------------------------------------------------+
 | dice_post     | core_clk  | Gain, phase rounding, amplitude clamp, flags, result packing.               |
 +---------------+-----------+-----------------------------------------------------------------------------+
@@ -102,6 +102,20 @@ The RTL was frozen at commit 1d4e7be, the RTL of the first full pass to GDS (run
 on, an RTL change needs a reason from a report, a review finding or a failing test. The outline
 is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and is set in
 the flow configuration instead of being computed from synthesis.
+
+Two changes followed freeze, both for setup misses in the sign-off report of run 03 at the slow
+corner. The table below lists them.
+
++-------------------------------+---------------------------------------+-----------------------------------+
+| Report line                   | Cause                                 | Change                            |
++===============================+=======================================+===================================+
+| valid_tail[2] to lane_coef,   | One subframe sequence register drove  | Each lane and each sample operand |
+| -0.707 ns                     | all 104 operand selects through a     | has its own copy of the sequence, |
+|                               | chain of small buffers                | kept apart in synthesis           |
++-------------------------------+---------------------------------------+-----------------------------------+
+| CORDIC stage 0, -0.55 ns      | Iteration 0 and iteration 1 in one    | Iteration 0 registered alone;     |
+|                               | cycle, three adders in series         | latency 21 cycles (section 4.3)   |
++-------------------------------+---------------------------------------+-----------------------------------+
 
 2 Arithmetic
 ============
@@ -319,21 +333,23 @@ addresses of a pixel are presented to the macros. The stages are these.
 | R + 5            | dice_project  | Phase offset registered from the capture registers.                 |
 +------------------+---------------+---------------------------------------------------------------------+
 | R + 8            | dice_project  | Lane-pair sums, truncation to I18 and Q18, ambient clamp (delayed   |
-|                  |               | to R + 18).                                                         |
+|                  |               | to R + 19).                                                         |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 9            | dice_cordic   | Pre-rotation folded into iteration 0, iterations 0 and 1. Phase     |
-|                  |               | offset loaded into the starting angle.                              |
+| R + 9            | dice_cordic   | Pre-rotation folded into iteration 0. Phase offset loaded into the  |
+|                  |               | starting angle.                                                     |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 10 to R + 16 | dice_cordic   | Iterations 2 to 15, two a stage.                                    |
+| R + 10           | dice_cordic   | Iteration 1.                                                        |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 17           | dice_post     | Gain and phase rounding.                                            |
+| R + 11 to R + 17 | dice_cordic   | Iterations 2 to 15, two a stage.                                    |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 18           | dice_post     | Amplitude clamp, flags, result packing.                             |
+| R + 18           | dice_post     | Gain and phase rounding.                                            |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 19           | dice_out      | FIFO write, or straight to the output register when the FIFO is     |
+| R + 19           | dice_post     | Amplitude clamp, flags, result packing.                             |
++------------------+---------------+---------------------------------------------------------------------+
+| R + 20           | dice_out      | FIFO write, or straight to the output register when the FIFO is     |
 |                  |               | empty.                                                              |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 20           | dice_out      | Result beat valid on the port (empty FIFO, tready high).            |
+| R + 21           | dice_out      | Result beat valid on the port (empty FIFO, tready high).            |
 +------------------+---------------+---------------------------------------------------------------------+
 
 The capture registers hold a pixel's read data from R + 2 to R + 5, the four cycles until the
@@ -354,18 +370,19 @@ adder stage. The gain 39797 is applied as seven signed-digit terms,
 4.3 Latency
 -----------
 
-The latency is 20 cycles, from the sample read R to the cycle R + 20 in which the result beat is
-valid, against the limit of 22 cycles. The two spare cycles are kept for a stage that timing
-closure may split.
+The latency is 21 cycles, from the sample read R to the cycle R + 21 in which the result beat is
+valid, against the limit of 22 cycles. One of the two spare cycles went to the CORDIC, whose
+first stage held iteration 0 and iteration 1, three adders in series, and missed setup by
+0.55 ns at the slow corner (run 03). One spare cycle remains.
 
 At the ports the latency is measured from the pixel's subframe 3 beat to its result beat. With
 an idle engine, an empty FIFO and tready high, the subframe 3 beat is transferred at edge a, the
 macro writes it at edge a + 1, the pixel is issued in the cycle that ends at edge a + 2 (R - 3),
-and R ends at edge a + 5. The result beat is transferred at edge a + 25::
+and R ends at edge a + 5. The result beat is transferred at edge a + 26::
 
-    L_port = latency + 5 = 25 edges      (limit 27, for a latency of 22)
+    L_port = latency + 5 = 26 edges      (limit 27, for a latency of 22)
 
-The workload run reports latency_cycles = L_port - 5 for pixel 0 of strip 0 and measures 20.
+The workload run reports latency_cycles = L_port - 5 for pixel 0 of strip 0 and measures 21.
 
 4.4 Throughput
 --------------
@@ -386,8 +403,8 @@ at a strip boundary. The derivation below takes the first sample beat of strip k
 
 A gap of n cycles in either input stream delays the following issues by at most n cycles, so
 the DMA can leave 7.8% of the cycles idle at the required 27.65 Mfits/s. A credit is taken at
-issue (R - 3) and returned at the end of R + 20, the cycle after the result has left the FIFO.
-Held for 23 cycles, at most six credits are in use while tready is high, so the credit check
+issue (R - 3) and returned at the end of R + 21, the cycle after the result has left the FIFO.
+Held for 24 cycles, at most six credits are in use while tready is high, so the credit check
 never stops issue then.
 
 The workload run measures fit_rate_mfits = 1000 x pixels / (cycles x 8.333) over whole strips in
@@ -930,7 +947,7 @@ a run from that run's sign-off, and the others are derived above.
 |               |                            |                                | bubble at strip          |
 |               |                            |                                | boundaries               |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| Latency       | 22 cycles from sample read | 20 cycles, L_port = 25         | 2 cycles                 |
+| Latency       | 22 cycles from sample read | 21 cycles, L_port = 26         | 1 cycle                  |
 |               |                            | (measured)                     |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | -0.707 ns at sign-off    |

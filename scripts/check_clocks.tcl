@@ -4,7 +4,11 @@
 # ============================================================================
 # Usage: DICE_ODB=... [DICE_SPEF=...] openroad -exit -no_init scripts/check_clocks.tcl
 # Reads the slow corner, propagates both clocks and fails when a tree's skew
-# or the gap between the two trees' insertion delays exceeds its bound.
+# or the gap between the two trees' insertion delays exceeds its bound. Skew
+# is the spread of the rising network latency over the register and macro
+# clock pins of one clock, at the slow corner without on-chip variation
+# derates: the derates are timed by sign-off's slack check, and would add
+# about a tenth of the insertion delay here.
 
 # ----------------------------------------------------------------------------
 # Bounds (ns)
@@ -21,6 +25,7 @@ foreach macro {2P_512x32 2P_512x16 1P_256x64} {
 }
 read_db $::env(DICE_ODB)
 read_sdc [file dirname [info script]]/../constraints/func.sdc
+unset_timing_derate
 set_propagated_clock [all_clocks]
 if {[info exists ::env(DICE_SPEF)]} {
   read_spef $::env(DICE_SPEF)

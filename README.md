@@ -25,7 +25,7 @@ the flat timing.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
-| Latency, sample read to result beat | at most 22 cycles | 20 cycles | bench, `+test=workload` |
+| Latency, sample read to result beat | at most 22 cycles | 21 cycles | bench, `+test=workload` |
 | Setup, func, slow corner | 0 ns slack | -0.707 ns, 17 endpoints, -4.18 ns in all (missed) | run 03, sign-off |
 | Hold, every mode and corner | 0 ns slack | +0.021 ns | run 03, sign-off |
 | Slew and capacitance | Liberty limits | 3 pins over slew at the slow corner, 2 over capacitance (missed) | run 03, sign-off |
