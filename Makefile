@@ -38,7 +38,7 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tc
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/post_route.tcl \
                    flow/extract.tcl flow/slack.tcl flow/config.mk
-INPUTS_final     = $(RESULTS)/5_route.odb flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
+INPUTS_final     = $(RESULTS)/5_route.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
 # Of design.json only the keys that synthesis reads count, so that a change
@@ -130,7 +130,10 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 # parasitics at both corners and the free leaf slots.
 $(BUILD)/final.done: $(BUILD)/final.hash
 	$(ORFS) do-finish do-gds
-	cp $(addprefix $(ORFS_RESULTS)/6_final.,odb sdc gds v def spef) $(RESULTS)/
+	cp $(addprefix $(ORFS_RESULTS)/6_final.,odb sdc gds v def) $(RESULTS)/
+	DICE_EXTRACT_ODB=$(RESULTS)/6_final.odb DICE_EXTRACT_SPEF=$(RESULTS)/6_final.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl
 	QT_QPA_PLATFORM=offscreen $(ORFS) DICE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
 	  DICE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=final \
 	  RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=report_final run
@@ -139,23 +142,8 @@ $(BUILD)/final.done: $(BUILD)/final.hash
 	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@
 
-# Hand-off views in build/views: GDS, abstract LEF, Liberty for each corner,
-# netlist, SPEF and the SDC of each mode. Each Liberty view is written in a
-# session with only its own corner loaded, since with both loaded the fast
-# view takes the slow corner's clock-to-output.
-VIEWS := build/views
-
-views: $(BUILD)/final.done
-	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(ORFS_RESULTS)/dice_$$corner.lib $(VIEWS)/dice_$$corner.lib || exit 1; \
-	done
-	cp $(ORFS_RESULTS)/dice.lef $(VIEWS)/dice.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dice.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dice.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/dice.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+# Hand-off views in build/views, for the base and ECO B
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -212,3 +200,4 @@ test: model-test bench xcheck check-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
