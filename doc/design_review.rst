@@ -3,7 +3,9 @@ Vegreville-DICE design review
 =============================
 
 The plan of Vegreville-DICE was reviewed twice by working concrete cases through it. Findings DR-1
-to DR-9 come from the first review and SR-1 to SR-6 from the second. Every finding has been fixed in
+to DR-9 come from the first review and SR-1 to SR-6 from the second. PF-1 and PF-2 come from a
+review of the two RTL changes made after freeze (specification, section 1.4), given only the
+specification and the change. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -142,4 +144,20 @@ The findings, their fixes and their coverage are these.
 |      | left. The engine either waits  |          | strip gives 256 beats with     |                              |                        |
 |      | forever for pixel 200 or sends |          | tlast, and the buffer is       |                              |                        |
 |      | 200 beats without tlast.       |          | released.                      |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| PF-1 | Synthesis merges the sample B  | low      | None in the RTL: the other     | Synthesized netlist of run   | open until the run 04  |
+|      | copy of the subframe sequence  |          | seven copies are kept apart,   | 04 (step copies on           | sign-off report is     |
+|      | with the fetch side-band       |          | and the merged copy drives     | valid_tail nets); sign-off   | read                   |
+|      | register valid_tail[2:0],      |          | only 16 selects. Watched in    | setup report                 |                        |
+|      | which also drives the issue    |          | the timing report.             |                              |                        |
+|      | and table-grant logic, so that |          |                                |                              |                        |
+|      | copy is not held apart as the  |          |                                |                              |                        |
+|      | change states.                 |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| PF-2 | The CORDIC start register adds | note     | Figures of the specification,  | Floorplan check              | floorplan check passes |
+|      | 56 flops to the east strip, so |          | sections 8.2 and 8.3, follow   | (check_floorplan.py), strips | in CI                  |
+|      | the floorplan script moves the |          | the run 04 floorplan.          | line of the floorplan log    |                        |
+|      | C column west by about 6 um    |          |                                |                              |                        |
+|      | and widens the east strip from |          |                                |                              |                        |
+|      | 206.9 to about 213 um.         |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
