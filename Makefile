@@ -175,7 +175,7 @@ scan-shift: $(BUILD)/final.done
 
 # ----------------------------------------------------------------------------
 # Sign-off: the project's own checks on the final layout, then every check
-# of the sign-off tool
+# of the sign-off tool, for the base, then ECO A and ECO B
 # ----------------------------------------------------------------------------
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -191,6 +191,8 @@ signoff: $(BUILD)/final.done
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
 	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-eco-a || failed="$$failed signoff-eco-a"; \
+	$(MAKE) --no-print-directory signoff-eco-b || failed="$$failed signoff-eco-b"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -201,3 +203,4 @@ test: model-test bench xcheck check-place early check-floorplan
 clean:
 	rm -rf $(BUILD)
 
+include eco/eco.mk

@@ -1,0 +1,104 @@
+====================
+Vegreville-DICE ECOs
+====================
+
+The two functional ECOs of the specification, section 10, are held as patches against the
+frozen design. The base RTL, bench, model and design.json are never edited. eco/apply.sh copies
+them into a build folder and applies the patches of one ECO there, so ECO B is built on the copy
+made for ECO A::
+
+    eco/apply.sh . BUILD/eco_a eco/a
+    eco/apply.sh BUILD/eco_a BUILD/eco_b eco/b
+
+Patches are unified diffs taken from the copy's root (a/rtl/..., b/rtl/...) and are applied with
+patch -p1 in name order. design.json is written back with two-space indentation before the
+patches are applied, so a patch of design.json must be made against that form.
+
+1 ECO A
+=======
+
+ECO A rounds the fundamental I and Q to nearest with ties away from zero, in place of the floor,
+at the lane-pair sums of stage R + 8. With T = sum[30:13], the truncated value, the result is::
+
+    I18 = T + (sum[12] & (!sum[30] | (sum[11:0] != 0)))        (Q18 likewise)
+
+A non-negative sum rounds up whenever bit 12 is set, a negative one only if bits [11:0] are not
+all zero as well. The truncated value is a kept net (truncated_i, truncated_q), and the rounding
+is a module of its own (dice_round) that synthesis keeps apart. The layout patch then adds the
+rounding behind the base's pair adders, whose outputs it reuses through the list in
+registers.tcl. No register is added or renamed, and latency and throughput are unchanged.
+
+The patches are these.
+
++----------------------+-----------------------------------------------------------------------+
+| File                 | Contents                                                              |
++======================+=======================================================================+
+| 10-rtl.patch         | dice_project and dice_round (new): rounding of I and Q.               |
++----------------------+-----------------------------------------------------------------------+
+| 20-model.patch       | Model option rounding (--round on the command line), gen_vectors.py   |
+|                      | option --eco a, tests of the rounding and of the ECO A vectors.       |
++----------------------+-----------------------------------------------------------------------+
+| 30-bench.patch       | Bench changes and the bench runs of design.json.                      |
++----------------------+-----------------------------------------------------------------------+
+| registers.tcl        | Registers whose logic the ECO changes, base nets that it reuses.      |
++----------------------+-----------------------------------------------------------------------+
+| interface.rst        | Text for the interface document.                                      |
++----------------------+-----------------------------------------------------------------------+
+
+2 ECO B
+=======
+
+ECO B adds CTRL[31:24] THRESHOLD (ctl_clk, reset 0 from the control domain's rst_n_sync, written
+with byte strobe 3, read back) and sets result bit 49 (LOWA) when amplitude bits [13:6] are below
+it. cfg_threshold reaches dice_post directly, as cfg_lc_shift does, and is a synchronous path
+from ctl_clk to core_clk. The compare is made in the packing stage R + 18, and the flag travels
+with the result word through the FIFO, the skid register and the output register. INVALID words
+stay exactly 2^48. The ECO adds 8 ctl_clk flops (cfg_threshold) and 11 core_clk flops (bit 49 of
+result_data, of the eight FIFO entries, of the skid word and of the output word).
+
+A pixel is compared against one value of THRESHOLD, so a write while pixels are in flight
+switches the flag from the old to the new value at one pixel of the result stream. The rule for
+software is given in interface.rst.
+
++----------------------+-----------------------------------------------------------------------+
+| File                 | Contents                                                              |
++======================+=======================================================================+
+| 10-rtl.patch         | dice_regs, dice, dice_post and dice_out: threshold field and flag.    |
++----------------------+-----------------------------------------------------------------------+
+| 20-model.patch       | Model option threshold (--threshold), FLAG_LOWA, gen_vectors.py       |
+|                      | option --eco b, tests of the flag and of the ECO B vectors.           |
++----------------------+-----------------------------------------------------------------------+
+| 30-bench.patch       | Bench changes and the bench runs of design.json.                      |
++----------------------+-----------------------------------------------------------------------+
+| interface.rst        | Text for the interface document.                                      |
++----------------------+-----------------------------------------------------------------------+
+
+3 Vectors
+=========
+
+Each ECO has its own full vector set under tests/cases, in the names and formats of the base
+set, so that the testbench reads it with +cases=tests/cases/eco_a or +cases=tests/cases/eco_b.
+The tables, the streams and the configurations of each expected file are those of the base set
+(specification, section 12.1). The sets are generated by the patched model of each copy.
+
++------------------+-----------+---------------+----------------------------------------------+
+| Folder           | Rounding  | THRESHOLD     | Generator                                    |
++==================+===========+===============+==============================================+
+| tests/cases      | floor     | none          | model/gen_vectors.py                         |
++------------------+-----------+---------------+----------------------------------------------+
+| tests/cases/     | ECO A     | 0             | BUILD/eco_a/model/gen_vectors.py --eco a     |
+| eco_a            |           |               | --out tests/cases/eco_a                      |
++------------------+-----------+---------------+----------------------------------------------+
+| tests/cases/     | ECO A     | 0x10          | BUILD/eco_b/model/gen_vectors.py --eco b     |
+| eco_b            |           |               | --out tests/cases/eco_b                      |
++------------------+-----------+---------------+----------------------------------------------+
+
+With THRESHOLD at its reset value of 0, ECO B gives exactly the words of tests/cases/eco_a. A
+bench run against tests/cases/eco_b must write CTRL[31:24] = 0x10 before the first strip. The
+generator checks that every expected file of eco_b holds words with and without LOWA, and words
+whose amplitude bits [13:6] are one below the threshold and equal to it.
+
+The model tests of a copy find the vectors through DICE_CASES, because the copy holds no
+tests/cases. A missing ECO set fails the test::
+
+    DICE_CASES=tests/cases python3 -m pytest -q BUILD/eco_b/model

@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.mk
+# Functional ECO stages on the routed layout
+# ============================================================================
+
+# ECO A patches the base layout, ECO B patches ECO A's. Each synthesizes its
+# patched copy of the design with the base's settings, then copies the
+# changed logic into the start layout and routes it (flow/eco.tcl).
+ECO_START_a  := $(RESULTS)/6_final.odb
+ECO_SOURCE_a := .
+ECO_START_b  := build/eco_a/results/6_final.odb
+ECO_SOURCE_b := build/eco_a/src
+
+build/eco_a/eco.hash: $(BUILD)/final.done
+build/eco_b/eco.hash: build/eco_a/eco.done
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/build/eco_$*/orfs NUM_CORES=$(NUM_CORES)
+ECO_ORFS_RESULTS = $(CURDIR)/build/eco_$*/orfs/results/ihp-sg13g2/dice/base
+ECO_RTL = python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + f for f in json.load(open(sys.argv[1]))["files"]))'
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# As for the base stages, a stage is redone when the content of its inputs
+# changes: the patches and register list, the source design, the scripts
+# and the start layout.
+ECO_FLOW = flow/eco.tcl flow/eco_patch.tcl flow/eco_hookup.tcl flow/extract.tcl flow/slack.tcl \
+           flow/setrc.tcl flow/fastroute.tcl flow/dice.sdc constraints/func.sdc flow/config.mk \
+           eco/apply.sh
+ECO_SOURCE_FILES = $(if $(filter .,$(ECO_SOURCE_$*)),$(RTL) design.json, \
+                   $(wildcard $(ECO_SOURCE_$*)/rtl/*) $(ECO_SOURCE_$*)/design.json)
+
+build/eco_%/eco.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard eco/$*/*.patch)) eco/$*/registers.tcl $(ECO_SOURCE_FILES) $(ECO_FLOW) \
+	  $(ECO_START_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-$* inputs changed"; fi
+
+# ----------------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy, the patch in the layout, then the final
+# report, GDS and extraction of the base's final stage.
+build/eco_%/eco.done: build/eco_%/eco.hash
+	eco/apply.sh $(ECO_SOURCE_$*) build/eco_$*/src eco/$*
+	rm -rf build/eco_$*/orfs build/eco_$*/results build/eco_$*/reports
+	mkdir -p build/eco_$*/results build/eco_$*/reports
+	$(ECO_ORFS) VERILOG_FILES="$$($(ECO_RTL) build/eco_$*/src/design.json)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v build/eco_$*/results/1_synth.v
+	$(ECO_ORFS) DICE_ECO=$* DICE_ECO_START=$(CURDIR)/$(ECO_START_$*) \
+	  DICE_ECO_NETLIST=$(ECO_ORFS_RESULTS)/1_synth.odb DICE_ECO_REGISTERS=$(CURDIR)/eco/$*/registers.tcl \
+	  DICE_ECO_RESULTS=$(CURDIR)/build/eco_$*/results DICE_ECO_REPORTS=$(CURDIR)/build/eco_$*/reports \
+	  DICE_ECO_OUT=$(ECO_ORFS_RESULTS)/6_1_fill.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	cp build/eco_$*/orfs/logs/ihp-sg13g2/dice/base/eco.log build/eco_$*/reports/eco.log
+	cp $(dir $(ECO_START_$*))6_final.sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	cp $(addprefix $(ECO_ORFS_RESULTS)/6_final.,odb gds v def) build/eco_$*/results/
+	cp $(ECO_ORFS_RESULTS)/6_1_fill.sdc build/eco_$*/results/6_final.sdc
+	DICE_EXTRACT_ODB=build/eco_$*/results/6_final.odb DICE_EXTRACT_SPEF=build/eco_$*/results/6_final.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl
+	rm -f build/eco_$*/results/eco_*.odb
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: eco-a eco-b signoff-eco-a signoff-eco-b
+
+eco-a: build/eco_a/eco.done
+eco-b: build/eco_b/eco.done
+
+# Scan chains flushed through the ECO's final netlist, the four-state run on
+# its netlist, the feed points against its grid, then every check of the
+# sign-off tool and the ECO's size.
+define eco_signoff
+@failed=""; \
+python3 scripts/scan_shift.py --netlist build/eco_$(1)/results/6_final.v \
+  --chains build/eco_$(1)/reports/scan_chains.rpt --work build/eco_$(1)/scan_shift || failed="$$failed scan-shift"; \
+scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
+python3 scripts/power_sources.py --odb build/eco_$(1)/results/6_final.odb --config signoff/dice_eco_$(1).toml \
+  --check || failed="$$failed power-sources"; \
+signoff run signoff/dice_eco_$(1).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+python3 scripts/eco_count.py build/signoff/dice_eco_$(1)/report.json || failed="$$failed eco-count"; \
+if [ -n "$$failed" ]; then echo "make signoff-eco-$(1): failed:$$failed"; exit 1; fi
+endef
+
+signoff-eco-a: build/eco_a/eco.done
+	$(call eco_signoff,a)
+
+signoff-eco-b: build/eco_b/eco.done
+	$(call eco_signoff,b)

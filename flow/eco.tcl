@@ -1,0 +1,469 @@
+# ============================================================================
+# eco.tcl
+# Functional ECO of the routed layout
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DICE_ROOT)/flow/slack.tcl
+source $::env(DICE_ROOT)/flow/eco_patch.tcl
+source $::env(DICE_ROOT)/flow/eco_hookup.tcl
+
+set results $::env(DICE_ECO_RESULTS)
+set reports $::env(DICE_ECO_REPORTS)
+file mkdir $results $reports
+set ::eco_prefix "eco_$::env(DICE_ECO)_"
+set ::eco_serial 0
+set ::eco_reused 0
+set ::eco_added {}
+set ::eco_copied {}
+
+# Changed registers (eco_registers, patterns of names without the flop kind),
+# output ports that the ECO drives anew (eco_ports) and the nets that the
+# copy may take from the layout (eco_reuse).
+set eco_reuse {}
+source $::env(DICE_ECO_REGISTERS)
+
+# ----------------------------------------------------------------------------
+# Start layout and new netlist
+# ----------------------------------------------------------------------------
+read_db $::env(DICE_ECO_START)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(DICE_ROOT)/constraints/func.sdc
+set block [ord::get_db_block]
+
+set netlist_db [odb::dbDatabase_create]
+odb::read_db $netlist_db $::env(DICE_ECO_NETLIST)
+set netlist [[$netlist_db getChip] getBlock]
+
+set ::eco_layout_registers {}
+foreach inst [$block getInsts] {
+  if {[eco_is_boundary $inst]} { dict set ::eco_layout_registers [eco_key [$inst getName]] $inst }
+}
+
+# ----------------------------------------------------------------------------
+# Fill out, incremental global routing
+# ----------------------------------------------------------------------------
+remove_fillers
+source $::env(FASTROUTE_TCL)
+
+# Layer capacities as in flow/pre_route.tcl, for the nets routed again.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# A net's pins and their places, as in flow/post_route.tcl.
+proc net_signatures {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[$iterm getInst] getLocation]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [net_signatures]
+
+# ----------------------------------------------------------------------------
+# Registers to patch
+# ----------------------------------------------------------------------------
+set changed {}
+set created {}
+set renamed {}
+foreach inst [$netlist getInsts] {
+  set key [eco_layout_key [eco_key [$inst getName]]]
+  if {[[$inst getMaster] isBlock]} {
+    if {![dict exists $::eco_layout_registers $key]} { utl::error FLW 941 "Macro $key is not in the layout" }
+    continue
+  }
+  if {![eco_is_register $inst]} continue
+  if {![dict exists $::eco_layout_registers $key]} {
+    lappend created $inst
+    continue
+  }
+  if {$key ne [eco_key [$inst getName]]} { lappend renamed $inst }
+  foreach pattern $eco_registers {
+    if {[string match $pattern $key]} {
+      lappend changed $inst
+      break
+    }
+  }
+}
+puts "ECO $::env(DICE_ECO): [llength $changed] changed registers, [llength $created] new,\
+  [llength $renamed] renumbered, ports {$eco_ports}"
+
+# New flops take the scan twin of the netlist's cell, and its name once the
+# layout's registers have been renamed.
+foreach inst $created {
+  regsub {^sg13g2_} [[$inst getMaster] getName] sg13g2_s master
+  set scan [[ord::get_db] findMaster $master]
+  if {$scan eq "NULL"} { utl::error FLW 942 "No scan twin $master for [$inst getName]" }
+  set flop [odb::dbInst_create $block $scan "[$inst getName]_eco_new"]
+  dict set ::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]] $flop
+}
+
+# Layout nets named by the reuse list
+eco_seed_patterns 1
+puts "Reuse list: [eco_read_reuse $eco_reuse $netlist] nets"
+
+# ----------------------------------------------------------------------------
+# Copy
+# ----------------------------------------------------------------------------
+set old_nets {}
+set endpoints {}
+foreach inst [concat $changed $created] {
+  set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} continue
+    set target [$flop findITerm $pin]
+    lappend endpoints [list $target [$iterm getNet]]
+
+    # A pin that the layout already ties to the same level keeps its own tie
+    # cell (every reset pin of a flop without reset has one).
+    set tie [eco_tie [$iterm getNet]]
+    if {$tie ne "" && [$target getNet] ne "NULL" && [eco_tie [$target getNet]] eq $tie} continue
+
+    set net [eco_copy_net [$iterm getNet]]
+    if {[$target getNet] eq $net} continue
+    if {[$target getNet] ne "NULL"} { lappend old_nets [[$target getNet] getName] }
+    $target connect $net
+  }
+}
+
+# Each port is driven anew through a buffer of its own, on the net that
+# reaches its pin.
+foreach port $eco_ports {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set source [eco_copy_net [[$netlist findBTerm $port] getNet]]
+  set driver [eco_driver $port_net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend old_nets [[$iterm getNet] getName] }
+    }
+    lappend ::eco_removed_ports [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] [eco_new_name cell]]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $port_net
+  lappend ::eco_added $buffer
+}
+
+set removed [eco_sweep $old_nets]
+if {[info exists ::eco_removed_ports]} { set removed [concat $removed $::eco_removed_ports] }
+puts "Copied [llength $::eco_added] cells, reused $::eco_reused nets, removed [llength $removed] cells"
+
+# ----------------------------------------------------------------------------
+# Check by simulation with a fifth pattern set
+# ----------------------------------------------------------------------------
+eco_seed_patterns 5
+set wrong 0
+foreach endpoint $endpoints {
+  lassign $endpoint target net
+  if {[eco_signature [$target getNet] ::eco_layout_check] != [eco_signature $net ::eco_netlist_check]} {
+    puts "Patched [[$target getInst] getName]/[[$target getMTerm] getName] differs from the netlist"
+    incr wrong
+  }
+}
+foreach port $eco_ports {
+  set buffer_input [[[eco_driver [[$block findBTerm $port] getNet]] getInst] findITerm A]
+  if {[eco_signature [$buffer_input getNet] ::eco_layout_check]
+      != [eco_signature [[$netlist findBTerm $port] getNet] ::eco_netlist_check]} {
+    puts "Patched port $port differs from the netlist"
+    incr wrong
+  }
+}
+if {$wrong} { utl::error FLW 943 "$wrong patched pins differ from the new netlist" }
+
+# Layout registers take the netlist's names: the kind suffix that follows a
+# changed enable, and the new numbers. Temporary names first, since the
+# numbers of a renumbered array overlap.
+set moves {}
+foreach inst [concat $changed $renamed $created] {
+  set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
+  if {[$flop getName] ne [$inst getName]} { lappend moves [list $flop [$inst getName]] }
+}
+foreach move $moves { [lindex $move 0] rename "[lindex $move 1]_eco_renaming" }
+foreach move $moves { [lindex $move 0] rename [lindex $move 1] }
+puts "Renamed [llength $moves] registers"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# A new cell starts at the centroid of its placed neighbours; cells between
+# new cells only are placed in later rounds.
+set fresh [concat $::eco_added [lmap inst $created { dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]] }]]
+proc centroid {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} { return "" }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set round 0} {$round < 50} {incr round} {
+  set waiting 0
+  foreach inst $fresh {
+    if {[$inst isPlaced]} continue
+    set place [centroid $inst]
+    if {$place eq ""} {
+      incr waiting
+      continue
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  if {!$waiting} break
+}
+foreach inst $fresh {
+  if {![$inst isPlaced]} { utl::error FLW 944 "[$inst getName] has no placed neighbour" }
+}
+
+# Each new cell then moves to the centroid of all its neighbours, new cells
+# included, for 20 passes. The copied logic gathers between its sources and
+# loads, where it would otherwise spread along their wires and drive them.
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $fresh { $inst setLocation {*}[centroid $inst] }
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves and scan chains of new flops
+# ----------------------------------------------------------------------------
+set ::eco_leaves [eco_clock_leaves]
+foreach inst $created {
+  set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
+  set clock [[$inst findITerm CLK] getNet]
+  set root [eco_clock_root $clock]
+  lassign [eco_join_leaf $flop $root] leaf distance
+  set chain [eco_join_chain $flop [eco_clock_port $clock]]
+  puts [format "New flop %s: leaf %s at %.1f um, scan chain %d" [$flop getName] $leaf $distance $chain]
+}
+eco_write_chains $reports/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Every cell of the start layout is locked, so that only new cells move: an
+# unchanged cell that moves leaves its routed wires off grid (DRT-1010).
+proc lock_start_cells {fresh} {
+  set names {}
+  foreach inst $fresh { dict set names [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Held start cells, released again after a repair
+proc hold_start_cells {fresh} {
+  set names {}
+  foreach inst $fresh { dict set names [$inst getName] 1 }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc release {held} {
+  foreach inst $held { $inst setDoNotTouch 0 }
+}
+
+# The copied cells keep the sizes that synthesis chose for short wires. They
+# are sized again on placement parasitics before routing, with every start
+# cell held, so that the copy adds no buffer and leaves the start cells alone.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set held [hold_start_cells $fresh]
+repair_timing -setup -setup_margin 0.5 -sequence sizeup,swap -match_cell_footprint
+release $held
+
+global_connect
+set locked [lock_start_cells $fresh]
+detailed_placement
+check_placement -verbose
+unlock $locked
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set ::eco_rerouted {}
+proc reroute_changed {before} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend ::eco_rerouted $name
+    incr count
+  }
+  global_route -end_incremental
+  return $count
+}
+puts "Routing [reroute_changed $before] changed nets"
+
+# Arguments of the flow's detailed route (ORFS detail_route.tcl).
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set_propagated_clock [all_clocks]
+detailed_route {*}$route_args
+
+# Antenna repair of the rerouted nets until clean, three rounds at most.
+# Violations on nets that the ECO left alone are the base's. Diodes are
+# legalized with the start cells locked.
+proc rerouted_antennas {} {
+  set file $::env(DICE_ECO_REPORTS)/eco_antennas.log
+  check_antennas -report_file $file
+  set source [open $file]
+  set violating [regexp -all -inline -line {^Net: (\S+)} [read $source]]
+  close $source
+  set count 0
+  foreach {line name} $violating {
+    if {[lsearch -exact $::eco_rerouted $name] >= 0} { incr count }
+  }
+  return $count
+}
+for {set round 0} {$round < 3 && [rerouted_antennas]} {incr round} {
+  set locked [lock_start_cells {}]
+  repair_antennas
+  unlock $locked
+  detailed_route {*}$route_args
+}
+puts "Antenna violations on rerouted nets: [rerouted_antennas]"
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+# Extraction runs in a process of its own (flow/extract.tcl), since it drops
+# the router's patches from the database of the session that runs it.
+proc load_extraction {name} {
+  set ::env(DICE_EXTRACT_ODB)  $::env(DICE_ECO_RESULTS)/$name.odb
+  set ::env(DICE_EXTRACT_SPEF) $::env(DICE_ECO_RESULTS)/$name.spef
+  write_db $::env(DICE_EXTRACT_ODB)
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_ECO_RESULTS)/${name}_$corner.spef }
+}
+
+# Worst slack at the patched registers and ports.
+proc endpoint_slack {endpoints side} {
+  set worst 1e30
+  foreach pin $endpoints {
+    foreach path [find_timing_paths -to $pin -path_delay $side] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set patched {}
+foreach endpoint $endpoints {
+  set target [lindex $endpoint 0]
+  lappend patched [get_pins [[$target getInst] getName]/[[$target getMTerm] getName]]
+}
+foreach port $eco_ports { lappend patched [get_ports $port] }
+
+load_extraction eco_routed
+puts "Routed\n[corner_slack]"
+set setup [endpoint_slack $patched max]
+set hold  [endpoint_slack $patched min]
+puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# A repair round only where the patch itself misses setup: every start cell
+# is held, so that repair resizes only the new logic. Hold is left to the
+# flow's own repair, since repair here buffers the start layout's ports
+# (RSZ-3009 on an input port).
+if {$setup < 0} {
+  set before [net_signatures]
+  global_route -start_incremental
+  set names {}
+  foreach inst $fresh { dict set names [$inst getName] 1 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      dict set held [$inst getName] 1
+      $inst setDoNotTouch 1
+    }
+  }
+  # Placement parasitics for the repair: the global routes of rerouted nets
+  # are incomplete once detailed routing has run, and repair on them stops
+  # with RSZ-0074. Setup is repaired by sizing alone.
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -match_cell_footprint
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]]} {
+      $inst setDoNotTouch 0
+    } else {
+      lappend fresh $inst
+    }
+  }
+  global_connect
+  set locked [lock_start_cells $fresh]
+  detailed_placement
+  unlock $locked
+  puts "Repair: routing [reroute_changed $before] changed nets"
+  detailed_route {*}$route_args
+  load_extraction eco_repaired
+  puts "Repaired\n[corner_slack]"
+  puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" \
+          [endpoint_slack $patched max] [endpoint_slack $patched min]]
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(DICE_ECO_OUT)
+
+set report [open $reports/eco.rpt w]
+puts $report "ECO $::env(DICE_ECO) on $::env(DICE_ECO_START)"
+puts $report "changed registers  [llength $changed]"
+puts $report "new registers      [llength $created]"
+puts $report "cells added        [llength $fresh]"
+puts $report "cells removed      [llength $removed]"
+puts $report "nets reused        $::eco_reused"
+puts $report [format "patched endpoints  setup %.3f ns, hold %.3f ns" \
+                [endpoint_slack $patched max] [endpoint_slack $patched min]]
+puts $report "removed: [join $removed { }]"
+close $report
