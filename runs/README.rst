@@ -54,6 +54,16 @@ figures read worse than the flow's.
      - 0
      - 507,139
      - `Run 03 <run03-full.rst>`_
+   * - 04
+     - 3e1ff80 (flow), 7ebffb3 (RTL)
+     - GDS and sign-off (open: setup, hold, capacitance, clocks, antenna)
+     - -0.617 (sign-off and flow)
+     - -3.37 (sign-off and flow)
+     - -0.009 (sign-off)
+     - 0
+     - see the record
+     - 517,312
+     - `Run 04 <run04-full.rst>`_
 
 2 Own checks
 ============
