@@ -419,3 +419,95 @@ time. The derivation is in the specification, section 6.5. The resets are seen a
 - The block's supply pins are its TopMetal1 straps. TopMetal2 is free for the chip, whose straps
   feed the block where they cross. The static IR-drop budget of the specification, section 9,
   starts at these pins.
+
+9 Revisions
+===========
+
+The block is handed over as two revisions: the base, described above, and the base with ECO A and
+ECO B, which differ as stated below. Ports and latency are the same in both.
+
+9.1 ECO A
+---------
+
+
+ECO A rounds the fundamental I and Q to the arctangent's 18-bit input to nearest, with ties away
+from zero, in place of the floor. No port, register, latency or throughput changes. Only the
+phase and amplitude fields of the result word take new values. The changes to section 2.3 follow.
+
+Rounding of I and Q
+~~~~~~~~~~~~~~~~~~~
+
+The phase and amplitude fields are computed from the lane-pair sums sum[0] (I) and sum[1] (Q) of
+the specification, section 2.2, rounded as follows::
+
+    I18 = sign(sum[0]) * ((|sum[0]| + 2^12) >> 13)
+    Q18 = sign(sum[1]) * ((|sum[1]| + 2^12) >> 13)
+
+A remainder of exactly 2^12 is rounded away from zero, so sums of 4,096 and -4,096 give 1 and -1,
+and sums of 4,095 and -4,095 give 0. I18 and Q18 stay within -131,070 to 131,070. The ambient
+field is still the floor of sum[2] / 2^13, clamped as before. The flags keep their definitions,
+but SAT and LOWC follow the new amplitude.
+
+The table below gives the words that change against the base design.
+
++-----------+-------------+-------------------------------------------------------------------------------+
+| Bits      | Field       | ECO A                                                                         |
++===========+=============+===============================================================================+
+| [15:0]    | phase       | Arctangent of the rounded Q18 and I18, plus the class's phase offset.         |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [29:16]   | amplitude   | Magnitude of the rounded (I18, Q18), clamped to 16383.                        |
++-----------+-------------+-------------------------------------------------------------------------------+
+
+9.2 ECO B
+---------
+
+
+ECO B builds on ECO A. It flags pixels of low amplitude in result bit 49, against an 8-bit
+threshold held in CTRL[31:24]. The reset value of CTRL stays 0x00000300, and a threshold of 0
+flags no pixel, so software that leaves CTRL[31:24] at 0 sees the words of ECO A. No port and no
+latency changes. The changes to the sections named below apply to this revision.
+
+Section 2.3, result word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows below replace the spare row of the result-word table.
+
++-----------+-------------+-------------------------------------------------------------------------------+
+| Bits      | Field       | Description                                                                   |
++===========+=============+===============================================================================+
+| [49]      | LOWA        | Low amplitude. Amplitude bits [13:6] are below CTRL.THRESHOLD (amplitude      |
+|           |             | < 64 x THRESHOLD). Never set with THRESHOLD = 0 or in an INVALID word.        |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [63:50]   | spare       | Driven 0.                                                                     |
++-----------+-------------+-------------------------------------------------------------------------------+
+
+The amplitude is compared after its clamp, so a clamped amplitude of 16383 is never flagged.
+
+Section 3.3, fields
+~~~~~~~~~~~~~~~~~~~
+
+The row below replaces the CTRL spare row of the field table.
+
++-------------+---------+----------------+-------------------------------------------------------------------+
+| Register    | Bits    | Field          | Description                                                       |
++=============+=========+================+===================================================================+
+| CTRL        | [31:24] | THRESHOLD      | LOWA threshold, compared with amplitude bits [13:6]. Reset 0.     |
+|             |         |                | Written with byte strobe 3.                                       |
++-------------+---------+----------------+-------------------------------------------------------------------+
+
+THRESHOLD can be written at any time, also while pixels are in flight. The flag of a pixel is
+decided in one pipeline stage from one value of THRESHOLD, so in the result stream every word up
+to some pixel is flagged against the old value and every later word against the new one. Result
+beats transferred before BVALID of the write rises carry the old value. A pixel whose subframe 3
+beat and class beat are both transferred after BVALID has risen carries the new value. Pixels in
+between may carry either. A control reset returns THRESHOLD to 0 in the same way.
+
+Section 8.2, software
+~~~~~~~~~~~~~~~~~~~~~
+
+The notes below are added.
+
+- A write of CTRL with byte strobe 3 set also writes THRESHOLD. Software that writes ENABLE or
+  LC_SHIFT with every strobe must carry the current THRESHOLD in bits [31:24].
+- After a control reset, THRESHOLD must be written again along with CLIP_LEVEL and
+  CTRL.LC_SHIFT.

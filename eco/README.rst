@@ -42,7 +42,6 @@ The patches are these.
 +----------------------+-----------------------------------------------------------------------+
 | registers.tcl        | Registers whose logic the ECO changes, base nets that it reuses.      |
 +----------------------+-----------------------------------------------------------------------+
-| interface.rst        | Text for the interface document.                                      |
 +----------------------+-----------------------------------------------------------------------+
 
 2 ECO B
@@ -58,7 +57,7 @@ result_data, of the eight FIFO entries, of the skid word and of the output word)
 
 A pixel is compared against one value of THRESHOLD, so a write while pixels are in flight
 switches the flag from the old to the new value at one pixel of the result stream. The rule for
-software is given in interface.rst.
+software is given in the interface document, section 9.2.
 
 +----------------------+-----------------------------------------------------------------------+
 | File                 | Contents                                                              |
@@ -70,7 +69,6 @@ software is given in interface.rst.
 +----------------------+-----------------------------------------------------------------------+
 | 30-bench.patch       | Bench changes and the bench runs of design.json.                      |
 +----------------------+-----------------------------------------------------------------------+
-| interface.rst        | Text for the interface document.                                      |
 +----------------------+-----------------------------------------------------------------------+
 
 3 Vectors
