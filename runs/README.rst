@@ -61,7 +61,7 @@ figures read worse than the flow's.
      - -3.37 (sign-off and flow)
      - -0.009 (sign-off)
      - 0
-     - see the record
+     - 0
      - 517,312
      - `Run 04 <run04-full.rst>`_
 

@@ -42,8 +42,7 @@ so its timing is the flat timing. The block is not signed off.
 | Global-route overflow | 0 | 0 | run 04 |
 | Static IR drop | at most 3% per rail | VDD 0.16%, VSS 0.17% | run 04, sign-off |
 | Power, workload at the typical corner | none | 34.5 mW | run 04, sign-off |
-| Routing rules, LVS | clean | clean | run 04, sign-off |
-| DRC | clean | see the run 04 record | run 04, sign-off |
+| DRC, routing rules, LVS | clean | clean | run 04, sign-off |
 | Antennas | clean | 1 net at ratio 317 against 200 (missed) | run 04, sign-off |
 | Scan chains | 8, chains 1 to 7 within 5% | 195, then 402 to 403; every chain shifts clean | run 04, scan shift simulation |
 | Line and branch coverage, mutants | as the sign-off tool's limits | pass | run 04, sign-off |
@@ -66,7 +65,7 @@ Closed:
   and mutant checks, in CI
 - the flow from synthesis to GDS, which now repairs with sign-off's corner capacitance, so that its
   worst setup slack equals sign-off's (-0.617 ns in run 04)
-- in run 04: routing rules, LVS, IR drop, crossings, equivalence, gate-level simulation, port
+- in run 04: DRC, routing rules, LVS, IR drop, crossings, equivalence, gate-level simulation, port
   buffers, slew and fanout pass; the four-state reset check, the scan shift simulation and the
   floorplan, place and feed-point checks pass
 - hand-off views (`make views`) for the base and ECO B, and the chip integration notes
