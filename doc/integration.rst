@@ -8,8 +8,8 @@ TopMetal1. The chip places it, feeds it from TopMetal2, drives its two clocks an
 joins its eight scan chains to the chip's test controller. The ports, registers and modes are those
 of the Vegreville-DICE interface document.
 
-The block is not yet signed off. Figures marked run 03 come from that run's layout and sign-off, and
-every one of them is listed in section 11 for refreshing from run 04, the run that is to stand.
+The block is not yet signed off. Figures marked run 03 come from that run's layout and sign-off;
+section 11 gives the same figures from run 04, the latest complete run.
 
 1 Outline and pins
 ==================
@@ -439,43 +439,37 @@ from run 04.
 |                    |                                        | once its results exist.              |
 +--------------------+----------------------------------------+--------------------------------------+
 
-11 Figures to be refreshed from run 04
-======================================
+11 Figures of run 04
+====================
 
-Run 04 builds the base with the two setup changes of the specification, section 1.4, and is the run
-that is to stand. Its figures replace those of run 03 wherever this document quotes them. Table R4,
-below, lists each such figure with its section. The run 04 column is filled in from run 04's
-sign-off and the sections are updated with it, and until then each cell reads open.
+Run 04 builds the base with the two setup changes of the specification, section 1.4, and is the
+latest complete run. Where the sections above quote run 03, the figures of run 04 below replace
+them. Pin positions and supply straps are fixed with the floorplan and did not change.
 
-Table R4. Figures to be refreshed from run 04.
-
-+--------------------------------------+-----------+------------------------+----------+
-| Figure                               | Section   | Run 03                 | Run 04   |
-+======================================+===========+========================+==========+
-| Pin positions and supply straps      | 1.2, 2.1  | as given               | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Static IR drop, VDD and VSS          | 2.2       | 0.133%, 0.176%         | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Scan chain lengths, base             | 5         | 195, then 388 to 389   | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Scan chain lengths, ECO revision     | 8         | not made               | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Setup, func, slow corner             | 10        | -0.707 ns              | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Slew and capacitance pins            | 10        | 3 and 2 pins           | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Clock-pin slew, typical corner       | 10        | 396 ps, 20 pins        | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Antenna nets                         | 10        | 1                      | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Spread within each clock tree        | 10        | 0.998 and 0.797 ns     | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Insertion gap between the clocks     | 10        | 0.194 ns               | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Clock leaves over 6 sinks            | 10        | as given               | open     |
-+--------------------------------------+-----------+------------------------+----------+
-| Open rows of the sign-off            | 10        | 8                      | open     |
-| configuration                        |           |                        |          |
-+--------------------------------------+-----------+------------------------+----------+
-| Time of make views                   | 9         | about 5 minutes        | open     |
-+--------------------------------------+-----------+------------------------+----------+
++--------------------------------------+-----------+------------------------+--------------------------+
+| Figure                               | Section   | Run 03                 | Run 04                   |
++======================================+===========+========================+==========================+
+| Static IR drop, VDD and VSS          | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%             |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Scan chain lengths, base             | 5         | 195, then 388 to 389   | 195, then 402 to 403     |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Scan chain lengths, ECO revision     | 8         | not made               | not made                 |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Setup, func, slow corner             | 10        | -0.707 ns              | -0.617 ns                |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Hold, fast corner                    | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins   |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Slew and capacitance pins            | 10        | 3 and 2 pins           | 0 and 5 pins             |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Clock-pin slew, typical corner       | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins        |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Antenna nets                         | 10        | 1                      | 1                        |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Spread within each clock tree        | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns,      |
+|                                      |           | (with derates)         | without derates          |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Insertion gap between the clocks     | 10        | 0.194 ns               | 0.075 ns                 |
++--------------------------------------+-----------+------------------------+--------------------------+
+| Open rows of the sign-off            | 10        | 8                      | 9                        |
+| configuration                        |           |                        |                          |
++--------------------------------------+-----------+------------------------+--------------------------+
