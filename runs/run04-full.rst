@@ -130,8 +130,9 @@ density not checked by the tool). The verdict line read::
 
 The run read the pending rows of run 03: slack failed on the new hold miss and electrical on the
 two run 03 rows (slew, port buffers) under which nothing fails any more. signoff/pending now
-carries run 04's rows, under which every failing item of this run is listed. runs/signoff.csv was
-written by this run (--record).
+carries run 04's rows. A partial sign-off run on the same layout with those rows
+(--only slack,electrical,clocks,antenna) read all four checks as OPEN, with no stale row.
+runs/signoff.csv was written by this run (--record).
 
 3 Diagnosis
 ===========
@@ -202,5 +203,4 @@ differently in the ECO A and ECO B syntheses, so they appear new.
 5 Not run or not read
 =====================
 
-- A sign-off run with run 04's pending rows, to read the verdict as OPEN.
 - ECO A's full sign-off, the scan shift and four-state checks on its netlist, and ECO B.
