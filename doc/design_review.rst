@@ -145,11 +145,11 @@ The findings, their fixes and their coverage are these.
 |      | forever for pixel 200 or sends |          | tlast, and the buffer is       |                              |                        |
 |      | 200 beats without tlast.       |          | released.                      |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| PF-1 | Synthesis merges the sample B  | low      | None in the RTL: the other     | Synthesized netlist of run   | open until the run 04  |
-|      | copy of the subframe sequence  |          | seven copies are kept apart,   | 04 (step copies on           | sign-off report is     |
-|      | with the fetch side-band       |          | and the merged copy drives     | valid_tail nets); sign-off   | read                   |
-|      | register valid_tail[2:0],      |          | only 16 selects. Watched in    | setup report                 |                        |
-|      | which also drives the issue    |          | the timing report.             |                              |                        |
+| PF-1 | Synthesis merges the sample B  | low      | None in the RTL: the other     | Synthesized netlist of run   | run 04: no failing     |
+|      | copy of the subframe sequence  |          | seven copies are kept apart,   | 04 (step copies on           | path from valid_tail   |
+|      | with the fetch side-band       |          | and the merged copy drives     | valid_tail nets); sign-off   | or the copies; the 9   |
+|      | register valid_tail[2:0],      |          | only 16 selects. Watched in    | setup report                 | failing endpoints are  |
+|      | which also drives the issue    |          | the timing report.             |                              | in CORDIC stage 1      |
 |      | and table-grant logic, so that |          |                                |                              |                        |
 |      | copy is not held apart as the  |          |                                |                              |                        |
 |      | change states.                 |          |                                |                              |                        |
