@@ -102,8 +102,16 @@ export POST_CTS_TCL           = $(DICE_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DICE_SDC               = $(DICE_ROOT)/flow/dice.sdc
 
-# Repair at both corners, with hold margin for the extraction to come.
-export HOLD_SLACK_MARGIN = 0.05
+# Repair at both corners, with hold margin for the extraction to come. At
+# 0.05 ns, rerouting after the last repair left two SRAM data pins 9 ps short
+# at the fast corner.
+export HOLD_SLACK_MARGIN = 0.12
+
+# Detailed routing lengthened the coefficient capture nets past the global
+# route's estimate (352 fF against the limit of 300 fF), so every repair of
+# load and slew keeps a fifth in hand.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -114,6 +114,43 @@ dict for {macro_name pin_names} $pins_of {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaves centred on their sinks
+# ----------------------------------------------------------------------------
+# After legalisation and the moves above, some leaves lay 300 um from their
+# registers, whose clock slew then broke 150 ps at the typical corner. A leaf
+# that drives no macro and lies more than 40 um from the centre of its sinks
+# moves there, and the final legalisation places it.
+set moved 0
+foreach clock {core_clk ctl_clk} {
+  dict for {name leaf} [clock_leaves $clock] {
+    lassign $leaf x y fanout gated loads
+    set inst [$block findInst $name]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set macro 0
+    foreach load $loads {
+      set sink [$block findInst [lindex $load 0]]
+      if {[[$sink getMaster] isBlock]} { set macro 1 }
+      set box [$sink getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$macro || ![llength $loads]} continue
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= 40 * $dbu} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {$centre_x - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {$centre_y - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Leaves moved onto the centre of their sinks: $moved"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance of ctl_clk against core_clk
 # ----------------------------------------------------------------------------
 # Every path between the clocks is timed synchronously, and the ctl_clk port

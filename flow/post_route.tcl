@@ -71,7 +71,7 @@ estimate_parasitics -global_routing
 read_corner_spefs
 foreach round {1 2} {
   repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
-  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.08 \
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.12 \
     -sequence unbuffer,sizeup,swap,clone,split -match_cell_footprint
   puts "Repair round $round (estimate for changed nets)\n[corner_slack]"
 }

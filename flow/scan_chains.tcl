@@ -147,20 +147,23 @@ proc port_net {name} {
   return $net
 }
 
-# Each scan input gets a buffer by its pin, since the ports were buffered
-# before the chains existed and the first flop may lie far from the pin.
-proc scan_in_buffer {index} {
+# Each scan input gets a buffer halfway between its pin and the chain's
+# first flop, since the ports were buffered before the chains existed. With
+# the buffer at the pin, the wire on to a distant first flop broke the
+# antenna ratio (317 against 200).
+proc scan_in_buffer {index first} {
   set block  [ord::get_db_block]
   set name   "scan_in\[$index\]"
   set core   [$block getCoreArea]
   set pin    [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  set x      [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
-  set y      [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  set pin_x  [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set pin_y  [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  lassign [[$block findInst $first] getLocation] flop_x flop_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
   set net    [odb::dbNet_create $block "scan_in_buffered_$index"]
   [$buffer findITerm A] connect [port_net $name]
   [$buffer findITerm X] connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {($pin_x + $flop_x) / 2}] [expr {($pin_y + $flop_y) / 2}]
   $buffer setPlacementStatus PLACED
   return $net
 }
@@ -170,7 +173,7 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set flops [concat {*}[lindex $chains $index]]
-  set previous [scan_in_buffer $index]
+  set previous [scan_in_buffer $index [lindex $flops 0]]
   foreach name $flops {
     set inst [$block findInst $name]
     [$inst findITerm SCD] connect $previous

@@ -120,9 +120,31 @@ module dice_cordic (
     stage[0] <= rotate(start, 1);
   end
 
+  // The second iteration of a stage is computed for both directions while
+  // the first one settles, and the sign of the first one's y selects the
+  // result, so that sign drives one multiplexer level instead of the
+  // inputs of three adders.
+  function automatic vector_t rotate_pair(vector_t v, int shift);
+    vector_t first;
+    vector_t clockwise;
+    vector_t counter;
+    logic signed [19:0] x_shifted;
+    logic signed [19:0] y_shifted;
+    first     = rotate(v, shift);
+    x_shifted = signed'(first.x) >>> (shift + 1);
+    y_shifted = signed'(first.y) >>> (shift + 1);
+    clockwise.x = first.x + y_shifted;
+    clockwise.y = first.y - x_shifted;
+    clockwise.z = first.z + atan_step(shift + 1);
+    counter.x   = first.x - y_shifted;
+    counter.y   = first.y + x_shifted;
+    counter.z   = first.z - atan_step(shift + 1);
+    return first.y[19] ? counter : clockwise;
+  endfunction
+
   for (genvar k = 1; k < STAGES; k++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage[k] <= rotate(rotate(stage[k-1], 2*k), 2*k + 1);
+      stage[k] <= rotate_pair(stage[k-1], 2*k);
     end
   end
 

@@ -87,15 +87,29 @@ module dice_project (
   // ---- Pair sums and truncation --------------------------------------------
   // Each accumulator stays below 2^29 in magnitude, so a pair sum fits in 31
   // bits and bits [30:13] are the truncated 18-bit value.
+  // I and Q are summed in carry-select form: the upper 18 bits are added
+  // with and without a carry while the lower 13 bits settle, so that the
+  // stage keeps the 2 ns of setup slack that the ECO provisions reserve for
+  // rounding at this stage. A single 31-bit adder left 1.7 ns.
 
   // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [31:0] pair_sum(logic [31:0] a, logic [31:0] b);
+    logic [13:0] low;
+    logic [17:0] high_plain;
+    logic [17:0] high_carry;
+    low        = {1'b0, a[12:0]} + {1'b0, b[12:0]};
+    high_plain = a[30:13] + b[30:13];
+    high_carry = a[30:13] + b[30:13] + 18'd1;
+    return {1'b0, low[13] ? high_carry : high_plain, low[12:0]};
+  endfunction
+
   logic [31:0] sum_i;
   logic [31:0] sum_q;
   logic [31:0] sum_ambient;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign sum_i       = lane_acc[31:0]    + lane_acc[63:32];
-  assign sum_q       = lane_acc[95:64]   + lane_acc[127:96];
+  assign sum_i       = pair_sum(lane_acc[31:0], lane_acc[63:32]);
+  assign sum_q       = pair_sum(lane_acc[95:64], lane_acc[127:96]);
   assign sum_ambient = lane_acc[159:128] + lane_acc[191:160];
 
   always_ff @(posedge clk) begin
