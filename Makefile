@@ -36,7 +36,7 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tc
                    flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
-INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/post_route.tcl \
+INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
                    flow/extract.tcl flow/slack.tcl flow/config.mk
 INPUTS_final     = $(RESULTS)/5_route.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
@@ -61,8 +61,8 @@ $(BUILD)/final.hash: $(BUILD)/route.done
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place cts route final check-floorplan check-place early xcheck model-test bench \
-        scan-shift signoff views test clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-place check-eco-room early xcheck \
+        model-test bench scan-shift signoff views test clean FORCE
 
 all: final
 
@@ -111,10 +111,13 @@ $(BUILD)/cts.done: $(BUILD)/cts.hash
 	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@
 
-# Global route with repair and antenna diodes, detailed route, repair on
-# extracted parasitics, fill.
+# Global route with repair and antenna diodes, detailed route, then repair
+# on extracted parasitics in a process of its own, fill.
 $(BUILD)/route.done: $(BUILD)/route.hash
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	grep -q '^Routed, after repair' $(ORFS_LOGS)/5_2_route_repair.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(RESULTS)/
 	cp $(ORFS_REPORTS)/dice_grt_slack.rpt $(REPORTS)/grt.slack.rpt
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then \
@@ -168,6 +171,11 @@ model-test:
 bench:
 	signoff run signoff/dice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
+# Setup slack at the ECO A site and free area near the patched blocks
+check-eco-room: $(BUILD)/final.done
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
+	  openroad -exit -no_init scripts/check_eco_room.tcl
+
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
@@ -188,6 +196,8 @@ signoff: $(BUILD)/final.done
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final.spef \
 	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
+	  openroad -exit -no_init scripts/check_eco_room.tcl || failed="$$failed check-eco-room"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
 	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \

@@ -118,7 +118,6 @@ export SLEW_MARGIN = 20
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(DICE_ROOT)/flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DICE_ROOT)/flow/post_grt.tcl
-export POST_DETAIL_ROUTE_TCL = $(DICE_ROOT)/flow/post_route.tcl
 
 # Plain fill only: the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_route.tcl
+# route_repair.tcl
 # Repair on extracted parasitics after detailed routing
 # ============================================================================
 
@@ -7,15 +7,26 @@
 # than global routing had them: sign-off found slew, load and hold misses on
 # them that no earlier repair saw. They are repaired here on extracted
 # parasitics, and only the nets that changed are routed again.
+#
+# This runs in a process of its own on the routed database. Run inside the
+# detailed-routing step, the repair round once ended in a segmentation fault
+# after legalisation, and the same steps on the saved database did not.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
 
 source $::env(DICE_ROOT)/flow/slack.tcl
+
+set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1 -drc_report_iter_step 5]
 
 # ----------------------------------------------------------------------------
 # Extraction at both corners
 # ----------------------------------------------------------------------------
 # The database is extracted by a separate process (flow/extract.tcl), since
 # extraction in this session would drop the router's Min_Area patches from
-# the database that the stage writes.
+# the database that is written.
 proc read_corner_spefs {} {
   set stem [file rootname $::env(DICE_EXTRACT_SPEF)]
   foreach corner {slow fast} { read_spef -corner $corner ${stem}_$corner.spef }
@@ -93,13 +104,19 @@ dict for {name pins} $after {
 }
 global_route -end_incremental
 puts "Routing $changed changed nets again"
-detailed_route {*}$::all_args
+detailed_route {*}$all_args
 
 # Antenna repair until clean, three rounds at most
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$::all_args
+  detailed_route {*}$all_args
 }
 
 load_extraction
 puts "Routed, after repair\n[corner_slack]"
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 981 "Design has unrouted nets after the repair"
+}
+write_db $::env(RESULTS_DIR)/5_2_route.odb
