@@ -4,8 +4,8 @@ Vegreville-DICE design review
 
 The plan of Vegreville-DICE was reviewed twice by working concrete cases through it. Findings DR-1
 to DR-9 come from the first review and SR-1 to SR-6 from the second. PF-1 and PF-2 come from a
-review of the two RTL changes made after freeze (specification, section 1.4), given only the
-specification and the change. Every finding has been fixed in
+review of the first two RTL changes made after freeze (specification, section 1.4), PF-3 and PF-4
+from a review of the other two, each given only the specification and the change. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -160,4 +160,22 @@ The findings, their fixes and their coverage are these.
 |      | C column west by about 6 um    |          |                                |                              |                        |
 |      | and widens the east strip from |          |                                |                              |                        |
 |      | 206.9 to about 213 um.         |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| PF-3 | The carry-select second        | note     | None: the RTL is kept, since   | Formal equivalence of the    | equivalence proven     |
+|      | iteration describes the same   |          | it is proven equal. The        | old and new dice_cordic      | (704 of 704 points);   |
+|      | circuit as the old rotate,     |          | specification, section 1.4,    | (Yosys equiv_induct); 200,000| model comparison       |
+|      | whose if/else already formed   |          | no longer claims a timing gain | vectors against the model's  | passes                 |
+|      | both directions and selected   |          | for it.                        | cordic_vector                |                        |
+|      | on y[19]. The 0.36 ns gain of  |          |                                |                              |                        |
+|      | the trial is within mapping    |          |                                |                              |                        |
+|      | noise.                         |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| PF-4 | The carry-select pair sums     | medium   | The ECO A site is measured on  | Own check                    | see the run record of  |
+|      | showed no gain before          |          | every full run by the own      | check_eco_room.tcl on the    | run 05                 |
+|      | placement (3.52 to 3.28 ns at  |          | check, and the row stays open  | routed layout                |                        |
+|      | cordic_q), because the area    |          | until it reads 2 ns.           |                              |                        |
+|      | mapping does not keep the      |          |                                |                              |                        |
+|      | select structure. Sum bit 31   |          |                                |                              |                        |
+|      | is now 0, unused, so ECO A     |          |                                |                              |                        |
+|      | must take the sign from bit 30.|          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

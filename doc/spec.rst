@@ -103,8 +103,11 @@ on, an RTL change needs a reason from a report, a review finding or a failing te
 is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and is set in
 the flow configuration instead of being computed from synthesis.
 
-Two changes followed freeze, both for setup misses in the sign-off report of run 03 at the slow
-corner. The table below lists them.
+Four changes followed freeze. The first two answer setup misses in the sign-off report of run 03
+at the slow corner, the third the misses that run 04 left in CORDIC stage 1, and the fourth the
+setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns). None of them
+changes a result bit, the latency or the fit rate, and the last two were proven equivalent to
+the RTL before them. The table below lists them.
 
 +-------------------------------+---------------------------------------+-----------------------------------+
 | Report line                   | Cause                                 | Change                            |
@@ -115,6 +118,15 @@ corner. The table below lists them.
 +-------------------------------+---------------------------------------+-----------------------------------+
 | CORDIC stage 0, -0.55 ns      | Iteration 0 and iteration 1 in one    | Iteration 0 registered alone;     |
 |                               | cycle, three adders in series         | latency 21 cycles (section 4.3)   |
++-------------------------------+---------------------------------------+-----------------------------------+
+| CORDIC stage 1, -0.617 ns     | Two iterations in series in one       | The second iteration written with |
+| (run 04)                      | cycle, the second one's direction     | both directions and an explicit   |
+|                               | taken from the first one's sign       | select; synthesis gives the same  |
+|                               |                                       | circuit as before (review PF-3)   |
++-------------------------------+---------------------------------------+-----------------------------------+
+| u_project.cordic_q[17],       | One 31-bit adder for each pair sum    | Upper 18 bits added with and      |
+| 1.676 ns of slack (run 04)    |                                       | without a carry, selected by the  |
+|                               |                                       | carry out of the lower 13 bits    |
 +-------------------------------+---------------------------------------+-----------------------------------+
 
 2 Arithmetic
