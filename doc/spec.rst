@@ -1102,8 +1102,9 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 ----------------------------------
 
 Over the 12 runs the sign-off tool measures 99.2% line and 97.7% branch coverage of the RTL
-(commit of RTL freeze, section 1.4). Its mutation check catches 27 of 30 mutants over all modules
-(26 required) and 17 of 20 in control logic (14 required).
+(commit 55a0f7e, the last change of section 1.4). Its mutation check catches 26 of 30 mutants
+over all modules (26 required) and 17 of 20 in control logic (14 required). At freeze it caught
+27 of 30 and 17 of 20. The draw changes with the RTL, and the CORDIC mutant below is new.
 
 The surviving mutants show where the bench is blind. None of them is visible at the ports under
 the bench's conditions:
@@ -1119,5 +1120,8 @@ the bench's conditions:
   granted access, and the next access loads them again.
 - The armed flop of the ingest never reset. It matters only if ENABLE is 1 when the core leaves
   reset, and with resets of legal length the control domain has always cleared ENABLE first.
+- Bit 15 of the CORDIC's y stuck at 0 where the input of stage 7 (iterations 14 and 15) adds
+  y >>> 14 to x for a non-negative y. After iteration 13, |y| is at most |x| / 2^13, below 2^7,
+  so a non-negative y has bit 15 at 0 and the mutant changes no value that can occur.
 - The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
   edge inside the reset.
