@@ -28,6 +28,13 @@ is a module of its own (dice_round) that synthesis keeps apart. The layout patch
 rounding behind the base's pair adders, whose outputs it reuses through the list in
 registers.tcl. No register is added or renamed, and latency and throughput are unchanged.
 
+dice_round is written in kit cells, 61 for each of I and Q. The sign, bit 30 of the sum, is the
+last bit of the pair adder to settle, so it enters the decision gate (a21oi) and passes from
+there through the buffer of the decision and the NAND2 and XNOR2 that flip each bit. The
+carries of the increment are AND gates over the truncated bits in groups of four, and the
+fraction test is three NOR4 and an AND3. Mapped by synthesis, the sign entered the increment at
+its first carry, fifteen gates ahead of the register.
+
 The patches are these.
 
 +----------------------+-----------------------------------------------------------------------+
@@ -71,7 +78,40 @@ software is given in the interface document, section 9.2.
 +----------------------+-----------------------------------------------------------------------+
 +----------------------+-----------------------------------------------------------------------+
 
-3 Vectors
+3 Layout patch
+==============
+
+flow/eco.tcl copies the fan-in cone of every changed or new register from the netlist of the
+patched copy into the routed start layout, gate by gate, down to registers, ports, macros and
+the nets of the reuse list. Registers of the two databases are paired as follows.
+
++-----------------------------+--------------------------------------------------------------+
+| Case                        | Pairing                                                      |
++=============================+==============================================================+
+| Flop kind in the name       | The suffix that synthesis appends ($_DFF_P_, $_SDFFE_PN0P_)  |
+|                             | is dropped on both sides.                                    |
++-----------------------------+--------------------------------------------------------------+
+| Renumbered array            | eco_rename of the ECO's registers.tcl gives the layout name, |
+|                             | or "" for a new register (ECO B, FIFO and skid word).        |
++-----------------------------+--------------------------------------------------------------+
+| Array kept as words         | Synthesis names the CORDIC stage array ARRAY[word][bit] with |
+|                             | two or four stages to a word. The bit's place in the whole   |
+|                             | array gives the layout name.                                 |
++-----------------------------+--------------------------------------------------------------+
+| Merged registers            | A register that the layout does not know by name is found by |
+|                             | the net that it drives.                                      |
++-----------------------------+--------------------------------------------------------------+
+
+Every patched pin is then compared with the netlist by simulation over 4096 patterns, and the
+stage stops on a difference. A new cell that drives a single register of the start layout is
+placed at that register. The other new cells go to the centroid of their neighbours, and then
+to the nearest free sites with every start cell locked. The new cells are sized on placement
+parasitics before routing, and sized again after routing if the patched registers miss setup.
+A new flop joins the clock leaf of its clock that is nearest to its logic and has a free slot
+below the kit's fanout limit of 8. It is placed among that leaf's sinks, and joins the scan chain
+of its clock ahead of the nearest flop.
+
+4 Vectors
 =========
 
 Each ECO has its own full vector set under tests/cases, in the names and formats of the base

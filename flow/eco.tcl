@@ -17,6 +17,7 @@ set ::eco_serial 0
 set ::eco_reused 0
 set ::eco_added {}
 set ::eco_copied {}
+set ::eco_new_keys {}
 
 # Changed registers (eco_registers, patterns of names without the flop kind),
 # output ports that the ECO drives anew (eco_ports) and the nets that the
@@ -41,6 +42,35 @@ set ::eco_layout_registers {}
 foreach inst [$block getInsts] {
   if {[eco_is_boundary $inst]} { dict set ::eco_layout_registers [eco_key [$inst getName]] $inst }
 }
+eco_word_widths layout [dict keys $::eco_layout_registers]
+set netlist_registers {}
+foreach inst [$netlist getInsts] {
+  if {[eco_is_register $inst]} { lappend netlist_registers [eco_rename_key [eco_key [$inst getName]]] }
+}
+eco_word_widths netlist $netlist_registers
+
+# Of two merged registers, synthesis may keep either name. A netlist
+# register that the layout does not know by name is looked up by the net
+# that it drives.
+set layout_outputs {}
+dict for {key inst} $::eco_layout_registers {
+  set output [$inst findITerm Q]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    dict set layout_outputs [eco_key [[$output getNet] getName]] $key
+  }
+}
+set ::eco_aliases {}
+foreach inst [$netlist getInsts] {
+  if {![eco_is_register $inst]} continue
+  set key [eco_key [$inst getName]]
+  set mapped [eco_layout_key $key]
+  if {[string match new:* $mapped] || [dict exists $::eco_layout_registers $mapped]} continue
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [eco_word_key [eco_key [[$output getNet] getName]]]
+  if {[dict exists $layout_outputs $net]} { dict set ::eco_aliases $key [dict get $layout_outputs $net] }
+}
+puts "Registers found by their output net: [dict size $::eco_aliases]"
 
 # ----------------------------------------------------------------------------
 # Fill out, incremental global routing
@@ -55,7 +85,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 
-# A net's pins and their places, as in flow/post_route.tcl.
+# A net's pins and their places, as in flow/route_repair.tcl.
 proc net_signatures {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -77,6 +107,7 @@ set before [net_signatures]
 set changed {}
 set created {}
 set renamed {}
+set words 0
 foreach inst [$netlist getInsts] {
   set key [eco_layout_key [eco_key [$inst getName]]]
   if {[[$inst getMaster] isBlock]} {
@@ -88,7 +119,8 @@ foreach inst [$netlist getInsts] {
     lappend created $inst
     continue
   }
-  if {$key ne [eco_key [$inst getName]]} { lappend renamed $inst }
+  if {[eco_rename_key [eco_key [$inst getName]]] ne [eco_key [$inst getName]]} { lappend renamed $inst }
+  if {$key ne [eco_rename_key [eco_key [$inst getName]]]} { incr words }
   foreach pattern $eco_registers {
     if {[string match $pattern $key]} {
       lappend changed $inst
@@ -97,7 +129,7 @@ foreach inst [$netlist getInsts] {
   }
 }
 puts "ECO $::env(DICE_ECO): [llength $changed] changed registers, [llength $created] new,\
-  [llength $renamed] renumbered, ports {$eco_ports}"
+  [llength $renamed] renumbered, $words in array words of another width, ports {$eco_ports}"
 
 # New flops take the scan twin of the netlist's cell, and its name once the
 # layout's registers have been renamed.
@@ -107,6 +139,7 @@ foreach inst $created {
   if {$scan eq "NULL"} { utl::error FLW 942 "No scan twin $master for [$inst getName]" }
   set flop [odb::dbInst_create $block $scan "[$inst getName]_eco_new"]
   dict set ::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]] $flop
+  dict set ::eco_new_keys [$flop getName] [eco_layout_key [eco_key [$inst getName]]]
 }
 
 # Layout nets named by the reuse list
@@ -201,7 +234,10 @@ puts "Renamed [llength $moves] registers"
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 # A new cell starts at the centroid of its placed neighbours; cells between
-# new cells only are placed in later rounds.
+# new cells only are placed in later rounds. A cell whose output goes to a
+# single register of the start layout is placed at that register and stays
+# there, so that the last gate of a cone drives a short wire and the long
+# wires are left to the gates ahead of it.
 set fresh [concat $::eco_added [lmap inst $created { dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]] }]]
 proc centroid {inst} {
   set sum_x 0
@@ -228,6 +264,32 @@ proc centroid {inst} {
   if {!$count} { return "" }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+proc register_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { lappend loads [$other getInst] }
+    }
+    if {[llength $loads] == 1 && [llength [[$iterm getNet] getBTerms]] == 0} {
+      set load [lindex $loads 0]
+      if {[eco_is_register $load] && [$load isPlaced]} { return $load }
+    }
+  }
+  return ""
+}
+
+set anchored {}
+foreach inst $fresh {
+  set register [register_load $inst]
+  if {$register eq "" || [lsearch -exact $fresh $register] >= 0} continue
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  dict set anchored [$inst getName] 1
+}
+puts "[dict size $anchored] new cells placed at the register that they drive"
+
 for {set round 0} {$round < 50} {incr round} {
   set waiting 0
   foreach inst $fresh {
@@ -246,26 +308,48 @@ foreach inst $fresh {
   if {![$inst isPlaced]} { utl::error FLW 944 "[$inst getName] has no placed neighbour" }
 }
 
-# Each new cell then moves to the centroid of all its neighbours, new cells
-# included, for 20 passes. The copied logic gathers between its sources and
-# loads, where it would otherwise spread along their wires and drive them.
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach inst $fresh { $inst setLocation {*}[centroid $inst] }
-}
-
 # ----------------------------------------------------------------------------
 # Clock leaves and scan chains of new flops
 # ----------------------------------------------------------------------------
+# A new flop joins the leaf of its clock with a free slot that is nearest to
+# its logic, and is then placed among that leaf's sinks and stays there, so
+# that the leaf's wire stays short. Its logic follows it in the passes below.
 set ::eco_leaves [eco_clock_leaves]
 foreach inst $created {
   set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
   set clock [[$inst findITerm CLK] getNet]
   set root [eco_clock_root $clock]
-  lassign [eco_join_leaf $flop $root] leaf distance
+  set leaf [lindex [eco_join_leaf $flop $root] 0]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$block findNet $leaf] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || $sink eq $flop || ![$sink isPlaced]} continue
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} { $flop setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+  dict set anchored [$flop getName] 1
+  lassign [[[eco_driver [$block findNet $leaf]] getInst] getLocation] leaf_x leaf_y
+  lassign [$flop getLocation] x y
+  set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
   set chain [eco_join_chain $flop [eco_clock_port $clock]]
   puts [format "New flop %s: leaf %s at %.1f um, scan chain %d" [$flop getName] $leaf $distance $chain]
 }
 eco_write_chains $reports/scan_chains.rpt
+
+# Each other new cell then moves to the centroid of all its neighbours, new
+# cells included, for 20 passes. The copied logic gathers between its
+# sources and loads, where it would otherwise spread along their wires and
+# drive them.
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $fresh {
+    if {![dict exists $anchored [$inst getName]]} { $inst setLocation {*}[centroid $inst] }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

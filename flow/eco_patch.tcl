@@ -29,15 +29,51 @@ proc eco_key {name} {
 # Registers that the new netlist numbers differently (a widened packed
 # array) are mapped to their layout names by eco_rename, if the ECO's
 # register list defines it. It returns "" for a register that is new.
-proc eco_layout_key {key} {
+proc eco_rename_key {key} {
   if {[info procs ::eco_rename] eq ""} { return $key }
   set mapped [::eco_rename $key]
   if {$mapped eq ""} { return "new:$key" }
   return $mapped
 }
 
+# Synthesis keeps a register array (u_cordic.stage) as words of several
+# entries, named ARRAY[word][bit], and the number of entries to a word
+# differs from one synthesis to the next, so that equal names can stand for
+# different flops. Such names are taken to the layout's word width through
+# the bit's place in the whole array. The widths are the highest bit number
+# of each database plus one (eco_word_widths).
+proc eco_word_widths {side names} {
+  foreach name $names {
+    if {![regexp {^(.*)\[(\d+)\]\[(\d+)\]$} $name -> array word bit]} continue
+    set key $side,$array
+    if {![info exists ::eco_word_width($key)] || $bit >= $::eco_word_width($key)} {
+      set ::eco_word_width($key) [expr {$bit + 1}]
+    }
+  }
+}
+
+proc eco_word_key {key} {
+  if {![regexp {^(.*)\[(\d+)\]\[(\d+)\]$} $key -> array word bit]} { return $key }
+  if {![info exists ::eco_word_width(netlist,$array)] || ![info exists ::eco_word_width(layout,$array)]} {
+    return $key
+  }
+  set from $::eco_word_width(netlist,$array)
+  set to $::eco_word_width(layout,$array)
+  if {$from == $to || ([expr {max($from, $to) % min($from, $to)}])} { return $key }
+  set flat [expr {$word * $from + $bit}]
+  return "$array\[[expr {$flat / $to}]\]\[[expr {$flat % $to}]\]"
+}
+
+proc eco_layout_key {key} {
+  if {[info exists ::eco_aliases] && [dict exists $::eco_aliases $key]} { return [dict get $::eco_aliases $key] }
+  set mapped [eco_rename_key $key]
+  if {[string match new:* $mapped]} { return $mapped }
+  return [eco_word_key $mapped]
+}
+
+# Flops, latches and clock gates. The hold delay cells (dlygate) are not.
 proc eco_is_register {inst} {
-  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [[$inst getMaster] getName]]
 }
 
 proc eco_is_boundary {inst} {
@@ -73,7 +109,13 @@ proc eco_source_key {net {side layout}} {
   set inst [$iterm getInst]
   if {[eco_is_boundary $inst]} {
     set key [eco_key [$inst getName]]
-    if {$side eq "netlist"} { set key [eco_layout_key $key] }
+    if {$side eq "netlist"} {
+      set key [eco_layout_key $key]
+    } elseif {[info exists ::eco_new_keys] && [dict exists $::eco_new_keys [$inst getName]]} {
+      # A new flop of the layout keeps its temporary name until the check
+      # has passed, so it is known by the key that it was created under.
+      set key [dict get $::eco_new_keys [$inst getName]]
+    }
     return "inst:$key/[[$iterm getMTerm] getName]"
   }
   return ""
@@ -197,7 +239,7 @@ proc eco_signature {net cache} {
   upvar #0 $cache known
   set name [$net getName]
   if {[info exists known($name)]} { return $known($name) }
-  set key [eco_source_key $net [expr {$cache eq "::eco_netlist_signatures" ? "netlist" : "layout"}]]
+  set key [eco_source_key $net [expr {[string match ::eco_netlist_* $cache] ? "netlist" : "layout"}]]
   if {$key ne ""} {
     set known($name) [eco_source_signature $key]
     return $known($name)

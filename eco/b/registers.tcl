@@ -3,10 +3,13 @@
 # Registers and ports whose logic ECO B changes
 # ============================================================================
 
-# Read data, for CTRL[31:24]. The threshold, the flag and its copies
-# through the FIFO and the output stage are new registers.
-set eco_registers {
-  u_regs.s_axil_rdata*
+# Read data bits [31:24], for CTRL[31:24]. The other read data bits keep
+# their logic, and copying their cones as well would take the ECO past 300
+# cells. The threshold, the flag and its copies through the FIFO and the
+# output stage are new registers.
+set eco_registers {}
+for {set bit 24} {$bit < 32} {incr bit} {
+  lappend eco_registers "u_regs.s_axil_rdata\\\[$bit\\\]"
 }
 set eco_ports {m_axis_res_tdata[49]}
 
