@@ -64,6 +64,16 @@ figures read worse than the flow's.
      - 0
      - 517,312
      - `Run 04 <run04-full.rst>`_
+   * - 05
+     - 55a0f7e (flow and RTL), f6ddf23 (route repair)
+     - GDS and sign-off (open: capacitance, port skew)
+     - +0.125 (sign-off and flow)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 537,433
+     - `Run 05 <run05-full.rst>`_
 
 2 Own checks
 ============
@@ -96,10 +106,15 @@ The project's own checks were each seen to fail once on a bad input before they 
      - a macro flipped away from its channel, a scan port moved to the south edge, a 1.5 aspect,
        a cut scan chain, an unreadable database
      - failed in each case (exit 1, or 2 when the input could not be read)
+   * - ``scripts/check_eco_room.tcl`` (ECO A site slack, free area)
+     - the final database of run 04, 1.676 ns at the site against 2 ns
+     - failed (exit 1); it had first stopped (exit 2) when its pattern found none of the 36 site
+       registers
 
 3 Recorded figures
 ==================
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
 SIGNOFF_ARGS=--record``), and its record check compares later runs with it. The file holds the
-figures of run 03.
+figures of run 05, recorded with ``--only size,slack,routing --record`` and ``--only
+placement,power --record`` on run 05's layout.
