@@ -28,9 +28,9 @@ is a module of its own (dice_round) that synthesis keeps apart. The layout patch
 rounding behind the base's pair adders, whose outputs it reuses through the list in
 registers.tcl. No register is added or renamed, and latency and throughput are unchanged.
 
-dice_round is written in kit cells, 61 for each of I and Q. The sign, bit 30 of the sum, is the
+dice_round is written in kit cells, 63 for each of I and Q. The sign, bit 30 of the sum, is the
 last bit of the pair adder to settle, so it enters the decision gate (a21oi) and passes from
-there through the buffer of the decision and the NAND2 and XNOR2 that flip each bit. The
+there through one of the three buffers of the decision and the NAND2 and XNOR2 that flip each bit. The
 carries of the increment are AND gates over the truncated bits in groups of four, and the
 fraction test is three NOR4 and an AND3. Mapped by synthesis, the sign entered the increment at
 its first carry, fifteen gates ahead of the register.

@@ -446,10 +446,49 @@ proc rerouted_antennas {} {
   }
   return $count
 }
+# Diodes are placed by this script at each violating gate pin of a
+# rerouted net, because repair_antennas ended in a segmentation fault in its
+# diode placement on the ECO B layout.
+set ::eco_diodes 0
+proc place_antenna_diodes {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set net    ""
+  set pin    ""
+  set done   {}
+  set placed {}
+  set source [open $::env(DICE_ECO_REPORTS)/eco_antennas.log]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && ![dict exists $done $pin]
+              && [lsearch -exact $::eco_rerouted $net] >= 0} {
+      dict set done $pin 1
+      set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+      set box   [$iterm getBBox]
+      set diode [odb::dbInst_create $block $master "eco_diode_$::eco_diodes"]
+      [$diode findITerm A] connect [$iterm getNet]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      lappend placed $diode
+      incr ::eco_diodes
+    }
+  }
+  close $source
+  return $placed
+}
+
 for {set round 0} {$round < 3 && [rerouted_antennas]} {incr round} {
-  set locked [lock_start_cells {}]
-  repair_antennas
+  set before_diodes [net_signatures]
+  global_route -start_incremental
+  set diodes [place_antenna_diodes]
+  global_connect
+  set locked [lock_start_cells $diodes]
+  detailed_placement
   unlock $locked
+  puts "Diodes placed: $::eco_diodes, routing [reroute_changed $before_diodes] changed nets"
   detailed_route {*}$route_args
 }
 puts "Antenna violations on rerouted nets: [rerouted_antennas]"
@@ -545,6 +584,7 @@ puts $report "ECO $::env(DICE_ECO) on $::env(DICE_ECO_START)"
 puts $report "changed registers  [llength $changed]"
 puts $report "new registers      [llength $created]"
 puts $report "cells added        [llength $fresh]"
+puts $report "antenna diodes     $::eco_diodes"
 puts $report "cells removed      [llength $removed]"
 puts $report "nets reused        $::eco_reused"
 puts $report [format "patched endpoints  setup %.3f ns, hold %.3f ns" \

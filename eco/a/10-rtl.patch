@@ -69,7 +69,7 @@
      "rtl/dice_post.sv",
 --- /dev/null
 +++ b/rtl/dice_round.sv
-@@ -0,0 +1,78 @@
+@@ -0,0 +1,83 @@
 +// ============================================================================
 +// dice_round.sv
 +// Rounding of a truncated pair sum
@@ -98,7 +98,7 @@
 +  logic       fraction_zero;
 +  logic       below_half;
 +  logic       round_up_gate;
-+  logic       round_up;
++  logic [2:0] round_up;
 +
 +  sg13g2_nor4_1  u_zero_0   (.A(fraction[0]), .B(fraction[1]), .C(fraction[2]),  .D(fraction[3]),  .Y(zero_part[0]));
 +  sg13g2_nor4_1  u_zero_1   (.A(fraction[4]), .B(fraction[5]), .C(fraction[6]),  .D(fraction[7]),  .Y(zero_part[1]));
@@ -106,7 +106,12 @@
 +  sg13g2_and3_1  u_zero     (.A(zero_part[0]), .B(zero_part[1]), .C(zero_part[2]), .X(fraction_zero));
 +  sg13g2_inv_1   u_below    (.A(fraction[12]), .Y(below_half));
 +  sg13g2_a21oi_1 u_decide   (.A1(fraction_zero), .A2(truncated[17]), .B1(below_half), .Y(round_up_gate));
-+  sg13g2_buf_8   u_round_up (.A(round_up_gate), .X(round_up));
++
++  // The decision fans out to 18 bits, so three buffers take six bits each
++  // to keep within the kit's fanout limit of 8.
++  for (genvar third = 0; third < 3; third++) begin : g_round_up
++    sg13g2_buf_4 u_round_up (.A(round_up_gate), .X(round_up[third]));
++  end
 +
 +  // ---- Increment carries -----------------------------------------------------
 +  // carry[k] is set when truncated[k-1:0] are all ones, in groups of four.
@@ -140,10 +145,10 @@
 +  // result is truncated or truncated + 1.
 +  logic [17:1] flip_n;
 +
-+  sg13g2_xor2_1 u_select_0 (.A(truncated[0]), .B(round_up), .X(rounded[0]));
++  sg13g2_xor2_1 u_select_0 (.A(truncated[0]), .B(round_up[0]), .X(rounded[0]));
 +
 +  for (genvar index = 1; index < 18; index++) begin : g_select
-+    sg13g2_nand2_1 u_flip   (.A(round_up), .B(carry[index]), .Y(flip_n[index]));
++    sg13g2_nand2_1 u_flip   (.A(round_up[index / 6]), .B(carry[index]), .Y(flip_n[index]));
 +    sg13g2_xnor2_1 u_select (.A(truncated[index]), .B(flip_n[index]), .Y(rounded[index]));
 +  end
 +
