@@ -530,11 +530,12 @@ set setup [endpoint_slack $patched max]
 set hold  [endpoint_slack $patched min]
 puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# A repair round only where the patch itself misses setup: every start cell
-# is held, so that repair resizes only the new logic. Hold is left to the
-# flow's own repair, since repair here buffers the start layout's ports
-# (RSZ-3009 on an input port).
-if {$setup < 0} {
+# A repair round only where the patch itself misses setup or hold: every
+# start cell is held, so that repair buffers and resizes only the new logic.
+# Hold is mended by a delay cell ahead of each patched register that misses
+# it, since repair_timing -hold buffered the start layout's ports (RSZ-3009
+# on an input port).
+if {$setup < 0 || $hold < 0.05} {
   set before [net_signatures]
   global_route -start_incremental
   set names {}
@@ -548,9 +549,21 @@ if {$setup < 0} {
   }
   # Placement parasitics for the repair: the global routes of rerouted nets
   # are incomplete once detailed routing has run, and repair on them stops
-  # with RSZ-0074. Setup is repaired by sizing alone.
+  # with RSZ-0074. Load and slew are repaired by buffering, setup by sizing.
   estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -match_cell_footprint
+
+  set delays 0
+  foreach pin $patched {
+    if {[get_property $pin direction] ne "input" || [endpoint_slack [list $pin] min] >= 0.05} continue
+    if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+                  -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays} message]} {
+      utl::error FLW 982 "No delay cell at [get_full_name $pin]: $message"
+    }
+    incr delays
+  }
+  puts "Hold delay cells: $delays"
   set fresh {}
   foreach inst [$block getInsts] {
     if {[dict exists $held [$inst getName]]} {
