@@ -9,7 +9,7 @@ joins its eight scan chains to the chip's test controller. The ports, registers 
 of the Vegreville-DICE interface document.
 
 The block is not yet signed off. Figures marked run 03 come from that run's layout and sign-off;
-section 11 gives the same figures from run 04, the latest complete run.
+section 11 gives the same figures from runs 04 and 05, and run 05 is the latest complete run.
 
 1 Outline and pins
 ==================
@@ -392,84 +392,68 @@ constraint sessions, and both took 5 minutes.
 10 Known misses and open items
 ==============================
 
-The items below were open after run 03, each held as a pending row of the sign-off configuration.
-The sign-off verdict of run 03 was SIGNOFF FAIL. The figures are those of run 03 and will be updated
-from run 04.
+The items below are open after run 05, each held as a row of the sign-off configuration's pending
+list or as a failing own check. Setup, hold, slew, antennas, DRC, LVS and IR drop pass in run 05.
+The sign-off verdict of run 05 with these rows is expected to be SIGNOFF OPEN.
 
 +--------------------+----------------------------------------+--------------------------------------+
-| Item               | Run 03                                 | Cause, or effect on the chip         |
+| Item               | Run 05                                 | Cause, or effect on the chip         |
 +====================+========================================+======================================+
-| Setup, func, slow  | -0.707 ns, 17 of 6,795 endpoints,      | Fetch valid_tail to the lane         |
-| corner             | -4.18 ns in all                        | coefficient registers, CORDIC stages |
-|                    |                                        | 0 to 2. Internal paths, addressed by |
-|                    |                                        | the two changes after freeze in the  |
-|                    |                                        | specification, section 1.4.          |
+| Capacitance        | u_fetch.coef_word[282] Q 343.3 fF and  | Capture registers at the coefficient |
+|                    | coef_word[211] Q 318.7 fF against 300  | macros drive the word across the     |
+|                    | fF, 3 pins, slow corner                | lanes. Internal.                     |
 +--------------------+----------------------------------------+--------------------------------------+
-| Slew               | u_coef0 A_CLK 0.612 ns against 0.595   | The macro's clock pin joined a clock |
-|                    | ns at the slow corner (0.523 against   | leaf far from it. Internal.          |
-|                    | 0.476 at typical, 0.440 against 0.38   |                                      |
-|                    | at fast), one logic pin 2.511 ns       |                                      |
-|                    | against 2.507 ns                       |                                      |
+| Port-register      | 0.604 ns against 0.5 ns at the slow    | Two coefficient registers on port    |
+| clock skew         | corner, 2 of 127 port registers        | paths take their clock 0.6 ns after  |
+|                    |                                        | the mean. The port budgets of        |
+|                    |                                        | section 6 count from the mean, so    |
+|                    |                                        | those paths have 0.1 ns less margin  |
+|                    |                                        | than the budgets state.              |
 +--------------------+----------------------------------------+--------------------------------------+
-| Capacitance        | u_fetch.coef_word[212] Q 360 fF and    | Unbuffered capture registers.        |
-|                    | coef_word[215] Q 324 fF against 300    | Internal.                            |
-|                    | fF, slow corner                        |                                      |
-+--------------------+----------------------------------------+--------------------------------------+
-| Buffer at every    | scan_in[2] meets its first scan flop   | The chip drives the wire and the     |
-| port               | with no buffer                         | scan input of that flop directly.    |
-+--------------------+----------------------------------------+--------------------------------------+
-| Clock-pin slew,    | 396 ps against 150 ps, 20 of 2,917     | Registers on clock leaves far from   |
-| typical corner     | clock pins                             | them. Internal.                      |
-+--------------------+----------------------------------------+--------------------------------------+
-| Antenna            | Net from scan_in[1] to its first scan  | Left after three rounds of antenna   |
-|                    | flop, ratio 212.8 on Metal2 against    | repair.                              |
-|                    | 200                                    |                                      |
-+--------------------+----------------------------------------+--------------------------------------+
-| Spread within each | core_clk 0.998 ns, ctl_clk 0.797 ns    | The chip balances its clocks to the  |
-| clock tree         | against 0.30 ns, insertion gap 0.194   | latency in the timing views.         |
+| Spread within each | core_clk 0.829 ns, ctl_clk 0.584 ns    | The chip balances its clocks to the  |
+| clock tree         | against 0.30 ns, insertion gap 0.046   | latency in the timing views.         |
 |                    | ns within 0.20 ns                      |                                      |
 +--------------------+----------------------------------------+--------------------------------------+
 | Clock leaves near  | At most 6 sinks wanted. 7 sinks on 6   | Limits the room for the ECO flops.   |
-| the ECO sites      | of 32 leaves near dice_regs, 3 of 25   | Affects the ECO revision only.       |
-|                    | near dice_post and 65 of 100 near      |                                      |
-|                    | dice_out, 8 on 5 of 105 near           |                                      |
-|                    | dice_project                           |                                      |
+| the ECO sites      | of 32 leaves near dice_regs and 74 of  | Affects the ECO revision only.       |
+|                    | 101 near dice_out                      |                                      |
 +--------------------+----------------------------------------+--------------------------------------+
-| ECO A and ECO B    | Not yet made on a routed base          | The ECO revision's views can be made |
-|                    |                                        | once its results exist.              |
+| Setup at the ECO A | 1.240 ns against 2 ns                  | ECO A meets setup with its own       |
+| site               |                                        | rounding structure. Affects the ECO  |
+|                    |                                        | revision only.                       |
++--------------------+----------------------------------------+--------------------------------------+
+| ECO A and ECO B    | See the runs records of the ECOs       | The ECO revision carries the base's  |
+|                    |                                        | open items.                          |
 +--------------------+----------------------------------------+--------------------------------------+
 
-11 Figures of run 04
-====================
+11 Figures of runs 04 and 05
+============================
 
-Run 04 builds the base with the two setup changes of the specification, section 1.4, and is the
-latest complete run. Where the sections above quote run 03, the figures of run 04 below replace
-them. Pin positions and supply straps are fixed with the floorplan and did not change.
+Run 05 is the latest complete run. Where the sections above quote run 03, the figures of run 05
+below replace them. Pin positions and supply straps are fixed with the floorplan and did not change.
 
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Figure                               | Section   | Run 03                 | Run 04                   |
-+======================================+===========+========================+==========================+
-| Static IR drop, VDD and VSS          | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%             |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Scan chain lengths, base             | 5         | 195, then 388 to 389   | 195, then 402 to 403     |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Scan chain lengths, ECO revision     | 8         | not made               | not made                 |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Setup, func, slow corner             | 10        | -0.707 ns              | -0.617 ns                |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Hold, fast corner                    | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins   |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Slew and capacitance pins            | 10        | 3 and 2 pins           | 0 and 5 pins             |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Clock-pin slew, typical corner       | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins        |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Antenna nets                         | 10        | 1                      | 1                        |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Spread within each clock tree        | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns,      |
-|                                      |           | (with derates)         | without derates          |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Insertion gap between the clocks     | 10        | 0.194 ns               | 0.075 ns                 |
-+--------------------------------------+-----------+------------------------+--------------------------+
-| Open rows of the sign-off            | 10        | 8                      | 9                        |
-| configuration                        |           |                        |                          |
-+--------------------------------------+-----------+------------------------+--------------------------+
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Figure                         | Section   | Run 03                 | Run 04                 | Run 05                 |
++================================+===========+========================+========================+========================+
+| Static IR drop, VDD and VSS    | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%           | 0.160%, 0.120%         |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Scan chain lengths, base       | 5         | 195, then 388 to 389   | 195, then 402 to 403   | 195, then 398 to 408   |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Setup, func, slow corner       | 10        | -0.707 ns              | -0.617 ns              | +0.125 ns              |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Hold, fast corner              | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins | +0.064 ns              |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Slew and capacitance pins      | 10        | 3 and 2 pins           | 0 and 5 pins           | 0 and 3 pins           |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Clock-pin slew, typical corner | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins      | 72.8 ps                |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Port-register clock skew       | 10        | not quoted             | 0.318 ns               | 0.604 ns, 2 registers  |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Antenna nets                   | 10        | 1                      | 1                      | 0                      |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Spread within each clock tree  | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns     | 0.829 and 0.584 ns     |
+|                                |           | (with derates)         |                        |                        |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
+| Insertion gap between the      | 10        | 0.194 ns               | 0.075 ns               | 0.046 ns               |
+| clocks                         |           |                        |                        |                        |
++--------------------------------+-----------+------------------------+------------------------+------------------------+
