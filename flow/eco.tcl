@@ -530,15 +530,59 @@ set setup [endpoint_slack $patched max]
 set hold  [endpoint_slack $patched min]
 puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# A repair round only where the patch itself misses setup or hold: every
-# start cell is held, so that repair buffers and resizes only the new logic.
-# Hold is mended by a delay cell ahead of each patched register that misses
-# it, since repair_timing -hold buffered the start layout's ports (RSZ-3009
-# on an input port).
+# A repair round only where the patch itself misses setup or hold. Buffers
+# and delay cells are placed by this script and every start cell is held,
+# since repair_design stopped on the held macro pins (RSZ-3006) and
+# repair_timing -hold buffered the start layout's ports (RSZ-3009).
 if {$setup < 0 || $hold < 0.05} {
   set before [net_signatures]
   global_route -start_incremental
+  estimate_parasitics -placement
+
+  # Long nets of the new logic get a buffer at their driver. A new gate
+  # that drove 140 fF across the block had 2.84 ns of slew on ECO B.
+  set dbu     [$block getDbUnitsPerMicron]
+  set drivers 0
+  foreach inst $fresh {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        set box [[$pin getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span < 150.0} continue
+      lassign [$inst getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_$drivers -net_name eco_drive_net_$drivers
+      incr drivers
+    }
+  }
+  puts "Drive buffers on long new nets: $drivers"
+  estimate_parasitics -placement
+
+  # A delay cell ahead of each patched register short of hold
+  set delays 0
+  foreach pin $patched {
+    if {[get_property $pin direction] ne "input" || [endpoint_slack [list $pin] min] >= 0.05} continue
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    incr delays
+  }
+  puts "Hold delay cells: $delays"
+
   set names {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_drive_* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
+      lappend fresh $inst
+    }
+  }
   foreach inst $fresh { dict set names [$inst getName] 1 }
   set held {}
   foreach inst [$block getInsts] {
@@ -547,23 +591,12 @@ if {$setup < 0 || $hold < 0.05} {
       $inst setDoNotTouch 1
     }
   }
+
   # Placement parasitics for the repair: the global routes of rerouted nets
   # are incomplete once detailed routing has run, and repair on them stops
-  # with RSZ-0074. Load and slew are repaired by buffering, setup by sizing.
+  # with RSZ-0074. Setup is repaired by sizing the new cells.
   estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -match_cell_footprint
-
-  set delays 0
-  foreach pin $patched {
-    if {[get_property $pin direction] ne "input" || [endpoint_slack [list $pin] min] >= 0.05} continue
-    if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-                  -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays} message]} {
-      utl::error FLW 982 "No delay cell at [get_full_name $pin]: $message"
-    }
-    incr delays
-  }
-  puts "Hold delay cells: $delays"
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
   set fresh {}
   foreach inst [$block getInsts] {
     if {[dict exists $held [$inst getName]]} {
