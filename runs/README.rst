@@ -74,6 +74,26 @@ figures read worse than the flow's.
      - 0
      - 537,433
      - `Run 05 <run05-full.rst>`_
+   * - 05 ECO A
+     - d97a8b7
+     - ECO on run 05 and sign-off (failed: one antenna net)
+     - +0.124 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 540,405
+     - `Run 05 ECOs <run05-eco.rst>`_
+   * - 05 ECO B
+     - 8de7735
+     - ECO on ECO A (348 cells added, over 300)
+     - +0.095 (flow)
+     - 0
+     - -0.232 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 05 ECOs <run05-eco.rst>`_
 
 2 Own checks
 ============

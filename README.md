@@ -8,9 +8,9 @@ and streams one 64-bit result per pixel. It is one flat block (`dice`) in IHP SG
 macros, clocked at 120 MHz (core_clk) and 60 MHz (ctl_clk, AXI4-Lite registers and coefficient
 table).
 
-![Final layout, run 04](runs/img/run04-final.png)
+![Final layout, run 05](runs/img/run05-final.png)
 
-The picture shows run 04 after routing: the four sample buffers stand as facing pairs in the west,
+The picture shows run 05 after routing: the four sample buffers stand as facing pairs in the west,
 the class buffer and the five coefficient macros in the centre-east, and the lanes, CORDIC and
 output logic between and east of them. The dense horizontal bands are the wiring along the macro
 channels.
@@ -18,44 +18,50 @@ channels.
 ## Targets and results
 
 The table below compares the specification's targets with the latest measurements. Base figures
-come from run 04 (RTL of commit 7ebffb3, flow inputs of commit 3e1ff80, built from an empty build
-folder), read by the sign-off tool unless the source says otherwise. The block is one flat level,
-so its timing is the flat timing. The block is not signed off.
+come from run 05 (RTL and flow of commit 55a0f7e, route repair of commit f6ddf23, built from an
+empty build folder), read by the sign-off tool unless the source says otherwise. The block is one
+flat level, so its timing is the flat timing. The block is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
 | Latency, sample read to result beat | at most 22 cycles | 21 cycles | bench, `+test=workload` |
-| Setup, func, slow corner | 0 ns slack | -0.617 ns, 9 endpoints, -3.37 ns in all (missed) | run 04, sign-off |
-| Hold, every mode and corner | 0 ns slack | -0.009 ns at the fast corner, 2 SRAM data pins (missed) | run 04, sign-off |
-| Flow against sign-off, worst setup | agree | -0.617 ns in both | run 04 |
-| Slew, capacitance, fanout | Liberty limits | slew and fanout clean; 5 capture-register pins over capacitance, worst 352 fF against 300 fF (missed) | run 04, sign-off |
-| Buffer at every switching port | every port | every port | run 04, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 185.7 ps, 14 pins over (missed) | run 04, sign-off |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.075 ns | run 04, `scripts/check_clocks.tcl` |
-| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.733 ns, ctl_clk 0.593 ns (missed) | run 04, `scripts/check_clocks.tcl` |
-| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 1.676 ns (missed) | run 04, flow timing on the extracted layout |
-| Clock-leaf load near the ECO sites | at most 6 sinks | no leaf at 8; 7 on 6 of 32 leaves near dice_regs and 78 of 101 near dice_out (missed) | run 04, `flow/clock_leaves.tcl` |
-| Starting utilization | 48% | 48.09% | run 04, floorplan check |
-| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 04, sign-off goals |
-| Cells | about 30,000 (estimate), at most 60,000 | 24,470 after synthesis, 34,596 standard cells at the end | run 04 |
-| Global-route overflow | 0 | 0 | run 04 |
-| Static IR drop | at most 3% per rail | VDD 0.16%, VSS 0.17% | run 04, sign-off |
-| Power, workload at the typical corner | none | 34.5 mW | run 04, sign-off |
-| DRC, routing rules, LVS | clean | clean | run 04, sign-off |
-| Antennas | clean | 1 net at ratio 317 against 200 (missed) | run 04, sign-off |
-| Scan chains | 8, chains 1 to 7 within 5% | 195, then 402 to 403; every chain shifts clean | run 04, scan shift simulation |
-| Line and branch coverage, mutants | as the sign-off tool's limits | pass | run 04, sign-off |
-| ECO A, cells added, removed, resized or moved | at most 300 | 278 added, none removed, resized or moved | ECO A on run 04, sign-off frozen figures |
-| ECO A, equivalence with the patched RTL | proved | equiv and rtl pass, frozen passes | ECO A on run 04, sign-off |
-| ECO A, setup at the rounded registers | 0 ns slack | -2.49 ns at cordic_q (missed) | ECO A on run 04, flow timing |
+| Setup, every mode and corner | 0 ns slack | +0.125 ns (func, slow) | run 05, sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.064 ns (fast) | run 05, sign-off |
+| Flow against sign-off, worst setup | agree | +0.125 ns in both | run 05 |
+| Slew, capacitance, fanout | Liberty limits | slew and fanout clean; 3 capture-register pins over capacitance, worst 343.3 fF against 300 fF (missed) | run 05, sign-off |
+| Buffer at every switching port | every port | every port | run 05, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 72.8 ps | run 05, sign-off |
+| Port-register clock skew | at most 0.5 ns | 0.604 ns, 2 coefficient registers (missed) | run 05, sign-off |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.046 ns | run 05, `scripts/check_clocks.tcl` |
+| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.829 ns, ctl_clk 0.584 ns (missed) | run 05, `scripts/check_clocks.tcl` |
+| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 1.240 ns (missed) | run 05, `scripts/check_eco_room.tcl` |
+| Free area within 100 um of the patched blocks | at least 10,000 um2 | 98,007 um2 or more | run 05, `scripts/check_eco_room.tcl` |
+| Clock-leaf load near the ECO sites | at most 6 sinks | no leaf at 8; 7 on 6 of 32 leaves near dice_regs and 74 of 101 near dice_out (missed) | run 05, `flow/clock_leaves.tcl` |
+| Starting utilization | 48% | 48.16% | run 05, floorplan check |
+| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 05, sign-off goals |
+| Cells | about 30,000 (estimate), at most 60,000 | 24,554 after synthesis, 36,152 placed cells at the end | run 05, sign-off |
+| Global-route overflow | 0 | 0 | run 05 |
+| Static IR drop | at most 3% per rail | 0.16% | run 05, sign-off |
+| Power, workload at the typical corner | none | 34.6 mW | run 05, sign-off |
+| DRC, routing rules, LVS | clean | clean | run 05, sign-off |
+| Antennas | clean | clean | run 05, sign-off |
+| Scan chains | 8, chains 1 to 7 within 5% | 195, then 398 to 408; every chain shifts clean | run 05, scan shift simulation |
+| Line and branch coverage, mutants | as the sign-off tool's limits | pass (99.2%, 97.7%, 26 of 30, 17 of 20) | run 05, sign-off |
+| ECO A, cells added, removed, resized or moved | at most 300 each | 273 added, none removed, resized or moved | ECO A on run 05, sign-off frozen figures |
+| ECO A, equivalence with the patched RTL | proved | equiv and rtl pass, frozen passes | ECO A on run 05, sign-off |
+| ECO A, setup and hold | 0 ns slack | +0.124 ns, +0.063 ns (rounded registers +0.303 ns, +0.424 ns) | ECO A on run 05, sign-off and flow |
+| ECO A, antennas | clean | 1 net at ratio 235 against 200 (missed) | ECO A on run 05, sign-off |
+| ECO B, cells added or removed | at most 300 each | 348 added with 15 diodes (missed), 37 removed | ECO B on run 05, stage report |
+| ECO B, setup and hold | 0 ns slack | +0.095 ns, -0.232 ns at the fast corner (flow, missed) | ECO B on run 05, flow timing |
 
 ## Status
 
-RTL freeze is declared at commit 1d4e7be. Two changes followed it, each for a setup miss in run
-03's sign-off report (specification, section 1.4): a copy of the subframe sequence for each lane,
-and the CORDIC's iteration 0 in a stage of its own, which raised the latency to 21 cycles. The
-outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
+RTL freeze is declared at commit 1d4e7be. Four changes followed it (specification, section 1.4):
+a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
+(latency 21 cycles), and carry-select forms of the CORDIC's second iterations and of the I and Q
+pair sums, both proven equivalent to the RTL before them. The outline is fixed at 2268.00 x
+1417.50 um (die area 3,214,890 um2). Release 1.0 is not made.
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -63,25 +69,25 @@ Closed:
 - the RTL of every unit, at six lanes, with the ten SRAM macros behind wrappers
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
   and mutant checks, in CI
-- the flow from synthesis to GDS, which now repairs with sign-off's corner capacitance, so that its
-  worst setup slack equals sign-off's (-0.617 ns in run 04)
-- in run 04: DRC, routing rules, LVS, IR drop, crossings, equivalence, gate-level simulation, port
-  buffers, slew and fanout pass; the four-state reset check, the scan shift simulation and the
-  floorplan, place and feed-point checks pass
-- hand-off views (`make views`) for the base and ECO B, and the chip integration notes
-- ECO A patches, vectors and bench; its layout on run 04 passes equivalence, rtl and frozen with
-  278 cells
+- the flow from synthesis to GDS at sign-off's corner capacitance, with the repair after routing
+  in a process of its own; its worst setup slack equals sign-off's (+0.125 ns in run 05)
+- in run 05: setup and hold in both modes at every corner, slew, fanout, clock-pin slew, antennas,
+  DRC, routing rules, LVS, IR drop, crossings, equivalence, gate-level simulation and port buffers
+  pass; the four-state reset check, the scan shift simulation through all 8 chains and the
+  floorplan, place and feed-point checks pass; with the pending rows of run 05 the sign-off's
+  failures are all open items
+- hand-off views (`make views-base`) written for the run 05 base; those of ECO B not yet made
+- ECO A on run 05: 273 cells, setup and hold met, equivalence, frozen, DRC, LVS and the ECO
+  bench pass; one antenna net and its first recorded figures failed its sign-off
+- ECO B's logic patch, routing and repair run end to end on ECO A's layout
 
-Open, each with its figure in signoff/pending:
-- setup at the slow corner (-0.617 ns) in CORDIC stage 1; a carry-select form of the second
-  iteration of each stage gained 0.36 ns at global route in a trial and is not yet in a full run
-- hold at the fast corner (-0.009 ns) on two SRAM data pins
-- 5 capacitance pins on the coefficient capture registers; 14 clock pins over 150 ps at the
-  typical corner; one antenna net from the scan_in[1] buffer
-- the spread within each clock tree; clock leaves near dice_regs and dice_out with 7 sinks; 1.676
-  ns at the ECO A site against 2 ns
-- ECO A misses setup at its rounded registers (-2.49 ns), and its full sign-off has not been read;
-  ECO B stops at its logic patch, so neither ECO is signed off and release 1.0 is not made
+Open, each with its figure in signoff/pending (ECO B's items not yet):
+- 3 capacitance pins on the coefficient capture registers (worst 343.3 fF against 300 fF)
+- the clock skew of 2 coefficient port registers (0.604 ns against 0.5 ns)
+- the spread within each clock tree (0.829 and 0.584 ns against 0.30 ns), clock leaves near
+  dice_regs and dice_out with 7 sinks, and 1.240 ns at the ECO A site against 2 ns
+- ECO A: one antenna net after routing (ratio 235); ECO B: 348 added cells against 300, hold
+  -0.232 ns at the fast corner, and its sign-off not read; neither revision is signed off
 
 ## Tools
 
@@ -95,8 +101,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 |---|---|
 | `make test` | the test command: model checks, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one flow stage; each is redone only when the content of its inputs changes |
-| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock and feed-point checks, and every check of the sign-off tool, for the base, ECO A and ECO B |
+| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room and feed-point checks, and every check of the sign-off tool, for the base, ECO A and ECO B |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
+| `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make views` | the hand-off views of the base and ECO B in build/views: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists with and without physical cells, SPEF at each corner and SDC for each mode |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases/ |
 
