@@ -16,3 +16,12 @@ dice,setup_slack_ns,0.124521
 dice,synth_cells,24554
 dice,timed_endpoints,14682
 dice,wire_length_um,2.1939e+06
+dice_eco_a,cell_area_um2,540405
+dice_eco_a,core_area_um2,3.10369e+06
+dice_eco_a,die_area_um2,3.21489e+06
+dice_eco_a,hold_slack_ns,0.062833
+dice_eco_a,period_ns,8.333
+dice_eco_a,power_mw,34.6148
+dice_eco_a,setup_slack_ns,0.124491
+dice_eco_a,synth_cells,24857
+dice_eco_a,wire_length_um,2.20724e+06
