@@ -86,7 +86,7 @@ figures read worse than the flow's.
      - `Run 05 ECOs <run05-eco.rst>`_
    * - 05 ECO B
      - 8de7735
-     - ECO on ECO A (348 cells added, over 300)
+     - ECO on ECO A and sign-off (failed: cells, antenna, fanout, hold, rtl)
      - +0.095 (flow)
      - 0
      - -0.232 (flow)

@@ -60,7 +60,7 @@ slack, electrical, antenna).
      - 8 ctl_clk and 11 core_clk, each on a leaf 1.4 to 38.5 um away
    * - Sign-off verdict
      - SIGNOFF FAIL: antenna (1 net), record; open: clocks, electrical
-     - see section 3
+     - fails antenna, electrical, slack and rtl (DRC not finished at landing)
 
 ECO A's sign-off passed design, size, structure, equiv, rtl, frozen (ports, pins, pin order,
 outline, clock tree, placement and TopMetal1 unchanged), crossings, placement, grid, routing, DRC,
@@ -87,10 +87,28 @@ The threshold flops sit by the register block, and the compare by dice_post, 1 m
 weak new gates driving the wire. The repair round mends setup, with 78 drive buffers, and leaves
 the ECO at 348 added cells, over the limit of 300.
 
+ECO B's sign-off passed design, size, structure, frozen, placement, the ECO B bench (12 runs),
+crossings, power, routing, grid, macros, coverage, gatesim, constrained, exceptions, sdc, LVS, IR
+drop, equiv and mutants; the scan shift through all 8 chains, the four-state check and the feed
+points pass. It failed on these:
+
+- rtl: 213 CORDIC registers' next states differ from the RTL. The stage renamed the layout's
+  registers to the ECO B netlist's names, in which synthesis grouped the CORDIC array in words of
+  four stages, so the names no longer match the RTL's meaning. equiv, which compares the layout
+  with that netlist, passes.
+- slack: hold -0.232 ns at the fast corner from u_out.entry[205] to the scan input of
+  u_out.entry[153], two new flops joined in one chain next to each other.
+- electrical: three drive buffers of the repair round drive 10 loads against the fanout limit of
+  8.
+- antenna: 12 nets, among them net14948 to u_coef3.u_macro/A_WEN (ratio 402) and net14755
+  (ratio 352); the stage's own check, run on its rerouted nets only, read none.
+
 3 Not done
 ==========
 
-ECO B's sign-off was started on this layout at landing; its verdict is not recorded here. The
-antenna round of the ECO stage should look at every net that breaks a rule after routing, and
-ECO B needs fewer drive buffers (the threshold flops and the compare placed next to dice_post,
-and buffers only on nets that miss slew), so that it stays within 300 cells.
+ECO B's DRC had not finished at landing. The antenna round of the ECO stage should look at every
+net that breaks a rule after routing, including macro pins, whose abstracts carry no antenna
+values. ECO B needs fewer drive buffers (the threshold flops and the compare placed next to
+dice_post, and buffers only on nets that miss slew, at most 8 loads each) to stay within 300
+cells, the layout registers must keep their names where synthesis only regroups an array, and
+scan hookups between new flops need hold repair.

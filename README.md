@@ -53,7 +53,8 @@ flat level, so its timing is the flat timing. The block is not signed off.
 | ECO A, setup and hold | 0 ns slack | +0.124 ns, +0.063 ns (rounded registers +0.303 ns, +0.424 ns) | ECO A on run 05, sign-off and flow |
 | ECO A, antennas | clean | 1 net at ratio 235 against 200 (missed) | ECO A on run 05, sign-off |
 | ECO B, cells added or removed | at most 300 each | 348 added with 15 diodes (missed), 37 removed | ECO B on run 05, stage report |
-| ECO B, setup and hold | 0 ns slack | +0.095 ns, -0.232 ns at the fast corner (flow, missed) | ECO B on run 05, flow timing |
+| ECO B, setup and hold | 0 ns slack | +0.095 ns, -0.232 ns at the fast corner on a scan hookup (missed) | ECO B on run 05, flow and sign-off |
+| ECO B, sign-off | SIGNOFF PASS | fails antenna (12 nets), fanout (3 drive buffers), hold and rtl (213 CORDIC register names) | ECO B on run 05, sign-off |
 
 ## Status
 
@@ -87,7 +88,8 @@ Open, each with its figure in signoff/pending (ECO B's items not yet):
 - the spread within each clock tree (0.829 and 0.584 ns against 0.30 ns), clock leaves near
   dice_regs and dice_out with 7 sinks, and 1.240 ns at the ECO A site against 2 ns
 - ECO A: one antenna net after routing (ratio 235); ECO B: 348 added cells against 300, hold
-  -0.232 ns at the fast corner, and its sign-off not read; neither revision is signed off
+  -0.232 ns at the fast corner, antennas, fanout and the rtl check (runs/run05-eco.rst); neither
+  revision is signed off
 
 ## Tools
 
