@@ -75,7 +75,7 @@ figures read worse than the flow's.
      - 537,433
      - `Run 05 <run05-full.rst>`_
    * - 05 ECO A
-     - d97a8b7
+     - e6b33be
      - ECO on run 05 and sign-off (failed: one antenna net)
      - +0.124 (sign-off)
      - 0

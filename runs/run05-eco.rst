@@ -7,7 +7,7 @@ Run 05 ECOs: ECO A and ECO B on run 05
 
 `make eco-a` and then `make eco-b`, 8 threads, on run 05's routed base, with the ECO scripts and
 patches of commit 8de7735. Each stage ran end to end with nothing done by hand. ECO A was built
-with the scripts of commit d97a8b7. The two later commits change only the repair round, which ECO
+with the scripts of commit e6b33be. The later commit changes only the repair round, which ECO
 A does not enter (its patched registers met setup and hold after routing), so its stage inputs
 were marked current instead of building it again.
 
