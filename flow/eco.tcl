@@ -431,24 +431,21 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 set_propagated_clock [all_clocks]
 detailed_route {*}$route_args
 
-# Antenna repair of the rerouted nets until clean, three rounds at most.
-# Violations on nets that the ECO left alone are the base's. Diodes are
-# legalized with the start cells locked.
+# Antenna repair until clean, three rounds at most. Every violating net
+# counts, since the router also moves base nets beside the changed ones (ECO
+# A on run 05: a base net at ratio 235). Diodes are legalized with the start
+# cells locked.
 proc rerouted_antennas {} {
   set file $::env(DICE_ECO_REPORTS)/eco_antennas.log
   check_antennas -report_file $file
   set source [open $file]
   set violating [regexp -all -inline -line {^Net: (\S+)} [read $source]]
   close $source
-  set count 0
-  foreach {line name} $violating {
-    if {[lsearch -exact $::eco_rerouted $name] >= 0} { incr count }
-  }
-  return $count
+  return [expr {[llength $violating] / 2}]
 }
-# Diodes are placed by this script at each violating gate pin of a
-# rerouted net, because repair_antennas ended in a segmentation fault in its
-# diode placement on the ECO B layout.
+# Diodes are placed by this script at each violating pin, because
+# repair_antennas ended in a segmentation fault in its diode placement on
+# the ECO B layout.
 set ::eco_diodes 0
 proc place_antenna_diodes {} {
   set block  [ord::get_db_block]
@@ -463,8 +460,7 @@ proc place_antenna_diodes {} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
       set pin [list $inst_name $pin_name]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && ![dict exists $done $pin]
-              && [lsearch -exact $::eco_rerouted $net] >= 0} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && ![dict exists $done $pin]} {
       dict set done $pin 1
       set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
       set box   [$iterm getBBox]
@@ -480,18 +476,21 @@ proc place_antenna_diodes {} {
   return $placed
 }
 
-for {set round 0} {$round < 3 && [rerouted_antennas]} {incr round} {
-  set before_diodes [net_signatures]
-  global_route -start_incremental
-  set diodes [place_antenna_diodes]
-  global_connect
-  set locked [lock_start_cells $diodes]
-  detailed_placement
-  unlock $locked
-  puts "Diodes placed: $::eco_diodes, routing [reroute_changed $before_diodes] changed nets"
-  detailed_route {*}$route_args
+proc antenna_rounds {route_args} {
+  for {set round 0} {$round < 3 && [rerouted_antennas]} {incr round} {
+    set before_diodes [net_signatures]
+    global_route -start_incremental
+    set diodes [place_antenna_diodes]
+    global_connect
+    set locked [lock_start_cells $diodes]
+    detailed_placement
+    unlock $locked
+    puts "Diodes placed: $::eco_diodes, routing [reroute_changed $before_diodes] changed nets"
+    detailed_route {*}$route_args
+  }
+  puts "Antenna violations after the diodes: [rerouted_antennas]"
 }
-puts "Antenna violations on rerouted nets: [rerouted_antennas]"
+antenna_rounds $route_args
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -530,52 +529,102 @@ set setup [endpoint_slack $patched max]
 set hold  [endpoint_slack $patched min]
 puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" $setup $hold]
 
+# Nets driven by new cells with a pin slower than the given slew (ns) at
+# any corner, on the parasitics in use.
+proc slow_new_nets {fresh_names limit} {
+  set block  [ord::get_db_block]
+  set report $::env(DICE_ECO_REPORTS)/eco_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set nets {}
+  set chan [open $report]
+  foreach line [split [read $chan] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+)} $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin_name]} {
+      close $chan
+      utl::error FLW 946 "Unparsed line in $report: $line"
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $fresh_names [[$iterm getInst] getName]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $chan
+  return [dict values $nets]
+}
+
 # A repair round only where the patch itself misses setup or hold. Buffers
 # and delay cells are placed by this script and every start cell is held,
 # since repair_design stopped on the held macro pins (RSZ-3006) and
 # repair_timing -hold buffered the start layout's ports (RSZ-3009).
-if {$setup < 0 || $hold < 0.05} {
+# New flops on the scan chain meet each other without logic between them,
+# so their hold is checked as well (ECO B on run 05: -0.232 ns between two
+# new FIFO flops).
+set fresh_names {}
+foreach inst $fresh { dict set fresh_names [$inst getName] 1 }
+set slow_nets [slow_new_nets $fresh_names 0.8]
+set short_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 500 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin direction] ne "input"} continue
+  if {[dict exists $fresh_names [get_full_name [get_cells -of_objects $pin]]]} { lappend short_pins $pin }
+}
+puts "New nets with slow edges: [llength $slow_nets], new flop pins short of hold: [llength $short_pins]"
+
+if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $short_pins]} {
   set before [net_signatures]
   global_route -start_incremental
-  estimate_parasitics -placement
 
-  # Long nets of the new logic get a buffer at their driver. A new gate
-  # that drove 140 fF across the block had 2.84 ns of slew on ECO B.
+  # New nets with a slow edge on the extracted routes get a buffer at their
+  # driver, one for every 8 loads. A new gate that drove 140 fF across the
+  # block had 2.84 ns of slew on ECO B, and a rule by net span alone added
+  # 78 buffers and took the ECO past 300 cells.
   set dbu     [$block getDbUnitsPerMicron]
   set drivers 0
-  foreach inst $fresh {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set xs {}
-      set ys {}
-      foreach pin [$net getITerms] {
-        set box [[$pin getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach net $slow_nets {
+    set driver_iterm ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_iterm $iterm
+      } else {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {[$box xMin] + [$box xMax]}] \
+                         [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
-      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-      if {$span < 150.0} continue
-      lassign [$inst getLocation] x y
-      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    }
+    set loads [lsort -integer -index 0 $loads]
+    lassign [[$driver_iterm getInst] getLocation] x y
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group {}
+      foreach load [lrange $loads $first [expr {$first + 7}]] { lappend group [get_pins [lindex $load 1]] }
+      insert_buffer -load_pins $group -buffer_cell sg13g2_buf_4 \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_drive_$drivers -net_name eco_drive_net_$drivers
       incr drivers
     }
   }
-  puts "Drive buffers on long new nets: $drivers"
-  estimate_parasitics -placement
+  puts "Drive buffers on slow new nets: $drivers"
 
-  # A delay cell ahead of each patched register short of hold
+  # A delay cell ahead of each patched register and new flop pin short of
+  # hold, on the extracted parasitics
   set delays 0
+  set hold_pins $short_pins
   foreach pin $patched {
     if {[get_property $pin direction] ne "input" || [endpoint_slack [list $pin] min] >= 0.05} continue
+    if {[lsearch -exact $hold_pins $pin] < 0} { lappend hold_pins $pin }
+  }
+  foreach pin $hold_pins {
     insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
       -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
     incr delays
   }
   puts "Hold delay cells: $delays"
+  estimate_parasitics -placement
 
   set names {}
   foreach inst [$block getInsts] {
@@ -611,6 +660,7 @@ if {$setup < 0 || $hold < 0.05} {
   unlock $locked
   puts "Repair: routing [reroute_changed $before] changed nets"
   detailed_route {*}$route_args
+  antenna_rounds $route_args
   load_extraction eco_repaired
   puts "Repaired\n[corner_slack]"
   puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" \

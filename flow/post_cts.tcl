@@ -119,8 +119,33 @@ estimate_parasitics -placement
 # After legalisation and the moves above, some leaves lay 300 um from their
 # registers, whose clock slew then broke 150 ps at the typical corner. A leaf
 # that drives no macro and lies more than 40 um from the centre of its sinks
-# moves there, and the final legalisation places it.
+# moves towards it, and the final legalisation places it.
+#
+# The move is bounded by the wire from the leaf's driver: it may grow by
+# 50 um at most. Unbounded (run 05), the moves lengthened those wires past
+# the tree's balance, the gated coefficient tree's leaves carried 0.14 to
+# 0.20 ns on their input wires, and two of its port registers lay 0.604 ns
+# from the mean clock arrival. A leaf that would move less than 20 um stays.
+set parent_growth [expr {50 * $dbu}]
+
+proc leaf_driver_point {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
 set moved 0
+set bounded 0
 foreach clock {core_clk ctl_clk} {
   dict for {name leaf} [clock_leaves $clock] {
     lassign $leaf x y fanout gated loads
@@ -141,13 +166,35 @@ foreach clock {core_clk ctl_clk} {
     set centre_y [expr {$sum_y / [llength $loads]}]
     if {abs($centre_x - $x) + abs($centre_y - $y) <= 40 * $dbu} continue
     set box [$inst getBBox]
-    $inst setLocation [expr {$centre_x - ([$box xMax] - [$box xMin]) / 2}] \
-      [expr {$centre_y - ([$box yMax] - [$box yMin]) / 2}]
+    set half_w [expr {([$box xMax] - [$box xMin]) / 2}]
+    set half_h [expr {([$box yMax] - [$box yMin]) / 2}]
+    set from_x [expr {[$box xMin] + $half_w}]
+    set from_y [expr {[$box yMin] + $half_h}]
+    set driver [leaf_driver_point $inst]
+    if {$driver eq ""} { utl::error FLW 956 "Clock leaf $name has no driver" }
+    lassign $driver driver_x driver_y
+    set wire_now [expr {abs($from_x - $driver_x) + abs($from_y - $driver_y)}]
+    # largest step towards the centre, in twentieths, within the bound
+    set to ""
+    for {set step 20} {$step > 0} {incr step -1} {
+      set try_x [expr {$from_x + ($centre_x - $from_x) * $step / 20}]
+      set try_y [expr {$from_y + ($centre_y - $from_y) * $step / 20}]
+      set wire_then [expr {abs($try_x - $driver_x) + abs($try_y - $driver_y)}]
+      if {$wire_then - $wire_now <= $parent_growth} {
+        set to [list $try_x $try_y $step]
+        break
+      }
+    }
+    if {$to eq ""} continue
+    lassign $to try_x try_y step
+    if {abs($try_x - $from_x) + abs($try_y - $from_y) < 20 * $dbu} continue
+    if {$step < 20} { incr bounded }
+    $inst setLocation [expr {$try_x - $half_w}] [expr {$try_y - $half_h}]
     $inst setPlacementStatus PLACED
     incr moved
   }
 }
-puts "Leaves moved onto the centre of their sinks: $moved"
+puts "Leaves moved towards the centre of their sinks: $moved, $bounded of them stopped by the driver wire bound"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
