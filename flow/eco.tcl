@@ -107,6 +107,7 @@ set before [net_signatures]
 set changed {}
 set created {}
 set renamed {}
+set regrouped {}
 set words 0
 foreach inst [$netlist getInsts] {
   set key [eco_layout_key [eco_key [$inst getName]]]
@@ -120,7 +121,10 @@ foreach inst [$netlist getInsts] {
     continue
   }
   if {[eco_rename_key [eco_key [$inst getName]]] ne [eco_key [$inst getName]]} { lappend renamed $inst }
-  if {$key ne [eco_rename_key [eco_key [$inst getName]]]} { incr words }
+  if {$key ne [eco_rename_key [eco_key [$inst getName]]]} {
+    lappend regrouped $inst
+    incr words
+  }
   foreach pattern $eco_registers {
     if {[string match $pattern $key]} {
       lappend changed $inst
@@ -219,10 +223,13 @@ foreach port $eco_ports {
 if {$wrong} { utl::error FLW 943 "$wrong patched pins differ from the new netlist" }
 
 # Layout registers take the netlist's names: the kind suffix that follows a
-# changed enable, and the new numbers. Temporary names first, since the
-# numbers of a renumbered array overlap.
+# changed enable, the new numbers, and the words of a register array that
+# synthesis grouped otherwise (ECO B on run 05 kept the layout's CORDIC
+# names, which then named other flops in the patched RTL, and the RTL check
+# failed on 213 of them). Temporary names first, since the numbers of a
+# renumbered array overlap.
 set moves {}
-foreach inst [concat $changed $renamed $created] {
+foreach inst [concat $changed $renamed $regrouped $created] {
   set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
   if {[$flop getName] ne [$inst getName]} { lappend moves [list $flop [$inst getName]] }
 }
@@ -545,7 +552,7 @@ proc slow_new_nets {fresh_names limit} {
       close $chan
       utl::error FLW 946 "Unparsed line in $report: $line"
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [dict exists $fresh_names [[$iterm getInst] getName]]} {
