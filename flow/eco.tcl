@@ -552,7 +552,11 @@ proc slow_new_nets {fresh_names limit} {
       close $chan
       utl::error FLW 946 "Unparsed line in $report: $line"
     }
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} continue
+    set nets [get_nets -quiet -of_objects $pins]
+    if {![llength $nets]} continue
+    set net [sta::sta_to_db_net [lindex $nets 0]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [dict exists $fresh_names [[$iterm getInst] getName]]} {
