@@ -80,10 +80,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_corner_spefs
+# Unbuffering is left out: on the extracted parasitics of run 06 it took
+# two buffers off a CORDIC stage path and moved the worst setup slack from
+# -0.009 to -0.253 ns, which no later move in the round recovered.
 foreach round {1 2} {
   repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.12 \
-    -sequence unbuffer,sizeup,swap,clone,split -match_cell_footprint
+    -sequence sizeup,swap,clone,split -match_cell_footprint
   puts "Repair round $round (estimate for changed nets)\n[corner_slack]"
 }
 detailed_placement
@@ -116,101 +119,44 @@ load_extraction
 puts "Routed, after repair\n[corner_slack]"
 
 # ----------------------------------------------------------------------------
-# Load round on extracted parasitics
+# Last round on extracted parasitics
 # ----------------------------------------------------------------------------
-# Run 05 ended with three coefficient capture registers over 300 fF on their
-# routed nets (343.3 fF at most), the same figures at the flow's last
-# extraction and at sign-off, so repair_design had seen them and left them:
-# it plans its buffers on the net's Steiner tree, which stays under the
-# limit where the routed wire detours round the macro columns. Here every
-# driver over 90% of its limit on the extracted nets gets one sg13g2_buf_4
-# halfway between it and the centre of its loads, driving all of them, and
-# the changed nets are routed again.
-proc load_violators {limit_pf} {
-  set report $::env(REPORTS_DIR)/5_2_route_load.rpt
-  set_max_capacitance $limit_pf [current_design]
-  report_check_types -max_capacitance -violators > $report
-  set found {}
-  set chan [open $report]
-  foreach line [split [read $chan] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^(max capacitance|Pin\s+Limit|-+|Scene\s|Corner\s)} $line]} continue
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit cap slack]} {
-      lappend found [list $pin $limit $cap]
-      continue
-    }
-    close $chan
-    utl::error FLW 982 "Unparsed line in $report: $line"
-  }
-  close $chan
-  return $found
+# The rounds above end on estimates for every net that they changed, and
+# their sizing keeps each cell's footprint (run 06: -0.253 ns on estimates,
+# -0.062 ns once routed, on a CORDIC stage path). Where setup still fails,
+# cells are sized and pins swapped once more on the extracted parasitics,
+# with estimates for the changed nets only, and legalised.
+proc setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set before_load [net_signatures]
-set buffered 0
-global_route -start_incremental
-foreach item [load_violators 0.27] {
-  lassign $item pin_name limit cap
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  set db_net [$block findNet [get_full_name $net]]
-  set driver_iterm ""
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$db_net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$iterm isOutputSignal]} {
-      set driver_iterm $iterm
-      lassign [list $cx $cy] drv_x drv_y
-    } else {
-      incr sum_x $cx
-      incr sum_y $cy
-      incr loads
-    }
-  }
-  if {$driver_iterm eq "" || !$loads} {
-    puts "Load violator $pin_name left: no cell driver or no cell load"
-    continue
-  }
-  set x [expr {($drv_x + $sum_x / $loads) / 2.0 / $dbu}]
-  set y [expr {($drv_y + $sum_y / $loads) / 2.0 / $dbu}]
-  insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-    -buffer_name load_buffer_$buffered -net_name load_buffer_${buffered}_net
-  puts [format "Load buffer %d on %s (%s of %s pF), at %.1f %.1f um" $buffered $pin_name $cap $limit $x $y]
-  incr buffered
-}
-puts "Load buffers inserted: $buffered"
-
-if {$buffered} {
+if {[setup_wns] < 0} {
+  set block [ord::get_db_block]
+  set before_last [net_signatures]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_corner_spefs
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.12 -sequence sizeup,swap
+  puts "Last round, sizing on extracted parasitics\n[corner_slack]"
   detailed_placement
   check_placement -verbose
   global_connect
-  set after_load [net_signatures]
   set changed 0
-  dict for {name pins} $after_load {
-    if {[dict exists $before_load $name] && [dict get $before_load $name] eq $pins} continue
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before_last $name] && [dict get $before_last $name] eq $pins} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr changed
   }
   global_route -end_incremental
-  puts "Routing $changed changed nets again after the load round"
+  puts "Routing $changed changed nets again after the last round"
   detailed_route {*}$all_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$all_args
   }
   load_extraction
-  puts "Routed, after the load round\n[corner_slack]"
-  set left [load_violators 0.30]
-  puts "Drivers over their load limit after the load round: [llength $left]"
-} else {
-  global_route -end_incremental
+  puts "Routed, after the last round\n[corner_slack]"
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
