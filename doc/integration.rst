@@ -9,7 +9,7 @@ joins its eight scan chains to the chip's test controller. The ports, registers 
 of the Vegreville-DICE interface document.
 
 The block is not yet signed off. Figures marked run 03 come from that run's layout and sign-off;
-section 11 gives the same figures from runs 04 and 05, and run 05 is the latest complete run.
+section 11 gives the same figures from runs 04 to 06, and run 06 is the latest complete run.
 
 1 Outline and pins
 ==================
@@ -392,33 +392,30 @@ constraint sessions, and both took 5 minutes.
 10 Known misses and open items
 ==============================
 
-The items below are open after run 05, each held as a row of the sign-off configuration's pending
-list or as a failing own check. Setup, hold, slew, antennas, DRC, LVS and IR drop pass in run 05.
-The sign-off verdict of run 05 with these rows is expected to be SIGNOFF OPEN.
+The items below are open after run 06, each held as a row of the sign-off configuration's pending
+list or as a failing own check. Hold, slew, port-register skew, antennas, DRC, LVS and IR drop
+pass in run 06.
 
 +--------------------+----------------------------------------+--------------------------------------+
-| Item               | Run 05                                 | Cause, or effect on the chip         |
+| Item               | Run 06                                 | Cause, or effect on the chip         |
 +====================+========================================+======================================+
-| Capacitance        | u_fetch.coef_word[282] Q 343.3 fF and  | Capture registers at the coefficient |
-|                    | coef_word[211] Q 318.7 fF against 300  | macros drive the word across the     |
+| Setup              | -0.027 ns at the slow corner, one      | Internal. The block is specified at  |
+|                    | endpoint in CORDIC stage 1 (run 05:    | 120 MHz and misses it at the slow    |
+|                    | +0.125 ns)                             | corner by this margin.               |
++--------------------+----------------------------------------+--------------------------------------+
+| Capacitance        | u_fetch.coef_word[256] Q 356.5 fF and  | Capture registers at the coefficient |
+|                    | coef_word[219] Q 336.4 fF against 300  | macros drive the word across the     |
 |                    | fF, 3 pins, slow corner                | lanes. Internal.                     |
 +--------------------+----------------------------------------+--------------------------------------+
-| Port-register      | 0.604 ns against 0.5 ns at the slow    | Two coefficient registers on port    |
-| clock skew         | corner, 2 of 127 port registers        | paths take their clock 0.6 ns after  |
-|                    |                                        | the mean. The port budgets of        |
-|                    |                                        | section 6 count from the mean, so    |
-|                    |                                        | those paths have 0.1 ns less margin  |
-|                    |                                        | than the budgets state.              |
-+--------------------+----------------------------------------+--------------------------------------+
-| Spread within each | core_clk 0.829 ns, ctl_clk 0.584 ns    | The chip balances its clocks to the  |
-| clock tree         | against 0.30 ns, insertion gap 0.046   | latency in the timing views.         |
+| Spread within each | core_clk 0.611 ns, ctl_clk 0.579 ns    | The chip balances its clocks to the  |
+| clock tree         | against 0.30 ns, insertion gap 0.141   | latency in the timing views.         |
 |                    | ns within 0.20 ns                      |                                      |
 +--------------------+----------------------------------------+--------------------------------------+
 | Clock leaves near  | At most 6 sinks wanted. 7 sinks on 6   | Limits the room for the ECO flops.   |
 | the ECO sites      | of 32 leaves near dice_regs and 74 of  | Affects the ECO revision only.       |
 |                    | 101 near dice_out                      |                                      |
 +--------------------+----------------------------------------+--------------------------------------+
-| Setup at the ECO A | 1.240 ns against 2 ns                  | ECO A meets setup with its own       |
+| Setup at the ECO A | 1.199 ns against 2 ns                  | ECO A meets setup with its own       |
 | site               |                                        | rounding structure. Affects the ECO  |
 |                    |                                        | revision only.                       |
 +--------------------+----------------------------------------+--------------------------------------+
@@ -426,34 +423,34 @@ The sign-off verdict of run 05 with these rows is expected to be SIGNOFF OPEN.
 |                    |                                        | open items.                          |
 +--------------------+----------------------------------------+--------------------------------------+
 
-11 Figures of runs 04 and 05
-============================
+11 Figures of runs 04 to 06
+===========================
 
-Run 05 is the latest complete run. Where the sections above quote run 03, the figures of run 05
+Run 06 is the latest complete run. Where the sections above quote run 03, the figures of run 06
 below replace them. Pin positions and supply straps are fixed with the floorplan and did not change.
 
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Figure                         | Section   | Run 03                 | Run 04                 | Run 05                 |
-+================================+===========+========================+========================+========================+
-| Static IR drop, VDD and VSS    | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%           | 0.160%, 0.120%         |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Scan chain lengths, base       | 5         | 195, then 388 to 389   | 195, then 402 to 403   | 195, then 398 to 408   |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Setup, func, slow corner       | 10        | -0.707 ns              | -0.617 ns              | +0.125 ns              |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Hold, fast corner              | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins | +0.064 ns              |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Slew and capacitance pins      | 10        | 3 and 2 pins           | 0 and 5 pins           | 0 and 3 pins           |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Clock-pin slew, typical corner | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins      | 72.8 ps                |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Port-register clock skew       | 10        | not quoted             | 0.318 ns               | 0.604 ns, 2 registers  |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Antenna nets                   | 10        | 1                      | 1                      | 0                      |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Spread within each clock tree  | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns     | 0.829 and 0.584 ns     |
-|                                |           | (with derates)         |                        |                        |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
-| Insertion gap between the      | 10        | 0.194 ns               | 0.075 ns               | 0.046 ns               |
-| clocks                         |           |                        |                        |                        |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Figure                         | Section   | Run 03                 | Run 04                 | Run 05                 | Run 06                 |
++================================+===========+========================+========================+========================+========================+
+| Static IR drop, VDD and VSS    | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%           | 0.160%, 0.120%         | 0.146%, 0.120%         |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Scan chain lengths, base       | 5         | 195, then 388 to 389   | 195, then 402 to 403   | 195, then 398 to 408   | 195, then 398 to 408   |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Setup, func, slow corner       | 10        | -0.707 ns              | -0.617 ns              | +0.125 ns              | -0.027 ns, 1 endpoint  |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Hold, fast corner              | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins | +0.064 ns              | +0.078 ns              |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Slew and capacitance pins      | 10        | 3 and 2 pins           | 0 and 5 pins           | 0 and 3 pins           | 0 and 3 pins           |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Clock-pin slew, typical corner | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins      | 72.8 ps                | 135.6 ps               |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Port-register clock skew       | 10        | not quoted             | 0.318 ns               | 0.604 ns, 2 registers  | 0.228 ns               |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Antenna nets                   | 10        | 1                      | 1                      | 0                      | 0                      |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Spread within each clock tree  | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns     | 0.829 and 0.584 ns     | 0.611 and 0.579 ns     |
+|                                |           | (with derates)         |                        |                        |                        |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
+| Insertion gap between the      | 10        | 0.194 ns               | 0.075 ns               | 0.046 ns               | 0.141 ns               |
+| clocks                         |           |                        |                        |                        |                        |
++--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+

@@ -94,6 +94,16 @@ figures read worse than the flow's.
      - not read
      - not read
      - `Run 05 ECOs <run05-eco.rst>`_
+   * - 06
+     - 52c2b2b (flow), 55a0f7e (RTL)
+     - GDS and sign-off (failed: setup on one CORDIC endpoint; open: capacitance)
+     - -0.027 (sign-off and flow)
+     - -0.03 (sign-off and flow)
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 526,910
+     - `Run 06 <run06-full.rst>`_
 
 2 Own checks
 ============
