@@ -554,9 +554,9 @@ proc slow_new_nets {fresh_names limit} {
     }
     set pins [get_pins -quiet $pin_name]
     if {![llength $pins]} continue
-    set nets [get_nets -quiet -of_objects $pins]
-    if {![llength $nets]} continue
-    set net [sta::sta_to_db_net [lindex $nets 0]]
+    set pin_nets [get_nets -quiet -of_objects $pins]
+    if {![llength $pin_nets]} continue
+    set net [sta::sta_to_db_net [lindex $pin_nets 0]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [dict exists $fresh_names [[$iterm getInst] getName]]} {
