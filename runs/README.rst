@@ -145,6 +145,7 @@ The project's own checks were each seen to fail once on a bad input before they 
 ==================
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
-SIGNOFF_ARGS=--record``), and its record check compares later runs with it. The file holds the
-figures of run 05, recorded with ``--only size,slack,routing --record`` and ``--only
-placement,power --record`` on run 05's layout.
+SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows for
+level dice hold the figures of run 06, recorded with ``--only size,slack,routing,placement,power
+--record`` on run 06's layout. The rows for dice_eco_a are those of ECO A on run 05 until ECO A
+is recorded on run 06.
