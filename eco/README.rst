@@ -96,7 +96,9 @@ the nets of the reuse list. Registers of the two databases are paired as follows
 +-----------------------------+--------------------------------------------------------------+
 | Array kept as words         | Synthesis names the CORDIC stage array ARRAY[word][bit] with |
 |                             | two or four stages to a word. The bit's place in the whole   |
-|                             | array gives the layout name.                                 |
+|                             | array gives the layout register, which then takes the        |
+|                             | netlist's name, so that the names mean the same flops as in  |
+|                             | the patched RTL.                                             |
 +-----------------------------+--------------------------------------------------------------+
 | Merged registers            | A register that the layout does not know by name is found by |
 |                             | the net that it drives.                                      |
@@ -106,7 +108,12 @@ Every patched pin is then compared with the netlist by simulation over 4096 patt
 stage stops on a difference. A new cell that drives a single register of the start layout is
 placed at that register. The other new cells go to the centroid of their neighbours, and then
 to the nearest free sites with every start cell locked. The new cells are sized on placement
-parasitics before routing, and sized again after routing if the patched registers miss setup.
+parasitics before routing. After routing, antennas are checked on every net and a diode is
+placed at each violating pin. A repair round follows where the patched registers miss setup or
+hold, a new net has an edge slower than 0.8 ns, or a new flop pin misses hold by the margin:
+a buffer at the driver of each slow new net for every 8 of its loads, a delay cell ahead of each
+pin short of hold, sizing of the new cells, routing of the changed nets, and the antenna check
+again.
 A new flop joins the clock leaf of its clock that is nearest to its logic and has a free slot
 below the kit's fanout limit of 8. It is placed among that leaf's sinks, and joins the scan chain
 of its clock ahead of the nearest flop.
