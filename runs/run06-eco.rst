@@ -1,0 +1,53 @@
+======================================
+Run 06 ECOs: ECO A and ECO B on run 06
+======================================
+
+1 Setup
+=======
+
+`make eco-a` and then `make eco-b`, 8 and 4 threads, on run 06's routed base, with the ECO
+scripts of commit ab5b8ae and later (the two fixes of section 1). The changes against the ECO stage of run 05 follow that run's
+record:
+
+- Antennas are checked on every net after routing, not only on the rerouted ones, and again after
+  the repair round, with a diode placed by the script at each violating pin.
+- The repair round is also entered where a new net has an edge slower than 0.8 ns on the
+  extracted routes or a new flop pin is short of hold. Drive buffers go only on such slow nets,
+  one for every 8 loads, in place of one on every new net spanning over 150 um. New flop pins
+  short of hold get a delay cell, as the patched registers did.
+- Layout registers of an array that the ECO's synthesis groups in other words take the netlist's
+  names.
+
+The first two builds of ECO A stopped after routing in the new slow-net lookup (a report line
+that names a port, then a name clash in the same procedure). Each was fixed and the stage run
+again from the start.
+
+2 Results
+=========
+
+ECO A added the same 273 cells as on run 05 (the kit-cell rounding of I and Q, with its decision
+buffers) and removed none. Its patched registers met setup by 0.330 ns and hold by 0.423 ns at
+once, no new net had a slow edge and no new flop pin was short of hold, so no repair round ran,
+and the antenna check found no net to repair::
+
+    ECO a: 36 changed registers, 0 new, 0 renumbered, 0 in array words of another width, ports {}
+    Copied 273 cells, reused 36 nets, removed 0 cells
+    Antenna violations after the diodes: 0
+    Patched endpoints: setup 0.330 ns, hold 0.423 ns
+    New nets with slow edges: 0, new flop pins short of hold: 0
+
+ECO A's sign-off passed lock, design, size, structure, frozen (ports, pins, pin order, outline,
+clock tree, placement and TopMetal1 unchanged), placement, antenna, parasitics, corners, grid,
+crossings, equiv, power, routing, coverage, bench, constrained, exceptions, clocks, sdc, macros,
+LVS, IR drop, gate-level simulation, rtl and mutants. Slack and electrical read open under the
+base's rows (-0.027 ns on the CORDIC endpoint, 3 capacitance pins). ECO_A_TAIL
+
+ECO B's stage paired the registers of its netlist with the layout's and renamed the regrouped
+ones::
+
+    ECO b: 8 changed registers, 19 new, 361 renumbered, 333 in array words of another width,
+      ports {m_axis_res_tdata[49]}
+    Copied 232 cells, reused 0 nets, removed 40 cells
+    Renamed 713 registers
+
+ECO_B_TAIL

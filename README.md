@@ -8,9 +8,9 @@ and streams one 64-bit result per pixel. It is one flat block (`dice`) in IHP SG
 macros, clocked at 120 MHz (core_clk) and 60 MHz (ctl_clk, AXI4-Lite registers and coefficient
 table).
 
-![Final layout, run 05](runs/img/run05-final.png)
+![Final layout, run 06](runs/img/run06-final.png)
 
-The picture shows run 05 after routing: the four sample buffers stand as facing pairs in the west,
+The picture shows run 06 after routing: the four sample buffers stand as facing pairs in the west,
 the class buffer and the five coefficient macros in the centre-east, and the lanes, CORDIC and
 output logic between and east of them. The dense horizontal bands are the wiring along the macro
 channels.
@@ -18,41 +18,41 @@ channels.
 ## Targets and results
 
 The table below compares the specification's targets with the latest measurements. Base figures
-come from run 05 (RTL and flow of commit 55a0f7e, route repair of commit f6ddf23, built from an
-empty build folder), read by the sign-off tool unless the source says otherwise. The block is one
+come from run 06 (RTL of commit 55a0f7e, flow of commit 52c2b2b, built from an empty build
+folder), read by the sign-off tool unless the source says otherwise. The block is one
 flat level, so its timing is the flat timing. The block is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
 | Latency, sample read to result beat | at most 22 cycles | 21 cycles | bench, `+test=workload` |
-| Setup, every mode and corner | 0 ns slack | +0.125 ns (func, slow) | run 05, sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.064 ns (fast) | run 05, sign-off |
-| Flow against sign-off, worst setup | agree | +0.125 ns in both | run 05 |
-| Slew, capacitance, fanout | Liberty limits | slew and fanout clean; 3 capture-register pins over capacitance, worst 343.3 fF against 300 fF (missed) | run 05, sign-off |
-| Buffer at every switching port | every port | every port | run 05, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 72.8 ps | run 05, sign-off |
-| Port-register clock skew | at most 0.5 ns | 0.604 ns, 2 coefficient registers (missed) | run 05, sign-off |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.046 ns | run 05, `scripts/check_clocks.tcl` |
-| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.829 ns, ctl_clk 0.584 ns (missed) | run 05, `scripts/check_clocks.tcl` |
-| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 1.240 ns (missed) | run 05, `scripts/check_eco_room.tcl` |
-| Free area within 100 um of the patched blocks | at least 10,000 um2 | 98,007 um2 or more | run 05, `scripts/check_eco_room.tcl` |
-| Clock-leaf load near the ECO sites | at most 6 sinks | no leaf at 8; 7 on 6 of 32 leaves near dice_regs and 74 of 101 near dice_out (missed) | run 05, `flow/clock_leaves.tcl` |
-| Starting utilization | 48% | 48.16% | run 05, floorplan check |
-| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 05, sign-off goals |
-| Cells | about 30,000 (estimate), at most 60,000 | 24,554 after synthesis, 36,152 placed cells at the end | run 05, sign-off |
-| Global-route overflow | 0 | 0 | run 05 |
-| Static IR drop | at most 3% per rail | 0.16% | run 05, sign-off |
-| Power, workload at the typical corner | none | 34.6 mW | run 05, sign-off |
-| DRC, routing rules, LVS | clean | clean | run 05, sign-off |
-| Antennas | clean | clean | run 05, sign-off |
-| Scan chains | 8, chains 1 to 7 within 5% | 195, then 398 to 408; every chain shifts clean | run 05, scan shift simulation |
-| Line and branch coverage, mutants | as the sign-off tool's limits | pass (99.2%, 97.7%, 26 of 30, 17 of 20) | run 05, sign-off |
-| ECO A, cells added, removed, resized or moved | at most 300 each | 273 added, none removed, resized or moved | ECO A on run 05, sign-off frozen figures |
-| ECO A, equivalence with the patched RTL | proved | equiv and rtl pass, frozen passes | ECO A on run 05, sign-off |
-| ECO A, setup and hold | 0 ns slack | +0.124 ns, +0.063 ns (rounded registers +0.303 ns, +0.424 ns) | ECO A on run 05, sign-off and flow |
-| ECO A, antennas | clean | 1 net at ratio 235 against 200 (missed) | ECO A on run 05, sign-off |
-| ECO B, cells added or removed | at most 300 each | 348 added with 15 diodes (missed), 37 removed | ECO B on run 05, stage report |
+| Setup, every mode and corner | 0 ns slack | -0.027 ns (func, slow), 1 CORDIC endpoint (missed; run 05: +0.125 ns) | run 06, sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.078 ns (fast) | run 06, sign-off |
+| Flow against sign-off, worst setup | agree | -0.027 ns in both | run 06 |
+| Slew, capacitance, fanout | Liberty limits | slew and fanout clean; 3 capture-register pins over capacitance, worst 356.5 fF against 300 fF (missed) | run 06, sign-off |
+| Buffer at every switching port | every port | every port | run 06, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 135.6 ps | run 06, sign-off |
+| Port-register clock skew | at most 0.5 ns | 0.228 ns | run 06, sign-off |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.141 ns | run 06, `scripts/check_clocks.tcl` |
+| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.611 ns, ctl_clk 0.579 ns (missed) | run 06, `scripts/check_clocks.tcl` |
+| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 1.199 ns (missed) | run 06, `scripts/check_eco_room.tcl` |
+| Free area within 100 um of the patched blocks | at least 10,000 um2 | 103,488 um2 or more | run 06, `scripts/check_eco_room.tcl` |
+| Clock-leaf load near the ECO sites | at most 6 sinks | no leaf at 8; 7 on 6 of 32 leaves near dice_regs and 74 of 101 near dice_out (missed) | run 06, `flow/clock_leaves.tcl` |
+| Starting utilization | 48% | 48.16% | run 06, floorplan check |
+| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 06, sign-off goals |
+| Cells | about 30,000 (estimate), at most 60,000 | 24,554 after synthesis, 35,483 placed cells at the end | run 06, sign-off and flow report |
+| Global-route overflow | 0 | 0 | run 06 |
+| Static IR drop | at most 3% per rail | 0.146% | run 06, sign-off |
+| Power, workload at the typical corner | none | 34.5 mW | run 06, sign-off |
+| DRC, routing rules, LVS | clean | clean | run 06, sign-off |
+| Antennas | clean | clean | run 06, sign-off |
+| Scan chains | 8, chains 1 to 7 within 5% | 195, then 398 to 408; every chain shifts clean | run 06, scan shift simulation |
+| Line and branch coverage, mutants | as the sign-off tool's limits | pass | run 06, sign-off |
+| ECO A, cells added, removed, resized or moved | at most 300 each | 273 added, none removed; frozen placement, clock tree, pins and TopMetal1 pass | ECO A on run 06, stage report and sign-off frozen |
+| ECO A, equivalence with the patched RTL | proved | equiv and rtl pass | ECO A on run 06, sign-off |
+| ECO A, setup and hold | 0 ns slack | -0.027 ns (the base's CORDIC endpoint, open), hold met; rounded registers +0.330 ns, +0.423 ns | ECO A on run 06, sign-off and flow |
+| ECO A, antennas | clean | clean (run 05: 1 net) | ECO A on run 06, sign-off |
+| ECO B, cells added or removed | at most 300 each | 348 added with 15 diodes (missed), 37 removed on run 05; on run 06 the stage copied 232 cells and removed 40 before routing | ECO B on run 05 and run 06, stage report |
 | ECO B, setup and hold | 0 ns slack | +0.095 ns, -0.232 ns at the fast corner on a scan hookup (missed) | ECO B on run 05, flow and sign-off |
 | ECO B, sign-off | SIGNOFF PASS | fails antenna (12 nets), fanout (3 drive buffers), hold and rtl (213 CORDIC register names) | ECO B on run 05, sign-off |
 
@@ -71,25 +71,30 @@ Closed:
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
   and mutant checks, in CI
 - the flow from synthesis to GDS at sign-off's corner capacitance, with the repair after routing
-  in a process of its own; its worst setup slack equals sign-off's (+0.125 ns in run 05)
-- in run 05: setup and hold in both modes at every corner, slew, fanout, clock-pin slew, antennas,
-  DRC, routing rules, LVS, IR drop, crossings, equivalence, gate-level simulation and port buffers
-  pass; the four-state reset check, the scan shift simulation through all 8 chains and the
-  floorplan, place and feed-point checks pass; with the pending rows of run 05 the sign-off's
-  failures are all open items
-- hand-off views (`make views-base`) written for the run 05 base; those of ECO B not yet made
-- ECO A on run 05: 273 cells, setup and hold met, equivalence, frozen, DRC, LVS and the ECO
-  bench pass; one antenna net and its first recorded figures failed its sign-off
-- ECO B's logic patch, routing and repair run end to end on ECO A's layout
+  in a process of its own; its worst setup slack equals sign-off's (-0.027 ns in run 06)
+- in run 06: hold in both modes at every corner, slew, fanout, clock-pin slew, port-register
+  skew, antennas, DRC, routing rules, LVS, IR drop, crossings, equivalence, the RTL check,
+  gate-level simulation and port buffers pass; the four-state reset check, the scan shift
+  simulation through all 8 chains and the floorplan, place and feed-point checks pass
+- hand-off views (`make views-base`) were written for the run 05 base in an earlier session;
+  they were not made again for run 06, and those of ECO B are not made
+- ECO A on run 06: 273 cells added and none removed, rounded registers +0.330 ns setup and
+  +0.423 ns hold; its sign-off passes equiv, rtl, frozen, antennas, LVS, IR drop, gate-level
+  simulation, bench, coverage and mutants, with the base's setup and capacitance rows open
+  (runs/run06-eco.rst gives the state of its DRC and record checks)
+- ECO B's logic patch runs on ECO A's layout of run 06 with the regrouped CORDIC registers
+  renamed (runs/run06-eco.rst)
 
 Open, each with its figure in signoff/pending (ECO B's items not yet):
-- 3 capacitance pins on the coefficient capture registers (worst 343.3 fF against 300 fF)
-- the clock skew of 2 coefficient port registers (0.604 ns against 0.5 ns)
-- the spread within each clock tree (0.829 and 0.584 ns against 0.30 ns), clock leaves near
-  dice_regs and dice_out with 7 sinks, and 1.240 ns at the ECO A site against 2 ns
-- ECO A: one antenna net after routing (ratio 235); ECO B: 348 added cells against 300, hold
-  -0.232 ns at the fast corner, antennas, fanout and the rtl check (runs/run05-eco.rst); neither
-  revision is signed off
+- setup on one CORDIC stage endpoint, -0.027 ns (run 05 met it at +0.125 ns); the full
+  sign-off of run 06 read SIGNOFF FAIL with run 05's pending list, and a later partial run of
+  slack, electrical and clocks with run 06's list read these items open and clocks passing
+- 3 capacitance pins on the coefficient capture registers (worst 356.5 fF against 300 fF), after
+  three fixes that missed (runs/run06-full.rst)
+- the spread within each clock tree (0.611 and 0.579 ns against 0.30 ns), clock leaves near
+  dice_regs and dice_out with 7 sinks, and 1.199 ns at the ECO A site against 2 ns
+- ECO B: its sign-off has not been run on run 06 (run 05: 348 cells against 300, hold, antennas,
+  fanout and the rtl check); neither revision is signed off and release 1.0 is not made
 
 ## Tools
 
