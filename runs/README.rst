@@ -104,6 +104,26 @@ figures read worse than the flow's.
      - 0
      - 526,910
      - `Run 06 <run06-full.rst>`_
+   * - 06 ECO A
+     - ab5b8ae and later
+     - ECO on run 06 and sign-off (failed: record, since recorded; open: the base's setup and capacitance)
+     - -0.027 (sign-off)
+     - -0.03 (sign-off)
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 529,910
+     - `Run 06 ECOs <run06-eco.rst>`_
+   * - 06 ECO B
+     - ab5b8ae and later
+     - ECO on ECO A, repair round running at the time of the record
+     - -1.070 at the patched registers before repair (flow)
+     - not read
+     - +0.143 at the patched registers (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 06 ECOs <run06-eco.rst>`_
 
 2 Own checks
 ============
@@ -147,5 +167,5 @@ The project's own checks were each seen to fail once on a bad input before they 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
 SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows for
 level dice hold the figures of run 06, recorded with ``--only size,slack,routing,placement,power
---record`` on run 06's layout. The rows for dice_eco_a are those of ECO A on run 05 until ECO A
-is recorded on run 06.
+--record`` on run 06's layout. The rows for dice_eco_a hold ECO A's figures on run 06, recorded
+with ``--only bench,exceptions,constrained,size,slack,routing,placement,power --record``.

@@ -40,7 +40,12 @@ ECO A's sign-off passed lock, design, size, structure, frozen (ports, pins, pin 
 clock tree, placement and TopMetal1 unchanged), placement, antenna, parasitics, corners, grid,
 crossings, equiv, power, routing, coverage, bench, constrained, exceptions, clocks, sdc, macros,
 LVS, IR drop, gate-level simulation, rtl and mutants. Slack and electrical read open under the
-base's rows (-0.027 ns on the CORDIC endpoint, 3 capacitance pins). ECO_A_TAIL
+base's rows (-0.027 ns on the CORDIC endpoint, 3 capacitance pins). DRC passed. The
+ECO count is 273 of 300 (cells_added 273, cells_removed, cells_resized and cells_moved 0). The
+run read SIGNOFF FAIL on record only, since runs/signoff.csv held ECO A's figures of run 05 and
+none of its bench and exception figures. They were then recorded with ``--only bench,exceptions,
+constrained,size,slack,routing,placement,power --record`` on this layout. The scan shift through
+all 8 chains, the four-state check and the feed points pass.
 
 ECO B's stage paired the registers of its netlist with the layout's and renamed the regrouped
 ones::
@@ -50,4 +55,21 @@ ones::
     Copied 232 cells, reused 0 nets, removed 40 cells
     Renamed 713 registers
 
-ECO_B_TAIL
+Routing then took 2729 changed nets. The patched registers missed setup by 1.070 ns (hold
++0.143 ns), and 45 new nets had edges slower than 0.8 ns, so the repair round ran::
+
+    Patched endpoints: setup -1.070 ns, hold 0.143 ns
+    New nets with slow edges: 45, new flop pins short of hold: 0
+    Drive buffers on slow new nets: 45
+    Repair: routing 133 changed nets
+
+At 277 cells (232 copied and 45 drive buffers) before diodes, ECO B is within 300 where run 05's
+stage had 348. The stage was still running when this record was written: its repaired slack, its
+diodes and its sign-off are not known.
+
+3 Not done
+==========
+
+ECO B's stage did not finish before this record was written, and neither its sign-off, its
+views nor the base's views of run 06 were made. ECO A's full sign-off was not run again after its
+figures were recorded.
