@@ -63,9 +63,10 @@ Routing then took 2729 changed nets. The patched registers missed setup by 1.070
     Drive buffers on slow new nets: 45
     Repair: routing 133 changed nets
 
-At 277 cells (232 copied and 45 drive buffers) before diodes, ECO B is within 300 where run 05's
-stage had 348. The stage was still running when this record was written: its repaired slack, its
-diodes and its sign-off are not known.
+At 277 cells (232 copied and 45 drive buffers) before diodes, ECO B was within 300 where run 05's
+stage had 348. The antenna rounds after the repair then placed 29 diodes, which takes the count
+to about 306, over the limit. The stage was still running when this record was written: its
+repaired slack and its sign-off are not known.
 
 3 Not done
 ==========
