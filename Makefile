@@ -38,7 +38,9 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tc
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
                    flow/extract.tcl flow/slack.tcl flow/config.mk
-INPUTS_final     = $(RESULTS)/5_route.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
+INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/extract.tcl flow/slack.tcl \
+                   constraints/func.sdc flow/config.mk
+INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
 # Of design.json only the keys that synthesis reads count, so that a change
@@ -56,12 +58,13 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.done
 $(BUILD)/place.hash: $(BUILD)/floorplan.done
 $(BUILD)/cts.hash: $(BUILD)/place.done
 $(BUILD)/route.hash: $(BUILD)/cts.done
-$(BUILD)/final.hash: $(BUILD)/route.done
+$(BUILD)/fix.hash: $(BUILD)/route.done
+$(BUILD)/final.hash: $(BUILD)/fix.done
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place cts route final check-floorplan check-place check-eco-room early xcheck \
+.PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -71,6 +74,7 @@ floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
+fix: $(BUILD)/fix.done
 final: $(BUILD)/final.done
 
 $(BUILD)/synth.done: $(BUILD)/synth.hash
@@ -129,9 +133,20 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 	cp $(ORFS_REPORTS)/drt_antennas.log $(REPORTS)/route_antennas.log
 	touch $@
 
+# The last load and setup misses, mended on the routed database with every
+# other cell in place, and the changed nets routed again (flow/route_fix.tcl).
+$(BUILD)/fix.done: $(BUILD)/fix.hash
+	@mkdir -p $(BUILD)/fix $(REPORTS)
+	$(ORFS) DICE_FIX_IN=$(CURDIR)/$(RESULTS)/5_route.odb DICE_FIX_OUT=$(CURDIR)/$(RESULTS)/5_fix.odb \
+	  DICE_FIX_WORK=$(CURDIR)/$(BUILD)/fix RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_fix run
+	cp $(ORFS_LOGS)/5_4_fix.log $(REPORTS)/fix.log
+	cp $(ORFS_REPORTS)/fix_antennas.log $(REPORTS)/fix_antennas.log
+	touch $@
+
 # Final database, extraction and GDS, then timing on the extracted
 # parasitics at both corners and the free leaf slots.
 $(BUILD)/final.done: $(BUILD)/final.hash
+	cp $(RESULTS)/5_fix.odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $(addprefix $(ORFS_RESULTS)/6_final.,odb sdc gds v def) $(RESULTS)/
 	DICE_EXTRACT_ODB=$(RESULTS)/6_final.odb DICE_EXTRACT_SPEF=$(RESULTS)/6_final.spef \

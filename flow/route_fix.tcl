@@ -1,0 +1,205 @@
+# ============================================================================
+# route_fix.tcl
+# Last load and setup misses of the routed layout, fixed on its database
+# ============================================================================
+
+# What the repair after routing leaves is mended here, on extracted
+# parasitics at sign-off's capacitance, with every other cell in place:
+#
+# - A driver over its pin's load limit takes the next size of its cell.
+#   The coefficient capture registers drive routes round the macro columns
+#   that came out longer than the Steiner estimate on which the flow's load
+#   repair judges them (run 06: 356.5 fF on a 300 fF flop output).
+# - On each path that misses setup, a buffer that drives a single input pin
+#   over a short wire is taken out: its delay is more than the load that its
+#   driver takes on (run 06: a buf_1 of 0.174 ns driving 3 fF, and a buf_2
+#   of 0.151 ns driving 6 fF, on the one failing CORDIC path).
+#
+# Only the nets whose pins changed are routed again. The stage reads and
+# writes the filled database of the route stage.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DICE_ROOT)/flow/slack.tcl
+
+set work $::env(DICE_FIX_WORK)
+file mkdir $work
+read_db $::env(DICE_FIX_IN)
+remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(DICE_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Extraction at both corners, in a process of its own (flow/extract.tcl)
+# ----------------------------------------------------------------------------
+proc load_extraction {name} {
+  set ::env(DICE_EXTRACT_ODB)  $::env(DICE_FIX_WORK)/$name.odb
+  set ::env(DICE_EXTRACT_SPEF) $::env(DICE_FIX_WORK)/$name.spef
+  write_db $::env(DICE_EXTRACT_ODB)
+  exec openroad -exit -no_init $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/${name}_$corner.spef }
+}
+
+# A net's pins, their cells' places and masters: a net whose signature
+# changes loses its wires, so that the router takes it again.
+proc net_signatures {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Pins over a limit in a report_check_types table: "pin limit value slack
+# (VIOLATED)" rows. Any other row stops the stage.
+proc violating_pins {option} {
+  set file $::env(DICE_FIX_WORK)/check[string map {- _} $option].rpt
+  report_check_types $option -violators > $file
+  set chan [open $file]
+  set text [read $chan]
+  close $chan
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max capacitance|max slew|max fanout|Pin\s+Limit|-+)} $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      utl::error FLW 990 "Unparsed line in $file: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Database instance of a timing cell
+proc db_inst {cell} {
+  set name [get_full_name $cell]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { utl::error FLW 994 "No instance $name in the database" }
+  return $inst
+}
+
+proc distance_um {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The next larger size of a cell that the kit has and the flow may use
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} { return "" }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set cells [get_lib_cells -quiet */${family}_$bigger]
+    if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} { return ${family}_$bigger }
+  }
+  return ""
+}
+
+load_extraction route_fix_before
+puts "Routed, before the fix\n[corner_slack]"
+set before [net_signatures]
+global_route -start_incremental
+set moved {}
+
+# ----------------------------------------------------------------------------
+# Load: the driver takes the next size
+# ----------------------------------------------------------------------------
+set resized 0
+foreach pin_name [violating_pins -max_capacitance] {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "output"} {
+    utl::error FLW 991 "Load limit missed at $pin_name, which is no output"
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set bigger [next_size $master]
+  if {$bigger eq ""} { utl::error FLW 992 "No larger size of $master for [get_full_name $cell]" }
+  replace_cell $cell $bigger
+  lappend moved [db_inst $cell]
+  puts "Load: [get_full_name $cell] $master -> $bigger ([get_full_name $pin])"
+  incr resized
+}
+puts "Drivers sized up for load: $resized"
+
+# ----------------------------------------------------------------------------
+# Setup: short single-load buffers out of failing paths
+# ----------------------------------------------------------------------------
+set taken {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+    if {[get_property $pin is_clock]} continue
+    set inst [db_inst $cell]
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    # The load within 40 um of the buffer
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} { set load [$iterm getInst] }
+    }
+    if {[$load isBlock] || [distance_um $inst $load] > 40} continue
+    dict set taken [$inst getName] $cell
+  }
+}
+if {[dict size $taken]} {
+  remove_buffers {*}[dict values $taken]
+}
+puts "Buffers taken out of failing paths: [dict size $taken] ([join [dict keys $taken] { }])"
+
+# ----------------------------------------------------------------------------
+# Legalisation with every other cell in place, then routing of changed nets
+# ----------------------------------------------------------------------------
+set moved_names {}
+foreach inst $moved { dict set moved_names [$inst getName] 1 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr changed
+}
+global_route -end_incremental
+puts "Routing $changed changed nets again"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_fix_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
+if {![design_is_routed]} { utl::error FLW 993 "Design has unrouted nets after the fix" }
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+load_extraction route_fix_after
+puts "Routed, after the fix\n[corner_slack]"
+puts "Load violations left: [llength [violating_pins -max_capacitance]]"
+write_db $::env(DICE_FIX_OUT)
