@@ -27,7 +27,7 @@ ECO_RTL = python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + f for f in
 # and the start layout.
 ECO_FLOW = flow/eco.tcl flow/eco_patch.tcl flow/eco_hookup.tcl flow/extract.tcl flow/slack.tcl \
            flow/setrc.tcl flow/fastroute.tcl flow/dice.sdc constraints/func.sdc flow/config.mk \
-           eco/apply.sh
+           eco/apply.sh scripts/eco_netlist_names.py
 ECO_SOURCE_FILES = $(if $(filter .,$(ECO_SOURCE_$*)),$(RTL) design.json, \
                    $(wildcard $(ECO_SOURCE_$*)/rtl/*) $(ECO_SOURCE_$*)/design.json)
 
@@ -40,21 +40,24 @@ build/eco_%/eco.hash: FORCE
 # ----------------------------------------------------------------------------
 # Stage
 # ----------------------------------------------------------------------------
-# Synthesis of the patched copy, the patch in the layout, then the final
-# report, GDS and extraction of the base's final stage.
+# Synthesis of the patched copy, the patch in the layout, the netlist with
+# its registers named after the layout's (for the equivalence check), then
+# the final report, GDS and extraction of the base's final stage.
 build/eco_%/eco.done: build/eco_%/eco.hash
 	eco/apply.sh $(ECO_SOURCE_$*) build/eco_$*/src eco/$*
 	rm -rf build/eco_$*/orfs build/eco_$*/results build/eco_$*/reports
 	mkdir -p build/eco_$*/results build/eco_$*/reports
 	$(ECO_ORFS) VERILOG_FILES="$$($(ECO_RTL) build/eco_$*/src/design.json)" \
 	  do-yosys-canonicalize do-yosys do-1_synth
-	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v build/eco_$*/results/1_synth.v
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v build/eco_$*/results/1_synth_raw.v
 	$(ECO_ORFS) DICE_ECO=$* DICE_ECO_START=$(CURDIR)/$(ECO_START_$*) \
 	  DICE_ECO_NETLIST=$(ECO_ORFS_RESULTS)/1_synth.odb DICE_ECO_REGISTERS=$(CURDIR)/eco/$*/registers.tcl \
 	  DICE_ECO_RESULTS=$(CURDIR)/build/eco_$*/results DICE_ECO_REPORTS=$(CURDIR)/build/eco_$*/reports \
 	  DICE_ECO_OUT=$(ECO_ORFS_RESULTS)/6_1_fill.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
 	cp build/eco_$*/orfs/logs/ihp-sg13g2/dice/base/eco.log build/eco_$*/reports/eco.log
+	python3 scripts/eco_netlist_names.py build/eco_$*/results/1_synth_raw.v \
+	  build/eco_$*/results/register_names.map build/eco_$*/results/1_synth.v
 	cp $(dir $(ECO_START_$*))6_final.sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	cp $(addprefix $(ECO_ORFS_RESULTS)/6_final.,odb gds v def) build/eco_$*/results/

@@ -198,7 +198,8 @@ foreach port $eco_ports {
 
 set removed [eco_sweep $old_nets]
 if {[info exists ::eco_removed_ports]} { set removed [concat $removed $::eco_removed_ports] }
-puts "Copied [llength $::eco_added] cells, reused $::eco_reused nets, removed [llength $removed] cells"
+puts "Copied [llength $::eco_added] cells, reused $::eco_reused nets, shared $::eco_shared layout gates,\
+  passed $::eco_passed netlist buffers, removed [llength $removed] cells"
 
 # ----------------------------------------------------------------------------
 # Check by simulation with a fifth pattern set
@@ -222,20 +223,38 @@ foreach port $eco_ports {
 }
 if {$wrong} { utl::error FLW 943 "$wrong patched pins differ from the new netlist" }
 
-# Layout registers take the netlist's names: the kind suffix that follows a
-# changed enable, the new numbers, and the words of a register array that
-# synthesis grouped otherwise (ECO B on run 05 kept the layout's CORDIC
-# names, which then named other flops in the patched RTL, and the RTL check
-# failed on 213 of them). Temporary names first, since the numbers of a
-# renumbered array overlap.
-set moves {}
-foreach inst [concat $changed $renamed $regrouped $created] {
+# Registers of the start layout keep their names, since a renamed cell
+# counts as one removed and one added, and leaves its clock-tree sink: the
+# new netlist is named after the layout instead (register_names.map, read
+# by scripts/eco_netlist_names.py), where synthesis numbered or grouped a
+# register otherwise (ECO B on run 06: 333 CORDIC registers in array words
+# of another width). New flops take the netlist's names.
+set map [open $results/register_names.map w]
+set mapped 0
+set targets {}
+foreach inst [$netlist getInsts] {
+  if {![eco_is_register $inst] || [lsearch -exact $created $inst] >= 0} continue
   set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
-  if {[$flop getName] ne [$inst getName]} { lappend moves [list $flop [$inst getName]] }
+  if {[dict exists $targets [$flop getName]]} {
+    utl::error FLW 947 "[$inst getName] and [dict get $targets [$flop getName]] pair with one layout register"
+  }
+  dict set targets [$flop getName] [$inst getName]
+  if {[$flop getName] ne [$inst getName]} {
+    puts $map "[$inst getName] [$flop getName]"
+    incr mapped
+  }
 }
-foreach move $moves { [lindex $move 0] rename "[lindex $move 1]_eco_renaming" }
-foreach move $moves { [lindex $move 0] rename [lindex $move 1] }
-puts "Renamed [llength $moves] registers"
+close $map
+set renamed_new 0
+foreach inst $created {
+  set flop [dict get $::eco_layout_registers [eco_layout_key [eco_key [$inst getName]]]]
+  if {[$block findInst [$inst getName]] ne "NULL"} {
+    utl::error FLW 948 "New flop [$inst getName] takes the name of a layout cell"
+  }
+  $flop rename [$inst getName]
+  incr renamed_new
+}
+puts "Netlist registers named after the layout: $mapped; new flops named: $renamed_new"
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells

@@ -330,7 +330,43 @@ proc eco_layout_source {key} {
   return [$iterm getNet]
 }
 
-# Layout net that carries the function of a net of the new netlist.
+# A layout cell of the same function (the master without its drive
+# strength) whose input pins are on the given layout nets, pin by pin, and
+# its output net; "" if there is none. Such a cell gives the same output
+# exactly, so that no function is guessed.
+proc eco_twin {master output_pin inputs} {
+  if {![dict size $inputs]} { return "" }
+  regsub {_\d+$} $master "" family
+  set first [lindex [dict values $inputs] 0]
+  foreach iterm [$first getITerms] {
+    set inst [$iterm getInst]
+    regsub {_\d+$} [[$inst getMaster] getName] "" other
+    if {$other ne $family} continue
+    set same 1
+    set count 0
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal]} continue
+      incr count
+      set name [[$pin getMTerm] getName]
+      if {![dict exists $inputs $name] || [$pin getNet] ne [dict get $inputs $name]} {
+        set same 0
+        break
+      }
+    }
+    if {!$same || $count != [dict size $inputs]} continue
+    set out [$inst findITerm $output_pin]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} { return [$out getNet] }
+  }
+  return ""
+}
+
+# Layout net that carries the function of a net of the new netlist. A
+# buffer that synthesis added (named _N_) passes its input on, since the
+# netlist's buffering was made for its own placement; a buffer of the RTL
+# stays, and a gate that the layout already has on
+# the same nets is shared (eco_twin); any other gate is copied.
+set ::eco_passed 0
+set ::eco_shared 0
 proc eco_copy_net {net} {
   set name [$net getName]
   if {[dict exists $::eco_copied $name]} { return [dict get $::eco_copied $name] }
@@ -344,15 +380,27 @@ proc eco_copy_net {net} {
   } else {
     set driver [eco_driver $net]
     set original [$driver getInst]
-    set master [[ord::get_db] findMaster [[$original getMaster] getName]]
-    set copy [odb::dbInst_create $block $master [eco_new_name cell]]
-    lappend ::eco_added $copy
-    set result [odb::dbNet_create $block [eco_new_name net]]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $result
-    dict set ::eco_copied $name $result
-    foreach iterm [$original getITerms] {
-      if {![$iterm isInputSignal]} continue
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [eco_copy_net [$iterm getNet]]
+    set master [[$original getMaster] getName]
+    if {[regexp {^sg13g2_buf_\d+$} $master] && [regexp {^_\d+_$} [$original getName]]} {
+      set result [eco_copy_net [[$original findITerm A] getNet]]
+      incr ::eco_passed
+    } else {
+      set inputs {}
+      foreach iterm [$original getITerms] {
+        if {![$iterm isInputSignal]} continue
+        dict set inputs [[$iterm getMTerm] getName] [eco_copy_net [$iterm getNet]]
+      }
+      set output_pin [[$driver getMTerm] getName]
+      set result [eco_twin $master $output_pin $inputs]
+      if {$result ne ""} {
+        incr ::eco_shared
+      } else {
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_new_name cell]]
+        lappend ::eco_added $copy
+        set result [odb::dbNet_create $block [eco_new_name net]]
+        [$copy findITerm $output_pin] connect $result
+        dict for {pin layout_net} $inputs { [$copy findITerm $pin] connect $layout_net }
+      }
     }
   }
   dict set ::eco_copied $name $result

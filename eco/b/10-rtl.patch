@@ -8,7 +8,38 @@
    output logic        tbl_req,
    output logic        tbl_we,
    output logic [7:0]  tbl_class,
-@@ -332,6 +333,7 @@
+@@ -242,6 +243,17 @@
+     end
+   end
+ 
++  // CTRL[31:24] reads back the threshold. The read data's top byte is loaded
++  // as for every other register (rdata_top, whose bits are 0 on a read of
++  // CTRL), and the threshold is added on a read of CTRL. A register read
++  // that starts sets rvalid_next, so ctrl_read holds only in a cycle that
++  // loads the read data.
++  (* keep *) logic [7:0] rdata_top;
++  logic                  ctrl_read;
++
++  assign rdata_top = (rvalid_next & ~s_axil_rvalid) ? rdata_next[31:24] : s_axil_rdata[31:24];
++  assign ctrl_read = read_start & ar_register & (ar_addr[7:2] == REG_CTRL) & ~s_axil_rvalid;
++
+   assign aw_full_next = (aw_full | aw_take) & ~write_start;
+   assign w_full_next  = (w_full | w_take) & ~write_start;
+   assign ar_full_next = (ar_full | ar_take) & ~read_start;
+@@ -280,9 +292,10 @@
+         s_axil_bresp <= resp_next;
+       end
+       if (rvalid_next & ~s_axil_rvalid) begin
+-        s_axil_rresp <= resp_next;
+-        s_axil_rdata <= rdata_next;
++        s_axil_rresp       <= resp_next;
++        s_axil_rdata[23:0] <= rdata_next[23:0];
+       end
++      s_axil_rdata[31:24] <= rdata_top | ({8{ctrl_read}} & cfg_threshold);
+     end
+   end
+ 
+@@ -332,6 +345,7 @@
        cfg_enable     <= 1'b0;
        cfg_lc_shift   <= LC_SHIFT_RESET;
        cfg_clip_level <= CLIP_RESET;
@@ -16,7 +47,7 @@
      end else begin
        if (core_in_reset) begin
          cfg_enable <= 1'b0;
-@@ -341,6 +343,9 @@
+@@ -341,6 +355,9 @@
        if (ctrl_write & w_strb[1]) begin
          cfg_lc_shift <= w_data[11:8];
        end
@@ -26,15 +57,6 @@
        if (clip_write & w_strb[0]) begin
          cfg_clip_level[7:0] <= w_data[7:0];
        end
-@@ -377,7 +382,7 @@
-   always_comb begin
-     case (ar_addr[7:2])
-       REG_ID:          reg_value = ID_VALUE;
--      REG_CTRL:        reg_value = {20'd0, cfg_lc_shift, 7'd0, cfg_enable};
-+      REG_CTRL:        reg_value = {cfg_threshold, 12'd0, cfg_lc_shift, 7'd0, cfg_enable};
-       REG_STATUS:      reg_value = {28'd0,
-                                     sts_result_pending,
-                                     sts_strip_pending,
 --- a/rtl/dice.sv
 +++ b/rtl/dice.sv
 @@ -122,6 +122,7 @@
@@ -85,11 +107,14 @@
    output logic        result_first,
    output logic        result_last
  );
-@@ -63,12 +64,16 @@
+@@ -63,12 +64,20 @@
    logic [13:0] amplitude;
    logic [13:0] contrast_floor;
    logic        low_contrast;
 +  logic        low_amplitude;
++  // Amplitude bits [13:6] as the result word takes them, 0 for an invalid
++  // pixel, whose flag is 0 whatever the compare gives.
++  (* keep *) logic [7:0] amplitude_packed;
    logic        saturated;
  
 +  // The threshold is read in this stage alone, so a pixel in flight during
@@ -98,11 +123,12 @@
    assign amplitude      = amplitude_sat ? 14'h3FFF : amplitude_full[13:0];
    assign contrast_floor = ambient >> cfg_lc_shift;
    assign low_contrast   = amplitude < contrast_floor;
-+  assign low_amplitude  = amplitude[13:6] < cfg_threshold;
++  assign amplitude_packed = pixel_invalid ? 8'd0 : amplitude[13:6];
++  assign low_amplitude  = amplitude_packed < cfg_threshold;
    assign saturated      = amplitude_sat || ambient_sat;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -83,9 +88,9 @@
+@@ -83,9 +92,9 @@
      result_first <= pixel_first;
      result_last  <= pixel_last;
      if (pixel_invalid) begin
@@ -125,21 +151,74 @@
    input  logic        result_first,
    input  logic        result_last,
  
-@@ -36,7 +36,7 @@
-   typedef struct packed {
-     logic        last;
-     logic        first;
--    logic [48:0] data;
-+    logic [49:0] data;
-   } word_t;
+@@ -41,7 +41,18 @@
  
    word_t incoming;
-@@ -176,7 +176,7 @@
+ 
+-  assign incoming = {result_last, result_first, result_data};
++  assign incoming = {result_last, result_first, result_data[48:0]};
++
++  // The low-amplitude flag (result bit 49) goes through the FIFO and the
++  // output stage in registers of its own beside the word, each loaded with
++  // its word.
++  logic incoming_flag;
++  logic entry_flag [DEPTH];
++  logic head_flag;
++  logic skid_flag;
++  logic output_flag;
++
++  assign incoming_flag = result_data[49];
+ 
+   // ---- FIFO ----------------------------------------------------------------
+   // Issue is held back by credits, so the FIFO never overflows. A result
+@@ -61,6 +72,7 @@
+   assign pop   = !skid_valid && (result_valid || !empty);
+   assign push  = result_valid && !(empty && pop);
+   assign head  = empty ? incoming : entry[read_pointer];
++  assign head_flag = empty ? incoming_flag : entry_flag[read_pointer];
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -93,12 +105,15 @@
+     );
+ 
+     word_t stored;
++    logic  stored_flag;
+ 
+     always_ff @(posedge entry_clk) begin
+-      stored <= incoming;
++      stored      <= incoming;
++      stored_flag <= incoming_flag;
+     end
+ 
+-    assign entry[k] = stored;
++    assign entry[k]      = stored;
++    assign entry_flag[k] = stored_flag;
+   end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -146,6 +161,7 @@
+ 
+   always_ff @(posedge output_clk) begin
+     output_word.data <= skid_valid ? skid_word.data : head.data;
++    output_flag      <= skid_valid ? skid_flag : head_flag;
+   end
+ 
+   // tuser and tlast are reset with tvalid and cleared with it, so that no
+@@ -165,6 +181,7 @@
+ 
+   always_ff @(posedge skid_clk) begin
+     skid_word <= head;
++    skid_flag <= head_flag;
+   end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -176,7 +193,7 @@
    end
  
    assign m_axis_res_tvalid = output_valid;
 -  assign m_axis_res_tdata  = {15'd0, output_word.data};
-+  assign m_axis_res_tdata  = {14'd0, output_word.data};
++  assign m_axis_res_tdata  = {14'd0, output_flag, output_word.data};
    assign m_axis_res_tuser  = output_word.first;
    assign m_axis_res_tlast  = output_word.last;
  
