@@ -58,9 +58,17 @@ ECO B adds CTRL[31:24] THRESHOLD (ctl_clk, reset 0 from the control domain's rst
 with byte strobe 3, read back) and sets result bit 49 (LOWA) when amplitude bits [13:6] are below
 it. cfg_threshold reaches dice_post directly, as cfg_lc_shift does, and is a synchronous path
 from ctl_clk to core_clk. The compare is made in the packing stage R + 18, and the flag travels
-with the result word through the FIFO, the skid register and the output register. INVALID words
-stay exactly 2^48. The ECO adds 8 ctl_clk flops (cfg_threshold) and 11 core_clk flops (bit 49 of
-result_data, of the eight FIFO entries, of the skid word and of the output word).
+beside the result word through the FIFO, the skid register and the output register, in flops of
+its own (stored_flag of each FIFO entry, skid_flag, output_flag) loaded with the word, so that
+the FIFO and output words keep their width and their registers keep their numbers. INVALID
+words stay exactly 2^48. The ECO adds 8 ctl_clk flops (cfg_threshold) and 11 core_clk flops
+(result_data[49], the eight stored_flag, skid_flag and output_flag).
+
+The patch is written so that the layout keeps what it has. The read data's top byte, as the
+base loads it, is a kept net (rdata_top), equal to the D pins of s_axil_rdata[31:24], and the
+threshold enters it on a read of CTRL only. Amplitude bits [13:6] as the result word takes them,
+0 for an invalid pixel, are a kept net (amplitude_packed), equal to the D pins of
+result_data[29:22]. registers.tcl lists both for reuse.
 
 A pixel is compared against one value of THRESHOLD, so a write while pixels are in flight
 switches the flag from the old to the new value at one pixel of the result stream. The rule for
@@ -92,17 +100,31 @@ the nets of the reuse list. Registers of the two databases are paired as follows
 |                             | is dropped on both sides.                                    |
 +-----------------------------+--------------------------------------------------------------+
 | Renumbered array            | eco_rename of the ECO's registers.tcl gives the layout name, |
-|                             | or "" for a new register (ECO B, FIFO and skid word).        |
+|                             | or "" for a new register. Neither ECO defines it now.        |
 +-----------------------------+--------------------------------------------------------------+
 | Array kept as words         | Synthesis names the CORDIC stage array ARRAY[word][bit] with |
-|                             | two or four stages to a word. The bit's place in the whole   |
-|                             | array gives the layout register, which then takes the        |
-|                             | netlist's name, so that the names mean the same flops as in  |
-|                             | the patched RTL.                                             |
+|                             | a different number of stages to a word from one synthesis to |
+|                             | the next. The bit's place in the whole array gives the       |
+|                             | layout register.                                             |
 +-----------------------------+--------------------------------------------------------------+
 | Merged registers            | A register that the layout does not know by name is found by |
 |                             | the net that it drives.                                      |
 +-----------------------------+--------------------------------------------------------------+
+
+Registers of the start layout keep their names: the frozen check counts a renamed cell as one
+removed and one added, and as a changed clock-tree sink. The stage writes instead, for each
+netlist register whose layout register has another name, a line of register_names.map, and
+scripts/eco_netlist_names.py renames those registers (and the nets that bear their names) in the
+ECO's synthesized netlist, so that the netlist that the equivalence check reads pairs with the
+layout by name. New flops take the netlist's names. The names of the start layout mean the same
+flops in the patched RTL, whose CORDIC and FIFO are unchanged, so the RTL check reads them as
+it reads the base's.
+
+The copy passes the buffers that synthesis added (instances named _N_) and connects their
+loads to the copy of their input, since that buffering was made for the netlist's own
+placement; buffers written in the RTL are copied. A gate whose function (its master without the
+drive strength) the layout already has on the same input nets, pin by pin, is shared instead of
+copied. Both are exact; no net is matched by simulation alone.
 
 Every patched pin is then compared with the netlist by simulation over 4096 patterns, and the
 stage stops on a difference. A new cell that drives a single register of the start layout is

@@ -14,6 +14,14 @@
 #   over a short wire is taken out: its delay is more than the load that its
 #   driver takes on (run 06: a buf_1 of 0.174 ns driving 3 fF, and a buf_2
 #   of 0.151 ns driving 6 fF, on the one failing CORDIC path).
+# - The truncation stage R + 8 (u_project.cordic_i and cordic_q), where ECO A
+#   patches the layout, must hold 2 ns of setup slack at the slow corner
+#   (specification, ECO provisions). Its flops take 2 ns more setup
+#   uncertainty while their paths are mended: a buffer at the driver of each
+#   slow net on them, then sizing and pin swaps (run 06: 1.199 ns at
+#   cordic_i[16], whose last gate, an xnor2_1, drove 80 fF of wire at
+#   1.04 ns slew). The resizer's own buffering stopped on the routed layout
+#   (RSZ-0074: no complete global route for the nets it would split).
 #
 # Only the nets whose pins changed are routed again. The stage reads and
 # writes the filled database of the route stage.
@@ -26,6 +34,8 @@ set work $::env(DICE_FIX_WORK)
 file mkdir $work
 read_db $::env(DICE_FIX_IN)
 remove_fillers
+set start_masters {}
+foreach inst [[ord::get_db_block] getInsts] { dict set start_masters [$inst getName] [[$inst getMaster] getName] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(DICE_ROOT)/constraints/func.sdc
@@ -111,7 +121,6 @@ load_extraction route_fix_before
 puts "Routed, before the fix\n[corner_slack]"
 set before [net_signatures]
 global_route -start_incremental
-set moved {}
 
 # ----------------------------------------------------------------------------
 # Load: the driver takes the next size
@@ -127,7 +136,6 @@ foreach pin_name [violating_pins -max_capacitance] {
   set bigger [next_size $master]
   if {$bigger eq ""} { utl::error FLW 992 "No larger size of $master for [get_full_name $cell]" }
   replace_cell $cell $bigger
-  lappend moved [db_inst $cell]
   puts "Load: [get_full_name $cell] $master -> $bigger ([get_full_name $pin])"
   incr resized
 }
@@ -161,10 +169,75 @@ if {[dict size $taken]} {
 puts "Buffers taken out of failing paths: [dict size $taken] ([join [dict keys $taken] { }])"
 
 # ----------------------------------------------------------------------------
+# ECO room at the truncation stage
+# ----------------------------------------------------------------------------
+# The site flops are found through the database, since their names hold
+# escaped brackets. The extracted values stand for every unchanged net, and
+# the estimate for nets that the moves above changed.
+set site_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_project\.cordic_[iq]\\?\[} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend site_pins [sta::find_pin "[$inst getName]/CLK"]
+  }
+}
+if {[llength $site_pins] != 36} { utl::error FLW 995 "Found [llength $site_pins] ECO A site flops, expected 36" }
+proc site_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set d [sta::find_pin "[get_full_name [get_cells -of_objects $pin]]/D"]
+    set worst [expr {min($worst, [get_property $d slack_max])}]
+  }
+  return $worst
+}
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/route_fix_before_$corner.spef }
+puts [format "ECO A site setup slack before: %.3f ns" [site_slack $site_pins]]
+set_clock_uncertainty -setup 2.25 $site_pins
+puts [format "ECO A site setup slack with 2 ns more uncertainty: %.3f ns" [site_slack $site_pins]]
+
+# A buf_4 at the driver of each net slower than 0.4 ns on a failing site
+# path, for at most 8 loads
+set site_d {}
+foreach pin $site_pins { lappend site_d [sta::find_pin "[get_full_name [get_cells -of_objects $pin]]/D"] }
+set dbu [$block getDbUnitsPerMicron]
+set site_buffers 0
+set seen {}
+foreach path [find_timing_paths -to $site_d -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 8 || ![llength $loads]} continue
+    lassign [[db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name fix_site_$site_buffers -net_name fix_site_net_$site_buffers
+    puts "Site buffer fix_site_$site_buffers on $name ([llength $loads] loads)"
+    incr site_buffers
+  }
+}
+puts "Site buffers: $site_buffers"
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
+unset_clock_uncertainty -setup $site_pins
+puts [format "ECO A site setup slack after repair (estimate for changed nets): %.3f ns" [site_slack $site_pins]]
+puts "After the fixes (estimate for changed nets)\n[corner_slack]"
+
+# ----------------------------------------------------------------------------
 # Legalisation with every other cell in place, then routing of changed nets
 # ----------------------------------------------------------------------------
+# New cells and cells of another size move; every other cell is locked.
 set moved_names {}
-foreach inst $moved { dict set moved_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    dict set moved_names $name 1
+  }
+}
+puts "Cells new or resized: [dict size $moved_names]"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_names [$inst getName]]} {
@@ -201,5 +274,6 @@ global_connect
 
 load_extraction route_fix_after
 puts "Routed, after the fix\n[corner_slack]"
+puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
 write_db $::env(DICE_FIX_OUT)
