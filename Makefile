@@ -65,6 +65,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
+        signoff-base \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -203,7 +204,14 @@ scan-shift: $(BUILD)/final.done
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.done
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
+	$(MAKE) --no-print-directory signoff-eco-a || failed="$$failed signoff-eco-a"; \
+	$(MAKE) --no-print-directory signoff-eco-b || failed="$$failed signoff-eco-b"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-base: $(BUILD)/final.done
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
@@ -216,9 +224,7 @@ signoff: $(BUILD)/final.done
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
 	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory signoff-eco-a || failed="$$failed signoff-eco-a"; \
-	$(MAKE) --no-print-directory signoff-eco-b || failed="$$failed signoff-eco-b"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement

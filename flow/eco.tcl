@@ -555,8 +555,9 @@ set setup [endpoint_slack $patched max]
 set hold  [endpoint_slack $patched min]
 puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# Nets driven by new cells with a pin slower than the given slew (ns) at
-# any corner, on the parasitics in use.
+# Nets that a new cell drives or loads with a pin slower than the given slew
+# (ns) at any corner, on the parasitics in use (ECO B on run 06: a net of the
+# start layout reaching new gates 1 mm away had 3.1 ns at their pins).
 proc slow_new_nets {fresh_names limit} {
   set block  [ord::get_db_block]
   set report $::env(DICE_ECO_REPORTS)/eco_slew.rpt
@@ -578,12 +579,38 @@ proc slow_new_nets {fresh_names limit} {
     set net [sta::sta_to_db_net [lindex $pin_nets 0]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $fresh_names [[$iterm getInst] getName]]} {
-        dict set nets [$net getName] $net
-      }
+      if {[dict exists $fresh_names [[$iterm getInst] getName]]} { dict set nets [$net getName] $net }
     }
   }
   close $chan
+  return [dict values $nets]
+}
+
+# Signal loads of a net; antenna diodes are not loads.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Nets over the kit's fanout limit of 8 that a new cell drives or loads
+# (ECO B on run 06: the new result_data[49] drove 10 loads, and a start
+# register at 8 loads took 2 more).
+proc overloaded_nets {fresh_names} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [net_loads $net]] <= 8} continue
+    foreach iterm [$net getITerms] {
+      if {[dict exists $fresh_names [[$iterm getInst] getName]]} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
   return [dict values $nets]
 }
 
@@ -597,35 +624,44 @@ proc slow_new_nets {fresh_names limit} {
 set fresh_names {}
 foreach inst $fresh { dict set fresh_names [$inst getName] 1 }
 set slow_nets [slow_new_nets $fresh_names 0.8]
+set overloaded [overloaded_nets $fresh_names]
 set short_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 500 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} continue
   if {[dict exists $fresh_names [get_full_name [get_cells -of_objects $pin]]]} { lappend short_pins $pin }
 }
-puts "New nets with slow edges: [llength $slow_nets], new flop pins short of hold: [llength $short_pins]"
+puts "New nets with slow edges: [llength $slow_nets], over the fanout limit: [llength $overloaded],\
+  new flop pins short of hold: [llength $short_pins]"
 
-if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $short_pins]} {
+if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] || [llength $short_pins]} {
   set before [net_signatures]
   global_route -start_incremental
 
-  # New nets with a slow edge on the extracted routes get a buffer at their
-  # driver, one for every 8 loads. A new gate that drove 140 fF across the
-  # block had 2.84 ns of slew on ECO B, and a rule by net span alone added
-  # 78 buffers and took the ECO past 300 cells.
+  # Nets with a slow edge on the extracted routes get a buffer at their
+  # driver, one for every 8 loads: all loads of a net that a new cell
+  # drives, and only the new loads of a start net. A new gate that drove
+  # 140 fF across the block had 2.84 ns of slew on ECO B, and a rule by net
+  # span alone added 78 buffers and took the ECO past 300 cells. Nets over
+  # the fanout limit have all their loads buffered in eights.
   set dbu     [$block getDbUnitsPerMicron]
   set drivers 0
+  set to_buffer {}
+  foreach net $overloaded { dict set to_buffer [$net getName] [list $net all] }
   foreach net $slow_nets {
-    set driver_iterm ""
+    if {![dict exists $to_buffer [$net getName]]} { dict set to_buffer [$net getName] [list $net slow] }
+  }
+  dict for {name entry} $to_buffer {
+    lassign $entry net reason
+    set driver_iterm [eco_driver $net]
+    if {$driver_iterm eq ""} continue
+    set fresh_driver [dict exists $fresh_names [[$driver_iterm getInst] getName]]
     set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_iterm $iterm
-      } else {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list [expr {[$box xMin] + [$box xMax]}] \
-                         [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
+    foreach iterm [net_loads $net] {
+      if {$reason eq "slow" && !$fresh_driver && ![dict exists $fresh_names [[$iterm getInst] getName]]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {[$box xMin] + [$box xMax]}] \
+                       [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set loads [lsort -integer -index 0 $loads]
     lassign [[$driver_iterm getInst] getLocation] x y
@@ -638,7 +674,7 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $short_pins]}
       incr drivers
     }
   }
-  puts "Drive buffers on slow new nets: $drivers"
+  puts "Drive buffers on slow or overloaded nets: $drivers"
 
   # A delay cell ahead of each patched register and new flop pin short of
   # hold, on the extracted parasitics
