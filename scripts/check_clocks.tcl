@@ -5,10 +5,11 @@
 # Usage: DICE_ODB=... [DICE_SPEF=...] openroad -exit -no_init scripts/check_clocks.tcl
 # Reads the slow corner, propagates both clocks and fails when a tree's skew
 # or the gap between the two trees' insertion delays exceeds its bound. Skew
-# is the spread of the rising network latency over the register and macro
-# clock pins of one clock, at the slow corner without on-chip variation
-# derates: the derates are timed by sign-off's slack check, and would add
-# about a tenth of the insertion delay here.
+# is the spread of the late rising network latency over the register and
+# macro clock pins of one clock, at the slow corner without on-chip
+# variation derates: the derates are timed by sign-off's slack check, and
+# would add about a tenth of the insertion delay here. The insertion delay
+# of a tree is the mean of its least and greatest sink latency.
 
 # ----------------------------------------------------------------------------
 # Bounds (ns)
@@ -37,32 +38,61 @@ if {[info exists ::env(DICE_SPEF)]} {
 # ----------------------------------------------------------------------------
 # Network latency of each clock, rising edges
 # ----------------------------------------------------------------------------
+# Network latency of each sink: the late rising arrival at the register or
+# macro clock pin less the arrival at the pin that the clock's port feeds
+# (its input buffer), which holds the
+# clock's source latency (ctl_clk: 0 to 0.5 ns of divider lag, which is no
+# part of the tree). Clock gates are cells of the tree, not sinks.
+# report_clock_latency was read here before; it takes the min column from
+# the early analysis and adds the late source latency into its max column,
+# and so read ctl_clk's spread as 0.580 ns where its sinks spread 0.035 ns.
+set sinks {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */*_CLK]] {
+  set cell [get_cells -of_objects $pin]
+  set ref [get_property $cell ref_name]
+  if {![regexp {^(sg13g2_s?df|sg13g2_dl[hl]|RM_IHPSG13_)} $ref]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  lappend sinks [list [get_full_name [lindex $clocks 0]] $pin]
+}
+
 set faults 0
 foreach clock {core_clk ctl_clk} {
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -digits 3
-  set text [sta::redirect_string_end]
+  # The port's arrival is read at the input pin that its net feeds.
+  set port_loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+  if {[llength $port_loads] != 1} {
+    puts "CLOCK_CHECK port $clock feeds [llength $port_loads] pins, expected 1"
+    exit 2
+  }
+  set port_arrival [get_property [lindex $port_loads 0] arrival_max_rise]
+  if {![string is double -strict $port_arrival]} {
+    puts "CLOCK_CHECK cannot read the arrival at port $clock"
+    exit 2
+  }
   set min ""
   set max ""
-  foreach line [split $text "\n"] {
-    # The min column starts the line, the max column is indented past it.
-    if {[regexp {^\s{0,3}([-0-9.]+)\s+network latency} $line -> value]} {
-      set min $value
-    } elseif {[regexp {^\s{6,}([-0-9.]+) network latency} $line -> value]} {
-      set max $value
+  set count 0
+  foreach sink $sinks {
+    lassign $sink name pin
+    if {$name ne $clock} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "CLOCK_CHECK no arrival at [get_full_name $pin]"
+      exit 2
     }
-    if {[string match "fall -> fall*" $line]} {
-      break
-    }
+    set latency [expr {$arrival - $port_arrival}]
+    if {$min eq "" || $latency < $min} { set min $latency; set min_pin [get_full_name $pin] }
+    if {$max eq "" || $latency > $max} { set max $latency; set max_pin [get_full_name $pin] }
+    incr count
   }
-  if {$min eq "" || $max eq ""} {
-    puts "CLOCK_CHECK cannot read the latency of $clock"
-    puts $text
+  if {!$count} {
+    puts "CLOCK_CHECK found no sink of $clock"
     exit 2
   }
   set insertion($clock) [expr {($min + $max) / 2.0}]
   set skew [expr {$max - $min}]
-  puts [format "CLOCK_CHECK %-8s network latency %.3f to %.3f ns, skew %.3f ns" $clock $min $max $skew]
+  puts [format "CLOCK_CHECK %-8s %d sinks, network latency %.3f (%s) to %.3f ns (%s), skew %.3f ns" \
+          $clock $count $min $min_pin $max $max_pin $skew]
   if {$skew > $max_tree_skew} {
     puts [format "CLOCK_CHECK %s skew %.3f ns exceeds %.3f ns" $clock $skew $max_tree_skew]
     incr faults

@@ -47,6 +47,22 @@ figure = "cells_moved"
 max    = 300
 
 # ============================================================================
+# Register names of the CORDIC stage array
+# ============================================================================
+# Synthesis keeps u_cordic.stage as words of several stages, and the number
+# of stages to a word differs from one synthesis to the next. The layout
+# keeps the names of the base's synthesis (renaming would count each flop as
+# removed and added); the ECO netlist is renamed to them (equiv pairs by
+# name). Read from this RTL, the array comes out in words of another width,
+# so the same names stand for other bits: the RTL check may not pair these
+# flops by name. The stage pairs them by their place in the whole array
+# (eco/README.rst, section 3), and equiv proves the layout against the ECO's
+# synthesis.
+[[retimed]]
+registers = ["u_cordic.stage*"]
+reason = "synthesis groups the CORDIC stage array in words whose width differs between the base's synthesis, whose names the layout keeps, and this RTL; the flops are the same, paired by their place in the array"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
