@@ -392,65 +392,66 @@ constraint sessions, and both took 5 minutes.
 10 Known misses and open items
 ==============================
 
-The items below are open after run 06, each held as a row of the sign-off configuration's pending
-list or as a failing own check. Hold, slew, port-register skew, antennas, DRC, LVS and IR drop
-pass in run 06.
+The items below are open after run 07, each held as a row of the sign-off configuration's pending
+list or as a failing own check. Setup, hold, slew, load, fanout, port-register skew, antennas, DRC,
+LVS and IR drop pass in run 07, and so does the setup slack held at the ECO A site.
 
 +--------------------+----------------------------------------+--------------------------------------+
-| Item               | Run 06                                 | Cause, or effect on the chip         |
+| Item               | Run 07                                 | Cause, or effect on the chip         |
 +====================+========================================+======================================+
-| Setup              | -0.027 ns at the slow corner, one      | Internal. The block is specified at  |
-|                    | endpoint in CORDIC stage 1 (run 05:    | 120 MHz and misses it at the slow    |
-|                    | +0.125 ns)                             | corner by this margin.               |
+| Spread within      | 0.551 ns against 0.30 ns, late network | The chip balances its clocks to the  |
+| core_clk's tree    | latency at the register and macro      | latency in the timing views. Paths   |
+|                    | clock pins, slow corner, no derates    | inside the block are signed off with |
+|                    | (ctl_clk: 0.035 ns, met)               | the tree as built.                   |
 +--------------------+----------------------------------------+--------------------------------------+
-| Capacitance        | u_fetch.coef_word[256] Q 356.5 fF and  | Capture registers at the coefficient |
-|                    | coef_word[219] Q 336.4 fF against 300  | macros drive the word across the     |
-|                    | fF, 3 pins, slow corner                | lanes. Internal.                     |
-+--------------------+----------------------------------------+--------------------------------------+
-| Spread within each | core_clk 0.611 ns, ctl_clk 0.579 ns    | The chip balances its clocks to the  |
-| clock tree         | against 0.30 ns, insertion gap 0.141   | latency in the timing views.         |
-|                    | ns within 0.20 ns                      |                                      |
+| Insertion gap      | 0.377 ns against 0.20 ns (ctl_clk's    | Paths between the clocks are timed   |
+| between the trees  | tree is the earlier); run 06's 0.141   | and met with it and the divider's    |
+|                    | ns was read with ctl_clk's 0.5 ns      | lag. Delaying ctl_clk's tree would   |
+|                    | source latency counted                 | take the 0.182 ns of setup slack of  |
+|                    |                                        | the worst ctl_clk to core_clk path.  |
 +--------------------+----------------------------------------+--------------------------------------+
 | Clock leaves near  | At most 6 sinks wanted. 7 sinks on 6   | Limits the room for the ECO flops.   |
-| the ECO sites      | of 32 leaves near dice_regs and 74 of  | Affects the ECO revision only.       |
-|                    | 101 near dice_out                      |                                      |
+| the ECO sites      | of 32 leaves near dice_regs and 74 of  | Affects the ECO revision only; ECO B |
+|                    | 101 near dice_out                      | placed its 19 flops on free slots.   |
 +--------------------+----------------------------------------+--------------------------------------+
-| Setup at the ECO A | 1.199 ns against 2 ns                  | ECO A meets setup with its own       |
-| site               |                                        | rounding structure. Affects the ECO  |
-|                    |                                        | revision only.                       |
-+--------------------+----------------------------------------+--------------------------------------+
-| ECO A and ECO B    | See the runs records of the ECOs       | The ECO revision carries the base's  |
-|                    |                                        | open items.                          |
+| ECO A and ECO B    | See the runs record of the ECOs on     | The ECO revision carries the base's  |
+|                    | run 07                                 | open items.                          |
 +--------------------+----------------------------------------+--------------------------------------+
 
-11 Figures of runs 04 to 06
+11 Figures of runs 03 to 07
 ===========================
 
-Run 06 is the latest complete run. Where the sections above quote run 03, the figures of run 06
-below replace them. Pin positions and supply straps are fixed with the floorplan and did not change.
+Run 07 is the latest complete run. Where the sections above quote run 03, the figures of run 07
+below replace them. Clock figures marked as the old reading were read from report_clock_latency,
+which mixed the early and late analyses and counted ctl_clk's source latency (record of run 07,
+section 3). Pin positions and supply straps are fixed with the floorplan and did not change.
 
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Figure                         | Section   | Run 03                 | Run 04                 | Run 05                 | Run 06                 |
-+================================+===========+========================+========================+========================+========================+
-| Static IR drop, VDD and VSS    | 2.2       | 0.133%, 0.176%         | 0.16%, 0.17%           | 0.160%, 0.120%         | 0.146%, 0.120%         |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Scan chain lengths, base       | 5         | 195, then 388 to 389   | 195, then 402 to 403   | 195, then 398 to 408   | 195, then 398 to 408   |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Setup, func, slow corner       | 10        | -0.707 ns              | -0.617 ns              | +0.125 ns              | -0.027 ns, 1 endpoint  |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Hold, fast corner              | 10        | +0.021 ns              | -0.009 ns, 2 SRAM pins | +0.064 ns              | +0.078 ns              |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Slew and capacitance pins      | 10        | 3 and 2 pins           | 0 and 5 pins           | 0 and 3 pins           | 0 and 3 pins           |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Clock-pin slew, typical corner | 10        | 396 ps, 20 pins        | 185.7 ps, 14 pins      | 72.8 ps                | 135.6 ps               |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Port-register clock skew       | 10        | not quoted             | 0.318 ns               | 0.604 ns, 2 registers  | 0.228 ns               |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Antenna nets                   | 10        | 1                      | 1                      | 0                      | 0                      |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Spread within each clock tree  | 10        | 0.998 and 0.797 ns     | 0.733 and 0.593 ns     | 0.829 and 0.584 ns     | 0.611 and 0.579 ns     |
-|                                |           | (with derates)         |                        |                        |                        |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
-| Insertion gap between the      | 10        | 0.194 ns               | 0.075 ns               | 0.046 ns               | 0.141 ns               |
-| clocks                         |           |                        |                        |                        |                        |
-+--------------------------------+-----------+------------------------+------------------------+------------------------+------------------------+
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Figure                         | Section | Run 03               | Run 05               | Run 06               | Run 07               |
++================================+=========+======================+======================+======================+======================+
+| Static IR drop, VDD and VSS    | 2.2     | 0.133%, 0.176%       | 0.160%, 0.120%       | 0.146%, 0.120%       | 0.146%, 0.120%       |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Scan chain lengths, base       | 5       | 195, then 388 to 389 | 195, then 398 to 408 | 195, then 398 to 408 | 195, then 398 to 408 |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Setup, func, slow corner       | 10      | -0.707 ns            | +0.125 ns            | -0.027 ns, 1         | +0.064 ns            |
+|                                |         |                      |                      | endpoint             |                      |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Hold, fast corner              | 10      | +0.021 ns            | +0.064 ns            | +0.078 ns            | +0.078 ns            |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Slew and capacitance pins      | 10      | 3 and 2 pins         | 0 and 3 pins         | 0 and 3 pins         | 0 and 0 pins         |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Clock-pin slew, typical corner | 10      | 396 ps, 20 pins      | 72.8 ps              | 135.6 ps             | 135.6 ps             |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Port-register clock skew       | 10      | not quoted           | 0.604 ns, 2          | 0.228 ns             | 0.227 ns             |
+|                                |         |                      | registers            |                      |                      |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Antenna nets                   | 10      | 1                    | 0                    | 0                    | 0                    |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Spread within each clock tree  | 10      | 0.998 and 0.797 ns   | 0.829 and 0.584 ns   | 0.611 and 0.579 ns   | 0.551 and 0.035 ns   |
+|                                |         | (with derates)       | (old reading)        | (old reading)        |                      |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Insertion gap between the      | 10      | 0.194 ns             | 0.046 ns (old        | 0.141 ns (old        | 0.377 ns             |
+| clocks                         |         |                      | reading)             | reading)             |                      |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+| Setup at the ECO A site        | 10      | not measured         | 1.240 ns             | 1.199 ns             | 2.042 ns             |
++--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+

@@ -132,10 +132,11 @@ placed at that register. The other new cells go to the centroid of their neighbo
 to the nearest free sites with every start cell locked. The new cells are sized on placement
 parasitics before routing. After routing, antennas are checked on every net and a diode is
 placed at each violating pin. A repair round follows where the patched registers miss setup or
-hold, a new net has an edge slower than 0.8 ns, or a new flop pin misses hold by the margin:
-a buffer at the driver of each slow new net for every 8 of its loads, a delay cell ahead of each
-pin short of hold, sizing of the new cells, routing of the changed nets, and the antenna check
-again.
+hold, a net that a new cell drives or loads has an edge slower than 0.8 ns or more than 8 loads,
+or a new flop pin misses hold by the margin: a buffer at the driver for every 8 loads (all loads
+of a net that a new cell drives or that is over the fanout limit, only the new loads of a slow
+start net), a delay cell ahead of each pin short of hold, sizing of the new cells, routing of the
+changed nets, and the antenna check again.
 A new flop joins the clock leaf of its clock that is nearest to its logic and has a free slot
 below the kit's fanout limit of 8. It is placed among that leaf's sinks, and joins the scan chain
 of its clock ahead of the nearest flop.

@@ -3,19 +3,19 @@ dice,bench_fit_rate_mfits,30.001
 dice,bench_latency_cycles,21
 dice,bench_stream_end_ns,331231
 dice,bench_stream_start_ns,256312
-dice,cell_area_um2,526905
+dice,cell_area_um2,526960
 dice,core_area_um2,3.10369e+06
 dice,die_area_um2,3.21489e+06
 dice,excepted_endpoints,808
 dice,exceptions,8
-dice,hold_slack_ns,0.07837
+dice,hold_slack_ns,0.078422
 dice,max_delays_ns,8.333
 dice,period_ns,8.333
-dice,power_mw,34.479
-dice,setup_slack_ns,-0.026966
+dice,power_mw,34.4787
+dice,setup_slack_ns,0.064379
 dice,synth_cells,24554
 dice,timed_endpoints,14682
-dice,wire_length_um,2.16548e+06
+dice,wire_length_um,2.16515e+06
 dice_eco_a,bench_fit_rate_mfits,30.001
 dice_eco_a,bench_latency_cycles,21
 dice_eco_a,bench_stream_end_ns,331231
