@@ -306,8 +306,10 @@ the ECO B results, which hold both ECOs. The revisions differ as follows.
 +------------------------+--------------------------+------------------------------------------------+
 | Result bits 63 to 50   | Driven 0                 | Driven 0                                       |
 +------------------------+--------------------------+------------------------------------------------+
-| Scan chains            | As in section 5          | Chain 0 with 8 more flops (threshold), the     |
-|                        |                          | core_clk chains with about 12 more (flag path) |
+| Scan chains            | As in section 5          | Chain 0 with 8 more flops (threshold, 203 in   |
+|                        |                          | all); chains 5, 6 and 7 with 2, 5 and 4 more   |
+|                        |                          | (flag path), 398 to 408 flops each on chains 1 |
+|                        |                          | to 7 (ECO B on run 07)                         |
 +------------------------+--------------------------+------------------------------------------------+
 | Outline, pins, supply  | Sections 1 and 2         | Identical                                      |
 | pins, macros           |                          |                                                |

@@ -124,6 +124,36 @@ figures read worse than the flow's.
      - not read
      - not read
      - `Run 06 ECOs <run06-eco.rst>`_
+   * - 07
+     - 7e38a8c (fix stage) on run 06's routed layout
+     - GDS and sign-off (SIGNOFF PASS; own clock check open)
+     - +0.064 (sign-off and flow)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 526,960
+     - `Run 07 <run07-full.rst>`_
+   * - 07 ECO A
+     - 885b5a1
+     - ECO on run 07 and sign-off (SIGNOFF PASS, 269 cells)
+     - +0.064 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 530,084
+     - `Run 07 ECOs <run07-eco.rst>`_
+   * - 07 ECO B
+     - 885b5a1
+     - ECO on ECO A of run 07 and sign-off (SIGNOFF PASS, 210 cells)
+     - +0.036 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 533,448
+     - `Run 07 ECOs <run07-eco.rst>`_
 
 2 Own checks
 ============
@@ -160,12 +190,34 @@ The project's own checks were each seen to fail once on a bad input before they 
      - the final database of run 04, 1.676 ns at the site against 2 ns
      - failed (exit 1); it had first stopped (exit 2) when its pattern found none of the 36 site
        registers
+   * - ``scripts/check_clocks.tcl``, reading each sink's network latency (run 07)
+     - the final database of run 07, core_clk's spread 0.551 ns and the gap 0.377 ns; while it was
+       written, a port object asked for its arrival
+     - failed (exit 1) on the spread and the gap; it had stopped on the port object before
+   * - ``scripts/eco_netlist_names.py`` (ECO netlist named after the layout)
+     - a map naming u_cordic.stage[1][57] after u_cordic.stage[0][99] alone, whose name another
+       register of the netlist holds
+     - failed (exit 1): renamed nets collide with nets of the netlist
+   * - ``scripts/eco_count.py`` (cells added, removed, resized and moved against 300)
+     - tests/cases/eco_count: a report with run 05's ECO B counts (348 added, 37 removed), and a
+       report without the frozen check's figures
+     - failed (exit 1) on both: 385 in all against 300, and no figure cells_added
 
 3 Recorded figures
 ==================
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
-SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows for
-level dice hold the figures of run 06, recorded with ``--only size,slack,routing,placement,power
---record`` on run 06's layout. The rows for dice_eco_a hold ECO A's figures on run 06, recorded
-with ``--only bench,exceptions,constrained,size,slack,routing,placement,power --record``.
+SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows for level
+dice hold the figures of run 07, and those for dice_eco_a and dice_eco_b the figures of ECO A
+and ECO B on run 07, each written by a full sign-off run with ``--record``.
+
+4 Release
+=========
+
+Release 1.0 is not marked. Its condition is a ``make signoff`` from a clean checkout that gives
+the verdicts the README states: SIGNOFF PASS from the sign-off tool for the base, ECO A and ECO B,
+with the project's clock check failing on the rows of signoff/pending. Run 07 and its ECOs gave
+those verdicts, but run 07 was built on run 06's routed database (the stage inputs up to routing
+unchanged by content), and its sign-offs were run by their commands rather than by one make. A
+``make signoff`` from a clean clone of commit 2e9d280 was started and had reached the route
+stage when this table was written.

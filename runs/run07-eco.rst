@@ -30,12 +30,119 @@ trial of ECO B on ECO A of run 06 (section 4):
 2 Results
 =========
 
-ECO_RESULTS
+The stages' own figures (extracted timing at sign-off's corner capacitance) and the sign-off
+tool's frozen figures are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO A on run 07
+     - ECO B on ECO A
+   * - Copied, shared, passed
+     - 250 cells copied, 10 layout gates shared, 13 synthesis buffers passed, 36 nets reused
+     - 116 cells copied, 24 layout gates shared, 59 synthesis buffers passed, 16 nets reused
+   * - New flops
+     - none
+     - 19: 8 threshold flops on ctl_clk leaves near dice_regs (chain 0), result_data[49] and
+       10 flag flops on core_clk and gated FIFO, skid and output leaves (chains 5, 6, 7)
+   * - Changed nets routed
+     - 344, then 75 in the repair round
+     - 245, then 146 in the repair round
+   * - Repair round
+     - 13 slow nets and 2 over the fanout limit: 19 drive buffers
+     - 49 slow nets and 12 over the fanout limit: 69 drive buffers
+   * - Antenna diodes
+     - none
+     - 14, then 10 more after the repair round
+   * - Patched registers, setup / hold, before and after the repair round
+     - +0.269 / +0.401 ns, then +0.340 / +0.393 ns
+     - +0.059 / +0.149 ns, then +1.419 / +0.088 ns
+   * - Whole block, setup (slow) / hold (fast), after the round
+     - +0.064 / +0.073 ns
+     - +0.036 / +0.044 ns
+   * - Frozen figures: cells added, removed, resized, moved
+     - 269, 0, 0, 0 (269 of 300)
+     - 204, 1, 2, 3 (210 of 300)
+   * - Nets rerouted (frozen figure)
+     - 510
+     - 511
+
+Each stage ended with no antenna violation and no routing violation. Against ECO A's layout, ECO
+B's DEF holds 228 new cells: the 204 that the frozen check counts and the 24 antenna diodes,
+which it does not count. Its 2 resized and 3 moved cells are drive buffers of ECO A: ECO B's
+repair round picks its own new buffers by the name prefix ``eco_drive_``, which ECO A's buffers
+share, so it sized and legalized them with its own (``eco_drive_114608`` and ``eco_drive_414611``
+went to buf_16). The frozen check counts them, and the ECO stays within the limit; the prefix should
+carry the ECO's name. ECO A's 19 drive buffers
+are new in this run: with the synthesis buffers passed, two nets of the patch had more than 8
+loads, and 13 nets that new cells drive or load had edges slower than 0.8 ns, which run 06's
+stage, looking only at nets that new cells drive, did not count.
+
 
 3 Sign-off
 ==========
 
-ECO_SIGNOFF
+Both ECOs were signed off with the commands of ``make signoff-eco-a`` and ``make
+signoff-eco-b``, with ``--record``::
+
+    SIGNOFF PASS dice_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco count: cells_added 269, cells_removed 0, cells_resized 0, cells_moved 0, 269 in all against 300
+    ECO COUNT PASS
+
+    SIGNOFF PASS dice_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco count: cells_added 204, cells_removed 1, cells_resized 2, cells_moved 3, 210 in all against 300
+    ECO COUNT PASS
+
+The record check is not applicable in a run that writes the figures. The scan shift simulation
+through all 8 chains (ECO B: 203, then 398 to 408 flops), the four-state reset check and the
+feed points pass on each. The figures of the sign-off tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 07
+     - ECO A
+     - ECO B
+   * - Setup, func, slow
+     - +0.064 ns
+     - +0.064 ns (u_cordic.stage[0][99] to stage[1][59])
+     - +0.036 ns (u_regs.tbl_word[0] to u_fetch.tbl_rdata[1], ctl_clk to core_clk)
+   * - Hold, fast
+     - +0.078 ns
+     - +0.077 ns
+     - +0.044 ns (u_out.output_flag to the scan input of u_out.g_entry[4].stored_flag)
+   * - Slew, load, fanout
+     - clean
+     - clean
+     - clean
+   * - Frozen: ports, pins, pin order, outline, clock tree, TopMetal1
+     - not frozen
+     - unchanged; placement unchanged
+     - unchanged, with the 19 new flops as the listed clock-tree changes
+   * - Port-register skew, clock-pin slew at typical
+     - 0.227 ns, 135.6 ps
+     - 0.226 ns, 135.6 ps
+     - 0.233 ns, 135.6 ps
+   * - IR drop, VDD and VSS
+     - 0.146%, 0.120%
+     - 0.146%, 0.120%
+     - 0.146%, 0.120%
+   * - Standard-cell area
+     - 526,960 um2
+     - 530,084 um2
+     - 533,448 um2
+   * - Power, workload at typical
+     - 34.5 mW
+     - 34.5 mW
+     - 34.6 mW
+
+Equiv (against the ECO's synthesis, named after the layout), the RTL check (ECO B with the CORDIC
+stage flops listed as retimed), gate-level simulation, the ECO's own bench, coverage, mutants,
+DRC, LVS and antennas pass on both. ``make views-eco_b`` wrote every view of the ECO revision
+(170 s of sessions), with both SDC files standing alone.
+
 
 4 Trial of ECO B on run 06
 ==========================

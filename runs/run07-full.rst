@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run 07: the fix stage on run 06's routed layout (load, setup, ECO room)
-=====================================================================
+=======================================================================
 
 1 Setup
 =======
@@ -142,3 +142,25 @@ worst ctl_clk to core_clk setup path has 0.182 ns of slack (u_fetch.tbl_rdata[1]
   0.20 ns), with the clock tree of run 06.
 - The leaf load near dice_regs and dice_out, unchanged from run 06 (7 sinks on 6 of 32 leaves
   near dice_regs and 74 of 101 near dice_out, none at 8).
+
+5 Sign-off with the committed list
+==================================
+
+The sign-off tool was run again on the same layout with signoff/pending as committed at
+a33117e (the two own rows only), without ``--record``::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the sign-off tool passes for level dice in both modes at the three corners. The
+block is still not signed off in full, since the project's clock check fails (section 3).
+
+6 Views
+=======
+
+``make views-base`` (with VIEWS_BASE_RESULTS naming the flow's results by their full path, so
+that it read no stage hash while the ECO stages ran) wrote every view of the base in 146 s of
+sessions: GDS, abstract LEF, Liberty at the slow, typical and fast corners (each in a session
+of its own, from constraints without set_driving_cell), the netlists with and without physical
+cells, SPEF at each corner and SDC for each mode. Both SDC files stand alone (check-views-sdc).
