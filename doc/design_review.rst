@@ -5,7 +5,10 @@ Vegreville-DICE design review
 The plan of Vegreville-DICE was reviewed twice by working concrete cases through it. Findings DR-1
 to DR-9 come from the first review and SR-1 to SR-6 from the second. PF-1 and PF-2 come from a
 review of the first two RTL changes made after freeze (specification, section 1.4), PF-3 and PF-4
-from a review of the other two, each given only the specification and the change. Every finding has been fixed in
+from a review of the other two, each given only the specification and the change. EB-1 to EB-4
+come from a review of the ECO B patch as rebuilt for run 07, given only the specification and the
+patch, which also ran short random testbenches of dice_post, dice_out and dice_regs against the
+rule for bit 49 and against ECO A's behaviour for every other output. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -178,4 +181,28 @@ The findings, their fixes and their coverage are these.
 |      | select structure. Sum bit 31   |          |                                |                              |                        |
 |      | is now 0, unused, so ECO A     |          |                                |                              |                        |
 |      | must take the sign from bit 30.|          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| EB-1 | The specification's list of    | note     | Added to the list              | Reading                      | fixed                  |
+|      | signals between the clock      |          | (specification, section 6.2),  |                              |                        |
+|      | domains lacks                  |          | with ECO B named.              |                              |                        |
+|      | cfg_threshold[7:0] of ECO B.   |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| EB-2 | The ECO notes put the flag's   | note     | Corrected in the ECO notes.    | Reading                      | fixed                  |
+|      | compare at stage R + 18, where |          |                                |                              |                        |
+|      | the packing stage is R + 19.   |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| EB-3 | The 11 new core_clk flops sit  | low      | None in the RTL.               | ECO B stage, leaf of each    | ECO B on run 07: each  |
+|      | on 11 clock nets (core_clk,    |          |                                | new flop                     | joined a leaf with a   |
+|      | the eight FIFO-entry gated     |          |                                |                              | free slot 6 to 38 um   |
+|      | clocks, the skid and output    |          |                                |                              | away                   |
+|      | clocks), and each needs a leaf |          |                                |                              |                        |
+|      | with a free slot near it.      |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| EB-4 | The patch's comments explain   | note     | Not changed: the patch is an   | Reading                      | open (style)           |
+|      | the mechanism and leave out    |          | input of the ECO stages, and   |                              |                        |
+|      | why it is written so: the      |          | the reasons stand in the ECO   |                              |                        |
+|      | layout keeps its nets          |          | notes, section 2.              |                              |                        |
+|      | (rdata_top, amplitude_packed)  |          |                                |                              |                        |
+|      | and its FIFO and output word   |          |                                |                              |                        |
+|      | widths.                        |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

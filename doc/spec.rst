@@ -560,7 +560,8 @@ from flops of the sending domain that are reset from its rst_n_sync.
 | Direction            | Signals                                                                         |
 +======================+=================================================================================+
 | ctl_clk to core_clk  | cfg_enable, cfg_lc_shift[3:0], cfg_clip_level[15:0], tbl_req, tbl_we,           |
-|                      | tbl_class[7:0], tbl_word[3:0], tbl_wdata[31:0], tbl_wstrb[3:0]                  |
+|                      | tbl_class[7:0], tbl_word[3:0], tbl_wdata[31:0], tbl_wstrb[3:0], and with ECO B  |
+|                      | cfg_threshold[7:0]                                                              |
 +----------------------+---------------------------------------------------------------------------------+
 | core_clk to ctl_clk  | tbl_ack, tbl_slverr, tbl_rdata[31:0], sts_idle, sts_strip_pending,              |
 |                      | sts_result_pending, strip_count[15:0], evt_smp_len, evt_smp_order, evt_cls_len  |
@@ -1121,7 +1122,7 @@ the bench's conditions:
 - The armed flop of the ingest never reset. It matters only if ENABLE is 1 when the core leaves
   reset, and with resets of legal length the control domain has always cleared ENABLE first.
 - Bit 15 of the CORDIC's y stuck at 0 where the input of stage 7 (iterations 14 and 15) adds
-  y >>> 14 to x for a non-negative y. After iteration 13, |y| is at most |x| / 2^13, below 2^7,
+  y >>> 14 to x for a non-negative y. After iteration 13, abs(y) is at most abs(x) / 2^13, below 2^7,
   so a non-negative y has bit 15 at 0 and the mutant changes no value that can occur.
 - The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
   edge inside the reset.

@@ -57,7 +57,7 @@ The patches are these.
 ECO B adds CTRL[31:24] THRESHOLD (ctl_clk, reset 0 from the control domain's rst_n_sync, written
 with byte strobe 3, read back) and sets result bit 49 (LOWA) when amplitude bits [13:6] are below
 it. cfg_threshold reaches dice_post directly, as cfg_lc_shift does, and is a synchronous path
-from ctl_clk to core_clk. The compare is made in the packing stage R + 18, and the flag travels
+from ctl_clk to core_clk. The compare is made in the packing stage R + 19, and the flag travels
 beside the result word through the FIFO, the skid register and the output register, in flops of
 its own (stored_flag of each FIFO entry, skid_flag, output_flag) loaded with the word, so that
 the FIFO and output words keep their width and their registers keep their numbers. INVALID

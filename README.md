@@ -82,7 +82,7 @@ Closed:
   (269 and 210 of 300 cells), with the scan shift, four-state and feed-point checks passing;
   ECO B keeps every register of ECO A's layout by name
 - hand-off views of both revisions (`make views`) written from run 07 and its ECOs
-- the chip integration notes (doc/integration.rst) from run 07
+- the chip integration notes (doc/) from run 07
 
 Open, each with its figure in signoff/pending:
 - the spread within core_clk's tree (0.551 ns against 0.30 ns) and the insertion gap between the
