@@ -65,7 +65,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
-        signoff-base \
+        signoff-base check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -192,6 +192,10 @@ check-eco-room: $(BUILD)/final.done
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
 	  openroad -exit -no_init scripts/check_eco_room.tcl
 
+# Free clock-leaf slots for the ECO B flops
+check-leaf-slots: $(BUILD)/final.done
+	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_leaf_slots.tcl
+
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
@@ -221,6 +225,8 @@ signoff-base: $(BUILD)/final.done
 	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
 	  openroad -exit -no_init scripts/check_eco_room.tcl || failed="$$failed check-eco-room"; \
+	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_leaf_slots.tcl \
+	  || failed="$$failed check-leaf-slots"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
 	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \

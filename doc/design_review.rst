@@ -8,7 +8,8 @@ review of the first two RTL changes made after freeze (specification, section 1.
 from a review of the other two, each given only the specification and the change. EB-1 to EB-4
 come from a review of the ECO B patch as rebuilt for run 07, given only the specification and the
 patch, which also ran short random testbenches of dice_post, dice_out and dice_regs against the
-rule for bit 49 and against ECO A's behaviour for every other output. Every finding has been fixed in
+rule for bit 49 and against ECO A's behaviour for every other output. EB-5 records a change of the
+clock-leaf provision after ECO B had been placed on run 07. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -205,4 +206,16 @@ The findings, their fixes and their coverage are these.
 |      | (rdata_top, amplitude_packed)  |          |                                |                              |                        |
 |      | and its FIFO and output word   |          |                                |                              |                        |
 |      | widths.                        |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| EB-5 | The provision capped every     | medium   | The provision is restated from | scripts/check_leaf_slots.tcl | run 07: passes; ECO B  |
+|      | leaf near the ECO sites at 6   |          | those needs (specification,    | on the routed base; ECO B's  | on run 07 took 19      |
+|      | of 8 sinks (DR-5), which the   |          | section 10). Each gated clock  | stage and sign-off           | slots, clock-pin slew  |
+|      | tree of runs 05 to 07 misses   |          | has 8 leaves with 8 to 10 free |                              | 135.6 ps against 150   |
+|      | on 6 of 32 leaves by dice_regs |          | slots.                         |                              | ps                     |
+|      | and 74 of 101 by dice_out. ECO |          |                                |                              |                        |
+|      | B needs 8 ctl_clk slots by     |          |                                |                              |                        |
+|      | dice_regs, one core_clk slot   |          |                                |                              |                        |
+|      | by dice_post and one slot on   |          |                                |                              |                        |
+|      | each of the ten gated clocks   |          |                                |                              |                        |
+|      | of dice_out.                   |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

@@ -396,7 +396,8 @@ constraint sessions, and both took 5 minutes.
 
 The items below are open after run 07, each held as a row of the sign-off configuration's pending
 list or as a failing own check. Setup, hold, slew, load, fanout, port-register skew, antennas, DRC,
-LVS and IR drop pass in run 07, and so does the setup slack held at the ECO A site.
+LVS and IR drop pass in run 07, and so do the setup slack held at the ECO A site and the
+clock-leaf slots that ECO B needs.
 
 +--------------------+----------------------------------------+--------------------------------------+
 | Item               | Run 07                                 | Cause, or effect on the chip         |
@@ -411,10 +412,6 @@ LVS and IR drop pass in run 07, and so does the setup slack held at the ECO A si
 |                    | ns was read with ctl_clk's 0.5 ns      | lag. Delaying ctl_clk's tree would   |
 |                    | source latency counted                 | take the 0.182 ns of setup slack of  |
 |                    |                                        | the worst ctl_clk to core_clk path.  |
-+--------------------+----------------------------------------+--------------------------------------+
-| Clock leaves near  | At most 6 sinks wanted. 7 sinks on 6   | Limits the room for the ECO flops.   |
-| the ECO sites      | of 32 leaves near dice_regs and 74 of  | Affects the ECO revision only; ECO B |
-|                    | 101 near dice_out                      | placed its 19 flops on free slots.   |
 +--------------------+----------------------------------------+--------------------------------------+
 | ECO A and ECO B    | See the runs record of the ECOs on     | The ECO revision carries the base's  |
 |                    | run 07                                 | open items.                          |

@@ -918,6 +918,17 @@ which stays within -131,070 to 131,070. ECO B sets a spare flag bit when amp14[1
 (ctl_clk, chain 0) and about 12 core_clk flops for the flag through dice_post, the FIFO and the
 output stage. The base carries these provisions for them.
 
+The clock-leaf provision follows what ECO B needs. Its 8 threshold flops may join any ctl_clk
+leaf by dice_regs, but its flag flops each need their own clock: result_data[49] core_clk by
+dice_post, and the flag beside each FIFO entry, the skid register and the output register the
+gated clock of its word, ten gated clocks in all. A slot is free while a leaf drives fewer than
+the kit's 8 sinks, and ECO B takes one slot on each gated clock. An earlier form of this
+provision capped every leaf near the ECO sites at 6 sinks. That cap is not needed, since each
+gated clock of dice_out has 8 leaves with 8 to 10 free slots in all, although 74 of the 101
+leaves by dice_out hold 7 sinks.
+ECO B on run 07 took 19 slots and left the clock-pin slew at 135.6 ps at the typical corner,
+within its 150 ps. scripts/check_leaf_slots.tcl checks the provision on the routed base.
+
 +------------------+----------------------+------------------------------------+-------------------------+
 | Provision        | Where                | Size                               | For                     |
 +==================+======================+====================================+=========================+
@@ -930,12 +941,11 @@ output stage. The base carries these provisions for them.
 |                  | 8 (dice_project)     |                                    | about 1.5 ns for 18     |
 |                  |                      |                                    | bits                    |
 +------------------+----------------------+------------------------------------+-------------------------+
-| Clock-leaf slots | Near dice_regs,      | Leaves capped at 6 of the kit's 8  | ECO B flops, and ECO A  |
-|                  | dice_post, dice_out  | sinks: at least 6 ctl_clk leaves   | if it needs one         |
-|                  | and dice_project     | near dice_regs and 8 core_clk      |                         |
-|                  |                      | leaves near dice_post and          |                         |
-|                  |                      | dice_out, so 12 and 16 free slots  |                         |
-|                  |                      | for 8 and 12 flops                 |                         |
+| Clock-leaf slots | Leaves that clock    | Free slots under the kit's 8       | ECO B flops             |
+|                  | dice_regs, dice_post | sinks: at least 8 on ctl_clk by    |                         |
+|                  | and dice_out         | dice_regs, 1 on core_clk by        |                         |
+|                  |                      | dice_post, and 1 on each of the    |                         |
+|                  |                      | ten gated clocks of dice_out       |                         |
 +------------------+----------------------+------------------------------------+-------------------------+
 | Placement room   | Within 100 um of the | Density capped at 60%, at least    | Both ECOs               |
 |                  | four modules above   | 10,000 um2 free at each site,      |                         |

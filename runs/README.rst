@@ -194,6 +194,10 @@ The project's own checks were each seen to fail once on a bad input before they 
      - the final database of run 07, core_clk's spread 0.551 ns and the gap 0.377 ns; while it was
        written, a port object asked for its arrival
      - failed (exit 1) on the spread and the gap; it had stopped on the port object before
+   * - ``scripts/check_leaf_slots.tcl`` (free clock-leaf slots for the ECO B flops)
+     - run 07's final database with the 8 free slots of the skid register's clock filled by
+       dummy flops, and the placed database of run 06, which has no clock tree
+     - failed (exit 1): 0 free slots on the skid clock, 1 wanted; stopped (exit 2): no clock leaf
    * - ``scripts/eco_netlist_names.py`` (ECO netlist named after the layout)
      - a map naming u_cordic.stage[1][57] after u_cordic.stage[0][99] alone, whose name another
        register of the netlist holds
