@@ -538,6 +538,11 @@ two clocks are created on their ports and timed together. No other clock relatio
 The block has 12 clock gates, each a dice_clock_gate with scan_en on its test enable: the S
 and the C capture registers, the eight FIFO entries, the output register and the skid register.
 
+Each clock tree spreads its late network latency over its register and macro clock pins by at
+most 0.30 ns at the slow corner without derates, and the insertion delays of the two trees (the
+mean of each tree's least and greatest sink latency) lie within 0.20 ns of each other, since the
+paths between the clocks are timed as synchronous. scripts/check_clocks.tcl measures both.
+
 6.2 Paths between the clocks
 ----------------------------
 
