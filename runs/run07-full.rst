@@ -166,8 +166,12 @@ a33117e (the two own rows only), without ``--record``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the sign-off tool passes for level dice in both modes at the three corners. The
-block is still not signed off in full, since the project's clock check fails (section 3).
+Every check of the sign-off tool passes for level dice in both modes at the three corners. A
+third run with ``--release`` (the release bars, under which nothing may be open) read the same::
+
+    SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The block is still not signed off in full, since the project's clock check fails (section 3).
 
 6 Views
 =======
