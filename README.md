@@ -62,7 +62,17 @@ RTL freeze is declared at commit 1d4e7be. Four changes followed it (specificatio
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
 (latency 21 cycles), and carry-select forms of the CORDIC's second iterations and of the I and Q
 pair sums, both proven equivalent to the RTL before them. The outline is fixed at 2268.00 x
-1417.50 um (die area 3,214,890 um2). Release 1.0 is not marked (see Open below).
+1417.50 um (die area 3,214,890 um2).
+
+Release 1.0 is the commit that adds this paragraph. A clean clone of commit 2e9d280 was built
+with `make signoff` from an empty build folder: synthesis to GDS (1 h 21 min, 8 threads) gave a
+final netlist and DEF identical to run 07's, and ECO A and ECO B then gave DEFs identical to
+those of run 07's ECOs. The sign-offs of the base, ECO A and ECO B ran side by side with the
+commands of their make targets, on the clone brought to commit 9d98388, whose stage and check
+inputs are those of the release. They read SIGNOFF PASS for dice, dice_eco_a and dice_eco_b
+(the record check passing against runs/signoff.csv), the ECO counts 269 and 210 of 300, and
+every own check passing except the clock check (core_clk's spread and the insertion gap, open).
+The block is therefore released with that row open, and is not signed off in full.
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -92,10 +102,6 @@ Open, each with its figure in signoff/pending:
   way that mixed early and late analyses and counted ctl_clk's source latency (record of run 07,
   section 3). Delaying ctl_clk's tree to close the gap would take the 0.182 ns of setup slack of
   the worst ctl_clk to core_clk path.
-- release 1.0 is not marked: its condition, `make signoff` from a clean checkout giving these
-  verdicts, was started at commit 2e9d280 but had not ended when this README was written; the
-  figures above come from run 07, built on run 06's routed database whose stage inputs are
-  unchanged (content hashes)
 
 ## Tools
 
