@@ -221,7 +221,7 @@ signoff-base: $(BUILD)/final.done
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
-	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final.spef \
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
 	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
 	  openroad -exit -no_init scripts/check_eco_room.tcl || failed="$$failed check-eco-room"; \

@@ -3,6 +3,8 @@
 # Insertion delay and skew of core_clk and ctl_clk trees
 # ============================================================================
 # Usage: DICE_ODB=... [DICE_SPEF=...] openroad -exit -no_init scripts/check_clocks.tcl
+# DICE_SPEF is the slow corner's copy (capacitance at 1.12 times, as sign-off
+# reads that corner); the nominal file read 0.14 ns less spread on run 07.
 # Reads the slow corner, propagates both clocks and fails when a tree's skew
 # or the gap between the two trees' insertion delays exceeds its bound. Skew
 # is the spread of the late rising network latency over the register and
@@ -59,7 +61,13 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */*_C
 set faults 0
 foreach clock {core_clk ctl_clk} {
   # The port's arrival is read at the input pin that its net feeds.
-  set port_loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+  # An antenna diode on the port net is no load of the tree.
+  set port_loads {}
+  foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+    if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend port_loads $pin
+    }
+  }
   if {[llength $port_loads] != 1} {
     puts "CLOCK_CHECK port $clock feeds [llength $port_loads] pins, expected 1"
     exit 2
