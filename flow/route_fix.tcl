@@ -23,9 +23,6 @@
 #   1.04 ns slew). The resizer's own buffering stopped on the routed layout
 #   (RSZ-0074: no complete global route for the nets it would split).
 #
-# - The clock trees are balanced (flow/clock_balance.tcl) ahead of the
-#   repair at the ECO A site, whose slack depends on the arrivals.
-#
 # Only the nets whose pins changed are routed again. The stage reads and
 # writes the filled database of the route stage.
 
@@ -120,31 +117,9 @@ proc next_size {master} {
   return ""
 }
 
-# Extracted values for every net as routed, the placement estimate for
-# nets whose pins changed since (their extracted wires no longer fit them)
-proc refresh_parasitics {} {
-  set changed {}
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $::before $name] && [dict get $::before $name] eq $pins} continue
-    lappend changed $name
-  }
-  set listing $::env(DICE_FIX_WORK)/changed_nets.txt
-  set chan [open $listing w]
-  puts $chan [join $changed \n]
-  close $chan
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    set spef $::env(DICE_FIX_WORK)/route_fix_before_$corner.spef
-    set kept $::env(DICE_FIX_WORK)/route_fix_kept_$corner.spef
-    exec python3 $::env(DICE_ROOT)/scripts/spef_without.py $spef $kept $listing 2>@ stderr
-    read_spef -corner $corner $kept
-  }
-  return [llength $changed]
-}
-
 load_extraction route_fix_before
 puts "Routed, before the fix\n[corner_slack]"
-set ::before [net_signatures]
+set before [net_signatures]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -194,15 +169,11 @@ if {[dict size $taken]} {
 puts "Buffers taken out of failing paths: [dict size $taken] ([join [dict keys $taken] { }])"
 
 # ----------------------------------------------------------------------------
-# Clock arrivals (flow/clock_balance.tcl)
-# ----------------------------------------------------------------------------
-source $::env(DICE_ROOT)/flow/clock_balance.tcl
-
-# ----------------------------------------------------------------------------
 # ECO room at the truncation stage
 # ----------------------------------------------------------------------------
 # The site flops are found through the database, since their names hold
-# escaped brackets.
+# escaped brackets. The extracted values stand for every unchanged net, and
+# the estimate for nets that the moves above changed.
 set site_pins {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_project\.cordic_[iq]\\?\[} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -218,7 +189,8 @@ proc site_slack {pins} {
   }
   return $worst
 }
-puts "Nets on the placement estimate: [refresh_parasitics]"
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/route_fix_before_$corner.spef }
 puts [format "ECO A site setup slack before: %.3f ns" [site_slack $site_pins]]
 set_clock_uncertainty -setup 2.25 $site_pins
 puts [format "ECO A site setup slack with 2 ns more uncertainty: %.3f ns" [site_slack $site_pins]]
@@ -280,7 +252,7 @@ global_connect
 
 set changed 0
 dict for {name pins} [net_signatures] {
-  if {[dict exists $::before $name] && [dict get $::before $name] eq $pins} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
