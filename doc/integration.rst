@@ -402,12 +402,13 @@ clock-leaf slots that ECO B needs.
 +--------------------+----------------------------------------+--------------------------------------+
 | Item               | Run 07                                 | Cause, or effect on the chip         |
 +====================+========================================+======================================+
-| Spread within      | 0.551 ns against 0.30 ns, late network | The chip balances its clocks to the  |
+| Spread within      | 0.691 ns against 0.30 ns, late network | The chip balances its clocks to the  |
 | core_clk's tree    | latency at the register and macro      | latency in the timing views. Paths   |
-|                    | clock pins, slow corner, no derates    | inside the block are signed off with |
-|                    | (ctl_clk: 0.035 ns, met)               | the tree as built.                   |
+|                    | clock pins, slow corner with its 1.12  | inside the block are signed off with |
+|                    | capacitance scaling, no derates        | the tree as built.                   |
+|                    | (ctl_clk: 0.039 ns, met)               |                                      |
 +--------------------+----------------------------------------+--------------------------------------+
-| Insertion gap      | 0.377 ns against 0.20 ns (ctl_clk's    | Paths between the clocks are timed   |
+| Insertion gap      | 0.461 ns against 0.20 ns (ctl_clk's    | Paths between the clocks are timed   |
 | between the trees  | tree is the earlier); run 06's 0.141   | and met with it and the divider's    |
 |                    | ns was read with ctl_clk's 0.5 ns      | lag. Delaying ctl_clk's tree would   |
 |                    | source latency counted                 | take the 0.182 ns of setup slack of  |
@@ -446,11 +447,11 @@ section 3). Pin positions and supply straps are fixed with the floorplan and did
 +--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
 | Antenna nets                   | 10      | 1                    | 0                    | 0                    | 0                    |
 +--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Spread within each clock tree  | 10      | 0.998 and 0.797 ns   | 0.829 and 0.584 ns   | 0.611 and 0.579 ns   | 0.551 and 0.035 ns   |
-|                                |         | (with derates)       | (old reading)        | (old reading)        |                      |
+| Spread within each clock tree  | 10      | 0.998 and 0.797 ns   | 0.829 and 0.584 ns   | 0.611 and 0.579 ns   | 0.691 and 0.039 ns   |
+|                                |         | (with derates)       | (old reading)        | (old reading)        | (slow-corner RC)     |
 +--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Insertion gap between the      | 10      | 0.194 ns             | 0.046 ns (old        | 0.141 ns (old        | 0.377 ns             |
-| clocks                         |         |                      | reading)             | reading)             |                      |
+| Insertion gap between the      | 10      | 0.194 ns             | 0.046 ns (old        | 0.141 ns (old        | 0.461 ns             |
+| clocks                         |         |                      | reading)             | reading)             | (slow-corner RC)     |
 +--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
 | Setup at the ECO A site        | 10      | not measured         | 1.240 ns             | 1.199 ns             | 2.042 ns             |
 +--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+

@@ -154,6 +154,16 @@ figures read worse than the flow's.
      - 0
      - 533,448
      - `Run 07 ECOs <run07-eco.rst>`_
+   * - 08
+     - 0ca24bb (clock balance in the fix stage) on run 07's routed layout
+     - fix stage only (trial; taken out in 78c577c)
+     - -0.227 (flow)
+     - -0.787 (flow)
+     - +0.020 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 08 <run08-balance.rst>`_
 
 2 Own checks
 ============
@@ -194,6 +204,11 @@ The project's own checks were each seen to fail once on a bad input before they 
      - the final database of run 07, core_clk's spread 0.551 ns and the gap 0.377 ns; while it was
        written, a port object asked for its arrival
      - failed (exit 1) on the spread and the gap; it had stopped on the port object before
+   * - ``scripts/check_clocks.tcl`` on the slow corner's parasitics (commit 5e7f074)
+     - run 07's final database with its slow-corner SPEF; run 08's fix-stage database, whose
+       ctl_clk port net carries an antenna diode
+     - failed (exit 1): spread 0.691 ns and gap 0.461 ns; on run 08 it stopped (exit 2) on the
+       diode as a second port load before diodes were left out, then failed on the spread
    * - ``scripts/check_leaf_slots.tcl`` (free clock-leaf slots for the ECO B flops)
      - run 07's final database with the 8 free slots of the skid register's clock filled by
        dummy flops, and the placed database of run 06, which has no clock tree
@@ -236,5 +251,6 @@ run 07's ECOs, and the ECOs' sign-offs. The verdicts::
 
 The record check passed on all three against runs/signoff.csv. The clock-leaf slot check, which those
 commands left out, was run on the clone's final database and passed. The open row is the clock check (core_clk's
-spread 0.551 ns, insertion gap 0.377 ns). ``signoff run --release`` on the base of run 07 also
+spread 0.551 ns, insertion gap 0.377 ns, read on the nominal parasitics; 0.691 and 0.461 ns on
+the slow corner's, as the check reads since commit 5e7f074). ``signoff run --release`` on the base of run 07 also
 reads SIGNOFF PASS.

@@ -36,8 +36,8 @@ check fails, so the block is not signed off in full.
 | Buffer at every switching port | every port | every port | run 07, sign-off |
 | Clock-pin slew, typical corner | at most 150 ps | 135.6 ps | run 07, sign-off |
 | Port-register clock skew | at most 0.5 ns | 0.227 ns | run 07, sign-off |
-| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.551 ns (missed), ctl_clk 0.035 ns | run 07, `scripts/check_clocks.tcl` |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.377 ns (missed) | run 07, `scripts/check_clocks.tcl` |
+| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.691 ns (missed), ctl_clk 0.039 ns | run 07, `scripts/check_clocks.tcl` of commit 5e7f074 |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.461 ns (missed) | run 07, `scripts/check_clocks.tcl` of commit 5e7f074 |
 | Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 2.042 ns | run 07, `scripts/check_eco_room.tcl` |
 | Free area within 100 um of the patched blocks | at least 10,000 um2 | 103,488 um2 or more | run 07, `scripts/check_eco_room.tcl` |
 | Clock-leaf slots for the ECO B flops | 8 on ctl_clk by dice_regs, 1 on core_clk by dice_post, 1 on each of the ten gated clocks of dice_out (specification, section 10, restated from ECO B's needs) | 58, 70, and 8 to 10 on each gated clock; ECO B took 19 slots with clock-pin slew 135.6 ps | run 07, `scripts/check_leaf_slots.tcl`; ECO B on run 07, sign-off |
@@ -72,7 +72,9 @@ commands of their make targets, on the clone brought to commit 9d98388, whose st
 inputs are those of the release. They read SIGNOFF PASS for dice, dice_eco_a and dice_eco_b
 (the record check passing against runs/signoff.csv), the ECO counts 269 and 210 of 300, and
 every own check passing except the clock check (core_clk's spread and the insertion gap, open).
-The block is therefore released with that row open, and is not signed off in full.
+The block is therefore released with that row open, and is not signed off in full. Later commits
+change the clock check's parasitics (the release's design and layout are unchanged) and add the
+record of run 08, a trial whose flow change was taken out again.
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -97,11 +99,14 @@ Closed:
 - the chip integration notes (doc/) from run 07
 
 Open, each with its figure in signoff/pending:
-- the spread within core_clk's tree (0.551 ns against 0.30 ns) and the insertion gap between the
-  trees (0.377 ns against 0.20 ns); run 06's figures (0.611, 0.579 and 0.141 ns) were read in a
-  way that mixed early and late analyses and counted ctl_clk's source latency (record of run 07,
-  section 3). Delaying ctl_clk's tree to close the gap would take the 0.182 ns of setup slack of
-  the worst ctl_clk to core_clk path.
+- the spread within core_clk's tree (0.691 ns against 0.30 ns) and the insertion gap between the
+  trees (0.461 ns against 0.20 ns), read on the slow corner's parasitics (capacitance at 1.12
+  times, as sign-off reads that corner) since commit 5e7f074; the nominal file had read 0.551
+  and 0.377 ns, the figures quoted with release 1.0. Three attempts have missed it: leaf moves
+  towards their sinks (run 05), the same moves bounded by the driver wire (run 06), and a clock
+  balance on the routed database (run 08, record runs/run08-balance.rst), which brought the
+  spread to 0.429 ns and the gap to 0.155 ns but left setup at -0.227 ns on CORDIC stage-1
+  paths and was taken out again. Because this own check fails, the block is not signed off.
 
 ## Tools
 
