@@ -115,6 +115,11 @@ The spread read 0.260 ns at the end of the balance and 0.429 ns routed. The bran
 loads changed were timed on the placement estimate, which reads a clock net's delay differently
 from the extraction, and the capture gate's tree came out late again (sample_word at 3.115 ns).
 
+In run 07 (sign-off's slow-corner parasitics) that launch register is clocked at 2.667 ns and the
+capture registers stage[1][55] to [59] at 2.824 to 2.920 ns, so these paths carry 0.16 to 0.25 ns
+of skew in their favour. A window of 0.30 ns can keep that only with the CORDIC stage-0 leaves at
+its bottom and the stage-1 leaves at its top; otherwise the paths need that margin elsewhere.
+
 A next attempt needs the slack of every path launched under a branch as a bound on its delay,
 and an extraction between the balance rounds (a detailed route of the changed clock nets takes
 about 4 minutes). It also needs the ECO A and ECO B stages and their sign-off again on the new
