@@ -38,7 +38,8 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tc
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
                    flow/extract.tcl flow/slack.tcl flow/config.mk
-INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/extract.tcl flow/slack.tcl \
+INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/clock_balance.tcl flow/clock_plan.py \
+                   flow/extract.tcl flow/slack.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk

@@ -119,6 +119,13 @@ proc next_size {master} {
 
 load_extraction route_fix_before
 puts "Routed, before the fix\n[corner_slack]"
+
+# ----------------------------------------------------------------------------
+# Clock trees balanced (flow/clock_balance.tcl), each round routed and
+# extracted
+# ----------------------------------------------------------------------------
+source $::env(DICE_ROOT)/flow/clock_balance.tcl
+
 set before [net_signatures]
 global_route -start_incremental
 
@@ -223,6 +230,10 @@ foreach path [find_timing_paths -to $site_d -path_delay max -slack_max 0.05 -gro
 puts "Site buffers: $site_buffers"
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
 unset_clock_uncertainty -setup $site_pins
+
+# The clock balance lets hold slack fall by up to 0.1 ns at the fast corner
+# (flow/clock_plan.py), which buffers on the data paths take back here.
+repair_timing -hold -hold_margin 0.03
 puts [format "ECO A site setup slack after repair (estimate for changed nets): %.3f ns" [site_slack $site_pins]]
 puts "After the fixes (estimate for changed nets)\n[corner_slack]"
 
