@@ -44,6 +44,11 @@ INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/clock_balance.
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
+# The clock balance of the fix stage is off unless CLOCK_BALANCE=1 (run 09,
+# flow/clock_balance.tcl); the setting is an input of the stage.
+CLOCK_BALANCE ?= 0
+DIGEST_fix = echo "clock balance $(CLOCK_BALANCE)"
+
 # Of design.json only the keys that synthesis reads count, so that a change
 # of the bench's runs does not start the flow again.
 DIGEST_synth = python3 -c 'import json; d = json.load(open("design.json")); \
@@ -140,7 +145,8 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 $(BUILD)/fix.done: $(BUILD)/fix.hash
 	@mkdir -p $(BUILD)/fix $(REPORTS)
 	$(ORFS) DICE_FIX_IN=$(CURDIR)/$(RESULTS)/5_route.odb DICE_FIX_OUT=$(CURDIR)/$(RESULTS)/5_fix.odb \
-	  DICE_FIX_WORK=$(CURDIR)/$(BUILD)/fix RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_fix run
+	  DICE_FIX_WORK=$(CURDIR)/$(BUILD)/fix DICE_CLOCK_BALANCE=$(CLOCK_BALANCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_fix run
 	cp $(ORFS_LOGS)/5_4_fix.log $(REPORTS)/fix.log
 	cp $(ORFS_REPORTS)/fix_antennas.log $(REPORTS)/fix_antennas.log
 	touch $@
