@@ -164,6 +164,17 @@ figures read worse than the flow's.
      - not read
      - not read
      - `Run 08 <run08-balance.rst>`_
+   * - 09
+     - 7a3862a (clock balance planned from path slack) on run 07's routed layout
+     - final and sign-off (SIGNOFF FAIL: antenna, slack, clocks, record; trial, left off by default
+       since 300bc66); clock check 0.321 ns spread, 0.023 ns gap
+     - -0.018 (sign-off and flow)
+     - -0.028 (sign-off and flow)
+     - -0.003 (sign-off and flow)
+     - 0
+     - 0
+     - not read
+     - `Run 09 <run09-balance.rst>`_
 
 2 Own checks
 ============
