@@ -32,7 +32,8 @@ INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pd
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/channels.tcl flow/scan_chains.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_branches.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_skew.tcl \
+                   flow/clock_branches.tcl \
                    flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
@@ -43,6 +44,11 @@ INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/clock_balance.
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
+
+# The delay cells that narrow core_clk's tree at the clock-tree stage are off
+# unless CTS_BALANCE=1 (run 10, flow/clock_skew.tcl).
+CTS_BALANCE ?= 0
+DIGEST_cts = echo "cts balance $(CTS_BALANCE)"
 
 # The clock balance of the fix stage is off unless CLOCK_BALANCE=1 (run 09,
 # flow/clock_balance.tcl); the setting is an input of the stage.
@@ -112,7 +118,7 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 # Clock tree with timing repair, then its timing on placement parasitics and
 # the free leaf slots.
 $(BUILD)/cts.done: $(BUILD)/cts.hash
-	$(ORFS) do-cts
+	$(ORFS) DICE_CTS_BALANCE=$(CTS_BALANCE) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(RESULTS)/
 	QT_QPA_PLATFORM=offscreen $(ORFS) DICE_ODB=$(CURDIR)/$(RESULTS)/4_cts.odb \
 	  DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=cts RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
