@@ -175,6 +175,17 @@ figures read worse than the flow's.
      - 0
      - not read
      - `Run 09 <run09-balance.rst>`_
+   * - 10
+     - afbc286 (delay cells at the clock-tree stage, ``CTS_BALANCE=1``) on run 07's placement
+     - route stage (trial, stopped; left off by default); clock-tree stage: spread 0.203 ns
+       (flow estimate), gap 0.064 ns (clock check on the estimate); global routing -1.424 ns
+     - -0.610 (flow, routed)
+     - -3.513 (flow)
+     - +0.080 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 10 <run10-cts-balance.rst>`_
 
 2 Own checks
 ============

@@ -74,8 +74,8 @@ inputs are those of the release. They read SIGNOFF PASS for dice, dice_eco_a and
 every own check passing except the clock check (core_clk's spread and the insertion gap, open).
 The block is therefore released with that row open, and is not signed off in full. Later commits
 change the clock check's parasitics (the release's design and layout are unchanged) and add the
-records of runs 08 and 09, trials whose flow changes are not in the release flow (run 09's stays
-behind a switch that is off by default).
+records of runs 08, 09 and 10, trials whose flow changes are not in the release flow (those of
+runs 09 and 10 stay behind switches that are off by default).
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -103,7 +103,7 @@ Open, each with its figure in signoff/pending:
 - the spread within core_clk's tree (0.691 ns against 0.30 ns) and the insertion gap between the
   trees (0.461 ns against 0.20 ns), read on the slow corner's parasitics (capacitance at 1.12
   times, as sign-off reads that corner) since commit 5e7f074; the nominal file had read 0.551
-  and 0.377 ns, the figures quoted with release 1.0. Four attempts have missed it: leaf moves
+  and 0.377 ns, the figures quoted with release 1.0. Five attempts have missed it: leaf moves
   towards their sinks (run 05), the same moves bounded by the driver wire (run 06), a clock
   balance on the routed database (run 08, record runs/run08-balance.rst), which brought the
   spread to 0.429 ns and the gap to 0.155 ns but left setup at -0.227 ns on CORDIC stage-1
@@ -112,8 +112,13 @@ Open, each with its figure in signoff/pending:
   0.023 ns, but setup -0.018 ns and hold -0.003 ns, and at sign-off one antenna net and two
   clock pins at 150.44 ps slew on the S capture tree. The CORDIC stage-0 to stage-1
   paths need about 0.26 ns of skew, and each round's routing moved unchanged leaves by up to
-  0.14 ns. That balance stays in the flow switched off (`make fix CLOCK_BALANCE=1`), so the
-  release flow is run 07's. Because this own check fails, the block is not signed off.
+  0.14 ns. The fifth balanced the tree with delay cells before any routing (run 10, record
+  runs/run10-cts-balance.rst): spread 0.203 ns and gap 0.064 ns at the clock-tree stage, but
+  setup -1.424 ns at global routing against run 07's -0.856 ns, since the CORDIC's stage 0 sits in
+  the centre and stages 1 to 3 in the east strip, and the paths between them lost the useful skew
+  that run 07's tree gives them; it was stopped after the route stage. Both balances stay in the
+  flow switched off (`make fix CLOCK_BALANCE=1`, `make cts CTS_BALANCE=1`), so the release flow
+  is run 07's. Because this own check fails, the block is not signed off.
 
 ## Tools
 
@@ -128,6 +133,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | `make test` | the test command: model checks, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`fix` mends the last load and setup misses and the ECO A site on the routed database) |
 | `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`) |
+| `make cts CTS_BALANCE=1` | the clock-tree stage with run 10's delay cells (flow/clock_skew.tcl); off by default, since the CORDIC paths lose their useful skew |
 | `make fix CLOCK_BALANCE=1` | the fix stage with run 09's clock balance (flow/clock_balance.tcl, flow/clock_plan.py); off by default, since it misses setup and hold by a few ps |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
