@@ -179,9 +179,9 @@ figures read worse than the flow's.
      - afbc286 (delay cells at the clock-tree stage, ``CTS_BALANCE=1``) on run 07's placement
      - route stage (trial, stopped; left off by default); clock-tree stage: spread 0.203 ns
        (flow estimate), gap 0.064 ns (clock check on the estimate); global routing -1.424 ns
-     - -0.610 (flow, routed)
-     - -3.513 (flow)
-     - +0.080 (flow)
+     - -0.508 (flow, routed)
+     - -2.323 (flow)
+     - +0.065 (flow)
      - 0
      - not read
      - not read

@@ -94,6 +94,9 @@ the balance.
    * - Setup after the route stage's repair (flow, extracted)
      - -0.042 ns
      - -0.610 ns, TNS -3.513 ns (hold +0.080 ns)
+   * - Setup and hold at the end of the route stage (flow, extracted)
+     - -0.027 ns, hold +0.078 ns
+     - -0.508 ns, TNS -2.323 ns, hold +0.065 ns
 
 The picture (runs/img/run10-cts.png) is of the clock-tree stage's database.
 
@@ -145,8 +148,8 @@ Three probes on run 07's databases (not flow runs) bound the other remedies:
 ==================
 
 - The fix and final stages, the clock check on an extraction, the sign-off tool, ECO A and ECO B:
-  the trial was stopped after the route stage, since setup after it was 0.57 ns worse than run
-  07's (-0.610 against -0.042 ns), whose fix stage came to +0.064 ns from there.
+  the trial was stopped after the route stage, since setup at its end was 0.48 ns worse than run
+  07's (-0.508 against -0.027 ns), whose fix stage came to +0.064 ns from there.
 - Hand-off views were not made from this layout.
 
 6 Next step
