@@ -133,7 +133,7 @@ script, it differs only in the launch clock::
   but at global routing the data path reads as in run 07: its gains did not survive the routed
   wires.
 
-Three probes on run 07's databases (not flow runs) bound the other remedies:
+Four probes (not flow runs, their code not committed) bound the other remedies:
 
 - A buf_16 halfway on each 1 mm leaf net makes those leaves 0.07 to 0.10 ns earlier, not enough
   to bring the window's top down to the bulk.
@@ -143,6 +143,14 @@ Three probes on run 07's databases (not flow runs) bound the other remedies:
   222,273 um2) stopped global placement twice: with timing-driven placement on a repair
   error (``[CRITICAL RSZ-2008] buffering pin _39873_/Y: wire step options empty``), without it
   on divergence (``[ERROR GPL-0305] RePlAce diverged during gradient descent calculation``).
+- The 115 registers named u_cordic.stage[0] were placed on a grid in the east strip and locked
+  during global placement (a separate build with the flow's make, 8 threads), so that the CORDIC
+  sits in one place. Setup at placement (ideal clocks) improved from run 07's -0.265 ns to -0.074
+  ns. With this run's balance the clock-tree stage's repair then ended at -0.197 ns, on
+  u_cordic.stage[0][43] to u_cordic.stage[0][119], two registers of the same grid: that path
+  holds 7.87 ns of logic and wire at the slow corner against about 7.8 ns that the period leaves
+  after uncertainty and setup, so the CORDIC's two-iteration steps need useful skew wherever
+  they are placed.
 
 5 What was not run
 ==================
@@ -155,7 +163,7 @@ Three probes on run 07's databases (not flow runs) bound the other remedies:
 6 Next step
 ===========
 
-The spread bound and the CORDIC's timing meet only if the stage-0 to stage-1 paths no longer need
-useful skew. That asks for the CORDIC in one place, either kept together by placement (the
-region of section 4, once global placement takes it) or with the crossing given a register of
-its own in the spare latency cycle (21 of 22 cycles used), and then the balance of this run.
+The spread bound and the CORDIC's timing meet only if the CORDIC's register-to-register steps no
+longer need useful skew: about 0.3 ns less logic on each two-iteration step, from the RTL (faster
+adders in the steps, or a further register, of which the latency bound leaves one cycle), and
+then the balance of this run with the CORDIC kept in one place (section 4).

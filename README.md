@@ -114,9 +114,10 @@ Open, each with its figure in signoff/pending:
   paths need about 0.26 ns of skew, and each round's routing moved unchanged leaves by up to
   0.14 ns. The fifth balanced the tree with delay cells before any routing (run 10, record
   runs/run10-cts-balance.rst): spread 0.203 ns and gap 0.064 ns at the clock-tree stage, but
-  setup -1.424 ns at global routing against run 07's -0.856 ns, since the CORDIC's stage 0 sits in
-  the centre and stages 1 to 3 in the east strip, and the paths between them lost the useful skew
-  that run 07's tree gives them; it was stopped after the route stage. Both balances stay in the
+  setup -1.424 ns at global routing against run 07's -0.856 ns, since the CORDIC's two-iteration
+  register steps (about 7.9 ns of logic and wire at the slow corner) lost the useful skew that run
+  07's tree gives them; it was stopped after the route stage. Closing the spread needs faster
+  CORDIC steps in the RTL first. Both balances stay in the
   flow switched off (`make fix CLOCK_BALANCE=1`, `make cts CTS_BALANCE=1`), so the release flow
   is run 07's. Because this own check fails, the block is not signed off.
 
