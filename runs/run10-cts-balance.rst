@@ -8,8 +8,10 @@ Run 10: core_clk narrowed at the clock-tree stage (a trial)
 Run 07's placed database (stages up to place unchanged), then the clock-tree stage with
 flow/clock_skew.tcl and the CTS_BALANCE=1 branch of flow/post_cts.tcl, then the route stage, all at
 8 threads. The flow of the release leaves the balance out: it runs only with ``make cts
-CTS_BALANCE=1``, so run 07 stands. The trial was judged at the clock tree and at global routing
-and stopped after the route stage (section 4).
+CTS_BALANCE=1``, so run 07 stands: without the switch, the clock-tree stage of commit 2ad25d5
+rebuilt run 07's clock-tree database from its placement with a DEF identical to run 07's. The
+trial was judged at the clock tree and at global routing and stopped after the route stage
+(section 4).
 
 The clock figures are the late network latency at register and macro clock pins, slow corner, no
 derates. The stage reads them on the flow's placement estimate at sign-off's slow-corner
