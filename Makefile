@@ -29,31 +29,23 @@ INPUTS_synth     = $(RTL) constraints/func.sdc flow/dice.sdc flow/setrc.tcl flow
 INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
-INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/channels.tcl flow/scan_chains.tcl \
+INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl \
+                   flow/scan_chains.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/post_cts.tcl flow/clock_skew.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/clock_east.tcl flow/post_cts.tcl \
+                   flow/clock_skew.tcl \
                    flow/clock_branches.tcl \
                    flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
                    flow/extract.tcl flow/slack.tcl flow/config.mk
-INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/clock_balance.tcl flow/clock_plan.py \
+INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
                    flow/extract.tcl flow/slack.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
-
-# The delay cells that narrow core_clk's tree at the clock-tree stage are off
-# unless CTS_BALANCE=1 (run 10, flow/clock_skew.tcl).
-CTS_BALANCE ?= 0
-DIGEST_cts = echo "cts balance $(CTS_BALANCE)"
-
-# The clock balance of the fix stage is off unless CLOCK_BALANCE=1 (run 09,
-# flow/clock_balance.tcl); the setting is an input of the stage.
-CLOCK_BALANCE ?= 0
-DIGEST_fix = echo "clock balance $(CLOCK_BALANCE)"
 
 # Of design.json only the keys that synthesis reads count, so that a change
 # of the bench's runs does not start the flow again.
@@ -77,6 +69,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
+        cordic-equiv \
         signoff-base check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
@@ -118,7 +111,7 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 # Clock tree with timing repair, then its timing on placement parasitics and
 # the free leaf slots.
 $(BUILD)/cts.done: $(BUILD)/cts.hash
-	$(ORFS) DICE_CTS_BALANCE=$(CTS_BALANCE) do-cts
+	$(ORFS) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(RESULTS)/
 	QT_QPA_PLATFORM=offscreen $(ORFS) DICE_ODB=$(CURDIR)/$(RESULTS)/4_cts.odb \
 	  DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=cts RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
@@ -151,7 +144,7 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 $(BUILD)/fix.done: $(BUILD)/fix.hash
 	@mkdir -p $(BUILD)/fix $(REPORTS)
 	$(ORFS) DICE_FIX_IN=$(CURDIR)/$(RESULTS)/5_route.odb DICE_FIX_OUT=$(CURDIR)/$(RESULTS)/5_fix.odb \
-	  DICE_FIX_WORK=$(CURDIR)/$(BUILD)/fix DICE_CLOCK_BALANCE=$(CLOCK_BALANCE) \
+	  DICE_FIX_WORK=$(CURDIR)/$(BUILD)/fix \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_fix run
 	cp $(ORFS_LOGS)/5_4_fix.log $(REPORTS)/fix.log
 	cp $(ORFS_REPORTS)/fix_antennas.log $(REPORTS)/fix_antennas.log
@@ -195,6 +188,10 @@ xcheck: $(BUILD)/synth.done
 
 model-test:
 	python3 -m pytest -q model
+
+# One-adder CORDIC stages against the two-iteration form of release 1.0
+cordic-equiv:
+	scripts/cordic_equiv.sh
 
 # Function checks of the sign-off tool on the RTL and testbench
 bench:
@@ -248,7 +245,7 @@ signoff-base: $(BUILD)/final.done
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
-test: model-test bench xcheck check-place early check-floorplan
+test: model-test cordic-equiv bench xcheck check-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

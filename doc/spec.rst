@@ -103,11 +103,12 @@ on, an RTL change needs a reason from a report, a review finding or a failing te
 is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and is set in
 the flow configuration instead of being computed from synthesis.
 
-Four changes followed freeze. The first two answer setup misses in the sign-off report of run 03
-at the slow corner, the third the misses that run 04 left in CORDIC stage 1, and the fourth the
-setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns). None of them
-changes a result bit, the latency or the fit rate, and the last two were proven equivalent to
-the RTL before them. The table below lists them.
+Five changes followed freeze. The first two answer setup misses in the sign-off report of run 03
+at the slow corner, the third the misses that run 04 left in CORDIC stage 1, the fourth the
+setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns), and the
+fifth the CORDIC steps that met setup only with skew of the clock tree in their favour (run 10).
+None of them changes a result bit, the latency or the fit rate, and the last three were proven
+equivalent to the RTL before them. The table below lists them.
 
 +-------------------------------+---------------------------------------+-----------------------------------+
 | Report line                   | Cause                                 | Change                            |
@@ -127,6 +128,11 @@ the RTL before them. The table below lists them.
 | u_project.cordic_q[17],       | One 31-bit adder for each pair sum    | Upper 18 bits added with and      |
 | 1.676 ns of slack (run 04)    |                                       | without a carry, selected by the  |
 |                               |                                       | carry out of the lower 13 bits    |
++-------------------------------+---------------------------------------+-----------------------------------+
+| u_cordic.stage[0][104] to     | Two carry-propagate adders in series  | Carry-save operands and one adder |
+| stage[1][57], 8.795 ns of     | in each two-iteration stage; setup    | a step (section 4.2), stage       |
+| data path at global routing   | met only with 0.4 to 0.5 ns of clock  | registers renamed stage_x, _y, _z |
+| (run 10)                      | skew in the stage's favour            |                                   |
 +-------------------------------+---------------------------------------+-----------------------------------+
 
 2 Arithmetic
@@ -352,7 +358,7 @@ addresses of a pixel are presented to the macros. The stages are these.
 +------------------+---------------+---------------------------------------------------------------------+
 | R + 10           | dice_cordic   | Iteration 1.                                                        |
 +------------------+---------------+---------------------------------------------------------------------+
-| R + 11 to R + 17 | dice_cordic   | Iterations 2 to 15, two a stage.                                    |
+| R + 11 to R + 17 | dice_cordic   | Iterations 2 to 15, two a stage, one adder deep.                    |
 +------------------+---------------+---------------------------------------------------------------------+
 | R + 18           | dice_post     | Gain and phase rounding.                                            |
 +------------------+---------------+---------------------------------------------------------------------+
@@ -378,6 +384,26 @@ comes out with the offset already added. This is bit-exact with phase_out = (pha
 negation, each with one adder from the plain or inverted inputs, so the pre-rotation adds no
 adder stage. The gain 39797 is applied as seven signed-digit terms,
 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1.
+
+Each two-iteration stage, shifts s = 2k and m = s + 1, has one carry-propagate adder between its
+registers. The first direction d1 is the sign of the registered y, so the first iteration's
+results fx = x + d1 (y >>> s) and fy = y - d1 (x >>> s) are each two words and a carry-in bit
+(the conditional two's complement), and are never added up. Because::
+
+    floor(fy / 2^m) = (y >>> m) + (sx >>> m) + c_m
+
+where sx is the second word of fy and c_m the carry of fy's low m bits into bit m (and likewise
+for fx), each candidate of the second iteration (x2 = fx + d2 floor(fy / 2^m) and
+y2 = fy - d2 floor(fx / 2^m) for d2 = +1 and -1) is one sum of four words and up to three bits.
+Two carry-save levels reduce the four words to two ahead of each adder. A comparator beside the
+adders gives the sign of fy, which selects the candidates, and the angle adds one constant,
+d1 ATAN[s] + d2 ATAN[m], chosen by d1 for each d2.
+
+The stage equals the two iterations of section 2.3 wherever x lies within 0 to 2^19 - 1 and fx
+and fy fit in 20 signed bits. In the CORDIC, x lies within 0 to 305,245 and \|y\| below it at
+every stage (section 2.3), so fx and fy stay within 1.25 times that, and bit 19 of x is always 0.
+The stage therefore neither reads nor drives x[19], and synthesis drops those seven flops. The
+proof and the comparison with the previous form are described in section 12.4.
 
 4.3 Latency
 -----------
@@ -1141,3 +1167,30 @@ the bench's conditions:
   so a non-negative y has bit 15 at 0 and the mutant changes no value that can occur.
 - The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
   edge inside the reset.
+
+12.4 CORDIC equivalence
+-----------------------
+
+The one-adder stages of section 4.2 are checked against the two-iteration form of release 1.0
+by scripts/cordic_equiv.sh (make cordic-equiv, part of make test), in two parts.
+
++------------------------+------------------------------------------------------------------------+
+| Part                   | Method                                                                 |
++========================+========================================================================+
+| Stage proof            | For each stage k = 1 to 7, Yosys sat -prove on a miter of              |
+|                        | dice_cordic_step and release 1.0's rotate_pair                         |
+|                        | (tests/cases/cordic/step_miter.sv), over every x, y and z with         |
+|                        | 0 <= x <= 306,000 and \|y\| < 306,000.                                 |
++------------------------+------------------------------------------------------------------------+
+| Pipeline comparison    | dice_cordic against release 1.0's (tests/cases/cordic/                 |
+|                        | dice_cordic_r10.sv) in Verilator, every cycle, on the 400 corner words |
+|                        | of I, Q and the phase offset (0, +-1, +-2, 65,536 and the extremes)    |
+|                        | and 2,000,000 random words, with the range of the stage proof checked  |
+|                        | at every stage register.                                               |
++------------------------+------------------------------------------------------------------------+
+
+The range holds for every input because x starts at \|I18\| + \|Q18\| <= 2^18, never falls, and
+ends at most at the bound of section 2.3, and \|y\| never exceeds the vector's magnitude. The
+comparison reaches a largest x of 305,251 at I18 = Q18 = -131,072. The proof fails, as it must,
+for a range of 480,000 (stage 1, where fx leaves 20 bits), and the comparison fails for a wrong
+carry bit in one candidate; scripts/cordic_equiv.sh --bad runs both.

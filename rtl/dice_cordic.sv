@@ -1,6 +1,6 @@
 // ============================================================================
 // dice_cordic.sv
-// Vectoring CORDIC, up to two iterations a stage
+// Vectoring CORDIC, up to two iterations a stage, one adder deep
 // ============================================================================
 
 module dice_cordic (
@@ -111,46 +111,159 @@ module dice_cordic (
   // Iteration 0 is registered on its own: with iteration 1 behind it, the
   // stage held three adders in series and missed setup at the slow corner.
   // This takes one of the two spare cycles of latency.
+  //
+  // The stage registers are plain packed vectors, one per coordinate, so
+  // that every synthesis keeps the same flop names: bit b of stage k is
+  // stage_x[20*k + b] (likewise stage_y, stage_z).
 
-  vector_t start;
-  vector_t stage [STAGES];
+  logic [19:0]              start_x, start_y, start_z;
+  logic [STAGES-1:0] [19:0] stage_x, stage_y, stage_z;
+  logic [STAGES-1:0] [19:0] step_x, step_y, step_z;
 
-  always_ff @(posedge clk) begin
-    start    <= iteration_zero;
-    stage[0] <= rotate(start, 1);
+  always_ff @(posedge clk) begin : p_first
+    vector_t first_v;
+    first_v     = rotate('{x: start_x, y: start_y, z: start_z}, 1);
+    start_x    <= iteration_zero.x;
+    start_y    <= iteration_zero.y;
+    start_z    <= iteration_zero.z;
+    stage_x[0] <= first_v.x;
+    stage_y[0] <= first_v.y;
+    stage_z[0] <= first_v.z;
   end
 
-  // The second iteration of a stage is computed for both directions while
-  // the first one settles, and the sign of the first one's y selects the
-  // result, so that sign drives one multiplexer level instead of the
-  // inputs of three adders.
-  function automatic vector_t rotate_pair(vector_t v, int shift);
-    vector_t first;
-    vector_t clockwise;
-    vector_t counter;
-    logic signed [19:0] x_shifted;
-    logic signed [19:0] y_shifted;
-    first     = rotate(v, shift);
-    x_shifted = signed'(first.x) >>> (shift + 1);
-    y_shifted = signed'(first.y) >>> (shift + 1);
-    clockwise.x = first.x + y_shifted;
-    clockwise.y = first.y - x_shifted;
-    clockwise.z = first.z + atan_step(shift + 1);
-    counter.x   = first.x - y_shifted;
-    counter.y   = first.y + x_shifted;
-    counter.z   = first.z - atan_step(shift + 1);
-    return first.y[19] ? counter : clockwise;
-  endfunction
+  // Each further stage makes two iterations, shifts 2k and 2k + 1, in
+  // dice_cordic_step (below), with one carry-propagate adder between the
+  // registers.
 
   for (genvar k = 1; k < STAGES; k++) begin : g_stage
+    dice_cordic_step #(
+      .SHIFT  (2*k),
+      .ATAN_S (atan_step(2*k)),
+      .ATAN_M (atan_step(2*k + 1))
+    ) u_step (
+      .x     (stage_x[k-1]),
+      .y     (stage_y[k-1]),
+      .z     (stage_z[k-1]),
+      .x_out (step_x[k]),
+      .y_out (step_y[k]),
+      .z_out (step_z[k])
+    );
     always_ff @(posedge clk) begin
-      stage[k] <= rotate_pair(stage[k-1], 2*k);
+      stage_x[k] <= step_x[k];
+      stage_y[k] <= step_y[k];
+      stage_z[k] <= step_z[k];
     end
   end
 
   // The magnitude stays below 2^19, because the CORDIC gain times the largest
   // input radius (2^17 times the square root of 2) is about 305,000.
-  assign magnitude = stage[STAGES-1].x[18:0];
-  assign angle     = stage[STAGES-1].z;
+  assign magnitude = stage_x[STAGES-1][18:0];
+  assign angle     = stage_z[STAGES-1];
+
+endmodule
+
+// ============================================================================
+// dice_cordic_step
+// Two vectoring iterations with one adder between registers
+// ============================================================================
+// The first direction d1 is the sign of the registered y. With s = SHIFT
+// and m = s + 1, the first iteration gives fx = x + d1 (y >>> s) and
+// fy = y - d1 (x >>> s), and the second x2 = fx + d2 floor(fy / 2^m) and
+// y2 = fy - d2 floor(fx / 2^m), with d2 the sign of fy. fx and fy are never
+// formed. Each is two words and a bit (conditional two's complement), and
+//   floor(fy / 2^m) = (y >>> m) + (sx >>> m) + carry of fy's low m bits,
+// so every candidate is one sum of four words and a few bits, and the sign
+// of fy comes from a comparator beside those sums. The results equal two
+// iterations of dice_cordic's rotate() wherever x lies in [0, 2^19) and fx
+// and fy fit in 20 bits; in the CORDIC, x lies in [0, 306,000] and |y|
+// below 306,000 at every stage, so x[19] is 0 and fx and fy stay below
+// 1.25 times that. x[19] is therefore neither read nor driven.
+
+module dice_cordic_step #(
+  parameter int          SHIFT  = 2,
+  parameter logic [19:0] ATAN_S = 20'd0,
+  parameter logic [19:0] ATAN_M = 20'd0
+) (
+  input  logic [19:0] x,
+  input  logic [19:0] y,
+  input  logic [19:0] z,
+  output logic [19:0] x_out,
+  output logic [19:0] y_out,
+  output logic [19:0] z_out
+);
+
+  localparam int M = SHIFT + 1;
+
+  logic               neg1;
+  logic        [19:0] x_pos;
+  logic signed [19:0] x1;
+  logic signed [19:0] y1;
+  logic signed [19:0] sx;
+  logic signed [19:0] sy;
+  logic               cx;
+  logic               cy;
+  logic        [M:0]  fx_low;
+  logic        [M:0]  fy_low;
+  logic               cx_m;
+  logic               cy_m;
+  logic signed [19:0] x_m;
+  logic signed [19:0] y_m;
+  logic signed [19:0] sx_m;
+  logic signed [19:0] sy_m;
+  logic signed [19:0] fy_high;
+  logic        [19:0] x_cw;
+  logic        [19:0] x_ccw;
+  logic        [19:0] y_cw;
+  logic        [19:0] y_ccw;
+  logic        [19:0] z_cw;
+  logic        [19:0] z_ccw;
+
+  // First iteration's terms
+  assign neg1  = y[19];
+  assign x_pos = {1'b0, x[18:0]};
+  assign x1    = signed'(x_pos) >>> SHIFT;
+  assign y1    = signed'(y) >>> SHIFT;
+
+  // d1 (y >>> s) = sy + cy, -d1 (x >>> s) = sx + cx
+  assign sy = y1 ^ {20{neg1}};
+  assign cy = neg1;
+  assign sx = x1 ^ {20{!neg1}};
+  assign cx = !neg1;
+
+  // Carries of fx and fy into bit m
+  assign fx_low = (M+1)'(x_pos[M-1:0]) + (M+1)'(sy[M-1:0]) + (M+1)'(cy);
+  assign fy_low = (M+1)'(y[M-1:0]) + (M+1)'(sx[M-1:0]) + (M+1)'(cx);
+  assign cx_m   = fx_low[M];
+  assign cy_m   = fy_low[M];
+
+  assign x_m  = signed'(x_pos) >>> M;
+  assign y_m  = signed'(y) >>> M;
+  assign sx_m = sx >>> M;
+  assign sy_m = sy >>> M;
+
+  // Sign of fy
+  assign fy_high = y_m + sx_m + 20'(cy_m);
+
+  // Candidates, using -a - b - c = ~a + ~b + 1 + !c for a bit c
+  assign x_cw  = x_pos + sy + y_m + sx_m + 20'(cy) + 20'(cy_m);
+  assign x_ccw = x_pos + sy + ~y_m + ~sx_m + 20'(cy) + 20'(!cy_m) + 20'd1;
+  assign y_cw  = y + sx + ~x_m + ~sy_m + 20'(cx) + 20'(!cx_m) + 20'd1;
+  assign y_ccw = y + sx + x_m + sy_m + 20'(cx) + 20'(cx_m);
+
+  // Angle: d1 atan(s) + d2 atan(m)
+  assign z_cw  = z + (neg1 ? ATAN_M - ATAN_S : ATAN_M + ATAN_S);
+  assign z_ccw = z - (neg1 ? ATAN_M + ATAN_S : ATAN_M - ATAN_S);
+
+  always_comb begin
+    if (fy_high[19]) begin
+      x_out = {1'b0, x_ccw[18:0]};
+      y_out = y_ccw;
+      z_out = z_ccw;
+    end else begin
+      x_out = {1'b0, x_cw[18:0]};
+      y_out = y_cw;
+      z_out = z_cw;
+    end
+  end
 
 endmodule
