@@ -102,10 +102,11 @@ the nets of the reuse list. Registers of the two databases are paired as follows
 | Renumbered array            | eco_rename of the ECO's registers.tcl gives the layout name, |
 |                             | or "" for a new register. Neither ECO defines it now.        |
 +-----------------------------+--------------------------------------------------------------+
-| Array kept as words         | Synthesis names the CORDIC stage array ARRAY[word][bit] with |
-|                             | a different number of stages to a word from one synthesis to |
-|                             | the next. The bit's place in the whole array gives the       |
-|                             | layout register.                                             |
+| Array kept as words         | Synthesis may name a register array ARRAY[word][bit] with a  |
+|                             | different number of entries to a word from one synthesis to  |
+|                             | the next, as it did the CORDIC stage array of release 1.0.   |
+|                             | The bit's place in the whole array gives the layout          |
+|                             | register.                                                    |
 +-----------------------------+--------------------------------------------------------------+
 | Merged registers            | A register that the layout does not know by name is found by |
 |                             | the net that it drives.                                      |

@@ -9,6 +9,8 @@
 # global placement, which places and locks the registers, and before
 # resizing, which releases them for sizing and legalization.
 
+source $::env(DICE_ROOT)/flow/cordic_place.tcl
+
 set block [ord::get_db_block]
 set halo_dbu [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
 

@@ -24,3 +24,8 @@ if {![llength $::dice_macro_clocks]} {
   utl::error FLW 951 "No SRAM clock pin found"
 }
 puts "Held [llength $::dice_macro_clocks] SRAM clock pins off the tree"
+
+# ----------------------------------------------------------------------------
+# core_clk split at its root for the east strip
+# ----------------------------------------------------------------------------
+source $::env(DICE_ROOT)/flow/clock_east.tcl

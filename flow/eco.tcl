@@ -670,7 +670,7 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
       foreach load [lrange $loads $first [expr {$first + 7}]] { lappend group [get_pins [lindex $load 1]] }
       insert_buffer -load_pins $group -buffer_cell sg13g2_buf_4 \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drive_$drivers -net_name eco_drive_net_$drivers
+        -buffer_name ${::eco_prefix}drive_$drivers -net_name ${::eco_prefix}drive_net_$drivers
       incr drivers
     }
   }
@@ -686,15 +686,18 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
   }
   foreach pin $hold_pins {
     insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+      -buffer_name ${::eco_prefix}hold_$delays -net_name ${::eco_prefix}hold_net_$delays
     incr delays
   }
   puts "Hold delay cells: $delays"
   estimate_parasitics -placement
 
+  # Only this ECO's buffers and delay cells join the new cells: an earlier
+  # ECO's are start cells, held like the rest (ECO B on run 07 resized 2
+  # and moved 3 of ECO A's when both used one prefix).
   set names {}
   foreach inst [$block getInsts] {
-    if {[string match eco_drive_* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
+    if {[string match ${::eco_prefix}drive_* [$inst getName]] || [string match ${::eco_prefix}hold_* [$inst getName]]} {
       lappend fresh $inst
     }
   }

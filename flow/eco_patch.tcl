@@ -36,10 +36,10 @@ proc eco_rename_key {key} {
   return $mapped
 }
 
-# Synthesis keeps a register array (u_cordic.stage) as words of several
-# entries, named ARRAY[word][bit], and the number of entries to a word
-# differs from one synthesis to the next, so that equal names can stand for
-# different flops. Such names are taken to the layout's word width through
+# Synthesis may keep a register array as words of several entries, named
+# ARRAY[word][bit], and the number of entries to a word can differ from one
+# synthesis to the next (release 1.0's CORDIC stage array), so that equal
+# names can stand for different flops. Such names are taken to the layout's word width through
 # the bit's place in the whole array. The widths are the highest bit number
 # of each database plus one (eco_word_widths).
 proc eco_word_widths {side names} {

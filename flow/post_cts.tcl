@@ -198,38 +198,26 @@ puts "Leaves moved towards the centre of their sinks: $moved, $bounded of them s
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Spread of core_clk (CTS_BALANCE=1 only)
+# Spread of core_clk
 # ----------------------------------------------------------------------------
-# The H-tree's branch points keep to the channels between the macros, so the
-# leaves of the CORDIC and of the east strip hang on wires of up to 1 mm and
-# reach their sinks up to 0.65 ns after the bulk of the tree. The early
-# subtrees get buf_16 delay cells at their inputs instead, so that every sink
-# lies within 0.20 ns of the latest. The 0.10 ns left of the 0.30 ns bound
-# covers routing (run 07 read 0.065 ns more spread on the extracted routes
-# than on the estimate).
-# Trial of run 10, off by default: on run 07's placement it narrowed the
-# spread to 0.20 ns but cost the CORDIC stage-0 to stage-1 paths their
-# useful skew (record run 10).
-set cts_balance [expr {[info exists ::env(DICE_CTS_BALANCE)] && $::env(DICE_CTS_BALANCE) eq "1"}]
+# The tree builder balances each root buffer's tree on its own (flow/
+# clock_east.tcl), and the gated trees of dice_out and dice_fetch hang one
+# level lower. Subtrees that arrive early get buf_16 delay cells at their
+# inputs, so that every sink lies within 0.20 ns of the latest. The 0.10 ns
+# left of the 0.30 ns bound covers routing (run 07 read 0.065 ns more spread
+# on the extracted routes than on the estimate). No sink group gets a band
+# of its own: no path relies on skew in its favour.
+source $::env(DICE_ROOT)/flow/clock_skew.tcl
+set ::skew_cell sg13g2_buf_16
+set skew_window 0.20
+set skew_step   0.10
 
-if {$cts_balance} {
-  source $::env(DICE_ROOT)/flow/clock_skew.tcl
-  set ::skew_cell sg13g2_buf_16
-  set skew_window 0.20
-  set skew_step   0.10
-
-  # The CORDIC stage-0 to stage-1 paths hold the least setup slack once the
-  # tree is balanced, so stage 0 and its inputs take the lower part of the
-  # window and stage 1 the upper part.
-  set ::skew_bands [list {^u_cordic\.(stage\[0\]|start)} $skew_window "$skew_window - 0.12" \
-                         {^u_cordic\.stage\[1\]} 0.12 0.0]
-  set skew_top [lindex [lsort -real [dict values [skew_latencies core_clk [skew_tree core_clk]]]] end]
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set added [skew_pass core_clk $skew_window $skew_step $skew_top]
-    puts "Delay cells added to core_clk in pass $pass: $added"
-    estimate_parasitics -placement
-    if {!$added} break
-  }
+set skew_top [lindex [lsort -real [dict values [skew_latencies core_clk [skew_tree core_clk]]]] end]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set added [skew_pass core_clk $skew_window $skew_step $skew_top]
+  puts "Delay cells added to core_clk in pass $pass: $added"
+  estimate_parasitics -placement
+  if {!$added} break
 }
 
 # ----------------------------------------------------------------------------
@@ -237,71 +225,39 @@ if {$cts_balance} {
 # ----------------------------------------------------------------------------
 # Every path between the clocks is timed synchronously, and the ctl_clk port
 # lags by 0 to 0.5 ns. The smaller ctl_clk tree is delayed at its root until
-# its registers' mean arrival at the slow corner is 0.25 ns ahead of
-# core_clk's, which centres that lag and splits the hold margin evenly
-# between the two directions. The reference pins of the port budgets shift
+# its insertion delay (the middle of its sink latencies at the slow corner)
+# is 0.20 ns ahead of core_clk's, the gap that the specification allows,
+# which centres the port lag. The reference pins of the port budgets shift
 # with the whole tree, so the constraints stay valid.
-# With CTS_BALANCE=1 the insertion delay (the middle of the sink latencies)
-# is compared instead, 0.20 ns ahead of core_clk's, because the
-# specification bounds the gap between the trees at 0.20 ns.
-if {$cts_balance} {
-  proc tree_middle {port} {
-    set values [lsort -real [dict values [skew_latencies $port [skew_tree $port]]]]
-    return [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
-  }
-  set lag    0.20
-  set target [expr {[tree_middle core_clk] - $lag}]
-  set middle [tree_middle ctl_clk]
-  puts [format "Insertion delays at slow: core_clk %.3f ns, ctl_clk %.3f ns, target %.3f ns" \
-          [expr {$target + $lag}] $middle $target]
-
-  set step  0.0
-  set added 0
-  while {$target - $middle > $step / 2.0 && $added < 40} {
-    set root_net [[$block findBTerm ctl_clk] getNet]
-    set root_load ""
-    foreach iterm [$root_net getITerms] { set root_load [$iterm getInst] }
-    lassign [$root_load getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_2 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ctl_clk_delay_$added -net_name ctl_clk_delay_$added
-    incr added
-    estimate_parasitics -placement
-    set previous $middle
-    set middle [tree_middle ctl_clk]
-    set step [expr {$middle - $previous}]
-  }
-  puts [format "ctl_clk root delayed by %d buffers: ctl_clk %.3f ns against core_clk %.3f ns" \
-          $added $middle [tree_middle core_clk]]
-} else {
-  set lag_centre 0.25
-  set core_mean  [mean_clock_arrival core_clk slow]
-  set ctl_mean   [mean_clock_arrival ctl_clk slow]
-  set target     [expr {$core_mean - $lag_centre}]
-  puts [format "Clock means at slow: core_clk %.3f ns, ctl_clk %.3f ns, target %.3f ns" \
-          $core_mean $ctl_mean $target]
-
-  set step  0.0
-  set added 0
-  while {$target - $ctl_mean > $step / 2.0 && $added < 20} {
-    set root_net [[$block findBTerm ctl_clk] getNet]
-    set root_load ""
-    foreach iterm [$root_net getITerms] { set root_load [$iterm getInst] }
-    lassign [$root_load getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_2 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ctl_clk_delay_$added -net_name ctl_clk_delay_$added
-    incr added
-    estimate_parasitics -placement
-    set previous $ctl_mean
-    set ctl_mean [mean_clock_arrival ctl_clk slow]
-    set step [expr {$ctl_mean - $previous}]
-  }
-  puts [format "ctl_clk root delayed by %d buffers: ctl_clk %.3f ns, fast corner core_clk %.3f ns, ctl_clk %.3f ns" \
-          $added $ctl_mean [mean_clock_arrival core_clk fast] [mean_clock_arrival ctl_clk fast]]
+proc tree_middle {port} {
+  set values [lsort -real [dict values [skew_latencies $port [skew_tree $port]]]]
+  return [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
 }
+set lag    0.20
+set target [expr {[tree_middle core_clk] - $lag}]
+set middle [tree_middle ctl_clk]
+puts [format "Insertion delays at slow: core_clk %.3f ns, ctl_clk %.3f ns, target %.3f ns" \
+        [expr {$target + $lag}] $middle $target]
+
+set step  0.0
+set added 0
+while {$target - $middle > $step / 2.0 && $added < 40} {
+  set root_net [[$block findBTerm ctl_clk] getNet]
+  set root_load ""
+  foreach iterm [$root_net getITerms] { set root_load [$iterm getInst] }
+  lassign [$root_load getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_2 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ctl_clk_delay_$added -net_name ctl_clk_delay_$added
+  incr added
+  estimate_parasitics -placement
+  set previous $middle
+  set middle [tree_middle ctl_clk]
+  set step [expr {$middle - $previous}]
+}
+puts [format "ctl_clk root delayed by %d buffers: ctl_clk %.3f ns against core_clk %.3f ns" \
+        $added $middle [tree_middle core_clk]]
 
 # ----------------------------------------------------------------------------
 # Timing repair, both corners
@@ -315,21 +271,19 @@ repair_timing_helper -setup_margin 0.5
 
 detailed_placement
 
-if {$cts_balance} {
-  # Legalisation moves the delay cells and repair resizes the tree's loads,
-  # so the window is filled again on the legal placement.
+# Legalisation moves the delay cells and repair resizes the tree's loads, so
+# the window is filled again on the legal placement.
+estimate_parasitics -placement
+set skew_top [lindex [lsort -real [dict values [skew_latencies core_clk [skew_tree core_clk]]]] end]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set added [skew_pass core_clk $skew_window $skew_step $skew_top]
+  puts "Delay cells added to core_clk after repair, pass $pass: $added"
   estimate_parasitics -placement
-  set skew_top [lindex [lsort -real [dict values [skew_latencies core_clk [skew_tree core_clk]]]] end]
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set added [skew_pass core_clk $skew_window $skew_step $skew_top]
-    puts "Delay cells added to core_clk after repair, pass $pass: $added"
-    estimate_parasitics -placement
-    if {!$added} break
-  }
-  puts [format "Insertion delays after repair: core_clk %.3f ns, ctl_clk %.3f ns" \
-          [tree_middle core_clk] [tree_middle ctl_clk]]
-  detailed_placement
+  if {!$added} break
 }
+puts [format "Insertion delays after repair: core_clk %.3f ns, ctl_clk %.3f ns" \
+        [tree_middle core_clk] [tree_middle ctl_clk]]
+detailed_placement
 check_placement -verbose
 
 source $::env(DICE_ROOT)/flow/connect.tcl

@@ -120,18 +120,6 @@ proc next_size {master} {
 load_extraction route_fix_before
 puts "Routed, before the fix\n[corner_slack]"
 
-# ----------------------------------------------------------------------------
-# Clock trees balanced (flow/clock_balance.tcl), each round routed and
-# extracted: only with CLOCK_BALANCE=1 (make fix CLOCK_BALANCE=1). Run 09
-# brought core_clk's spread to 0.321 ns with it, against the specification's
-# 0.30 ns, and left setup at -0.018 ns and hold at -0.003 ns, so the release
-# flow leaves it out.
-# ----------------------------------------------------------------------------
-set clock_balance [expr {[info exists ::env(DICE_CLOCK_BALANCE)] && $::env(DICE_CLOCK_BALANCE) eq "1"}]
-if {$clock_balance} {
-  source $::env(DICE_ROOT)/flow/clock_balance.tcl
-}
-
 set before [net_signatures]
 global_route -start_incremental
 
@@ -203,8 +191,6 @@ proc site_slack {pins} {
   return $worst
 }
 estimate_parasitics -placement
-# With CLOCK_BALANCE=1 this is still the extraction from before the balance,
-# a known weakness (run 09 record, section 3).
 foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/route_fix_before_$corner.spef }
 puts [format "ECO A site setup slack before: %.3f ns" [site_slack $site_pins]]
 set_clock_uncertainty -setup 2.25 $site_pins
@@ -239,11 +225,6 @@ puts "Site buffers: $site_buffers"
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
 unset_clock_uncertainty -setup $site_pins
 
-# The clock balance lets hold slack fall by up to 0.1 ns at the fast corner
-# (flow/clock_plan.py), which buffers on the data paths take back here.
-if {$clock_balance} {
-  repair_timing -hold -hold_margin 0.03
-}
 puts [format "ECO A site setup slack after repair (estimate for changed nets): %.3f ns" [site_slack $site_pins]]
 puts "After the fixes (estimate for changed nets)\n[corner_slack]"
 
