@@ -70,7 +70,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         cordic-equiv \
-        signoff-base check-leaf-slots \
+        signoff-base signoff-base-run check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -217,19 +217,35 @@ scan-shift: $(BUILD)/final.done
 # ----------------------------------------------------------------------------
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
+# The base and ECO A are built first. Then the base's and ECO A's sign-offs
+# run beside ECO B's stage and its sign-off, each sign-off with 4 jobs, so
+# that the three levels take about as long as ECO B alone.
 signoff:
+	@$(MAKE) --no-print-directory final eco-a
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
-	$(MAKE) --no-print-directory signoff-eco-a || failed="$$failed signoff-eco-a"; \
-	$(MAKE) --no-print-directory signoff-eco-b || failed="$$failed signoff-eco-b"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-base-run > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-eco-a-run > build/signoff-eco-a.log 2>&1 & eco_a=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-eco-b > build/signoff-eco-b.log 2>&1 & eco_b=$$!; \
+	wait $$base || failed="$$failed signoff-base"; \
+	wait $$eco_a || failed="$$failed signoff-eco-a"; \
+	wait $$eco_b || failed="$$failed signoff-eco-b"; \
+	tail -n 3 $(BUILD)/signoff-base.log build/signoff-eco-a.log build/signoff-eco-b.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-base: $(BUILD)/final.done
+	@$(MAKE) --no-print-directory signoff-base-run
+
+# The checks alone, on a final layout already built. No stage is checked
+# for changed inputs here, since the ECO stages run beside it.
+signoff-base-run:
 	@failed=""; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
+	  --work $(BUILD)/scan_shift || failed="$$failed scan-shift"; \
+	scripts/xcheck.sh $(RESULTS)/1_synth.v || failed="$$failed xcheck"; \
+	python3 scripts/check_floorplan.py --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb \
+	  --config flow/config.mk || failed="$$failed check-floorplan"; \
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPEF=$(RESULTS)/6_final_slow.spef \
 	  openroad -exit -no_init scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
@@ -239,7 +255,7 @@ signoff-base: $(BUILD)/final.done
 	  || failed="$$failed check-leaf-slots"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
-	signoff run signoff/dice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/dice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

@@ -569,6 +569,17 @@ most 0.30 ns at the slow corner without derates, and the insertion delays of the
 mean of each tree's least and greatest sink latency) lie within 0.20 ns of each other, since the
 paths between the clocks are timed as synchronous. scripts/check_clocks.tcl measures both.
 
+The core_clk tree is planned for the floorplan. Every core_clk sink east of the coefficient
+column (dice_cordic, dice_post, dice_out and its clock gates) hangs on a buffer of its own, placed
+at their centroid in the east strip before the tree is built, so that the strip's leaves are
+local. The tree builder reaches that buffer and the two dice_fetch clock gates from the port by
+a tree of their own, and the remaining registers by the port's register tree. After the tree,
+subtrees that arrive early get buf_16 delay cells at their inputs until every core_clk sink lies
+within 0.20 ns of the latest, which leaves 0.10 ns of the bound for routing, and the ctl_clk
+tree is delayed at its root until its insertion delay lies 0.20 ns ahead of core_clk's, which
+centres the 0 to 0.5 ns port lag above. No sink group is given skew in its favour: every path
+is timed against the balanced tree.
+
 6.2 Paths between the clocks
 ----------------------------
 
@@ -759,19 +770,19 @@ Each column is centred vertically in the core. The macros stand as follows.
 | S column (west)        | 61 to 747 um    | S0 (MX), channel, S1 (R0), gap, S2 (MX), channel,  |
 |                        |                 | S3 (R0). y 142 to 1275 um, height 1133 um.         |
 +------------------------+-----------------+----------------------------------------------------+
-| C column (centre-east) | 1261 to 2046 um | C0 (MX), channel, C1 (R0), gap, C2 (MX), channel,  |
+| C column (centre-east) | 1246 to 2030 um | C0 (MX), channel, C1 (R0), gap, C2 (MX), channel,  |
 |                        |                 | K (R0) at the west end, gap, C3 (MX), channel, C4  |
 |                        |                 | (R0). y 107 to 1311 um, height 1204 um.            |
 +------------------------+-----------------+----------------------------------------------------+
 
 K is paired with C2 in the middle of the column, so that the class register fed by K's read data
 lies close to every C address pin. K is 402.61 um long against C2's 784.48 um, which leaves a
-pocket east of K (x 1664 to 2046 um) open to logic.
+pocket east of K (x 1648 to 2030 um) open to logic.
 
 The columns are placed by the widths of the strips beside them. The west strip is 46.0 um wide,
 the 40 um floor for dice_ingest plus a 6 um halo. The east strip holds dice_cordic, dice_post and
-dice_out at half density over the core height, which with the halo gives 206.9 um. The centre
-between the columns takes the remaining 514.4 um. Flat synthesis keeps only the names of
+dice_out at half density over the core height, which with the halo gives 222.6 um for the
+CORDIC of section 4.2. The centre between the columns takes the remaining 498.7 um. Flat synthesis keeps only the names of
 registers, so the logic of a unit is taken as its register area times the design's ratio of
 logic to register area.
 
@@ -823,6 +834,16 @@ The macros obstruct Metal1 to Metal4, so Metal5 is the only signal layer that cr
 The flow sets no placement regions. Placement puts the logic in the regions below, given with
 the x ranges of the built floorplan.
 
+The CORDIC is kept in one place, in the east strip, on the data flow from dice_project to
+dice_post and the result pins. Before global placement its 493 registers are placed in nine
+bands down the strip, from 12 um below the core's top edge to 60% of the core height (y 570 to
+1390 um): the start register at the top, then stages 0 to 7, each band's height in proportion to
+its stage's logic (iteration 0 and stage 0 half, the last stage 0.7, the others 1). They are
+locked through global placement, so that the logic of each stage gathers in its band, and
+released before resizing. Only the paths from dice_project's registered I, Q and phase offset
+to the start register cross the coefficient column. dice_post and dice_out take the strip below
+the CORDIC, beside the result pins.
+
 +------------------+--------------------------+----------------------------------------------------------+
 | Region           | Extent                   | Contents                                                 |
 +==================+==========================+==========================================================+
@@ -832,18 +853,18 @@ the x ranges of the built floorplan.
 | West             | x 61 to 747 um, S column | S capture registers, S write address and enable          |
 |                  | and its channels         | registers, the rest of the sample input registers.       |
 +------------------+--------------------------+----------------------------------------------------------+
-| Centre           | x 747 to 1261 um         | Six lanes, half of dice_project, the row and buffer      |
+| Centre           | x 747 to 1246 um         | Six lanes, dice_project, the row and buffer              |
 |                  |                          | state of dice_ingest, issue and side-band registers of   |
 |                  |                          | dice_fetch, configuration and table registers of         |
 |                  |                          | dice_regs. The most wire-heavy region.                   |
 +------------------+--------------------------+----------------------------------------------------------+
-| Centre-east      | x 1261 to 2046 um, C     | C and K capture registers and the table read-data        |
-|                  | column and its channels  | register. The pocket east of K and the C2/K and C3/C4    |
-|                  |                          | channels also hold the other half of dice_project, most  |
-|                  |                          | of dice_post and about two thirds of dice_cordic.        |
+| Centre-east      | x 1246 to 2030 um, C     | C and K capture registers and the table read-data        |
+|                  | column and its channels  | register. The pocket east of K and the channels also     |
+|                  |                          | hold logic of dice_fetch and dice_regs.                  |
 +------------------+--------------------------+----------------------------------------------------------+
-| East             | x 2046 to 2253 um        | dice_out with the result output registers at the east    |
-|                  |                          | pins, the rest of dice_cordic and dice_post.             |
+| East             | x 2030 to 2253 um        | dice_cordic from y 570 um up, dice_post and dice_out     |
+|                  |                          | below it, with the result output registers at the east   |
+|                  |                          | pins.                                                    |
 +------------------+--------------------------+----------------------------------------------------------+
 | North strip      | above the columns, y     | AXI4-Lite registers of dice_regs under their pins, the   |
 |                  | 1281 um (S) and 1317 um  | reset synchronizers near the reset pins.                 |

@@ -71,7 +71,7 @@ build/eco_%/eco.done: build/eco_%/eco.hash
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: eco-a eco-b signoff-eco-a signoff-eco-b
+.PHONY: eco-a eco-b signoff-eco-a signoff-eco-b signoff-eco-a-run signoff-eco-b-run
 
 eco-a: build/eco_a/eco.done
 eco-b: build/eco_b/eco.done
@@ -83,10 +83,10 @@ define eco_signoff
 @failed=""; \
 python3 scripts/scan_shift.py --netlist build/eco_$(1)/results/6_final.v \
   --chains build/eco_$(1)/reports/scan_chains.rpt --work build/eco_$(1)/scan_shift || failed="$$failed scan-shift"; \
-scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
+XCHECK_OUT=build/eco_$(1)/xcheck scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
 python3 scripts/power_sources.py --odb build/eco_$(1)/results/6_final.odb --config signoff/dice_eco_$(1).toml \
   --check || failed="$$failed power-sources"; \
-signoff run signoff/dice_eco_$(1).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+signoff run signoff/dice_eco_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 python3 scripts/eco_count.py build/signoff/dice_eco_$(1)/report.json || failed="$$failed eco-count"; \
 if [ -n "$$failed" ]; then echo "make signoff-eco-$(1): failed:$$failed"; exit 1; fi
 endef
@@ -95,4 +95,11 @@ signoff-eco-a: build/eco_a/eco.done
 	$(call eco_signoff,a)
 
 signoff-eco-b: build/eco_b/eco.done
+	$(call eco_signoff,b)
+
+# The checks alone, on an ECO layout already built
+signoff-eco-a-run:
+	$(call eco_signoff,a)
+
+signoff-eco-b-run:
 	$(call eco_signoff,b)

@@ -2,13 +2,14 @@
 # ============================================================================
 # xcheck.sh : four-state Icarus run, control outputs known after reset
 # ============================================================================
-# Usage: scripts/xcheck.sh [netlist.v]   (synthesized netlist by default)
+# Usage: scripts/xcheck.sh [netlist.v]   (synthesized netlist by default;
+# XCHECK_OUT names the work folder, build/xcheck by default)
 # Runs on a gate-level netlist, where a flop without reset really starts
 # unknown; the RTL uses constructs that Icarus does not elaborate.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "XCHECK FAIL iverilog not found"; exit 1; }
 
