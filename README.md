@@ -58,6 +58,12 @@ check fails, so the block is not signed off in full.
 
 ## Status
 
+This commit holds the RTL and flow of release 1.1: CORDIC steps with one adder between registers
+(specification, sections 1.4 and 4.2), the CORDIC's registers held in the east strip, an
+east-strip branch of core_clk and the delay-cell balance at the clock-tree stage. Its run from a
+clean checkout has not been recorded here yet, so the figures below are still run 07's, built
+from the RTL and flow of release 1.0.
+
 RTL freeze is declared at commit 1d4e7be. Four changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
 (latency 21 cycles), and carry-select forms of the CORDIC's second iterations and of the I and Q
@@ -131,11 +137,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`fix` mends the last load and setup misses and the ECO A site on the routed database) |
 | `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`) |
-| `make cts CTS_BALANCE=1` | the clock-tree stage with run 10's delay cells (flow/clock_skew.tcl); off by default, since the CORDIC paths lose their useful skew |
-| `make fix CLOCK_BALANCE=1` | the fix stage with run 09's clock balance (flow/clock_balance.tcl, flow/clock_plan.py); off by default, since it misses setup and hold by a few ps |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make check-leaf-slots` | free clock-leaf slots for the ECO B flops, on the final layout |
