@@ -69,7 +69,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
-        cordic-equiv \
+        cordic-equiv unit-map \
         signoff-base signoff-base-run check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
@@ -205,6 +205,14 @@ check-eco-room: $(BUILD)/final.done
 # Free clock-leaf slots for the ECO B flops
 check-leaf-slots: $(BUILD)/final.done
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_leaf_slots.tcl
+
+# Cells of the final layout coloured by unit (reports/units.png)
+DIE_BOX = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk | tr -s ' ' ',')
+unit-map: $(BUILD)/final.done
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_UNITS_CSV=$(REPORTS)/units.csv \
+	  openroad -exit -no_init scripts/unit_map.tcl
+	python3 scripts/unit_map.py --csv $(REPORTS)/units.csv --png $(REPORTS)/units.png --width 1600 \
+	  --die $(DIE_BOX)
 
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done

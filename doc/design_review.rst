@@ -9,7 +9,13 @@ from a review of the other two, each given only the specification and the change
 come from a review of the ECO B patch as rebuilt for run 07, given only the specification and the
 patch, which also ran short random testbenches of dice_post, dice_out and dice_regs against the
 rule for bit 49 and against ECO A's behaviour for every other output. EB-5 records a change of the
-clock-leaf provision after ECO B had been placed on run 07. Every finding has been fixed in
+clock-leaf provision after ECO B had been placed on run 07. CR-1 to CR-8 come from a review of the
+fifth change after freeze, the one-adder CORDIC steps of release 1.1, given only the
+specification and the change, which ran a cycle-by-cycle comparison with release 1.0 on 4.0
+million words, stage proofs in Yosys and synthesis and timing of both versions without
+placement. A review of an earlier form of that change, whose sums were 20 + m bits wide, found
+that it moved the starting utilization to 49.43%, outside the floorplan check (run 11 record,
+section 3); the final form answers it. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -218,4 +224,76 @@ The findings, their fixes and their coverage are these.
 |      | by dice_post and one slot on   |          |                                |                              |                        |
 |      | each of the ten gated clocks   |          |                                |                              |                        |
 |      | of dice_out.                   |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-1 | No input was found where the   | note     | Section 12.4 now derives the   | scripts/cordic_equiv.sh      | cordic_equiv passes;   |
+|      | new CORDIC differs from        |          | range for every 18-bit input:  | (stage proofs,               | bench passes (release  |
+|      | release 1.0, on 4.0 million    |          | the magnitude bound gives      | 2,000,400-word comparison),  | run)                   |
+|      | words compared at the ports    |          | 305,271 at most.               | bench runs                   |                        |
+|      | and at every stage register,   |          |                                |                              |                        |
+|      | and the stage proofs hold for  |          |                                |                              |                        |
+|      | stages 1 to 7. The range that  |          |                                |                              |                        |
+|      | the proofs assume rested on    |          |                                |                              |                        |
+|      | sampled words.                 |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-2 | Synthesis shares the adder of  | medium   | None in release 1.1: the       | Sign-off setup of the        | see the release run's  |
+|      | z_cw and z_ccw and selects its |          | step's timing is judged on the | release run, CORDIC stage    | record                 |
+|      | constant, so the sign of fy    |          | routed layout, where the angle | endpoints                    |                        |
+|      | drives a 20-bit angle adder,   |          | endpoints are not the worst    |                              |                        |
+|      | two carry chains in series.    |          | (run 11 at global routing:     |                              |                        |
+|      | Without placement the angle    |          | stage_z -0.40 ns, stage_y      |                              |                        |
+|      | was the worst endpoint of      |          | -0.53 ns before the route      |                              |                        |
+|      | every stage.                   |          | stage's repair). A later RTL   |                              |                        |
+|      |                                |          | change can register the second |                              |                        |
+|      |                                |          | direction and add its angle    |                              |                        |
+|      |                                |          | one stage later.               |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-3 | The low-bit carries are carry- | low      | None: the carry enters each    | Sign-off setup of the        | see the release run's  |
+|      | outs of m + 1-bit adders (16   |          | candidate's adder as a carry-  | release run                  | record                 |
+|      | bits at stage 7) ahead of the  |          | in, and the stage-7 terms are  |                              |                        |
+|      | candidate sums, so the logic   |          | short. Slack is read per stage |                              |                        |
+|      | depth grows with the shift.    |          | on the routed layout.          |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-4 | The old names                  | medium   | Two flow scripts name CORDIC   | flow/cordic_place.tcl (491   | run 11 and the release |
+|      | u_cordic.stage[...] and        |          | registers:                     | registers locked), ECO B's   | run: 491 locked; ECO B |
+|      | u_cordic.start are gone, and   |          | flow/cordic_place.tcl, which   | RTL check without a retimed  | sign-off of the        |
+|      | with an opt_clean -purge the   |          | stops when it finds fewer than | entry                        | release run            |
+|      | names follow the step module's |          | 400, and the strip sizing of   |                              |                        |
+|      | ports instead of stage_x,      |          | flow/floorplan.tcl, which      |                              |                        |
+|      | stage_y, stage_z.              |          | takes every register under     |                              |                        |
+|      |                                |          | u_cordic. No constraint or ECO |                              |                        |
+|      |                                |          | list does. The ORFS synthesis  |                              |                        |
+|      |                                |          | keeps stage_x, stage_y,        |                              |                        |
+|      |                                |          | stage_z and start_x, start_y,  |                              |                        |
+|      |                                |          | start_z; the last stage takes  |                              |                        |
+|      |                                |          | the port names magnitude and   |                              |                        |
+|      |                                |          | angle. Section 1.4 names the   |                              |                        |
+|      |                                |          | start registers.               |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-5 | The step adds about 11.6k um2  | medium   | Measured: 355,118 um2 of       | Floorplan check              | run 11 and the release |
+|      | to the CORDIC, about 0.37      |          | synthesized logic, 48.72%      |                              | run: passes at 48.72%  |
+|      | points of utilization on the   |          | starting utilization, within   |                              |                        |
+|      | fixed core.                    |          | the floorplan check.           |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-6 | Verilator -Wall reports nine   | low      | None: no value changes, and    | Reading                      | open (lint)            |
+|      | new warnings (unused           |          | the project runs no warnings-  |                              |                        |
+|      | stage_y[7], step_x/_y/_z[0],   |          | as-errors lint.                |                              |                        |
+|      | x[19], fy_high[18:0],          |          |                                |                              |                        |
+|      | x_cw/x_ccw[19], a second       |          |                                |                              |                        |
+|      | module in the file) and slang  |          |                                |                              |                        |
+|      | more sign-conversion warnings. |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-7 | Three mutants cannot be caught | low      | Listed as equivalent in        | Mutation check               | mutants pass (27 of    |
+|      | at the ports because x[19] is  |          | section 12.3; none survived    |                              | 30, 17 of 20)          |
+|      | always 0: x_pos = x, x_out     |          | the draw of the release RTL.   |                              |                        |
+|      | without the forced 0, and a    |          |                                |                              |                        |
+|      | logical shift of x.            |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| CR-8 | Section 4.2 gave 305,245 as    | low      | Corrected in sections 1.4,     | Reading                      | fixed                  |
+|      | the largest x where the        |          | 4.2, 12.3 and 12.4.            |                              |                        |
+|      | comparison read 305,251 at     |          |                                |                              |                        |
+|      | -131,072, section 1.4 called   |          |                                |                              |                        |
+|      | the change proven equivalent   |          |                                |                              |                        |
+|      | without the range, and section |          |                                |                              |                        |
+|      | 12.3 quoted coverage of the    |          |                                |                              |                        |
+|      | old RTL.                       |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

@@ -107,8 +107,9 @@ Five changes followed freeze. The first two answer setup misses in the sign-off 
 at the slow corner, the third the misses that run 04 left in CORDIC stage 1, the fourth the
 setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns), and the
 fifth the CORDIC steps that met setup only with skew of the clock tree in their favour (run 10).
-None of them changes a result bit, the latency or the fit rate, and the last three were proven
-equivalent to the RTL before them. The table below lists them.
+None of them changes a result bit, the latency or the fit rate. The third and fourth were proven
+equivalent to the RTL before them, and the fifth stage by stage over the range that the stages
+hold, with the whole CORDIC compared in simulation (section 12.4). The table below lists them.
 
 +-------------------------------+---------------------------------------+-----------------------------------+
 | Report line                   | Cause                                 | Change                            |
@@ -132,7 +133,7 @@ equivalent to the RTL before them. The table below lists them.
 | u_cordic.stage[0][104] to     | Two carry-propagate adders in series  | Carry-save operands and one adder |
 | stage[1][57], 8.795 ns of     | in each two-iteration stage; setup    | a step (section 4.2), stage       |
 | data path at global routing   | met only with 0.4 to 0.5 ns of clock  | registers renamed stage_x, _y, _z |
-| (run 10)                      | skew in the stage's favour            |                                   |
+| (run 10)                      | skew in the stage's favour            | (start_x, _y, _z for start)       |
 +-------------------------------+---------------------------------------+-----------------------------------+
 
 2 Arithmetic
@@ -400,8 +401,8 @@ adders gives the sign of fy, which selects the candidates, and the angle adds on
 d1 ATAN[s] + d2 ATAN[m], chosen by d1 for each d2.
 
 The stage equals the two iterations of section 2.3 wherever x lies within 0 to 2^19 - 1 and fx
-and fy fit in 20 signed bits. In the CORDIC, x lies within 0 to 305,245 and \|y\| below it at
-every stage (section 2.3), so fx and fy stay within 1.25 times that, and bit 19 of x is always 0.
+and fy fit in 20 signed bits. In the CORDIC, x, \|y\|, fx and fy stay at or below 305,271 at every
+stage for any 18-bit input, -131,072 included (section 12.4), and bit 19 of x is always 0.
 The stage therefore neither reads nor drives x[19], and synthesis drops those seven flops. The
 proof and the comparison with the previous form are described in section 12.4.
 
@@ -1164,10 +1165,14 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 12.3 Coverage and known weaknesses
 ----------------------------------
 
-Over the 12 runs the sign-off tool measures 99.2% line and 97.7% branch coverage of the RTL
-(commit 55a0f7e, the last change of section 1.4). Its mutation check catches 26 of 30 mutants
-over all modules (26 required) and 17 of 20 in control logic (14 required). At freeze it caught
-27 of 30 and 17 of 20. The draw changes with the RTL, and the CORDIC mutant below is new.
+Over the 12 runs the sign-off tool measures 97.1% line (629 of 648) and 92.5% branch (245 of 265)
+coverage of the RTL of commit b38bb74, against 99.2% and 97.7% at commit 55a0f7e. The drop is the
+CORDIC's arctangent table: the one-adder stages of section 4.2 take their constants as parameters,
+so the case items 2 to 15 and the default of atan_step are evaluated at elaboration only and never
+execute in simulation (15 lines and branches). Its mutation check catches 27 of 30 mutants over
+all modules (26 required), with one more proven equivalent by the tool (bit 13 of sy >>> m in
+stage 2, where sy's upper bits are always 0), and 17 of 20 in control logic (14 required). At
+freeze it caught 27 of 30 and 17 of 20. The draw changes with the RTL.
 
 The surviving mutants show where the bench is blind. None of them is visible at the ports under
 the bench's conditions:
@@ -1183,11 +1188,13 @@ the bench's conditions:
   granted access, and the next access loads them again.
 - The armed flop of the ingest never reset. It matters only if ENABLE is 1 when the core leaves
   reset, and with resets of legal length the control domain has always cleared ENABLE first.
-- Bit 15 of the CORDIC's y stuck at 0 where the input of stage 7 (iterations 14 and 15) adds
-  y >>> 14 to x for a non-negative y. After iteration 13, abs(y) is at most abs(x) / 2^13, below 2^7,
-  so a non-negative y has bit 15 at 0 and the mutant changes no value that can occur.
 - The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
   edge inside the reset.
+
+Some mutants of the CORDIC steps cannot be caught at the ports, because they change only values
+that never occur. Bit 19 of x is always 0, so x_pos = x, an x_out without the forced 0 and a
+logical in place of an arithmetic shift of x give the same results, and the upper bits of sy are
+always 0 (the tool proved one such mutant equivalent). None of them survived the draw above.
 
 12.4 CORDIC equivalence
 -----------------------
@@ -1210,8 +1217,10 @@ by scripts/cordic_equiv.sh (make cordic-equiv, part of make test), in two parts.
 |                        | at every stage register.                                               |
 +------------------------+------------------------------------------------------------------------+
 
-The range holds for every input because x starts at \|I18\| + \|Q18\| <= 2^18, never falls, and
-ends at most at the bound of section 2.3, and \|y\| never exceeds the vector's magnitude. The
-comparison reaches a largest x of 305,251 at I18 = Q18 = -131,072. The proof fails, as it must,
+The range holds for every 18-bit input. After iteration 0 the vector's magnitude is at most
+2^18, and iteration i multiplies it by at most sqrt(1 + 4^-i) and adds at most sqrt(2) for the two
+floors, which bounds x, \|y\|, fx and fy by 305,271 through iteration 15. The comparison reaches
+a largest x of 305,251 at I18 = Q18 = -131,072, an input outside the range of section 2.2 that
+the port accepts. The proof fails, as it must,
 for a range of 480,000 (stage 1, where fx leaves 20 bits), and the comparison fails for a wrong
 carry bit in one candidate; scripts/cordic_equiv.sh --bad runs both.
