@@ -243,6 +243,11 @@ The project's own checks were each seen to fail once on a bad input before they 
      - tests/cases/eco_count: a report with run 05's ECO B counts (348 added, 37 removed), and a
        report without the frozen check's figures
      - failed (exit 1) on both: 385 in all against 300, and no figure cells_added
+   * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
+     - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
+       comparison with the carry bit of one candidate inverted
+     - failed (exit 1): stage 1 has a counterexample (fx leaves 20 bits), 1,702,051 of 2,000,400
+       words differ
 
 3 Recorded figures
 ==================

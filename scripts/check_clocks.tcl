@@ -60,7 +60,10 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */*_C
 
 set faults 0
 foreach clock {core_clk ctl_clk} {
-  # The port's arrival is read at the input pin that its net feeds.
+  # The port's arrival is read at the input pins that its net feeds, the
+  # earliest of them where the tree builder hangs several branches on the
+  # port (core_clk's register tree and its clock-gate and east-strip tree),
+  # so that the port net's wire to the later ones counts in the tree.
   # An antenna diode on the port net is no load of the tree.
   set port_loads {}
   foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
@@ -68,14 +71,18 @@ foreach clock {core_clk ctl_clk} {
       lappend port_loads $pin
     }
   }
-  if {[llength $port_loads] != 1} {
-    puts "CLOCK_CHECK port $clock feeds [llength $port_loads] pins, expected 1"
+  if {![llength $port_loads]} {
+    puts "CLOCK_CHECK port $clock feeds no pin"
     exit 2
   }
-  set port_arrival [get_property [lindex $port_loads 0] arrival_max_rise]
-  if {![string is double -strict $port_arrival]} {
-    puts "CLOCK_CHECK cannot read the arrival at port $clock"
-    exit 2
+  set port_arrival ""
+  foreach pin $port_loads {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "CLOCK_CHECK cannot read the arrival at port $clock ([get_full_name $pin])"
+      exit 2
+    }
+    if {$port_arrival eq "" || $arrival < $port_arrival} { set port_arrival $arrival }
   }
   set min ""
   set max ""
