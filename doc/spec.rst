@@ -836,14 +836,15 @@ The flow sets no placement regions. Placement puts the logic in the regions belo
 the x ranges of the built floorplan.
 
 The CORDIC is kept in one place, in the east strip, on the data flow from dice_project to
-dice_post and the result pins. Before global placement its 493 registers are placed in nine
+dice_post and the result pins. Before global placement its 491 registers are placed in nine
 bands down the strip, from 12 um below the core's top edge to 60% of the core height (y 570 to
 1390 um): the start register at the top, then stages 0 to 7, each band's height in proportion to
 its stage's logic (iteration 0 and stage 0 half, the last stage 0.7, the others 1). They are
 locked through global placement, so that the logic of each stage gathers in its band, and
 released before resizing. Only the paths from dice_project's registered I, Q and phase offset
 to the start register cross the coefficient column. dice_post and dice_out take the strip below
-the CORDIC, beside the result pins.
+the CORDIC, beside the result pins. In the release run 70% of the CORDIC's cells lie in the
+strip and the rest in the free rows next to it, up to 500 um west of its edge.
 
 +------------------+--------------------------+----------------------------------------------------------+
 | Region           | Extent                   | Contents                                                 |
@@ -860,8 +861,9 @@ the CORDIC, beside the result pins.
 |                  |                          | dice_regs. The most wire-heavy region.                   |
 +------------------+--------------------------+----------------------------------------------------------+
 | Centre-east      | x 1246 to 2030 um, C     | C and K capture registers and the table read-data        |
-|                  | column and its channels  | register. The pocket east of K and the channels also     |
-|                  |                          | hold logic of dice_fetch and dice_regs.                  |
+|                  | column and its channels  | register. The pocket east of K also holds logic of       |
+|                  |                          | dice_fetch and dice_project, and its east end and the    |
+|                  |                          | rows above C4 hold CORDIC logic next to the east strip.  |
 +------------------+--------------------------+----------------------------------------------------------+
 | East             | x 2030 to 2253 um        | dice_cordic from y 570 um up, dice_post and dice_out     |
 |                  |                          | below it, with the result output registers at the east   |
@@ -1011,7 +1013,8 @@ within its 150 ps. scripts/check_leaf_slots.tcl checks the provision on the rout
 
 The targets of the requirements stand against the plan and the results so far as follows.
 Figures marked as measured come from the first synthesis or the workload run, those marked with
-a run from that run's sign-off, and the others are derived above.
+a run from that run's sign-off or own checks (run 12 is the release run of release 1.1), and the
+others are derived above.
 
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Item          | Target                     | Plan or result                 | Margin or note           |
@@ -1040,13 +1043,14 @@ a run from that run's sign-off, and the others are derived above.
 |               | outside                    |                                |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Utilization   | 48% starting, 1.6:1 die    | 0.331 mm2 logic (frozen RTL),  | Outline fixed at RTL     |
-|               |                            | 47.95% of a 3.104 mm2 core     | freeze (section 8.1)     |
+|               |                            | 47.95% of a 3.104 mm2 core;    | freeze (section 8.1)     |
+|               |                            | 0.355 mm2, 48.72% (run 12)     |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | IR drop       | 3% per rail                | 0.18% worst rail (run 03)      | Checked with the         |
 |               |                            |                                | workload activity        |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Scan          | 8 chains, shift at 25 MHz  | Chain 0 ctl_clk, 195 flops,    | Inserted and shifted     |
-|               |                            | chains 1 to 7 388 to 389       | (run 03)                 |
+|               |                            | chains 1 to 7 401 to 402       | (run 12)                 |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | ECOs          | At most 300 instances each | Provisions of section 10       | ECO B about 20 flops     |
 +---------------+----------------------------+--------------------------------+--------------------------+
