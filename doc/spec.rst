@@ -1019,8 +1019,8 @@ others are derived above.
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Item          | Target                     | Plan or result                 | Margin or note           |
 +===============+============================+================================+==========================+
-| Cells         | About 30,000 (estimate),   | 24,341 including macros        | Six lanes                |
-|               | limit 60,000               | (measured)                     |                          |
+| Cells         | About 30,000 (estimate),   | 24,341 including macros        | Six lanes; 25,819 in run |
+|               | limit 60,000               | (measured)                     | 12                       |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Fit rate      | 30 Mfits/s (27.65 needed)  | 30.001 Mfits/s (measured)      | 8.5% over the need, no   |
 |               |                            |                                | bubble at strip          |
@@ -1029,8 +1029,8 @@ others are derived above.
 | Latency       | 22 cycles from sample read | 21 cycles, L_port = 26         | 1 cycle                  |
 |               |                            | (measured)                     |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | -0.707 ns at sign-off    |
-|               | OCV, 0.25 ns               | registered partial products    | (run 03), 17 endpoints   |
+| core_clk      | 120 MHz, slow corner, 5%   | Multiply split into two        | +0.054 ns at sign-off    |
+|               | OCV, 0.25 ns               | registered partial products    | (run 12)                 |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | SRAM read     | Inside one core_clk cycle  | 0.85, 1.06 and 2.33 ns left    | Flops at the pins, two   |
 | paths         |                            | for S, K and C                 | multiplexers (section    |
@@ -1046,7 +1046,7 @@ others are derived above.
 |               |                            | 47.95% of a 3.104 mm2 core;    | freeze (section 8.1)     |
 |               |                            | 0.355 mm2, 48.72% (run 12)     |                          |
 +---------------+----------------------------+--------------------------------+--------------------------+
-| IR drop       | 3% per rail                | 0.18% worst rail (run 03)      | Checked with the         |
+| IR drop       | 3% per rail                | 0.24% worst rail (run 12)      | Checked with the         |
 |               |                            |                                | workload activity        |
 +---------------+----------------------------+--------------------------------+--------------------------+
 | Scan          | 8 chains, shift at 25 MHz  | Chain 0 ctl_clk, 195 flops,    | Inserted and shifted     |
