@@ -186,6 +186,49 @@ figures read worse than the flow's.
      - not read
      - not read
      - `Run 10 <run10-cts-balance.rst>`_
+   * - 11
+     - 11d13ca (one-adder CORDIC steps), e17bbb7 (CORDIC held in the east strip, east clock
+       branch, balance at the clock-tree stage)
+     - route stage (trial; judged at the clock tree and global routing); clock-tree stage:
+       spread 0.191 ns (flow estimate), clock check 0.207 ns and gap 0.136 ns on the estimate
+     - -0.255 (flow, global routing)
+     - -0.960 (flow, global routing)
+     - +0.120 (flow, global routing)
+     - 0
+     - not read
+     - not read
+     - `Run 11 <run11-cordic.rst>`_
+   * - 12
+     - b38bb74 (release 1.1's RTL and flow), clean checkout, ``make signoff``
+     - GDS and sign-off (SIGNOFF FAIL: clocks, port skew 0.584 ns and clock-pin slew 212.53 ps on
+       the S capture tree); clock check 0.989 ns spread, 0.076 ns gap
+     - +0.054 (sign-off and flow)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 536,750
+     - `Run 12 <run12-release.rst>`_
+   * - 12 ECO A
+     - b38bb74
+     - ECO on run 12 and sign-off (SIGNOFF FAIL: clocks, the base's S capture tree; 251 cells)
+     - +0.054 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 539,621
+     - `Run 12 <run12-release.rst>`_
+   * - 12 ECO B
+     - b38bb74
+     - ECO on ECO A and sign-off (SIGNOFF FAIL: slack, clocks, electrical; 233 cells)
+     - -2.572 (sign-off)
+     - -2.57 (sign-off)
+     - -0.237 (sign-off)
+     - 0
+     - 0
+     - not read
+     - `Run 12 <run12-release.rst>`_
 
 2 Own checks
 ============
@@ -253,12 +296,28 @@ The project's own checks were each seen to fail once on a bad input before they 
 ==================
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
-SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows for level
-dice hold the figures of run 07, and those for dice_eco_a and dice_eco_b the figures of ECO A
-and ECO B on run 07, each written by a full sign-off run with ``--record``.
+SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows hold the
+figures of run 12 and of ECO A and ECO B on run 12, written by the three sign-offs of run 12's
+``make signoff`` with ``--record``. Release 1.0's figures (run 07) are in its records.
 
 4 Release
 =========
+
+Release 1.1 is not made. Commit b38bb74 holds its RTL and flow, and its ``make signoff`` from a
+clean checkout with an empty build folder (run 12, record run12-release.rst) read these verdicts::
+
+    SIGNOFF FAIL dice (not signed off): 28 passed; failed: clocks
+    make signoff-base: failed: check-clocks signoff
+    SIGNOFF FAIL dice_eco_a (not signed off): 29 passed; failed: clocks
+    ECO COUNT PASS (251 of 300)
+    SIGNOFF FAIL dice_eco_b (not signed off): 27 passed; failed: slack, clocks, electrical
+    ECO COUNT PASS (233 of 300)
+
+The clock check stopped on the port net's two loads at that commit; read as commit f23b2cc reads
+it, it fails on core_clk's spread (0.989 ns). The make took 3 h 32 min at 8 threads.
+
+Release 1.0
+-----------
 
 Release 1.0 is the commit that adds this section. Its condition is a ``make signoff`` from a
 clean checkout that gives the verdicts the README states. A clean clone of commit 2e9d280 was

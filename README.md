@@ -8,124 +8,109 @@ and streams one 64-bit result per pixel. It is one flat block (`dice`) in IHP SG
 macros, clocked at 120 MHz (core_clk) and 60 MHz (ctl_clk, AXI4-Lite registers and coefficient
 table).
 
-![Final layout, run 07](runs/img/run07-final.png)
+![Final layout, run 12](runs/img/run12-final.png)
 
-The picture shows run 07 after routing: the four sample buffers stand as facing pairs in the west,
-the class buffer and the five coefficient macros in the centre-east, and the lanes, CORDIC and
-output logic between and east of them. The dense horizontal bands are the wiring along the macro
-channels.
+The picture shows run 12 after routing: the four sample buffers stand as facing pairs in the west,
+the class buffer and the five coefficient macros in the centre-east, the lanes and dice_project
+between the columns, and the CORDIC, dice_post and dice_out in the east strip. The dense
+horizontal bands are the wiring along the macro channels. The unit map of the same layout
+(runs/img/run12-units.png, `make unit-map`) colours the cells by unit.
 
 ## Targets and results
 
-The table below compares the specification's targets with the latest measurements. Base figures
-come from run 07: run 06's routed layout (RTL of commit 55a0f7e, flow of commit 52c2b2b, built
-from an empty build folder) with the fix stage of commit 7e38a8c, then the final stage, read by
-the sign-off tool unless the source says otherwise. ECO figures come from ECO A and ECO B on run
-07 (ECO scripts of commit 885b5a1). The block is one flat level, so its timing is the flat
-timing. The sign-off tool reads SIGNOFF PASS for the base; of the project's own checks the clock-tree
-check fails, so the block is not signed off in full.
+The table below compares the specification's targets with the measurements of run 12, the run
+of commit b38bb74 (release 1.1's RTL and flow) from a clean checkout with `make signoff`, read by
+the sign-off tool unless the source says otherwise. The block is one flat level, so its timing is
+the flat timing. Run 12 is not signed off: the sign-off tool fails its clock checks on the S
+capture tree, the project's clock check fails core_clk's spread, and ECO B misses setup on its
+flag path. Release 1.0 (commit d560013, run 07 and its ECOs, all three levels SIGNOFF PASS with
+the clock check open) stays the released design; its figures stand in runs/README.rst and the
+run 07 records.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (run 12) | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
 | Latency, sample read to result beat | at most 22 cycles | 21 cycles | bench, `+test=workload` |
-| Setup, every mode and corner | 0 ns slack | +0.064 ns (func, slow) | run 07, sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.078 ns (fast) | run 07, sign-off |
-| Flow against sign-off, worst setup | agree | +0.064 ns in both | run 07 |
-| Slew, capacitance, fanout | Liberty limits | clean; worst load 293.3 fF against 300 fF | run 07, sign-off |
-| Buffer at every switching port | every port | every port | run 07, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 135.6 ps | run 07, sign-off |
-| Port-register clock skew | at most 0.5 ns | 0.227 ns | run 07, sign-off |
-| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.691 ns (missed), ctl_clk 0.039 ns | run 07, `scripts/check_clocks.tcl` of commit 5e7f074 |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.461 ns (missed) | run 07, `scripts/check_clocks.tcl` of commit 5e7f074 |
-| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 2.042 ns | run 07, `scripts/check_eco_room.tcl` |
-| Free area within 100 um of the patched blocks | at least 10,000 um2 | 103,488 um2 or more | run 07, `scripts/check_eco_room.tcl` |
-| Clock-leaf slots for the ECO B flops | 8 on ctl_clk by dice_regs, 1 on core_clk by dice_post, 1 on each of the ten gated clocks of dice_out (specification, section 10, restated from ECO B's needs) | 58, 70, and 8 to 10 on each gated clock; ECO B took 19 slots with clock-pin slew 135.6 ps | run 07, `scripts/check_leaf_slots.tcl`; ECO B on run 07, sign-off |
-| Starting utilization | 48% | 48.16% | run 06, floorplan check |
-| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | run 07, sign-off goals |
-| Cells | about 30,000 (estimate), at most 60,000 | 24,554 after synthesis | run 07, sign-off |
-| Global-route overflow | 0 | 0 | run 06 |
-| Static IR drop | at most 3% per rail | 0.146% (VDD), 0.120% (VSS) | run 07, sign-off |
-| Power, workload at the typical corner | none | 34.5 mW | run 07, sign-off |
-| DRC, routing rules, LVS | clean | clean | run 07, sign-off |
-| Antennas | clean | clean | run 07, sign-off |
-| Scan chains | 8, chains 1 to 7 within 5% | 195, then 398 to 408; every chain shifts clean | run 07, scan shift simulation |
-| Line and branch coverage, mutants | as the sign-off tool's limits | pass | run 07, sign-off |
-| ECO A, cells added, removed, resized or moved | at most 300 | 269 added, none removed, resized or moved; frozen ports, pins, outline, clock tree, placement and TopMetal1 pass | ECO A on run 07, sign-off frozen figures |
-| ECO A, sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +0.064 ns, hold +0.077 ns; rounded registers +0.340 ns setup, +0.393 ns hold | ECO A on run 07, sign-off and stage report |
-| ECO B, cells added, removed, resized or moved | at most 300 | 204 added (19 flops among them; the 24 antenna diodes that the stage placed are not counted by the check), 1 removed, 2 resized, 3 moved: 210 in all; frozen ports, pins, outline, clock tree (19 new flops listed) and TopMetal1 pass | ECO B on run 07, sign-off frozen figures |
-| ECO B, sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +0.036 ns, hold +0.044 ns; scan chains 203, then 398 to 408, each shifting clean | ECO B on run 07, sign-off and scan shift simulation |
+| Setup, every mode and corner | 0 ns slack | +0.054 ns (func, slow) | sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.092 ns (fast) | sign-off |
+| Flow against sign-off, worst setup | agree | +0.054 ns in both | final stage, sign-off |
+| Slew, capacitance, fanout | Liberty limits | clean; worst load 46.88 fF against 64 fF (a macro pin) | sign-off |
+| Buffer at every switching port | every port | every port | sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 212.53 ps on 12 of 3007 pins, all on the S capture tree (missed) | sign-off |
+| Port-register clock skew | at most 0.5 ns | 0.584 ns on u_fetch.sample_word[96] (missed); ctl_clk 0.056 ns | sign-off |
+| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.989 ns (missed), ctl_clk 0.155 ns; 0.207 and 0.050 ns at the clock-tree stage | `scripts/check_clocks.tcl` of commit f23b2cc |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.076 ns; 0.136 ns at the clock-tree stage | `scripts/check_clocks.tcl` of commit f23b2cc |
+| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 2.089 ns | `scripts/check_eco_room.tcl` |
+| Free area within 100 um of the patched blocks | at least 10,000 um2 | 105,090 um2 or more | `scripts/check_eco_room.tcl` |
+| Clock-leaf slots for the ECO B flops | 8 on ctl_clk by dice_regs, 1 on core_clk by dice_post, 1 on each of the ten gated clocks of dice_out (specification, section 10) | 57, 55, and 8 to 10 on each gated clock | `scripts/check_leaf_slots.tcl` |
+| Starting utilization | 48% | 48.72% | floorplan check |
+| Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | sign-off goals |
+| Cells | about 30,000 (estimate), at most 60,000 | 25,819 | sign-off structure check |
+| Global-route overflow | 0 | 0 | global routing |
+| Static IR drop | at most 3% per rail | 0.240% (VDD), 0.192% (VSS) | sign-off |
+| Power, workload at the typical corner | none | 36.0 mW | sign-off |
+| DRC, routing rules, LVS | clean | clean | sign-off |
+| Antennas | clean | clean | sign-off |
+| Scan chains | 8, chains 1 to 7 within 5% | 195, then 401 to 402; every chain shifts clean | scan shift simulation |
+| Line and branch coverage, mutants | as the sign-off tool's limits | 97.1% and 92.5%; 27 of 30 and 17 of 20 mutants caught | sign-off |
+| ECO A, cells added, removed, resized or moved | at most 300 | 251 added (18 of them the repair round's drive buffers, named eco_a_), none removed, resized or moved; frozen ports, pins, outline, clock tree, placement and TopMetal1 pass | ECO A on run 12, sign-off frozen figures |
+| ECO A, sign-off | SIGNOFF PASS | SIGNOFF FAIL on the base's clock failures alone (29 passed); setup +0.054 ns, hold +0.092 ns; rounded registers +0.519 ns setup, +0.403 ns hold | ECO A on run 12, sign-off and stage report |
+| ECO B, cells added, removed, resized or moved | at most 300 | 232 added (81 drive buffers and 9 hold delay cells of the repair round among them, named eco_b_), 1 removed, none resized or moved: 233 in all; ECO A's cells untouched; frozen ports, pins, outline, clock tree and TopMetal1 pass | ECO B on run 12, sign-off frozen figures |
+| ECO B, sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: slack, clocks, electrical): setup -2.572 ns on the flag path u_regs.cfg_threshold[3] to u_post.result_data[49], hold -0.237 ns from result_data[49] to the scan input of u_out.entry[32], 2 pins over the load limit (cfg_threshold[3] and [7], 333.8 fF) and 7 over the slew limit; the RTL check passes with no retimed entry | ECO B on run 12, sign-off and stage report |
 
 ## Status
 
-This commit holds the RTL and flow of release 1.1: CORDIC steps with one adder between registers
-(specification, sections 1.4 and 4.2), the CORDIC's registers held in the east strip, an
-east-strip branch of core_clk and the delay-cell balance at the clock-tree stage. Its run from a
-clean checkout has not been recorded here yet, so the figures below are still run 07's, built
-from the RTL and flow of release 1.0.
-
-RTL freeze is declared at commit 1d4e7be. Four changes followed it (specification, section 1.4):
+RTL freeze is declared at commit 1d4e7be. Five changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
-(latency 21 cycles), and carry-select forms of the CORDIC's second iterations and of the I and Q
-pair sums, both proven equivalent to the RTL before them. The outline is fixed at 2268.00 x
-1417.50 um (die area 3,214,890 um2).
+(latency 21 cycles), carry-select forms of the CORDIC's second iterations and of the I and Q pair
+sums, and the CORDIC's one-adder steps of commit 11d13ca, each proven equal to the RTL before it
+(the last stage by stage over the range that the stages hold, with the whole CORDIC compared in
+simulation). The outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
 
-Release 1.0 is the commit that adds this paragraph. A clean clone of commit 2e9d280 was built
-with `make signoff` from an empty build folder: synthesis to GDS (1 h 21 min, 8 threads) gave a
-final netlist and DEF identical to run 07's, and ECO A and ECO B then gave DEFs identical to
-those of run 07's ECOs. The sign-offs of the base, ECO A and ECO B ran side by side with the
-commands of their make targets, on the clone brought to commit 9d98388, whose stage and check
-inputs are those of the release. They read SIGNOFF PASS for dice, dice_eco_a and dice_eco_b
-(the record check passing against runs/signoff.csv), the ECO counts 269 and 210 of 300, and
-every own check passing except the clock check (core_clk's spread and the insertion gap, open).
-The block is therefore released with that row open, and is not signed off in full. Later commits
-change the clock check's parasitics (the release's design and layout are unchanged) and add the
-records of runs 08, 09 and 10, trials whose flow changes are not in the release flow (those of
-runs 09 and 10 stay behind switches that are off by default).
+Release 1.0 is commit d560013 and remains the released design. Release 1.1 is not made: commit
+b38bb74 holds its RTL and flow, and its `make signoff` from a clean checkout (run 12, record
+runs/run12-release.rst) read SIGNOFF FAIL for dice (28 passed; failed: clocks), dice_eco_a (29 passed; failed: clocks) and dice_eco_b (27 passed; failed: slack, clocks, electrical), with the ECO counts 251 and 233 of 300, and every own check passing except the clock check, which stopped (exit 2) on the port net's two loads; the corrected check fails on the spread (0.989 ns). The make took 3 h 32 min at 8 threads. The figures above come from that run; later commits change
+documents, records and the clock check's reading of the port (commit f23b2cc) only.
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
   generated vectors (tests/cases/)
-- the RTL of every unit, at six lanes, with the ten SRAM macros behind wrappers
+- the RTL of every unit, at six lanes, with the ten SRAM macros behind wrappers; the CORDIC's
+  two-iteration steps with one adder between registers (worst step 6.822 ns of data path with
+  ideal clocks after the clock tree's repair, against 7.380 ns in run 07), proven stage by stage
+  against release 1.0 and compared on 2,000,400 words (`make cordic-equiv`, in CI); stage
+  registers named stage_x, stage_y, stage_z in every synthesis, so that ECO B needs no retimed
+  entry; design review CR-1 to CR-8
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
-  and mutant checks, in CI
-- the flow from synthesis to GDS at sign-off's corner capacitance, with the repair after routing
-  in a process of its own and a fix stage on the routed database; its worst setup slack equals
-  sign-off's (+0.064 ns in run 07)
-- in run 07: setup and hold in both modes at every corner, slew, load, fanout, clock-pin slew,
-  port-register skew, antennas, DRC, routing rules, LVS, IR drop, crossings, equivalence, the
-  RTL check, gate-level simulation and port buffers pass; the four-state reset check, the scan
-  shift simulation through all 8 chains, the floorplan, place and feed-point checks and the ECO
-  room check (2.042 ns at the ECO A site) and the clock-leaf slot check pass; the slot
-  provision was restated from what ECO B needs (specification, section 10), in place of a cap
-  of 6 sinks on every leaf near the ECO sites, which 80 leaves missed at 7
-- ECO A and ECO B on run 07, each SIGNOFF PASS from the sign-off tool within the ECO limit
-  (269 and 210 of 300 cells), with the scan shift, four-state and feed-point checks passing;
-  ECO B keeps every register of ECO A's layout by name
-- hand-off views of both revisions (`make views`) written from run 07 and its ECOs
-- the chip integration notes (doc/) from run 07
+  and mutant checks on the new RTL, in CI
+- one flow: the CORDIC's registers held in the east strip (flow/cordic_place.tcl), an east-strip
+  branch of core_clk made before the tree (flow/clock_east.tcl) and the delay-cell balance of the
+  clock-tree stage (flow/clock_skew.tcl); the trial switches CTS_BALANCE and CLOCK_BALANCE are
+  gone, and run 09's clock balance with them
+- in run 12: setup and hold in both modes at every corner (sign-off slack check), slew, load and
+  fanout, DRC, LVS, antennas, IR drop, crossings, equivalence, the RTL check and the bench pass;
+  of the own checks, the scan shift simulation through all 8 chains, the four-state reset check,
+  the floorplan (48.72% starting utilization), place and feed-point checks, the ECO room check
+  (2.089 ns at the ECO A site) and the clock-leaf slot check pass
+- ECO B's repair round names its cells eco_b_ and holds ECO A's cells
+- hand-off views of the base and ECO B written from run 12 (`make views`)
 
 Open, each with its figure in signoff/pending:
-- the spread within core_clk's tree (0.691 ns against 0.30 ns) and the insertion gap between the
-  trees (0.461 ns against 0.20 ns), read on the slow corner's parasitics (capacitance at 1.12
-  times, as sign-off reads that corner) since commit 5e7f074; the nominal file had read 0.551
-  and 0.377 ns, the figures quoted with release 1.0. Five attempts have missed it: leaf moves
-  towards their sinks (run 05), the same moves bounded by the driver wire (run 06), a clock
-  balance on the routed database (run 08, record runs/run08-balance.rst), which brought the
-  spread to 0.429 ns and the gap to 0.155 ns but left setup at -0.227 ns on CORDIC stage-1
-  paths and was taken out again, and a balance planned from the slack of every path with an
-  extraction after each round (run 09, record runs/run09-balance.rst): spread 0.321 ns and gap
-  0.023 ns, but setup -0.018 ns and hold -0.003 ns, and at sign-off one antenna net and two
-  clock pins at 150.44 ps slew on the S capture tree. The CORDIC stage-0 to stage-1
-  paths need about 0.26 ns of skew, and each round's routing moved unchanged leaves by up to
-  0.14 ns. The fifth balanced the tree with delay cells before any routing (run 10, record
-  runs/run10-cts-balance.rst): spread 0.203 ns and gap 0.064 ns at the clock-tree stage, but
-  setup -1.424 ns at global routing against run 07's -0.856 ns, since the CORDIC's two-iteration
-  register steps (about 7.9 ns of logic and wire at the slow corner) lost the useful skew that run
-  07's tree gives them; it was stopped after the route stage. Closing the spread needs faster
-  CORDIC steps in the RTL first. Both balances stay in the
-  flow switched off (`make fix CLOCK_BALANCE=1`, `make cts CTS_BALANCE=1`), so the release flow
-  is run 07's. Because this own check fails, the block is not signed off.
+- the sign-off tool's clock check on run 12: port-register skew 0.584 ns against 0.5 ns
+  (u_fetch.sample_word[96]) and clock-pin slew 212.53 ps against 150 ps at the typical corner
+  (12 pins), all on the S capture tree, 13 of whose 32 leaves stand more than 450 um from their
+  farthest register (up to 761 um; run 07's tree: 7 leaves, up to 704 um); run 07 read 0.227 ns
+  and 135.6 ps (run 12 record, section 4)
+- the spread within core_clk's tree, 0.989 ns against 0.30 ns after routing (insertion gap
+  0.076 ns, met), although the clock-tree stage met both bounds on the placement estimate
+  (0.207 and 0.136 ns): on the routed wires the east-strip branch reaches its sinks about
+  0.36 ns earlier and the S capture tree about 0.41 ns later than estimated (run 12 record,
+  section 3); best earlier figure 0.691 ns (run 07)
+- ECO B on run 12: setup -2.572 ns on the flag path from the new u_regs.cfg_threshold flops (ctl_clk) to u_post.result_data[49], whose comparison gates zig-zag between dice_regs and dice_post, and whose new flops drive 334 fF straight; hold -0.237 ns on the scan path from result_data[49] to u_out.entry[32]; 2 load and 7 slew violations on those nets (run 12 record, section 5)
+- because of these, release 1.1 is not made and run 12 is not signed off; the next steps, a
+  balance of the clock nets on routed parasitics in the fix stage, leaves of the S capture tree
+  beside their registers, and ECO B's comparison placed at its register with the threshold
+  buffered on its way, are in the run 12 record
 
 ## Tools
 
