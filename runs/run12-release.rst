@@ -205,3 +205,16 @@ The SDC check read each of the four SDC files as standing alone.
 
 Not run: a clock balance on the routed parasitics, the ECO B placement change, and a second run
 of the release. Release 1.1 is not made, and release 1.0 stays the released design.
+
+8 Next steps
+============
+
+- Clock nets balanced on routed parasitics in the fix stage: delay cells ahead of
+  core_clk_east_root, each change routed and extracted before the next, since the placement
+  estimate misreads the long feeds by 0.3 to 0.4 ns.
+- The S capture tree's leaves beside their registers: a leaf may move further than 50 um of
+  driver-wire growth when its registers lie in another channel, or the tree builder gets the S0/S1
+  and S2/S3 capture registers as separate clusters.
+- ECO B's comparison placed at u_post.result_data[49], so that only the eight threshold bits
+  travel, each buffered halfway, and a buffer behind each new threshold flop; a delay cell ahead
+  of the SCD pin that follows result_data[49] in scan chain 7.

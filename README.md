@@ -87,7 +87,7 @@ Closed:
   branch of core_clk made before the tree (flow/clock_east.tcl) and the delay-cell balance of the
   clock-tree stage (flow/clock_skew.tcl); the trial switches CTS_BALANCE and CLOCK_BALANCE are
   gone, and run 09's clock balance with them
-- in run 12: setup and hold in both modes at every corner (sign-off slack check), slew, load and
+- in run 12's base: setup and hold in both modes at every corner (sign-off slack check), slew, load and
   fanout, DRC, LVS, antennas, IR drop, crossings, equivalence, the RTL check and the bench pass;
   of the own checks, the scan shift simulation through all 8 chains, the four-state reset check,
   the floorplan (48.72% starting utilization), place and feed-point checks, the ECO room check
