@@ -226,8 +226,8 @@ The findings, their fixes and their coverage are these.
 |      | of dice_out.                   |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
 | CR-1 | No input was found where the   | note     | Section 12.4 now derives the   | scripts/cordic_equiv.sh      | cordic_equiv passes;   |
-|      | new CORDIC differs from        |          | range for every 18-bit input:  | (stage proofs,               | bench passes (release  |
-|      | release 1.0, on 4.0 million    |          | the magnitude bound gives      | 2,000,400-word comparison),  | run)                   |
+|      | new CORDIC differs from        |          | range for every 18-bit input:  | (stage proofs,               | bench passes (run 12)  |
+|      | release 1.0, on 4.0 million    |          | the magnitude bound gives      | 2,000,400-word comparison),  |                        |
 |      | words compared at the ports    |          | 305,271 at most.               | bench runs                   |                        |
 |      | and at every stage register,   |          |                                |                              |                        |
 |      | and the stage proofs hold for  |          |                                |                              |                        |
@@ -235,28 +235,25 @@ The findings, their fixes and their coverage are these.
 |      | the proofs assume rested on    |          |                                |                              |                        |
 |      | sampled words.                 |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| CR-2 | Synthesis shares the adder of  | medium   | None in release 1.1: the       | Sign-off setup of the        | see the release run's  |
-|      | z_cw and z_ccw and selects its |          | step's timing is judged on the | release run, CORDIC stage    | record                 |
-|      | constant, so the sign of fy    |          | routed layout, where the angle | endpoints                    |                        |
-|      | drives a 20-bit angle adder,   |          | endpoints are not the worst    |                              |                        |
-|      | two carry chains in series.    |          | (run 11 at global routing:     |                              |                        |
-|      | Without placement the angle    |          | stage_z -0.40 ns, stage_y      |                              |                        |
-|      | was the worst endpoint of      |          | -0.53 ns before the route      |                              |                        |
-|      | every stage.                   |          | stage's repair). A later RTL   |                              |                        |
-|      |                                |          | change can register the second |                              |                        |
-|      |                                |          | direction and add its angle    |                              |                        |
-|      |                                |          | one stage later.               |                              |                        |
+| CR-2 | Synthesis shares the adder of  | medium   | None in this RTL: the step's   | Sign-off setup, CORDIC stage | run 12: setup +0.054   |
+|      | z_cw and z_ccw and selects its |          | timing is judged on the routed | endpoints                    | ns at sign-off, worst  |
+|      | constant, so the sign of fy    |          | layout. A later change can     |                              | path outside the       |
+|      | drives a 20-bit angle adder,   |          | register the second direction  |                              | CORDIC; open as a      |
+|      | two carry chains in series.    |          | and add its angle one stage    |                              | weakness               |
+|      | Without placement the angle    |          | later.                         |                              |                        |
+|      | was the worst endpoint of      |          |                                |                              |                        |
+|      | every stage.                   |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| CR-3 | The low-bit carries are carry- | low      | None: the carry enters each    | Sign-off setup of the        | see the release run's  |
-|      | outs of m + 1-bit adders (16   |          | candidate's adder as a carry-  | release run                  | record                 |
+| CR-3 | The low-bit carries are carry- | low      | None: the carry enters each    | Sign-off setup               | run 12: setup passes   |
+|      | outs of m + 1-bit adders (16   |          | candidate's adder as a carry-  |                              |                        |
 |      | bits at stage 7) ahead of the  |          | in, and the stage-7 terms are  |                              |                        |
-|      | candidate sums, so the logic   |          | short. Slack is read per stage |                              |                        |
-|      | depth grows with the shift.    |          | on the routed layout.          |                              |                        |
+|      | candidate sums, so the logic   |          | short. Slack is read on the    |                              |                        |
+|      | depth grows with the shift.    |          | routed layout.                 |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| CR-4 | The old names                  | medium   | Two flow scripts name CORDIC   | flow/cordic_place.tcl (491   | run 11 and the release |
-|      | u_cordic.stage[...] and        |          | registers:                     | registers locked), ECO B's   | run: 491 locked; ECO B |
-|      | u_cordic.start are gone, and   |          | flow/cordic_place.tcl, which   | RTL check without a retimed  | sign-off of the        |
-|      | with an opt_clean -purge the   |          | stops when it finds fewer than | entry                        | release run            |
+| CR-4 | The old names                  | medium   | Two flow scripts name CORDIC   | flow/cordic_place.tcl (491   | run 12: 491 locked;    |
+|      | u_cordic.stage[...] and        |          | registers:                     | registers locked), ECO B's   | ECO B's RTL check      |
+|      | u_cordic.start are gone, and   |          | flow/cordic_place.tcl, which   | RTL check without a retimed  | passes                 |
+|      | with an opt_clean -purge the   |          | stops when it finds fewer than | entry                        |                        |
 |      | names follow the step module's |          | 400, and the strip sizing of   |                              |                        |
 |      | ports instead of stage_x,      |          | flow/floorplan.tcl, which      |                              |                        |
 |      | stage_y, stage_z.              |          | takes every register under     |                              |                        |
@@ -269,8 +266,8 @@ The findings, their fixes and their coverage are these.
 |      |                                |          | angle. Section 1.4 names the   |                              |                        |
 |      |                                |          | start registers.               |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| CR-5 | The step adds about 11.6k um2  | medium   | Measured: 355,118 um2 of       | Floorplan check              | run 11 and the release |
-|      | to the CORDIC, about 0.37      |          | synthesized logic, 48.72%      |                              | run: passes at 48.72%  |
+| CR-5 | The step adds about 11.6k um2  | medium   | Measured: 355,118 um2 of       | Floorplan check              | run 12: passes at      |
+|      | to the CORDIC, about 0.37      |          | synthesized logic, 48.72%      |                              | 48.72%                 |
 |      | points of utilization on the   |          | starting utilization, within   |                              |                        |
 |      | fixed core.                    |          | the floorplan check.           |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
@@ -282,9 +279,9 @@ The findings, their fixes and their coverage are these.
 |      | module in the file) and slang  |          |                                |                              |                        |
 |      | more sign-conversion warnings. |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-| CR-7 | Three mutants cannot be caught | low      | Listed as equivalent in        | Mutation check               | mutants pass (27 of    |
-|      | at the ports because x[19] is  |          | section 12.3; none survived    |                              | 30, 17 of 20)          |
-|      | always 0: x_pos = x, x_out     |          | the draw of the release RTL.   |                              |                        |
+| CR-7 | Three mutants cannot be caught | low      | Listed as equivalent in        | Mutation check               | run 12: mutants pass   |
+|      | at the ports because x[19] is  |          | section 12.3; none survived    |                              | (27 of 30, 17 of 20)   |
+|      | always 0: x_pos = x, x_out     |          | the draw of the new RTL.       |                              |                        |
 |      | without the forced 0, and a    |          |                                |                              |                        |
 |      | logical shift of x.            |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
