@@ -2,14 +2,16 @@
 Vegreville-DICE chip integration
 ================================
 
-Vegreville-DICE is delivered as the hard block dice, 2268.00 x 1417.50 um in IHP SG13G2, with its
-ten SRAM macros inside, its signal pins on the west, east and north edges and its supply pins on
-TopMetal1. The chip places it, feeds it from TopMetal2, drives its two clocks and two resets, and
-joins its eight scan chains to the chip's test controller. The ports, registers and modes are those
-of the Vegreville-DICE interface document.
+Vegreville-DICE is delivered as the hard block dice in IHP SG13G2, with its ten SRAM macros
+inside, its signal pins on the west, east and north edges and its supply pins on TopMetal1. The
+chip places it, feeds it from TopMetal2, drives its two clocks and two resets, and joins its eight
+scan chains to the chip's test controller. The ports, registers and modes are those of the
+Vegreville-DICE interface document.
 
-The block is not yet signed off. Figures marked run 03 come from that run's layout and sign-off;
-section 11 gives the same figures from runs 04 to 06, and run 06 is the latest complete run.
+Every figure in these notes comes from the release run of release 1.1 (run 12 of the runs table),
+which built commit b38bb74 (RTL and flow) from a clean checkout with ``make signoff``. The block is
+not signed off, since the sign-off tool reads SIGNOFF FAIL for the base, ECO A and ECO B and the
+project's own clock check fails on the base (section 10).
 
 1 Outline and pins
 ==================
@@ -17,8 +19,8 @@ section 11 gives the same figures from runs 04 to 06, and run 06 is the latest c
 1.1 Outline
 -----------
 
-The abstract view has its origin at the lower-left corner of the outline. Its outline and layers are
-these.
+The abstract view has its origin at the lower-left corner of the outline. The outline and layers
+of the release run's routed layout are these.
 
 +----------------------------------+------------------------------------------------------------------+
 | Item                             | Value                                                            |
@@ -46,8 +48,8 @@ belongs to the block, and the chip places no shape there.
 ---------------
 
 The 261 signal pins stand on the routing tracks at the outline, evenly spread, each bus in bit
-order. The south edge has no pins. Positions are pin centres along the edge, as read from the routed
-database of run 03. They are fixed with the floorplan and are the same in both revisions.
+order. The south edge has no pins. Positions are pin centres along the edge, as read from the
+release run's routed DEF. They are fixed with the floorplan and are the same in both revisions.
 
 +--------+--------+----------------+----------+------------------------+------+
 | Edge   | Layer  | Pin shape      | Pitch    | Span                   | Pins |
@@ -60,7 +62,8 @@ database of run 03. They are fixed with the floorplan and are the same in both r
 +--------+--------+----------------+----------+------------------------+------+
 
 The pins follow one another on each edge in the order below, south to north on the west and east
-edges and west to east on the north edge. Each scan chain n has scan_in[n] followed by scan_out[n].
+edges and west to east on the north edge. Each scan chain n has scan_in[n] followed by
+scan_out[n].
 
 +--------+--------------------------------------------------------------+------------+------------+
 | Edge   | Pins                                                         | From       | To         |
@@ -97,7 +100,8 @@ view.
 ---------------
 
 The block has one supply, VDD and VSS, with the macros' array supply joined to VDD inside. Its
-supply pins are the TopMetal1 straps of its own grid, which run north to south over the core.
+supply pins are the TopMetal1 straps of its own grid, which run north to south over the core. The
+release run's DEF gives them as follows.
 
 +------+-----------+--------+--------+--------------------------------+--------------+
 | Net  | Layer     | Straps | Width  | Centres                        | Extent       |
@@ -109,16 +113,16 @@ supply pins are the TopMetal1 straps of its own grid, which run north to south o
 |      |           |        |        | to 29), up to 2215.76 um       | 1402.60 um   |
 +------+-----------+--------+--------+--------------------------------+--------------+
 
-Each VSS strap stands 12.2 um west of its VDD strap, so that both nets cross the narrow strip beside
-the sample buffers.
+Each VSS strap stands 12.2 um west of its VDD strap, so that both nets cross the narrow strip
+beside the sample buffers.
 
 2.2 Feed from TopMetal2
 -----------------------
 
-The chip feeds the block from horizontal TopMetal2 straps, with TopVia2 where they cross the block's
-straps. The block's static IR drop was analysed with a feed point at every crossing of the chip grid
-below, which is the kit's reference pitch of 75.6 um until the chip gives its own. These points are
-the power sources of the sign-off configuration.
+The chip feeds the block from horizontal TopMetal2 straps, with TopVia2 where they cross the
+block's straps. The block's static IR drop is analysed with a feed point at every crossing of the
+chip grid below, which is the kit's reference pitch of 75.6 um until the chip gives its own. These
+points are the power sources of the sign-off configuration.
 
 +------+------------------------------------------------------+--------+----------------+
 | Net  | TopMetal2 strap centres                              | Straps | Feed points    |
@@ -130,18 +134,18 @@ the power sources of the sign-off configuration.
 |      | um                                                   |        |                |
 +------+------------------------------------------------------+--------+----------------+
 
-The VSS straps lie half a pitch above the VDD straps. With these feeds the block's own drop in run
-03 was 0.133% on VDD and 0.176% on VSS, from the TopMetal1 pins to the cells, with the workload
-activity. The specification's limit is 3% per rail, 32.4 mV at 1.08 V. The drop of the chip's grid
-down to the TopMetal1 pins is the chip's share of its own budget. A chip grid with other strap
-heights or a wider pitch feeds the block at other points, and the block's drop must then be analysed
-again with those points as its sources.
+The VSS straps lie half a pitch above the VDD straps. With these feeds and the workload activity,
+the base sign-off of the release run reads a static drop of 0.240% (2.88 mV) on VDD and 0.192% (2.31
+mV) on VSS from the TopMetal1 pins to the cells. The specification's limit is 3% per rail, 32.4 mV
+at 1.08 V. The drop of the chip's grid down to the TopMetal1 pins is the chip's share of its own
+budget. A chip grid with other strap heights or a wider pitch feeds the block at other points, and
+the block's drop must then be analysed again with those points as its sources.
 
 3 Clocks
 ========
 
-Both clocks enter on the north edge and are timed together, every path between them as a synchronous
-path. The chip must deliver them as follows.
+Both clocks enter on the north edge and are timed together, every path between them as a
+synchronous path. The chip must deliver them as follows.
 
 +----------+----------------------------+----------------------------+----------------------------------+
 | Clock    | Functional mode            | Shift mode                 | At the port                      |
@@ -155,15 +159,42 @@ path. The chip must deliver them as follows.
 +----------+----------------------------+----------------------------+----------------------------------+
 
 The lag window of ctl_clk is part of the block's sign-off, and a lag outside it is not covered. A
-larger lag breaks hold on the core_clk to ctl_clk paths, so the chip places its divider and balances
-the two clock nets to keep the window at the pins. The block's clock trees start at the ports, and
-their insertion delay is contained in the arcs of the timing views. The chip's tree must allow for
-it. The timing views carry no source latency, so the chip's own timing applies the lag through its
-divider and clock nets.
+larger lag breaks hold on the core_clk to ctl_clk paths, so the chip places its divider and
+balances the two clock nets to keep the window at the pins. The timing views carry no source
+latency, so the chip's own timing applies the lag through its divider and clock nets.
 
 Inside the block each clock has a setup uncertainty of 0.25 ns (core_clk) or 0.50 ns (ctl_clk and
 paths between the clocks) and a hold uncertainty of 0.05 ns, with 5% on-chip variation on cell and
 net delays.
+
+The block's clock trees start at the ports, and their insertion delay is contained in the arcs of
+the timing views, so the chip's tree must allow for it. Every core_clk sink east of the coefficient
+column (dice_cordic, dice_post, dice_out and its clock gates) hangs on the branch buffer
+core_clk_east_root, an sg13g2_buf_16 that is placed at the sinks' centroid in the east strip before
+the tree is built. The tree builder reaches that buffer and the two dice_fetch clock gates from the
+port by a tree of their own, and the remaining core_clk registers by the port's register tree. In
+the release run the branch buffer carries 593 sinks and has its origin at (2131.20, 922.32) um.
+
+The project's own clock check, run in the base sign-off, measures each tree as the late network
+latency at its register and macro clock pins, on the slow corner's parasitics (capacitance at 1.12
+times) without derates, and takes the insertion delay of a tree as the mean of its least and
+greatest sink latency. Each tree's spread must stay within 0.30 ns, and the two insertion delays
+within 0.20 ns of each other (the Vegreville-DICE specification, section 6.1). In the release run
+the check of the release commit stopped before it measured the trees, because the port net feeds
+two tree cells (section 10). The check as corrected in commit f23b2cc, which reads the port's
+arrival at the earliest of them, measured the release run's database as follows.
+
++--------------------------------------+-----------------------------------+-----------------------------------+
+| Figure                               | core_clk                          | ctl_clk                           |
++======================================+===================================+===================================+
+| Sink latency                         | 2.446 to 3.435 ns                 | 2.787 to 2.943 ns                 |
++--------------------------------------+-----------------------------------+-----------------------------------+
+| Insertion delay                      | 2.941 ns                          | 2.865 ns                          |
++--------------------------------------+-----------------------------------+-----------------------------------+
+| Spread of the tree                   | 0.989 ns (bound missed)           | 0.155 ns                          |
++--------------------------------------+-----------------------------------+-----------------------------------+
+| Gap between the insertion delays     | 0.076 ns                                                              |
++--------------------------------------+-----------------------------------+-----------------------------------+
 
 4 Resets
 ========
@@ -184,10 +215,10 @@ own domain. They may be asserted and released in any order and at any time, alon
 |            |          | ns)                      |                  |            |
 +------------+----------+--------------------------+------------------+------------+
 
-The minimum length is derived in the specification, section 6.5, and there is no maximum. The delay
-bound is the block's own, from its pin to every reset pin and synchronizer inside. The chip's reset
-network may add its own delay ahead of the pin. In shift mode both synchronizers pass the reset
-ports straight through, so the tester drives the resets directly.
+The minimum length is derived in the Vegreville-DICE specification, section 6.5, and there is no
+maximum. The delay bound is the block's own, from its pin to every reset pin and synchronizer
+inside. The chip's reset network may add its own delay ahead of the pin. In shift mode both
+synchronizers pass the reset ports straight through, so the tester drives the resets directly.
 
 5 Modes and scan
 ================
@@ -202,44 +233,44 @@ The chip selects the mode with two static inputs, which it holds for the whole m
 | shift  | 1         | 1       | Both clock ports on one 25 MHz tester clock      |
 +--------+-----------+---------+--------------------------------------------------+
 
-Every flop is a scan flop, and the chains are stitched by placement. Chain n runs from scan_in[n] to
-scan_out[n], and scan_out[n] is driven by the chain's last flop. No chain mixes clocks, and no chain
-ends on the first stage of a synchronizer. The chains of run 03 are these.
+Every flop is a scan flop, and the chains are stitched by placement. Chain n runs from scan_in[n]
+to scan_out[n], and scan_out[n] is driven by the chain's last flop. No chain mixes clocks, and no
+chain ends on the first stage of a synchronizer. The chains of the release run's base are these.
 
-+-------+----------+--------------------------+----------------+
-| Chain | Clock    | Ports                    | Flops (run 03) |
-+=======+==========+==========================+================+
-| 0     | ctl_clk  | scan_in[0], scan_out[0]  | 195            |
-+-------+----------+--------------------------+----------------+
-| 1     | core_clk | scan_in[1], scan_out[1]  | 389            |
-+-------+----------+--------------------------+----------------+
-| 2     | core_clk | scan_in[2], scan_out[2]  | 389            |
-+-------+----------+--------------------------+----------------+
-| 3     | core_clk | scan_in[3], scan_out[3]  | 389            |
-+-------+----------+--------------------------+----------------+
-| 4     | core_clk | scan_in[4], scan_out[4]  | 388            |
-+-------+----------+--------------------------+----------------+
-| 5     | core_clk | scan_in[5], scan_out[5]  | 389            |
-+-------+----------+--------------------------+----------------+
-| 6     | core_clk | scan_in[6], scan_out[6]  | 389            |
-+-------+----------+--------------------------+----------------+
-| 7     | core_clk | scan_in[7], scan_out[7]  | 389            |
-+-------+----------+--------------------------+----------------+
++-------+----------+--------------------------+----------------------+
+| Chain | Clock    | Ports                    | Flops (release run)  |
++=======+==========+==========================+======================+
+| 0     | ctl_clk  | scan_in[0], scan_out[0]  | 195                  |
++-------+----------+--------------------------+----------------------+
+| 1     | core_clk | scan_in[1], scan_out[1]  | 402                  |
++-------+----------+--------------------------+----------------------+
+| 2     | core_clk | scan_in[2], scan_out[2]  | 401                  |
++-------+----------+--------------------------+----------------------+
+| 3     | core_clk | scan_in[3], scan_out[3]  | 402                  |
++-------+----------+--------------------------+----------------------+
+| 4     | core_clk | scan_in[4], scan_out[4]  | 402                  |
++-------+----------+--------------------------+----------------------+
+| 5     | core_clk | scan_in[5], scan_out[5]  | 402                  |
++-------+----------+--------------------------+----------------------+
+| 6     | core_clk | scan_in[6], scan_out[6]  | 401                  |
++-------+----------+--------------------------+----------------------+
+| 7     | core_clk | scan_in[7], scan_out[7]  | 402                  |
++-------+----------+--------------------------+----------------------+
 
 The scan ports are timed against the clock of their chain with 0 to 25% of the period outside the
-block in every mode, 10 ns at the 25 MHz shift clock. Every chain of run 03 was flushed through the
-final netlist in shift mode. The ECO revision adds flops to the chains (section 8), so its lengths
-differ.
+block in every mode, 10 ns at the 25 MHz shift clock. Every chain of the release run's base was
+flushed through the final netlist in shift mode without a wrong bit. The ECO revision adds flops to
+the chains (section 8), so its lengths differ.
 
 6 Port budgets and loads
 ========================
 
 The block is closed against the external delays, drivers and loads below, which are the
-specification's port limits. An external delay is the time spent outside the block, before an input
-pin or after an output pin, with a minimum of 0 ns. It is counted against the clock as it reaches
-the block's registers, at the mean arrival of the block's tree, and not against the clock at the
-port. The constraint files of section 9 name the register clock pin that each budget is counted
-from. The chip's paths to and from the block must stay within these budgets.
+specification's port limits. An external delay is the time spent outside the block, before an
+input pin or after an output pin, with a minimum of 0 ns. It is counted against the clock as it
+reaches the block's registers, at the mean arrival of the block's tree, and not against the clock
+at the port. The constraint files of section 9 name the register clock pin that each budget is
+counted from. The chip's paths to and from the block must stay within these budgets.
 
 +------------------------+--------+------------+---------------+----------+--------------+-------+
 | Ports                  | Mode   | Clock      | External      | Left     | Driver       | Load  |
@@ -272,24 +303,23 @@ the ports without a driving cell, so the chip's own drivers and wires set the in
 The chip must observe the following when it places and routes around the block.
 
 - No chip cell or wire is placed inside the outline on Metal1 to TopMetal1. The block needs no
-  placement halo for its own rules, since its cells keep 15.36 um from the west and east edges and
-  15.12 um from the south and north edges.
-- The chip keeps routing room in front of the three pin edges, on Metal2 along the north edge and on
-  Metal3 along the west and east edges. The south edge has no pins, and the chip's cells may be
+  placement halo for its own rules, since its cells stay inside the core of section 1.1.
+- The chip keeps routing room in front of the three pin edges, on Metal2 along the north edge and
+  on Metal3 along the west and east edges. The south edge has no pins, and the chip's cells may be
   placed against it.
-- The abstract view carries no antenna values, so the chip's own antenna check does not see the gate
-  area behind the block's inputs. Before global routing the chip places an sg13g2_antennanp beside
-  every input pin of the block and beside every gate that the block drives.
-- Inside the block each SRAM macro has a 6 um halo with a hard placement blockage. These are part of
-  the block and need no action from the chip.
+- The abstract view carries no antenna values, so the chip's own antenna check does not see the
+  gate area behind the block's inputs. Before global routing the chip places an sg13g2_antennanp
+  beside every input pin of the block and beside every gate that the block drives.
+- Inside the block each SRAM macro has a 6 um halo with a hard placement blockage. These are part
+  of the block and need no action from the chip.
 
 8 Revisions
 ===========
 
-Two revisions are handed off. The base is the routed block. The ECO revision is the base with ECO A
-and ECO B applied as functional ECOs of the specification, section 10, each of at most 300 instances
-on the routed base, with macros, pins, clock tree and power grid unchanged. Its views are made from
-the ECO B results, which hold both ECOs. The revisions differ as follows.
+Two revisions are handed off. The base is the routed block. The ECO revision is the base with ECO
+A and ECO B applied as functional ECOs of the Vegreville-DICE specification, section 10, each of
+at most 300 instances on the routed base, with macros, pins, clock tree and power grid unchanged.
+Its views are made from the ECO B results, which hold both ECOs. The revisions differ as follows.
 
 +------------------------+--------------------------+------------------------------------------------+
 | Item                   | Base                     | ECO revision (ECO A and ECO B)                 |
@@ -307,9 +337,9 @@ the ECO B results, which hold both ECOs. The revisions differ as follows.
 | Result bits 63 to 50   | Driven 0                 | Driven 0                                       |
 +------------------------+--------------------------+------------------------------------------------+
 | Scan chains            | As in section 5          | Chain 0 with 8 more flops (threshold, 203 in   |
-|                        |                          | all); chains 5, 6 and 7 with 2, 5 and 4 more   |
-|                        |                          | (flag path), 398 to 408 flops each on chains 1 |
-|                        |                          | to 7 (ECO B on run 07)                         |
+|                        |                          | all), chain 6 with 2 more and chain 7 with 9   |
+|                        |                          | more (flag path), 401 to 411 flops each on     |
+|                        |                          | chains 1 to 7 (ECO B in the release run)       |
 +------------------------+--------------------------+------------------------------------------------+
 | Outline, pins, supply  | Sections 1 and 2         | Identical                                      |
 | pins, macros           |                          |                                                |
@@ -320,11 +350,38 @@ the ECO B results, which hold both ECOs. The revisions differ as follows.
 With CTRL[31:24] left at 0, result bit 49 of the ECO revision stays 0, and its results differ from
 the base only where the rounding of ECO A changes I or Q by one least significant bit.
 
+The sign-offs of the two ECOs in the release run gave the figures below. The frozen check counts
+cells against each ECO's start layout, the routed base for ECO A and ECO A's layout for ECO B.
+
++----------------------------+------------------------------------+------------------------------------+
+| Figure                     | ECO A (release run)                | ECO B (release run)                |
++============================+====================================+====================================+
+| Sign-off tool              | SIGNOFF FAIL (clocks failed)       | SIGNOFF FAIL (slack, clocks,       |
+|                            |                                    | electrical failed)                 |
++----------------------------+------------------------------------+------------------------------------+
+| Cells added, removed,      | 251, 0, 0, 0 (251 of 300)          | 232, 1, 0, 0 (233 of 300)          |
+| resized and moved (frozen  |                                    |                                    |
+| figures)                   |                                    |                                    |
++----------------------------+------------------------------------+------------------------------------+
+| Frozen items               | Ports, pins, pin order, outline,   | Ports, pins, pin order, outline,   |
+|                            | clock tree, placement and          | clock tree and TopMetal1           |
+|                            | TopMetal1 unchanged                | unchanged, with 19 listed          |
+|                            |                                    | clock-tree changes for the new     |
+|                            |                                    | flops                              |
++----------------------------+------------------------------------+------------------------------------+
+| Setup, func, slow corner   | +0.054 ns                          | -2.572 ns                          |
++----------------------------+------------------------------------+------------------------------------+
+| Hold, worst corner         | +0.092 ns (fast corner)            | -0.237 ns (slow corner)            |
++----------------------------+------------------------------------+------------------------------------+
+| Static IR drop, VDD and    | 0.240% (2.88 mV) and 0.192% (2.31  | 0.240% (2.88 mV) and 0.193% (2.32  |
+| VSS                        | mV)                                | mV)                                |
++----------------------------+------------------------------------+------------------------------------+
+
 9 Hand-off views
 ================
 
-``make views`` writes the views of both revisions, the base in build/views/base and the ECO revision
-in build/views/eco_b. Each folder holds the files below.
+``make views`` writes the views of both revisions, the base in build/views/base and the ECO
+revision in build/views/eco_b. Each folder holds the files below.
 
 +--------------------------------+--------------------------------------------------------------+
 | File                           | Contents                                                     |
@@ -359,22 +416,22 @@ The corners are these.
 +----------+------------------+------------------+--------------------+
 
 The parasitics are extracted once from the final database, and the slow and fast files scale its
-capacitance as the sign-off tool does. Each timing model is written in a session that holds only its
-own corner, because with several corners loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the chip. The models are written without a driving cell on
-the inputs, which would otherwise be counted into every arc, and without the source latency of
+capacitance as the sign-off tool does. Each timing model is written in a session that holds only
+its own corner, because with several corners loaded the fast model takes the slow corner's
+clock-to-output and hides hold misses at the chip. The models are written without a driving cell
+on the inputs, which would otherwise be counted into every arc, and without the source latency of
 ctl_clk.
 
-The constraints are read back after loading the design with the clock tree built and written out as
-plain SDC, so that they hold no reference to the sign-off installation or the environment. The port
-budgets are measured from the mean clock arrival of the layout, so each file names the register
-clock pin that it is measured from, and applies to its own revision's netlist only. The files keep
-the characterization driver of each input. ``make views`` checks every written SDC for such
-references, and ``make check-views-sdc VIEWS_SDC_FILES=...`` repeats the check on any file.
+The constraints are read back after loading the design with the clock tree built and written out
+as plain SDC, so that they hold no reference to the sign-off installation or the environment. The
+port budgets are measured from the mean clock arrival of the layout, so each file names the
+register clock pin that it is measured from, and applies to its own revision's netlist only. The
+files keep the characterization driver of each input. ``make views`` checks every written SDC for
+such references, and ``make check-views-sdc VIEWS_SDC_FILES=...`` repeats the check on any file.
 
-The base is built first when its results are the flow's own. The ECO revision's results must be in
-place, or ``make views`` stops with the file that is missing. The inputs and the output folder can
-be given on the command line.
+The base is built first when its results are the flow's own. The ECO revision's results must be
+in place, or ``make views`` stops with the file that is missing. The inputs and the output folder
+can be given on the command line.
 
 +----------------------+----------------------+------------------------------------+
 | Variable             | Default              | Meaning                            |
@@ -388,70 +445,87 @@ be given on the command line.
 | VIEWS_THREADS        | NUM_CORES            | Threads of each OpenROAD session   |
 +----------------------+----------------------+------------------------------------+
 
-On the run 03 database with 4 threads, one revision took about 2.5 minutes, most of it in the two
-constraint sessions, and both took 5 minutes.
+The release run's views are written in build/views/base and build/views/eco_b, each from the final
+GDS and database of its revision, with 2 threads. The base took 198 s and the ECO revision 189 s,
+most of it in the two constraint sessions (106 s and 104 s).
 
 10 Known misses and open items
 ==============================
 
-The items below are open after run 07, each held as a row of the sign-off configuration's pending
-list or as a failing own check. Setup, hold, slew, load, fanout, port-register skew, antennas, DRC,
-LVS and IR drop pass in run 07, and so do the setup slack held at the ECO A site and the
-clock-leaf slots that ECO B needs.
+The release run judges three levels, each with the sign-off tool and with the project's own checks.
+Their verdicts are these.
 
-+--------------------+----------------------------------------+--------------------------------------+
-| Item               | Run 07                                 | Cause, or effect on the chip         |
-+====================+========================================+======================================+
-| Spread within      | 0.691 ns against 0.30 ns, late network | The chip balances its clocks to the  |
-| core_clk's tree    | latency at the register and macro      | latency in the timing views. Paths   |
-|                    | clock pins, slow corner with its 1.12  | inside the block are signed off with |
-|                    | capacitance scaling, no derates        | the tree as built.                   |
-|                    | (ctl_clk: 0.039 ns, met)               |                                      |
-+--------------------+----------------------------------------+--------------------------------------+
-| Insertion gap      | 0.461 ns against 0.20 ns (ctl_clk's    | Paths between the clocks are timed   |
-| between the trees  | tree is the earlier); run 06's 0.141   | and met with it and the divider's    |
-|                    | ns was read with ctl_clk's 0.5 ns      | lag. Delaying ctl_clk's tree would   |
-|                    | source latency counted                 | take the 0.182 ns of setup slack of  |
-|                    |                                        | the worst ctl_clk to core_clk path.  |
-+--------------------+----------------------------------------+--------------------------------------+
-| ECO A and ECO B    | See the runs record of the ECOs on     | The ECO revision carries the base's  |
-|                    | run 07                                 | open items.                          |
-+--------------------+----------------------------------------+--------------------------------------+
++--------------------+------------------------------------+--------------------------------------------+
+| Level              | Sign-off tool (release run)        | Own checks (release run)                   |
++====================+====================================+============================================+
+| Base (dice)        | SIGNOFF FAIL, 28 checks passed,    | The clock check fails. The scan shift,     |
+|                    | clocks failed                      | four-state reset, floorplan, place, ECO    |
+|                    |                                    | room, clock-leaf slot and feed-point       |
+|                    |                                    | checks pass.                               |
++--------------------+------------------------------------+--------------------------------------------+
+| ECO A (dice_eco_a) | SIGNOFF FAIL, 29 checks passed,    | The scan shift, four-state reset,          |
+|                    | clocks failed                      | feed-point and ECO count checks pass.      |
++--------------------+------------------------------------+--------------------------------------------+
+| ECO B (dice_eco_b) | SIGNOFF FAIL, 27 checks passed,    | The scan shift, four-state reset,          |
+|                    | slack, clocks and electrical       | feed-point and ECO count checks pass.      |
+|                    | failed                             |                                            |
++--------------------+------------------------------------+--------------------------------------------+
 
-11 Figures of runs 03 to 07
-===========================
+The block counts as signed off only with SIGNOFF PASS from the sign-off tool on all three levels and
+every own check passing, so it is not signed off. The misses are listed below.
 
-Run 07 is the latest complete run. Where the sections above quote run 03, the figures of run 07
-below replace them. Clock figures marked as the old reading were read from report_clock_latency,
-which mixed the early and late analyses and counted ctl_clk's source latency (record of run 07,
-section 3). Pin positions and supply straps are fixed with the floorplan and did not change.
++----------------------------+--------------------------------------+--------------------------------------+
+| Item                       | Release run                          | Cause, or effect on the chip         |
++============================+======================================+======================================+
+| Clock-pin slew at the      | Base: 212.53 ps at                   | The worst pin is clocked by the S    |
+| typical corner, at most    | u_fetch.sample_word[17], 12 of 3007  | capture clock gate of dice_fetch     |
+| 150 ps, in both modes      | clock pins over. ECO A: 212.53 ps at | (u_fetch.capture_clk). The base and  |
+| (sign-off tool)            | u_fetch.sample_word[17], 12 of 3007  | ECO A meet setup and hold with these |
+|                            | clock pins over. ECO B: 212.52 ps at | slews.                               |
+|                            | u_fetch.sample_word[17], 15 of 3026  |                                      |
+|                            | clock pins over.                     |                                      |
++----------------------------+--------------------------------------+--------------------------------------+
+| Port-register clock skew   | Base: 0.584 ns,                      | The register is the first flop of    |
+| of core_clk, func, slow    | u_fetch.sample_word[96] at 3.515 ns  | scan chain 1 and meets scan_in[1]    |
+| corner, at most 0.5 ns     | against the mean of 2.931 ns, 1 of   | only at its scan input, which        |
+| (sign-off tool)            | 129 port registers over. ECO A:      | functional mode does not select.     |
+|                            | 0.583 ns, u_fetch.sample_word[96] at | Shift mode, whose bound is 1.2 ns,   |
+|                            | 3.518 ns against the mean of 2.935   | passes. The port budgets of section  |
+|                            | ns, 1 of 129 port registers over.    | 6 are counted from the mean arrival. |
+|                            | ECO B: 0.583 ns,                     |                                      |
+|                            | u_fetch.sample_word[96] at 3.518 ns  |                                      |
+|                            | against the mean of 2.935 ns, 1 of   |                                      |
+|                            | 130 port registers over.             |                                      |
++----------------------------+--------------------------------------+--------------------------------------+
+| Setup of ECO B, func, slow | -2.572 ns from                       | The path runs from a threshold flop  |
+| corner (sign-off tool)     | u_regs.cfg_threshold[3] to           | (ctl_clk) to the flag bit of the     |
+|                            | u_post.result_data[49], 1 of 7014    | result word (core_clk), and its      |
+|                            | endpoints missing                    | start drives more than its load      |
+|                            |                                      | limit (row below). ECO A and the     |
+|                            |                                      | base meet setup.                     |
++----------------------------+--------------------------------------+--------------------------------------+
+| Hold of ECO B (sign-off    | -0.237 ns at the slow corner from    | The path is the scan stitch from the |
+| tool)                      | u_post.result_data[49] to the scan   | new flag flop to a FIFO entry of     |
+|                            | input of u_out.entry[32], 1          | dice_out, and it misses in shift     |
+|                            | endpoint, at every corner in both    | mode as well as in functional mode.  |
+|                            | modes                                |                                      |
++----------------------------+--------------------------------------+--------------------------------------+
+| Slew and load limits of    | Slew 7 pins over, worst              | The two slowest pins are an antenna  |
+| ECO B, slow corner, both   | eco_diode_4/A at 2.55 ns against     | diode and a drive buffer of ECO B    |
+| modes (sign-off tool)      | 2.507 ns. Capacitance 2 pins over,   | (eco_diode_4, eco_b_drive_4613400),  |
+|                            | worst u_regs.cfg_threshold[3]/Q at   | and both overloaded outputs are      |
+|                            | 333.8 fF against 300 fF.             | threshold flops (cfg_threshold[3]    |
+|                            |                                      | and [7]). The base and ECO A are     |
+|                            |                                      | clean.                               |
++----------------------------+--------------------------------------+--------------------------------------+
+| Spread of each tree and    | Base: the check stopped, since the   | The check reads the port's arrival   |
+| gap between the insertion  | core_clk port feeds 2 pins           | at the one cell that the port feeds. |
+| delays (own clock check,   | (delaybuf_10_core_clk and            | Until it reads the release run's     |
+| section 3)                 | clkbuf_0_core_clk) where it expects  | tree, the bounds of section 3 are    |
+|                            | 1. No tree figure was measured.      | not verified.                        |
++----------------------------+--------------------------------------+--------------------------------------+
 
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Figure                         | Section | Run 03               | Run 05               | Run 06               | Run 07               |
-+================================+=========+======================+======================+======================+======================+
-| Static IR drop, VDD and VSS    | 2.2     | 0.133%, 0.176%       | 0.160%, 0.120%       | 0.146%, 0.120%       | 0.146%, 0.120%       |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Scan chain lengths, base       | 5       | 195, then 388 to 389 | 195, then 398 to 408 | 195, then 398 to 408 | 195, then 398 to 408 |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Setup, func, slow corner       | 10      | -0.707 ns            | +0.125 ns            | -0.027 ns, 1         | +0.064 ns            |
-|                                |         |                      |                      | endpoint             |                      |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Hold, fast corner              | 10      | +0.021 ns            | +0.064 ns            | +0.078 ns            | +0.078 ns            |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Slew and capacitance pins      | 10      | 3 and 2 pins         | 0 and 3 pins         | 0 and 3 pins         | 0 and 0 pins         |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Clock-pin slew, typical corner | 10      | 396 ps, 20 pins      | 72.8 ps              | 135.6 ps             | 135.6 ps             |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Port-register clock skew       | 10      | not quoted           | 0.604 ns, 2          | 0.228 ns             | 0.227 ns             |
-|                                |         |                      | registers            |                      |                      |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Antenna nets                   | 10      | 1                    | 0                    | 0                    | 0                    |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Spread within each clock tree  | 10      | 0.998 and 0.797 ns   | 0.829 and 0.584 ns   | 0.611 and 0.579 ns   | 0.691 and 0.039 ns   |
-|                                |         | (with derates)       | (old reading)        | (old reading)        | (slow-corner RC)     |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Insertion gap between the      | 10      | 0.194 ns             | 0.046 ns (old        | 0.141 ns (old        | 0.461 ns             |
-| clocks                         |         |                      | reading)             | reading)             | (slow-corner RC)     |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
-| Setup at the ECO A site        | 10      | not measured         | 1.240 ns             | 1.199 ns             | 2.042 ns             |
-+--------------------------------+---------+----------------------+----------------------+----------------------+----------------------+
+Every other check of the sign-off tool passes at each level, among them setup, hold, slew, load and
+fanout of the base and ECO A, port buffers, antennas, routing, DRC, LVS, IR drop, equivalence and
+the RTL check. The base's worst setup slack in the release run is +0.054 ns (func, slow corner) and
+its worst hold slack +0.092 ns (fast corner).
