@@ -124,10 +124,11 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 |---|---|
 | `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`fix` mends the last load and setup misses and the ECO A site on the routed database) |
-| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`) |
+| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage and sign-off |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make check-leaf-slots` | free clock-leaf slots for the ECO B flops, on the final layout |
+| `make unit-map` | the final layout's cells coloured by unit, in build/flow/reports/units.png |
 | `make views` | the hand-off views of the base and ECO B in build/views: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists with and without physical cells, SPEF at each corner and SDC for each mode |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases/ |
 
