@@ -26,6 +26,11 @@ if {![llength $::dice_macro_clocks]} {
 puts "Held [llength $::dice_macro_clocks] SRAM clock pins off the tree"
 
 # ----------------------------------------------------------------------------
+# S capture gate, one for each channel of sample registers
+# ----------------------------------------------------------------------------
+source $::env(DICE_ROOT)/flow/capture_split.tcl
+
+# ----------------------------------------------------------------------------
 # core_clk split at its root for the east strip
 # ----------------------------------------------------------------------------
 source $::env(DICE_ROOT)/flow/clock_east.tcl
