@@ -33,18 +33,20 @@ INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place
                    flow/scan_chains.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/clock_east.tcl flow/post_cts.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl \
                    flow/clock_skew.tcl \
                    flow/clock_branches.tcl \
                    flow/clock_tree.tcl \
-                   flow/clock_leaves.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
+                   flow/clock_leaves.tcl flow/clock_groups.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
-                   flow/extract.tcl flow/slack.tcl flow/config.mk
+                   flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \
+                   flow/extract.tcl flow/slack.tcl flow/setrc.tcl flow/config.mk
 INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
-                   flow/extract.tcl flow/slack.tcl \
+                   flow/extract.tcl flow/slack.tcl flow/setrc.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
+                   flow/clock_skew.tcl flow/clock_groups.tcl \
                    flow/clock_tree.tcl constraints/func.sdc flow/config.mk
 
 # Of design.json only the keys that synthesis reads count, so that a change
@@ -130,6 +132,8 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(RESULTS)/
 	cp $(ORFS_REPORTS)/dice_grt_slack.rpt $(REPORTS)/grt.slack.rpt
+	cp $(ORFS_REPORTS)/dice_grt_clock_groups.rpt $(REPORTS)/grt.clock_groups.rpt
+	cp $(ORFS_REPORTS)/dice_route_clock_groups.rpt $(REPORTS)/route.clock_groups.rpt
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then \
 	  cp $(ORFS_REPORTS)/congestion.rpt $(REPORTS)/grt.congestion.rpt; \
 	else \

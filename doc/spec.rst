@@ -564,6 +564,14 @@ two clocks are created on their ports and timed together. No other clock relatio
 
 The block has 12 clock gates, each a dice_clock_gate with scan_en on its test enable: the S
 and the C capture registers, the eight FIFO entries, the output register and the skid register.
+In the layout the S capture gate is cloned before the tree is built (flow/capture_split.tcl):
+one gate, u_fetch.u_capture_gate.u_cell, clocks the 64 sample registers of the S0/S1 channel and
+its clone, u_fetch.u_capture_gate.u_cell_upper, with the same clock, enable and test enable, the
+64 of the S2/S3 channel, each gate at the centre of its registers. The layout therefore holds 13
+clock gates. The clone has the same function; the equivalence check proves clock gates as
+enables. As one gate, its tree's leaves stood between the channels, up to 761 um from their
+registers, and the port-register skew and clock-pin slew of the sign-off tool failed (run 12
+record, section 4).
 
 Each clock tree spreads its late network latency over its register and macro clock pins by at
 most 0.30 ns at the slow corner without derates, and the insertion delays of the two trees (the
@@ -573,13 +581,23 @@ paths between the clocks are timed as synchronous. scripts/check_clocks.tcl meas
 The core_clk tree is planned for the floorplan. Every core_clk sink east of the coefficient
 column (dice_cordic, dice_post, dice_out and its clock gates) hangs on a buffer of its own, placed
 at their centroid in the east strip before the tree is built, so that the strip's leaves are
-local. The tree builder reaches that buffer and the two dice_fetch clock gates from the port by
-a tree of their own, and the remaining registers by the port's register tree. After the tree,
+local. The tree builder reaches that buffer and the three dice_fetch clock gates from the port
+by a tree of their own, and the remaining registers by the port's register tree. After the tree,
 subtrees that arrive early get buf_16 delay cells at their inputs until every core_clk sink lies
 within 0.20 ns of the latest, which leaves 0.10 ns of the bound for routing, and the ctl_clk
 tree is delayed at its root until its insertion delay lies 0.20 ns ahead of core_clk's, which
 centres the 0 to 0.5 ns port lag above. No sink group is given skew in its favour: every path
 is timed against the balanced tree.
+
+The clock nets above the leaves are routed on Metal4 (vertical) and Metal5 (horizontal) alone,
+and every estimate of the flow gives those nets these layers' resistance and capacitance, so
+that the balance reads the wires that the router lays; leaf nets route on any signal layer and
+are estimated as signal wires. The trees are evened twice more with the same window: core_clk
+on the global routes before detailed routing, and both trees on the routed and extracted
+database before the route stage's repair, each pass legalised, routed and, after detailed
+routing, extracted before the next is judged (flow/clock_rebalance.tcl). These later passes
+delay ctl_clk's root further only while its insertion delay lies more than 0.19 ns ahead of
+core_clk's. Every change is a delay cell ahead of a whole subtree; no sink moves.
 
 6.2 Paths between the clocks
 ----------------------------

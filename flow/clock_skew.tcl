@@ -99,7 +99,7 @@ proc ::skew_delay {node count cell} {
   set master [[ord::get_db] findMaster $cell]
   lassign [$inst getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set name "clkdly_[incr ::skew_delays]"
+    set name "${::skew_prefix}[incr ::skew_delays]"
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -113,6 +113,8 @@ proc ::skew_delay {node count cell} {
   $input connect $net
 }
 set ::skew_delays 0
+# Each stage that adds delay cells names them with a prefix of its own.
+if {![info exists ::skew_prefix]} { set ::skew_prefix clkdly_ }
 
 # ----------------------------------------------------------------------------
 # One pass

@@ -16,6 +16,33 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 # ----------------------------------------------------------------------------
+# Clock layers
+# ----------------------------------------------------------------------------
+# Clock nets above the leaves (those that clock no register) route on
+# Metal4 and Metal5 alone, the two layers of lowest resistance below the
+# supply grid's TopMetal1, one for each direction, so that the wire
+# parasitics that the clock-tree stage estimates for them (flow/setrc.tcl)
+# are those of the wires that the router lays. Run 12 routed its clock nets
+# on any signal layer: its long feeds arrived 0.27 to 0.36 ns earlier than
+# estimated and the S capture tree 0.28 to 0.41 ns later (run 12 record,
+# section 3). The router's clock layer range binds no leaf net: leaf nets
+# route on any signal layer, as the estimate assumes (run 13: 79.7 of the
+# 126.6 mm of clock wire on Metal4 and Metal5 after routing). The setting
+# is kept in the database, so every later incremental route keeps it. No
+# non-default rule is set: the estimate
+# carries one capacitance per layer, with its usual coupling, and a wider
+# spacing on a few nets would move them away from the figures that the
+# balance reads.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+# The router takes a net for a clock by its type: the tree builder's nets
+# have it, the clock gates' outputs and the delay cells' nets of the tree
+# stage get it here.
+source $::env(DICE_ROOT)/flow/clock_skew.tcl
+source $::env(DICE_ROOT)/flow/clock_rebalance.tcl
+puts "Tree nets marked as clock nets: [mark_clock_nets]"
+
+# ----------------------------------------------------------------------------
 # Repair moves
 # ----------------------------------------------------------------------------
 # As after the tree, repair resizes, swaps, clones and splits only:

@@ -7,8 +7,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(DICE_ROOT)/flow/slack.tcl
 source $::env(DICE_ROOT)/flow/clock_tree.tcl
+source $::env(DICE_ROOT)/flow/clock_skew.tcl
+source $::env(DICE_ROOT)/flow/clock_groups.tcl
 read_db $::env(DICE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(DICE_ROOT)/flow/setrc.tcl
 
 set stage  $::env(DICE_STAGE)
 set folder $::env(DICE_REPORTS)
@@ -92,6 +94,10 @@ if {$stage ne "place"} {
   }
   close $out
   report_clock_skew -digits 3 >> $report
+  set parasitics [expr {[info exists ::env(DICE_SPEF)] ? "extracted" : "placement estimate"}]
+  set groups [open $folder/$stage.clock_groups.rpt w]
+  puts $groups [clock_group_table $stage $parasitics]
+  close $groups
 }
 
 # ----------------------------------------------------------------------------

@@ -36,7 +36,7 @@ read_db $::env(DICE_FIX_IN)
 remove_fillers
 set start_masters {}
 foreach inst [[ord::get_db_block] getInsts] { dict set start_masters [$inst getName] [[$inst getMaster] getName] }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(DICE_ROOT)/flow/setrc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(DICE_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]

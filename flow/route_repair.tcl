@@ -61,6 +61,62 @@ proc net_signatures {} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance on the extracted routes
+# ----------------------------------------------------------------------------
+# The clock nets are evened a last time where their wires are known: delay
+# cells ahead of the early subtrees (flow/clock_rebalance.tcl), legalised
+# with every other cell locked, routed and extracted before the next round
+# is judged, three rounds at most. Only clock nets change here; the repair
+# below mends the hold and setup that the new arrivals move.
+source $::env(DICE_ROOT)/flow/clock_skew.tcl
+source $::env(DICE_ROOT)/flow/clock_groups.tcl
+source $::env(DICE_ROOT)/flow/clock_rebalance.tcl
+set ::skew_prefix clkdly_rt_
+set clock_rounds_routed 0
+set groups [open $::env(REPORTS_DIR)/dice_route_clock_groups.rpt w]
+puts $groups [clock_group_table "detailed routing, before its balance" "extracted"]
+for {set round 1} {$round <= 3} {incr round} {
+  set before_round [net_signatures]
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+  global_route -start_incremental
+  set added [rebalance_trees]
+  incr added [rebalance_ctl rt]
+  puts "Clock balance on extracted routes, round $round: $added delay cells"
+  if {!$added} {
+    global_route -end_incremental
+    break
+  }
+  mark_clock_nets
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before_round $name] && [dict get $before_round $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
+  }
+  global_route -end_incremental
+  puts "Routing $changed changed clock nets again"
+  detailed_route {*}$all_args
+  set clock_rounds_routed 1
+  load_extraction
+  puts "Routed, after clock round $round\n[corner_slack]"
+}
+puts $groups "\n[clock_group_table "detailed routing, after its balance" "extracted"]"
+close $groups
+
 set before [net_signatures]
 
 # ----------------------------------------------------------------------------
@@ -76,9 +132,17 @@ set before [net_signatures]
 # estimates are therefore the source for changed nets, and the extracted
 # values, read again, stand for every net that they cover. A second round
 # repairs what the moves of the first one left.
+#
+# Once the clock rounds above have routed in this session, the global routes
+# of the nets are incomplete (run 13: RSZ-0074 on a signal net in the first
+# repair round), so the placement estimate stands for changed nets instead.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$clock_rounds_routed} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 read_corner_spefs
 # Unbuffering is left out: on the extracted parasitics of run 06 it took
 # two buffers off a CORDIC stage path and moved the worst setup slack from

@@ -36,7 +36,16 @@ foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {}}] {
       -capacitance [expr {$cap * $scale}]
   }
   set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-  set_wire_rc -corner $corner -clock  -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  # The clock nets above the leaves route on Metal4 (vertical) and Metal5
+  # (horizontal) alone (flow/pre_route.tcl), so their estimate takes those
+  # layers' values in each direction. The kit's averaged clock wire
+  # (2.49 ohm/um) read the long feeds of run 12 0.27 to 0.36 ns slower than
+  # their routes. The estimate gives these values, as the router gives the
+  # layer range, only to clock nets that clock no register; leaf nets route
+  # on any signal layer and are estimated as signal wires.
+  set_wire_rc -corner $corner -clock \
+    -h_resistance [dict get $dice_layer_res Metal5] -h_capacitance [expr {[dict get $dice_layer_cap Metal5] * $scale}] \
+    -v_resistance [dict get $dice_layer_res Metal4] -v_capacitance [expr {[dict get $dice_layer_cap Metal4] * $scale}]
 }
 
 # ----------------------------------------------------------------------------
