@@ -129,8 +129,14 @@ copied. Both are exact; no net is matched by simulation alone.
 
 Every patched pin is then compared with the netlist by simulation over 4096 patterns, and the
 stage stops on a difference. A new cell that drives a single register of the start layout is
-placed at that register. The other new cells go to the centroid of their neighbours, and then
-to the nearest free sites with every start cell locked. The new cells are sized on placement
+placed at that register. A new register that the register list names in eco_anchors stands at
+the start register named beside it, with the new gates that feed it alone, so that the gates
+read their near inputs over short wires; ECO B places its flag register and the comparison at
+result_data[29], beside the amplitude bits that it compares. Each net that enters such a cone
+from a driver more than 200 um away reaches it through a buffer of its own beside the driver
+(eco_b_feed_*), and through repeaters at equal steps of at most 400 um on the way; ECO B's
+threshold bits travel so from dice_regs. The other new cells go to the centroid of their neighbours,
+and then to the nearest free sites with every start cell locked. The new cells are sized on placement
 parasitics before routing. After routing, antennas are checked on every net and a diode is
 placed at each violating pin. A repair round follows where the patched registers miss setup or
 hold, a net that a new cell drives or loads has an edge slower than 0.8 ns or more than 8 loads,
@@ -141,7 +147,9 @@ changed nets, and the antenna check again. The round's buffers and delay cells c
 prefix (eco_b_drive_, eco_b_hold_), and an earlier ECO's are start cells, held like the rest.
 A new flop joins the clock leaf of its clock that is nearest to its logic and has a free slot
 below the kit's fanout limit of 8. It is placed among that leaf's sinks, and joins the scan chain
-of its clock ahead of the nearest flop.
+of its clock ahead of the nearest flop. The stage times the layout with the flow's constraints,
+in which the scan controls are free, so that the repair round also sees the shift paths that a
+new flop launches; a pin short of hold on such a path gets a delay cell too.
 
 4 Vectors
 =========

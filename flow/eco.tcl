@@ -31,7 +31,11 @@ source $::env(DICE_ECO_REGISTERS)
 read_db $::env(DICE_ECO_START)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(DICE_ROOT)/constraints/func.sdc
+# The flow's constraints, with the scan controls free, so that the shift
+# paths of new flops are timed too (ECO B on run 12: the scan path from the
+# new result_data[49] missed hold by 0.237 ns in shift mode at sign-off,
+# which the functional constraints hid from the repair round).
+read_sdc $::env(DICE_ROOT)/flow/dice.sdc
 set block [ord::get_db_block]
 
 set netlist_db [odb::dbDatabase_create]
@@ -275,6 +279,8 @@ proc centroid {inst} {
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      if {[info exists ::eco_cone_cells] && [dict exists $::eco_cone_cells [$neighbour getName]]
+          && ![dict exists $::eco_cone_cells [$inst getName]]} continue
       lassign [$neighbour getLocation] x y
       incr sum_x $x
       incr sum_y $y
@@ -315,6 +321,76 @@ foreach inst $fresh {
   dict set anchored [$inst getName] 1
 }
 puts "[dict size $anchored] new cells placed at the register that they drive"
+
+# A new register named in eco_anchors of the register list stands at the
+# start register named beside it, with the new gates that feed it alone
+# (its exclusive fan-in cone), so that they read their near inputs over
+# short wires and only the inputs from afar travel, on nets that feed
+# buffers drive (below). Placed at the centroids of their neighbours, the
+# gates of ECO B's flag comparison zig-zagged between dice_regs and
+# dice_post, each driving a long wire, and the flag missed setup by
+# 2.572 ns (run 12 record, section 5). A gate that also feeds other logic
+# stays out of the cone, and the cone's gates are left out of the
+# centroids of the other new cells, which therefore gather at their own
+# logic.
+if {![info exists eco_anchors]} { set eco_anchors {} }
+set fresh_set {}
+foreach inst $fresh { dict set fresh_set [$inst getName] 1 }
+proc eco_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return "" }
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isInputSignal] || [[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lappend loads [[$other getInst] getName]
+    }
+  }
+  return $loads
+}
+proc eco_cone {flop fresh} {
+  set inside [dict create [$flop getName] 1]
+  set cone {}
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst $fresh {
+      set name [$inst getName]
+      if {[dict exists $inside $name] || [eco_is_register $inst]} continue
+      set loads [eco_loads $inst]
+      if {![llength $loads]} continue
+      set all 1
+      foreach load $loads { if {![dict exists $inside $load]} { set all 0; break } }
+      if {!$all} continue
+      dict set inside $name 1
+      lappend cone $inst
+      set grown 1
+    }
+  }
+  return $cone
+}
+set ::eco_cone_cells {}
+set ::eco_anchor_flops {}
+foreach {register at} $eco_anchors {
+  set keys {}
+  foreach key [list $register $at] {
+    set key [eco_layout_key $key]
+    if {![dict exists $::eco_layout_registers $key]} { utl::error FLW 949 "No register $key for eco_anchors" }
+    lappend keys $key
+  }
+  set flop  [dict get $::eco_layout_registers [lindex $keys 0]]
+  set start [dict get $::eco_layout_registers [lindex $keys 1]]
+  if {![dict exists $fresh_set [$flop getName]]} { utl::error FLW 950 "eco_anchors register $register is not new" }
+  set cone [eco_cone $flop $fresh]
+  foreach cell [concat [list $flop] $cone] {
+    $cell setLocation {*}[$start getLocation]
+    $cell setPlacementStatus PLACED
+    dict set anchored [$cell getName] 1
+  }
+  foreach cell $cone { dict set ::eco_cone_cells [$cell getName] 1 }
+  dict set ::eco_anchor_flops [$flop getName] 1
+  puts "Anchored $register and the [llength $cone] new gates that feed it alone at $at"
+}
 
 for {set round 0} {$round < 50} {incr round} {
   set waiting 0
@@ -367,6 +443,7 @@ foreach inst $created {
 }
 eco_write_chains $reports/scan_chains.rpt
 
+
 # Each other new cell then moves to the centroid of all its neighbours, new
 # cells included, for 20 passes. The copied logic gathers between its
 # sources and loads, where it would otherwise spread along their wires and
@@ -376,6 +453,68 @@ for {set pass 0} {$pass < 20} {incr pass} {
     if {![dict exists $anchored [$inst getName]]} { $inst setLocation {*}[centroid $inst] }
   }
 }
+
+# Every net that enters an anchored cone from a driver more than 200 um
+# away reaches its cone loads through a buffer of its own beside the
+# driver, and through repeaters at equal steps of at most 400 um on the way,
+# so that no new flop or gate drives a long wire itself (ECO B on run 12: a
+# threshold flop drove 334 fF, 1.778 ns from clock to Q).
+set dbu [$block getDbUnitsPerMicron]
+set feeds 0
+set inside [dict merge $::eco_cone_cells $::eco_anchor_flops]
+set entering {}
+foreach name [dict keys $inside] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [eco_driver $net]
+    if {$driver eq "" || [dict exists $inside [[$driver getInst] getName]]} continue
+    dict set entering [$net getName] $net
+  }
+}
+dict for {net_name net} $entering {
+  set driver [[eco_driver $net] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $inside [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set span [expr {double(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / $dbu}]
+  if {$span <= 200} continue
+  set name ${::eco_prefix}feed_$feeds
+  # insert_buffer appends a number to the names that it is given
+  set buffer [insert_buffer -load_pins $far -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net]
+  set added [list [$block findInst [get_full_name $buffer]]]
+  set segments [expr {int(ceil($span / 400.0))}]
+  for {set k 1} {$k < $segments} {incr k} {
+    set feed_net [[[lindex $added end] findITerm X] getNet]
+    set repeater [insert_buffer -net [$feed_net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {($driver_x + ($far_x - $driver_x) * $k / double($segments)) / $dbu}] \
+                      [expr {($driver_y + ($far_y - $driver_y) * $k / double($segments)) / $dbu}]] \
+      -buffer_name ${name}_$k -net_name ${name}_${k}_net]
+    lappend added [$block findInst [get_full_name $repeater]]
+  }
+  foreach cell $added {
+    if {$cell eq "NULL"} { utl::error FLW 951 "Feed buffer $name was not made" }
+    lappend fresh $cell
+    dict set anchored [$cell getName] 1
+  }
+  puts [format "Feed of %s from %s: %d cone loads, %.0f um away, %d buffers" $net_name [$driver getName] \
+          [llength $far] $span [llength $added]]
+  incr feeds
+}
+puts "Feeds into anchored cones: $feeds"
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -629,7 +768,14 @@ set short_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 500 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} continue
-  if {[dict exists $fresh_names [get_full_name [get_cells -of_objects $pin]]]} { lappend short_pins $pin }
+  set ends [list [get_full_name [get_cells -of_objects $pin]]]
+  foreach cell [get_cells -quiet -of_objects [get_property $path startpoint]] { lappend ends [get_full_name $cell] }
+  foreach name $ends {
+    if {[dict exists $fresh_names $name]} {
+      lappend short_pins $pin
+      break
+    }
+  }
 }
 puts "New nets with slow edges: [llength $slow_nets], over the fanout limit: [llength $overloaded],\
   new flop pins short of hold: [llength $short_pins]"

@@ -22,3 +22,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend eco_reuse "u_regs.rdata_top\[$bit\]" "u_regs.s_axil_rdata\[[expr {24 + $bit}]\]/D"
   lappend eco_reuse "u_post.amplitude_packed\[$bit\]" "u_post.result_data\[[expr {22 + $bit}]\]/D"
 }
+
+# Placement: the flag register stands beside the amplitude bits that it
+# compares, at result_data[29], with the new gates that feed it alone, so
+# that only the threshold bits travel from dice_regs, each through a feed
+# buffer beside its flop and repeaters on the way (flow/eco.tcl).
+set eco_anchors [list {u_post.result_data[49]} {u_post.result_data[29]}]
