@@ -95,7 +95,8 @@ Closed:
 - ECO B's repair round names its cells eco_b_ and holds ECO A's cells
 - hand-off views of the base and ECO B written from run 12 (`make views`)
 
-Open, each with its figure in signoff/pending:
+Open at run 12 (their rows are taken out of signoff/pending for release 1.1's run, since a row
+under which nothing fails fails the sign-off; this list keeps their figures):
 - the sign-off tool's clock check on run 12: port-register skew 0.584 ns against 0.5 ns
   (u_fetch.sample_word[96]) and clock-pin slew 212.53 ps against 150 ps at the typical corner
   (12 pins), all on the S capture tree, 13 of whose 32 leaves stand more than 450 um from their
