@@ -583,7 +583,10 @@ column (dice_cordic, dice_post, dice_out and its clock gates) hangs on a buffer 
 at their centroid in the east strip before the tree is built, so that the strip's leaves are
 local. The tree builder reaches that buffer and the three dice_fetch clock gates from the port
 by a tree of their own, and the remaining registers by the port's register tree. After the tree,
-subtrees that arrive early get buf_16 delay cells at their inputs until every core_clk sink lies
+registers that the tree builder left more than 200 um from their leaf get a buf_16 of their own
+at their centre, driven by the leaf's driver, so that no clock pin's slew at the typical corner
+nears its limit of 150 ps; then subtrees that arrive early get buf_16 delay cells at their
+inputs until every core_clk sink lies
 within 0.20 ns of the latest, which leaves 0.10 ns of the bound for routing, and the ctl_clk
 tree is delayed at its root until its insertion delay lies 0.20 ns ahead of core_clk's, which
 centres the 0 to 0.5 ns port lag above. No sink group is given skew in its favour: every path

@@ -198,6 +198,68 @@ puts "Leaves moved towards the centre of their sinks: $moved, $bounded of them s
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far registers on a leaf of their own
+# ----------------------------------------------------------------------------
+# The tree builder left a few registers on leaves far from them: in run 13,
+# clkbuf_6_46_0_core_clk_regs at (1258, 711) um clocked four registers 500
+# to 900 um east of it, and their clock pins read up to 155.4 ps of slew at
+# the typical corner on the final SPEF, against the sign-off bound of
+# 150 ps. The registers of a leaf that lie more than 200 um from it get a
+# buf_16 of their own at their centre, driven by the leaf's driver, which
+# keeps a free slot below the kit's fanout limit of 8 for it. The balance
+# below evens the new branch with the rest.
+set far_limit [expr {200 * $dbu}]
+set far_leaves 0
+foreach clock {core_clk ctl_clk} {
+  dict for {name leaf} [clock_leaves $clock] {
+    lassign $leaf x y fanout gated loads
+    set inst [$block findInst $name]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load sink_name pin
+      set sink [$block findInst $sink_name]
+      if {![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} continue
+      set box [$sink getBBox]
+      set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($sink_x - $x) + abs($sink_y - $y) <= $far_limit} continue
+      lappend far [$sink findITerm $pin]
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+    }
+    if {![llength $far]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set parent_fanout 0
+    foreach iterm [$input_net getITerms] { if {[$iterm isInputSignal]} { incr parent_fanout } }
+    if {$parent_fanout >= 8} {
+      utl::warn FLW 957 "Far registers of $name stay on it: its driver has no free slot"
+      continue
+    }
+    set own [odb::dbInst_create $block [$inst getMaster] clkbuf_far_$far_leaves]
+    set net [odb::dbNet_create $block clkbuf_far_${far_leaves}_net]
+    $net setSigType CLOCK
+    [$own findITerm A] connect $input_net
+    [$own findITerm X] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    $own setLocation $centre_x $centre_y
+    $own setPlacementStatus PLACED
+    puts [format "Far registers of %s: %d on clkbuf_far_%d at %.1f %.1f um" $name [llength $far] \
+            $far_leaves [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+    incr far_leaves
+  }
+}
+puts "Leaves of their own for far registers: $far_leaves"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Spread of core_clk
 # ----------------------------------------------------------------------------
 # The tree builder balances each root buffer's tree on its own (flow/
