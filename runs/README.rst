@@ -229,6 +229,19 @@ figures read worse than the flow's.
      - 0
      - not read
      - `Run 12 <run12-release.rst>`_
+   * - 13
+     - 0f834a2 (S capture gates), 2abc697 (clock layers, balance on global and extracted
+       routes), c134ea9 (ECO B anchored), trial from run 12's placement
+     - final and ECO A (trial); clock check 0.193 ns core_clk and 0.183 ns ctl_clk spread,
+       0.146 ns gap (PASS); sign-off tool's clocks on the final: one clock pin at 155.41 ps
+       against 150 ps (found here, mended by commit 3cf4369)
+     - +0.043 (flow, final)
+     - 0
+     - +0.099 (flow, final)
+     - 0
+     - 0 (router)
+     - 532,272
+     - `Run 13 <run13-clock-trial.rst>`_
 
 2 Own checks
 ============

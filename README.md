@@ -112,12 +112,15 @@ under which nothing fails fails the sign-off; this list keeps their figures):
   balance of the clock nets on routed parasitics in the fix stage, leaves of the S capture tree
   beside their registers, and ECO B's comparison placed at its register with the threshold
   buffered on its way, are in the run 12 record
-- the flow and ECO changes for these three (commits 0f834a2, 2abc697 and c134ea9: the S capture
-  gate cloned for each channel, the clock nets above the leaves on Metal4/Metal5 with their
-  layers' parasitics in every estimate, the trees evened again on global routes and on the
-  routed, extracted database, ECO B's comparison anchored at its register with feed buffers) are
-  in the flow; their release run from a clean checkout has not been recorded yet, and every
-  figure above still comes from run 12
+- the flow and ECO changes for these three (commits 0f834a2, 2abc697, c134ea9 and 3cf4369: the
+  S capture gate cloned for each channel, the clock nets above the leaves on Metal4/Metal5 with
+  their layers' parasitics in every estimate, the trees evened again on global routes and on the
+  routed, extracted database, far registers on leaves of their own, ECO B's comparison anchored
+  at its register with feed buffers) are in the flow. Their trial (run 13, record
+  runs/run13-clock-trial.rst) passed the clock check on its final SPEF (core_clk spread
+  0.193 ns, ctl_clk 0.183 ns, gap 0.146 ns) and found the leaf that commit 3cf4369 mends; the
+  release run from a clean checkout of commit 3cf4369 has not been recorded yet, and every figure
+  above still comes from run 12
 
 ## Tools
 
