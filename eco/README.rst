@@ -137,8 +137,8 @@ from a driver more than 200 um away reaches it through a buffer of its own besid
 (eco_b_feed_*), and through repeaters at equal steps of at most 400 um on the way; ECO B's
 threshold bits travel so from dice_regs. The other new cells go to the centroid of their neighbours,
 and then to the nearest free sites with every start cell locked. The new cells are sized on placement
-parasitics before routing. After routing, antennas are checked on every net and a diode is
-placed at each violating pin. A repair round follows where the patched registers miss setup or
+parasitics before routing. After routing, antennas are checked on every net and a diode (named
+with the ECO's prefix, eco_a_diode_* or eco_b_diode_*) is placed at each violating pin. A repair round follows where the patched registers miss setup or
 hold, a net that a new cell drives or loads has an edge slower than 0.8 ns or more than 8 loads,
 or a new flop pin misses hold by the margin: a buffer at the driver for every 8 loads (all loads
 of a net that a new cell drives or that is over the fanout limit, only the new loads of a slow

@@ -506,7 +506,7 @@ dict for {net_name net} $entering {
     lappend added [$block findInst [get_full_name $repeater]]
   }
   foreach cell $added {
-    if {$cell eq "NULL"} { utl::error FLW 951 "Feed buffer $name was not made" }
+    if {$cell eq "NULL"} { utl::error FLW 958 "Feed buffer $name was not made" }
     lappend fresh $cell
     dict set anchored [$cell getName] 1
   }
@@ -629,7 +629,11 @@ proc place_antenna_diodes {} {
       dict set done $pin 1
       set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
       set box   [$iterm getBBox]
-      set diode [odb::dbInst_create $block $master "eco_diode_$::eco_diodes"]
+      # Named with the ECO's prefix: ECO B's start layout holds ECO A's diodes
+      # (run 13: ECO B's first diode took the name of ECO A's eco_diode_0, and
+      # the stage stopped on the instance that was not made).
+      set diode [odb::dbInst_create $block $master "${::eco_prefix}diode_$::eco_diodes"]
+      if {$diode eq "NULL"} { utl::error FLW 959 "Antenna diode ${::eco_prefix}diode_$::eco_diodes was not made" }
       [$diode findITerm A] connect [$iterm getNet]
       $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       $diode setPlacementStatus PLACED
