@@ -195,6 +195,17 @@ and +0.370 ns after it. The sign-offs of the base and ECO A were not run on run 
 sign-off tool's equiv and clocks checks on the base (section 7): equiv passed with the cloned
 gate (6 of 6 items), clocks failed on one clock pin's slew.
 
+6.2 ECO B on run 13
+-------------------
+
+ECO B of commit 3cf4369 (repeaters every 400 um) on run 13's ECO A layout anchored the flag
+register and 32 gates at result_data[29] and buffered 16 entering nets with 43 cells (four on
+each threshold bit, 1,397 to 1,487 um away). Detailed routing left antenna violations on 9 nets,
+and the stage stopped at its first diode: ECO A had placed one diode, eco_diode_0, and ECO B's
+first diode took the same name, so that the instance was not made. Commit cc6dbb1 names the
+diodes with the ECO's prefix (eco_a_diode_*, eco_b_diode_*) and stops with the name if a diode
+or feed buffer is not made. ECO B's timing on run 13 was not reached; its sign-off was not run.
+
 7 Clock-pin slew at the typical corner
 ======================================
 
@@ -232,9 +243,13 @@ itself keeps the old leaves.
   12's skewed tree.
 - One leaf of the tree builder would break the clock-pin slew bound: commit 3cf4369.
 
-Release 1.1's run from a clean checkout of commit 3cf4369 (run 14) started at 11:19 UTC, with
-``make signoff SIGNOFF_ARGS="--record --release"``, so that one run applies the release bars.
-Three earlier starts were stopped: from commit cf5a4ae after a few minutes, since its
+- ECO B's antenna diodes need names of their own (commit cc6dbb1).
+
+Release 1.1's run from a clean checkout of commit cc6dbb1 (run 14) started at 12:04 UTC, with
+``make signoff SIGNOFF_ARGS="--record --release"``, so that one run applies the release bars. A
+start from commit 3cf4369 at 11:19 UTC was left to run beside it, for its base and ECO A, since
+only the ECO stage differs; its ECO B stops on the diode names. Three earlier starts were
+stopped: from commit cf5a4ae after a few minutes, since its
 signoff/pending still held run 12's rows and a row under which nothing fails fails the sign-off
 (commit 5e92656 emptied it); from commit 5e92656 in its route stage, once section 7 was found;
 and from commit 3cf4369 without ``--release`` after 15 s.
