@@ -595,12 +595,13 @@ is timed against the balanced tree.
 The clock nets above the leaves are routed on Metal4 (vertical) and Metal5 (horizontal) alone,
 and every estimate of the flow gives those nets these layers' resistance and capacitance, so
 that the balance reads the wires that the router lays; leaf nets route on any signal layer and
-are estimated as signal wires. The trees are evened twice more with the same window: core_clk
-on the global routes before detailed routing, and both trees on the routed and extracted
-database before the route stage's repair, each pass legalised, routed and, after detailed
-routing, extracted before the next is judged (flow/clock_rebalance.tcl). These later passes
-delay ctl_clk's root further only while its insertion delay lies more than 0.19 ns ahead of
-core_clk's. Every change is a delay cell ahead of a whole subtree; no sink moves.
+are estimated as signal wires. The trees are evened again with the same window on the routed
+and extracted database before the route stage's repair, in rounds, each legalised with every
+other cell locked, routed and extracted before the next is judged (flow/clock_rebalance.tcl);
+these rounds delay ctl_clk's root further only while its insertion delay lies more than 0.19 ns
+ahead of core_clk's. Every change is a delay cell ahead of a whole subtree; no sink moves. The
+global routes' latencies are reported, not balanced: a balance there did not converge (run 14
+record, section 2).
 
 6.2 Paths between the clocks
 ----------------------------

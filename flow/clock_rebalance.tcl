@@ -2,10 +2,10 @@
 # clock_rebalance.tcl
 # Delay cells ahead of early subtrees, on the parasitics of the session
 # ============================================================================
-# Needs flow/clock_skew.tcl. Used on global-route parasitics (flow/
-# post_grt.tcl) and on the extracted routes (flow/route_repair.tcl); the
-# caller legalises the new cells and routes their nets before the next pass
-# is judged. The same window as the clock-tree stage (flow/post_cts.tcl):
+# Needs flow/clock_skew.tcl. Used on the extracted routes (flow/
+# route_repair.tcl); the caller legalises the new cells and routes their
+# nets before the next round is judged. rebalance_core alone served the
+# global-route balance of run 14, which flow/post_grt.tcl no longer runs. The same window as the clock-tree stage (flow/post_cts.tcl):
 # every sink of a tree within 0.20 ns of its latest, in whole buf_16 steps.
 # Then ctl_clk's root takes buf_2 delays while its insertion delay is more
 # than 0.15 ns ahead of core_clk's: the clock-tree stage sets it 0.20 ns

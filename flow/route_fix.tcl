@@ -143,6 +143,49 @@ foreach pin_name [violating_pins -max_capacitance] {
 puts "Drivers sized up for load: $resized"
 
 # ----------------------------------------------------------------------------
+# Slew: the driver of a slow net takes the next size, or a buffer
+# ----------------------------------------------------------------------------
+# The route stage's last round reroutes nets after its last repair of slew:
+# in run 14 one ctl_clk net (an o21ai_1 driving a mux 280 um away, routed
+# round the register block) reached 3.218 ns against the slow corner's
+# limit of 2.507 ns, and 8 pins missed. The driver of each pin over its
+# limit takes the next size that the kit has; a cell without one (o21ai_1)
+# gets a buf_4 beside it that drives the net's loads.
+set slew_fixed 0
+set slew_buffers 0
+set seen_drivers {}
+set dbu [$block getDbUnitsPerMicron]
+foreach pin_name [violating_pins -max_slew] {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} { utl::error FLW 996 "No single cell driver for the slow pin $pin_name" }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {[dict exists $seen_drivers $name]} continue
+  dict set seen_drivers $name 1
+  set master [get_property $cell ref_name]
+  set bigger [next_size $master]
+  if {$bigger ne ""} {
+    replace_cell $cell $bigger
+    puts "Slew: $name $master -> $bigger ([get_full_name $driver])"
+    incr slew_fixed
+  } else {
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    lassign [[db_inst $cell] getLocation] x y
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name fix_slew_$slew_buffers -net_name fix_slew_net_$slew_buffers
+    puts "Slew: buf_4 behind $name ($master has no larger size), [llength $loads] loads"
+    incr slew_buffers
+  }
+}
+puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers"
+
+# ----------------------------------------------------------------------------
 # Setup: short single-load buffers out of failing paths
 # ----------------------------------------------------------------------------
 set taken {}
@@ -278,4 +321,5 @@ load_extraction route_fix_after
 puts "Routed, after the fix\n[corner_slack]"
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
+puts "Slew violations left: [llength [violating_pins -max_slew]]"
 write_db $::env(DICE_FIX_OUT)
