@@ -242,6 +242,20 @@ figures read worse than the flow's.
      - 0 (router)
      - 532,272
      - `Run 13 <run13-clock-trial.rst>`_
+   * - 14
+     - 3cf4369 and cc6dbb1 (release 1.1, second form), clean checkouts, ``make signoff
+       SIGNOFF_ARGS="--record --release"``
+     - final stage of the start from 3cf4369, then the sign-off tool's slack, clocks and
+       electrical checks (SIGNOFF FAIL: slack, electrical; clocks PASS, port skew 0.101 ns,
+       clock-pin slew 124.18 ps); clock check 0.172 ns and 0.156 ns spread, 0.130 ns gap (PASS);
+       both starts stopped before ECO A
+     - -0.0895 (sign-off), -0.090 (flow)
+     - -0.090 (flow)
+     - +0.069 (sign-off)
+     - 0
+     - 0 (router)
+     - 532,251
+     - `Run 14 <run14-release.rst>`_
 
 2 Own checks
 ============
@@ -328,6 +342,13 @@ clean checkout with an empty build folder (run 12, record run12-release.rst) rea
 
 The clock check stopped on the port net's two loads at that commit; read as commit f23b2cc reads
 it, it fails on core_clk's spread (0.989 ns). The make took 3 h 32 min at 8 threads.
+
+Release 1.1's second clean-checkout ``make signoff SIGNOFF_ARGS="--record --release"`` (run 14,
+record run14-release.rst) was started from commit 3cf4369 and from commit cc6dbb1, which differ
+in the ECO stage alone. The start from 3cf4369 reached the final stage: the clock check and the
+sign-off tool's clocks check passed, but its slack and electrical checks failed on the base
+(setup -0.0895 ns, 8 pins over the slow corner's slew limit), so both starts were stopped before
+their ECOs. runs/signoff.csv was not rewritten. Release 1.1 stays not made.
 
 Release 1.0
 -----------

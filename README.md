@@ -95,32 +95,34 @@ Closed:
 - ECO B's repair round names its cells eco_b_ and holds ECO A's cells
 - hand-off views of the base and ECO B written from run 12 (`make views`)
 
-Open at run 12 (their rows are taken out of signoff/pending for release 1.1's run, since a row
-under which nothing fails fails the sign-off; this list keeps their figures):
-- the sign-off tool's clock check on run 12: port-register skew 0.584 ns against 0.5 ns
-  (u_fetch.sample_word[96]) and clock-pin slew 212.53 ps against 150 ps at the typical corner
-  (12 pins), all on the S capture tree, 13 of whose 32 leaves stand more than 450 um from their
-  farthest register (up to 761 um; run 07's tree: 7 leaves, up to 704 um); run 07 read 0.227 ns
-  and 135.6 ps (run 12 record, section 4)
-- the spread within core_clk's tree, 0.989 ns against 0.30 ns after routing (insertion gap
-  0.076 ns, met), although the clock-tree stage met both bounds on the placement estimate
-  (0.207 and 0.136 ns): on the routed wires the east-strip branch reaches its sinks about
-  0.36 ns earlier and the S capture tree about 0.41 ns later than estimated (run 12 record,
-  section 3); best earlier figure 0.691 ns (run 07)
-- ECO B on run 12: setup -2.572 ns on the flag path from the new u_regs.cfg_threshold flops (ctl_clk) to u_post.result_data[49], whose comparison gates zig-zag between dice_regs and dice_post, and whose new flops drive 334 fF straight; hold -0.237 ns on the scan path from result_data[49] to u_out.entry[32]; 2 load and 7 slew violations on those nets (run 12 record, section 5)
-- because of these, release 1.1 is not made and run 12 is not signed off; the next steps, a
-  balance of the clock nets on routed parasitics in the fix stage, leaves of the S capture tree
-  beside their registers, and ECO B's comparison placed at its register with the threshold
-  buffered on its way, are in the run 12 record
-- the flow and ECO changes for these three (commits 0f834a2, 2abc697, c134ea9 and 3cf4369: the
-  S capture gate cloned for each channel, the clock nets above the leaves on Metal4/Metal5 with
-  their layers' parasitics in every estimate, the trees evened again on global routes and on the
-  routed, extracted database, far registers on leaves of their own, ECO B's comparison anchored
-  at its register with feed buffers) are in the flow. Their trial (run 13, record
-  runs/run13-clock-trial.rst) passed the clock check on its final SPEF (core_clk spread
-  0.193 ns, ctl_clk 0.183 ns, gap 0.146 ns) and found the leaf that commit 3cf4369 mends; the
-  release run from a clean checkout of commit 3cf4369 has not been recorded yet, and every figure
-  above still comes from run 12
+Runs 13 and 14 (records runs/run13-clock-trial.rst and runs/run14-release.rst) tried release
+1.1's second form: the S capture gate cloned for each channel (commit 0f834a2), the clock nets
+above the leaves on Metal4/Metal5 with their layers' parasitics in every estimate and the trees
+evened on the routed, extracted database (2abc697), registers far from their leaf on a leaf of
+their own (3cf4369), and ECO B's comparison anchored at its register with feed buffers (c134ea9,
+cc6dbb1). Closed by them, on run 14's clean checkout of commit 3cf4369 (the same base flow as
+cc6dbb1), read to the final stage:
+- the project's clock check: core_clk spread 0.172 ns, ctl_clk 0.156 ns, insertion gap
+  0.130 ns (PASS; run 12: 0.989, 0.155 and 0.076 ns)
+- the sign-off tool's clocks check, 16 of 16 items: port-register skew 0.101 ns (run 12:
+  0.584 ns), clock-pin slew 124.18 ps at the typical corner (run 12: 212.53 ps)
+- the ECO A site at 2.161 ns (at least 2 ns)
+
+Open, each with its row in signoff/pending where the sign-off tool judged it:
+- setup of the base, -0.0895 ns on 1 endpoint (run 14): the class buffer's read path
+  u_cls.u_macro/B_DOUT[7] to u_fetch.coef_addr[7], whose macro clock the balance on global
+  routes delayed 0.30 ns behind its capture register; commit 8e34059 takes that balance out
+  (trial run 15)
+- slew of the base at the slow corner, 8 pins over, worst 3.218 ns against 2.507 ns (run 14):
+  four read-data gates of dice_regs (o21ai_1, no larger size in the kit) driving muxes 280 um
+  away; commit 8e34059 has the fix stage size up or buffer the driver of each such pin
+- ECO A and ECO B were not run on the new base; ECO B's anchored form read +1.765 ns setup and
+  +0.052 ns hold at its patched registers on run 12's ECO A layout (run 13 record, section 6)
+- release 1.1 is therefore not made: it needs a clean-checkout `make signoff
+  SIGNOFF_ARGS="--record --release"` of the commit that holds these fixes, reading SIGNOFF PASS
+  on all three levels with every own check passing
+- the figures of the table above are still run 12's, the last run that went through every check of
+  the sign-off tool on all three levels
 
 ## Tools
 
@@ -133,7 +135,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`fix` mends the last load and setup misses and the ECO A site on the routed database) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
 | `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage and sign-off |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
