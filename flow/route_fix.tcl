@@ -151,11 +151,18 @@ puts "Drivers sized up for load: $resized"
 # limit of 2.507 ns, and 8 pins missed. The driver of each pin over its
 # limit takes the next size that the kit has; a cell without one (o21ai_1)
 # gets a buf_4 beside it that drives the net's loads.
+#
+# The pins are read against 2.1 ns in place of the kit's 2.507 ns, a sixth
+# in hand: in run 15 the fix stage's own rerouting took a pin that it had
+# not judged from under the limit to 2.539 ns. The tighter limit holds in
+# this session only (the database keeps no constraint).
 set slew_fixed 0
 set slew_buffers 0
 set seen_drivers {}
 set dbu [$block getDbUnitsPerMicron]
-foreach pin_name [violating_pins -max_slew] {
+set_max_transition 2.1 [current_design]
+set slow_pins [violating_pins -max_slew]
+foreach pin_name $slow_pins {
   set pin [get_pins $pin_name]
   if {[get_property $pin direction] eq "output"} {
     set driver $pin
@@ -184,6 +191,8 @@ foreach pin_name [violating_pins -max_slew] {
   }
 }
 puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers"
+# Back to the kit's limit for the report of what is left
+set_max_transition 2.507 [current_design]
 
 # ----------------------------------------------------------------------------
 # Setup: short single-load buffers out of failing paths
