@@ -256,6 +256,19 @@ figures read worse than the flow's.
      - 0 (router)
      - 532,251
      - `Run 14 <run14-release.rst>`_
+   * - 15
+     - 8e34059 (no global-route balance, fix stage mends slew) and ebd4fa9 (slew read with a
+       sixth in hand), trial from run 14's clock-tree database
+     - final, then the sign-off tool's slack, electrical and clocks checks: all pass apart from
+       run 14's two pending rows, since taken out; clock check 0.201 ns and 0.147 ns spread,
+       0.158 ns gap (PASS); ECO A routed, not signed off
+     - +0.0535 (sign-off), +0.054 (flow)
+     - 0
+     - +0.0873 (sign-off)
+     - 0
+     - 0 (router)
+     - 532,058
+     - `Run 15 <run15-route-balance.rst>`_
 
 2 Own checks
 ============
@@ -348,7 +361,9 @@ record run14-release.rst) was started from commit 3cf4369 and from commit cc6dbb
 in the ECO stage alone. The start from 3cf4369 reached the final stage: the clock check and the
 sign-off tool's clocks check passed, but its slack and electrical checks failed on the base
 (setup -0.0895 ns, 8 pins over the slow corner's slew limit), so both starts were stopped before
-their ECOs. runs/signoff.csv was not rewritten. Release 1.1 stays not made.
+their ECOs. runs/signoff.csv was not rewritten. Release 1.1 stays not made. Run 15 (record
+run15-route-balance.rst), a trial of the fixes on run 14's clock-tree database, passes the base's
+slack, electrical and clocks checks; release 1.1 needs a further clean-checkout run.
 
 Release 1.0
 -----------

@@ -108,21 +108,26 @@ cc6dbb1), read to the final stage:
   0.584 ns), clock-pin slew 124.18 ps at the typical corner (run 12: 212.53 ps)
 - the ECO A site at 2.161 ns (at least 2 ns)
 
-Open, each with its row in signoff/pending where the sign-off tool judged it:
-- setup of the base, -0.0895 ns on 1 endpoint (run 14): the class buffer's read path
-  u_cls.u_macro/B_DOUT[7] to u_fetch.coef_addr[7], whose macro clock the balance on global
-  routes delayed 0.30 ns behind its capture register; commit 8e34059 takes that balance out
-  (trial run 15)
-- slew of the base at the slow corner, 8 pins over, worst 3.218 ns against 2.507 ns (run 14):
-  four read-data gates of dice_regs (o21ai_1, no larger size in the kit) driving muxes 280 um
-  away; commit 8e34059 has the fix stage size up or buffer the driver of each such pin
-- ECO A and ECO B were not run on the new base; ECO B's anchored form read +1.765 ns setup and
-  +0.052 ns hold at its patched registers on run 12's ECO A layout (run 13 record, section 6)
-- release 1.1 is therefore not made: it needs a clean-checkout `make signoff
-  SIGNOFF_ARGS="--record --release"` of the commit that holds these fixes, reading SIGNOFF PASS
-  on all three levels with every own check passing
-- the figures of the table above are still run 12's, the last run that went through every check of
-  the sign-off tool on all three levels
+Run 14's base missed setup by 0.0895 ns (the class buffer's read path, whose macro clock the
+balance on global routes put 0.30 ns behind its capture register) and the slow corner's slew
+limit on 8 pins (read-data gates of dice_regs). Commit 8e34059 takes the global-route balance
+out and has the fix stage mend slew, and commit ebd4fa9 reads slew with a sixth in hand there.
+Run 15 (record runs/run15-route-balance.rst) ran that flow from run 14's clock-tree database:
+on its final layout the sign-off tool's slack (setup +0.0535 ns, hold +0.0873 ns), electrical
+and clocks checks pass, and the clock check reads 0.201 ns, 0.147 ns and 0.158 ns (PASS).
+
+Open:
+- release 1.1 is not made: it needs a clean-checkout `make signoff SIGNOFF_ARGS="--record
+  --release"` of a commit that holds these fixes, reading SIGNOFF PASS on all three levels with
+  every own check passing (about 3.5 hours at 8 threads); signoff/pending is empty for it
+- ECO A and ECO B on the new base: ECO A on run 15 (before commit ebd4fa9's fix stage) read
+  +0.231 ns setup and +0.409 ns hold at its rounded registers; ECO B's anchored form read
+  +1.765 ns setup and +0.052 ns hold at its patched registers on run 12's ECO A layout (run 13
+  record, section 6); neither was signed off on the new base, and their cell counts were not
+  read by the sign-off tool
+- the figures of the table above are still run 12's, the last run that went through every check
+  of the sign-off tool on all three levels; doc/integration.rst and the hand-off views are run
+  12's too
 
 ## Tools
 
