@@ -106,15 +106,52 @@ electrical and clocks checks on that final layout::
 The only failures are run 14's two pending rows, under which nothing fails any more; they were
 taken out of signoff/pending.
 
-5 ECO A on run 15
-=================
+5 Sign-off of the first final layout
+====================================
 
-ECO A ran on run 15's first final layout (the fix stage of commit 8e34059): 233 cells copied,
-36 nets reused, 32 layout gates shared, 18 drive buffers in the repair round, no hold cell; the
-rounded registers read +0.333 ns setup and +0.417 ns hold routed, and +0.231 ns and +0.409 ns
-after the repair round. Its sign-off was not run.
+The base's own checks and every check of the sign-off tool (4 jobs) ran on run 15's first final
+layout (the fix stage of commit 8e34059)::
 
-6 What it decided
+    SCAN SHIFT PASS
+    XCHECK PASS
+    floorplan check: PASS
+    PLACE_CHECK PASS 10 macros, 147270 instances
+    CLOCK_CHECK PASS  (core_clk 0.200 ns, ctl_clk 0.160 ns, gap 0.151 ns)
+    ECO_ROOM site slack 2.194 ns at u_project.cordic_i[17]$_DFF_P_/D (at least 2.0 ns)
+    ECO_ROOM PASS
+    LEAF_SLOTS PASS
+    FAIL  electrical   17 of 19 items passed   (the 2 slew pins of section 3)
+    FAIL  record       17 of 19 items passed
+      fail excepted_endpoints: 816, recorded as 810 (within 0.02)
+      fail power_mw: 35.147, recorded as 36.001 (within 0.72)
+    SIGNOFF FAIL dice (not signed off): 28 passed; failed: electrical, record
+
+Every other check passes, among them DRC, LVS, antennas, IR drop (0.193%), power (35.1 mW),
+equivalence (with the cloned S capture gate), the RTL check, gate-level simulation, the bench,
+coverage and mutants. The record check compares with run 12's figures in runs/signoff.csv, which
+a release run with ``--record`` writes anew.
+
+6 ECO A and ECO B on run 15
+===========================
+
+ECO A on the first final layout: 233 cells copied, 36 nets reused, 32 layout gates shared, 18
+drive buffers in the repair round, no hold cell; the rounded registers read +0.333 ns setup and
++0.417 ns hold routed, and +0.231 ns and +0.409 ns after the repair round.
+
+ECO B on ECO A's layout: the flag register and 32 gates anchored at result_data[29], 16 entering
+nets buffered; after routing the patched registers read +1.142 ns setup and -0.053 ns hold, and
+after the repair round (38 drive buffers, 9 hold delay cells) +1.026 ns and +0.063 ns. The
+sign-off tool's frozen, slack, electrical and clocks checks on ECO B's layout (3 jobs)::
+
+    PASS  frozen       7 of 7 items passed   (cells added 232, removed 1, resized 0, moved 0)
+    FAIL  electrical   17 of 19 items passed (the base's 2 slew pins: 2.551 ns at _51122_/A1)
+    PASS  slack        39 of 39 items passed (setup +0.0600 ns, hold +0.0871 ns)
+    PASS  clocks       16 of 16 items passed
+
+ECO B is 233 of 300 by the frozen figures, and run 12's flag-path miss (-2.572 ns) is gone. The
+other checks of ECO A's and ECO B's sign-offs were not run.
+
+7 What it decided
 =================
 
 - Without the global-route balance, the rounds on the extracted routes bring core_clk's spread
@@ -122,5 +159,7 @@ after the repair round. Its sign-off was not run.
   sign-off against -0.0895 ns in run 14).
 - With commit ebd4fa9's fix stage, the base's slack, electrical and clocks checks pass on run
   15's routed database.
+- ECO B anchored at its register meets setup by 1.026 ns and hold at its patched registers on
+  the new base, within 233 of 300 cells.
 - The next step is release 1.1's clean-checkout run of a commit that holds both, with ECO A, ECO B
   and every check of the sign-off tool on all three levels.

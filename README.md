@@ -120,11 +120,15 @@ Open:
 - release 1.1 is not made: it needs a clean-checkout `make signoff SIGNOFF_ARGS="--record
   --release"` of a commit that holds these fixes, reading SIGNOFF PASS on all three levels with
   every own check passing (about 3.5 hours at 8 threads); signoff/pending is empty for it
-- ECO A and ECO B on the new base: ECO A on run 15 (before commit ebd4fa9's fix stage) read
-  +0.231 ns setup and +0.409 ns hold at its rounded registers; ECO B's anchored form read
-  +1.765 ns setup and +0.052 ns hold at its patched registers on run 12's ECO A layout (run 13
-  record, section 6); neither was signed off on the new base, and their cell counts were not
-  read by the sign-off tool
+- ECO A and ECO B in full on the new base: on run 15's first final layout (before commit
+  ebd4fa9's fix stage) ECO A routed with +0.231 ns setup and +0.409 ns hold at its rounded
+  registers, and ECO B with +1.026 ns and +0.063 ns at its patched registers; the sign-off
+  tool's frozen, slack and clocks checks passed on ECO B (232 added, 1 removed: 233 of 300;
+  setup +0.0600 ns, hold +0.0871 ns), its electrical check failed only on the base's two slew
+  pins that commit ebd4fa9 mends; ECO A's sign-off and ECO B's other checks were not run
+- run 15's base, read by every check of the sign-off tool, failed only electrical (those two
+  pins) and record (power 35.1 against run 12's recorded 36.0 mW, 816 against 810 excepted
+  endpoints; a release run with `--record` writes the file anew); every own check passed
 - the figures of the table above are still run 12's, the last run that went through every check
   of the sign-off tool on all three levels; doc/integration.rst and the hand-off views are run
   12's too
