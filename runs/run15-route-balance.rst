@@ -136,7 +136,13 @@ a release run with ``--record`` writes anew.
 
 ECO A on the first final layout: 233 cells copied, 36 nets reused, 32 layout gates shared, 18
 drive buffers in the repair round, no hold cell; the rounded registers read +0.333 ns setup and
-+0.417 ns hold routed, and +0.231 ns and +0.409 ns after the repair round.
++0.417 ns hold routed, and +0.231 ns and +0.409 ns after the repair round. The sign-off tool's
+frozen, slack, electrical and clocks checks on ECO A's layout (4 jobs)::
+
+    PASS  frozen       7 of 7 items passed   (cells added 251, removed, resized, moved 0)
+    FAIL  electrical   17 of 19 items passed (the base's 2 slew pins: 2.61 ns at _51122_/A1)
+    PASS  slack        39 of 39 items passed (setup +0.0561 ns, hold +0.0873 ns)
+    PASS  clocks       16 of 16 items passed
 
 ECO B on ECO A's layout: the flag register and 32 gates anchored at result_data[29], 16 entering
 nets buffered; after routing the patched registers read +1.142 ns setup and -0.053 ns hold, and

@@ -125,7 +125,8 @@ Open:
   registers, and ECO B with +1.026 ns and +0.063 ns at its patched registers; the sign-off
   tool's frozen, slack and clocks checks passed on ECO B (232 added, 1 removed: 233 of 300;
   setup +0.0600 ns, hold +0.0871 ns), its electrical check failed only on the base's two slew
-  pins that commit ebd4fa9 mends; ECO A's sign-off and ECO B's other checks were not run
+  pins that commit ebd4fa9 mends, and the same four checks on ECO A read the same (251 of
+  300; setup +0.0561 ns, hold +0.0873 ns); the ECOs' other checks were not run
 - run 15's base, read by every check of the sign-off tool, failed only electrical (those two
   pins) and record (power 35.1 against run 12's recorded 36.0 mW, 816 against 810 excepted
   endpoints; a release run with `--record` writes the file anew); every own check passed
