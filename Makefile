@@ -227,9 +227,25 @@ scan-shift: $(BUILD)/final.done
 # Sign-off: the project's own checks on the final layout, then every check
 # of the sign-off tool, for the base, then ECO A and ECO B
 # ----------------------------------------------------------------------------
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The sign-off
+# tool writes the record only in a run of its own, and a --release run
+# compares its figures with the record: with both --record and --release,
+# each level's sign-off runs twice, first with --record (its report kept in
+# build/signoff/NAME-record), then with --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_PASSES = $(if $(and $(filter --record,$(SIGNOFF_ARGS)),$(filter --release,$(SIGNOFF_ARGS))),\
+                   "$(filter-out --release,$(SIGNOFF_ARGS))" "$(filter-out --record,$(SIGNOFF_ARGS))",\
+                   "$(SIGNOFF_ARGS)")
+
+# signoff_passes,NAME: the sign-off tool's runs of one level
+define signoff_passes
+for args in $(SIGNOFF_PASSES); do \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $$args || { failed="$$failed signoff"; break; }; \
+  case " $$args " in *" --record "*) rm -rf build/signoff/$(1)-record; \
+    cp -r build/signoff/$(1) build/signoff/$(1)-record;; esac; \
+done
+endef
 
 # The base and ECO A are built first. Then the base's and ECO A's sign-offs
 # run beside ECO B's stage and its sign-off, each sign-off with 4 jobs, so
@@ -267,7 +283,7 @@ signoff-base-run:
 	  || failed="$$failed check-leaf-slots"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
-	signoff run signoff/dice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(call signoff_passes,dice); \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

@@ -86,7 +86,7 @@ python3 scripts/scan_shift.py --netlist build/eco_$(1)/results/6_final.v \
 XCHECK_OUT=build/eco_$(1)/xcheck scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
 python3 scripts/power_sources.py --odb build/eco_$(1)/results/6_final.odb --config signoff/dice_eco_$(1).toml \
   --check || failed="$$failed power-sources"; \
-signoff run signoff/dice_eco_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+$(call signoff_passes,dice_eco_$(1)); \
 python3 scripts/eco_count.py build/signoff/dice_eco_$(1)/report.json || failed="$$failed eco-count"; \
 if [ -n "$$failed" ]; then echo "make signoff-eco-$(1): failed:$$failed"; exit 1; fi
 endef
