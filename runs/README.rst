@@ -269,6 +269,20 @@ figures read worse than the flow's.
      - 0 (router)
      - 532,058
      - `Run 15 <run15-route-balance.rst>`_
+   * - 16
+     - 964aabb (release 1.1), clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``;
+       sign-off runs by the commands of 160fd7e
+     - GDS, ECO A, ECO B, every own check and the sign-off tool with ``--record`` and then
+       ``--release`` on all three levels: SIGNOFF PASS on dice, dice_eco_a and dice_eco_b (30, 31 and 31 checks passed with ``--release``);
+       clock check 0.201 ns and 0.147 ns spread, 0.158 ns gap (PASS); ECO A 250 and ECO B 231
+       of 300 cells
+     - +0.0535 (sign-off), +0.054 (flow)
+     - 0
+     - +0.0873 (sign-off)
+     - 0
+     - 0 (router)
+     - 532,122
+     - `Run 16 <run16-release.rst>`_
 
 2 Own checks
 ============
@@ -337,38 +351,48 @@ The project's own checks were each seen to fail once on a bad input before they 
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
 SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows hold the
-figures of run 12 and of ECO A and ECO B on run 12, written by the three sign-offs of run 12's
-``make signoff`` with ``--record``. Release 1.0's figures (run 07) are in its records.
+figures of run 16's base, ECO A and ECO B, written by the three ``--record`` sign-offs of run 16
+(release 1.1). Release 1.0's figures (run 07) are in its records.
 
 4 Release
 =========
 
-Release 1.1 is not made. Commit b38bb74 holds its RTL and flow, and its ``make signoff`` from a
-clean checkout with an empty build folder (run 12, record run12-release.rst) read these verdicts::
+Release 1.1
+-----------
 
-    SIGNOFF FAIL dice (not signed off): 28 passed; failed: clocks
-    make signoff-base: failed: check-clocks signoff
-    SIGNOFF FAIL dice_eco_a (not signed off): 29 passed; failed: clocks
-    ECO COUNT PASS (251 of 300)
-    SIGNOFF FAIL dice_eco_b (not signed off): 27 passed; failed: slack, clocks, electrical
-    ECO COUNT PASS (233 of 300)
+Release 1.1 is commit 160fd7e. Its flow, RTL, constraints and ECO inputs are those of commit
+964aabb, whose ``make signoff SIGNOFF_ARGS="--record --release"`` ran from a clean clone with an
+empty build folder at 8 threads (run 16, record run16-release.rst): synthesis to GDS in 1 h 31
+min, ECO A and ECO B by 18:43 UTC, 2 h 18 min after the start. Its sign-off step stopped at once,
+since the sign-off tool writes the record only in a run of its own; commit 160fd7e runs each
+level's sign-off first with ``--record`` and then with ``--release``, and changes no input of
+the flow. With those commands, on the run's databases, the verdicts::
 
-The clock check stopped on the port net's two loads at that commit; read as commit f23b2cc reads
-it, it fails on core_clk's spread (0.989 ns). The make took 3 h 32 min at 8 threads.
+    SIGNOFF PASS dice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dice_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS dice_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    ECO COUNT PASS (250 of 300)
+    SIGNOFF PASS dice_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS dice_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+    ECO COUNT PASS (231 of 300)
 
-Release 1.1's second clean-checkout ``make signoff SIGNOFF_ARGS="--record --release"`` (run 14,
-record run14-release.rst) was started from commit 3cf4369 and from commit cc6dbb1, which differ
-in the ECO stage alone. The start from 3cf4369 reached the final stage: the clock check and the
-sign-off tool's clocks check passed, but its slack and electrical checks failed on the base
-(setup -0.0895 ns, 8 pins over the slow corner's slew limit), so both starts were stopped before
-their ECOs. runs/signoff.csv was not rewritten. Release 1.1 stays not made. Run 15 (record
-run15-route-balance.rst), a trial of the fixes on run 14's clock-tree database, passes the base's
-slack, electrical and clocks checks; release 1.1 needs a further clean-checkout run.
+(the first line of each level with ``--record``, the second with ``--release``). Every own check
+passed: the scan shift through all chains of the base, ECO A and ECO B, the four-state check of
+each, the floorplan, place and feed-point checks, the clock check (0.201 ns, 0.147 ns, 0.158 ns),
+the ECO room check (2.211 ns) and the clock-leaf slot check. signoff/pending is empty. The last
+sign-off ended at 20:20 UTC, 3 h 55 min after the start. Later commits change documents and records
+only.
+
+Release 1.1's earlier attempts: run 12 (commit b38bb74, SIGNOFF FAIL on all three levels: the
+clock-pin slew and port skew of the S capture tree, ECO B's flag path), run 14 (commits 3cf4369
+and cc6dbb1, stopped at the final stage: base setup -0.0895 ns and 8 slew pins) and run 15 (a
+trial of the fixes on run 14's clock-tree database). Their records give the figures.
 
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds this section. Its condition is a ``make signoff`` from a
+Release 1.0 is commit d560013, the commit that added this section. Its condition is a ``make signoff`` from a
 clean checkout that gives the verdicts the README states. A clean clone of commit 2e9d280 was
 built with ``make signoff`` from an empty build folder (8 threads). Synthesis to GDS took
 1 h 21 min and gave a final netlist and DEF identical to run 07's. The make was stopped once the

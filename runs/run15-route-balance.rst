@@ -39,8 +39,11 @@ sign-off (4 jobs) ran beside ECO A and ECO B (8 threads), and a second form of t
 +---------------------+---------------+---------------+---------------+---------------+---------------+
 
 The other groups (the report files of the stage) stay inside these ranges. From the tree stage
-to the global routes and on to the routed wires, the latest sink of the groups above moved up by
-0.12 to 0.16 ns at each step, the earliest by less than 0.05 ns. The rounds on the extracted
+to the global routes and on to the routed wires, the latest core_clk sink moved up by 0.154 ns
+and then 0.124 ns (the latest sinks of the groups above by 0.09 to 0.16 ns at each step), and the
+earliest by +0.039 ns and then -0.075 ns. (This sentence first read "the latest sink of the
+groups above moved up by 0.12 to 0.16 ns at each step, the earliest by less than 0.05 ns"; the
+table's figures give the ones now written.) The rounds on the extracted
 routes added 35 delay cells, then 3, then none (spread 0.512, 0.214, 0.194 ns before each), with
 ctl_clk 0.175, 0.261 and 0.161 ns ahead of core_clk. On the final SPEF::
 
