@@ -8,10 +8,11 @@ chip places it, feeds it from TopMetal2, drives its two clocks and two resets, a
 scan chains to the chip's test controller. The ports, registers and modes are those of the
 Vegreville-DICE interface document.
 
-Every figure in these notes comes from the release run of release 1.1 (run 12 of the runs table),
-which built commit b38bb74 (RTL and flow) from a clean checkout with ``make signoff``. The block is
-not signed off, since the sign-off tool reads SIGNOFF FAIL for the base, ECO A and ECO B and the
-project's own clock check fails on the base (section 10).
+Every figure in these notes comes from the release run of release 1.1 (run 16 of the runs table),
+which built commit 964aabb from a clean checkout with ``make signoff SIGNOFF_ARGS="--record
+--release"``; the sign-off tool's runs followed commit 160fd7e, which runs each level's sign-off
+once with ``--record`` and once with ``--release`` and changes no flow input. The sign-off tool reads SIGNOFF PASS for the base, ECO A and ECO B, with ``--record`` and with
+``--release``, and every own check of the project passes (section 10).
 
 1 Outline and pins
 ==================
@@ -135,7 +136,7 @@ points are the power sources of the sign-off configuration.
 +------+------------------------------------------------------+--------+----------------+
 
 The VSS straps lie half a pitch above the VDD straps. With these feeds and the workload activity,
-the base sign-off of the release run reads a static drop of 0.240% (2.88 mV) on VDD and 0.192% (2.31
+the base sign-off of the release run reads a static drop of 0.182% (2.18 mV) on VDD and 0.193% (2.32
 mV) on VSS from the TopMetal1 pins to the cells. The specification's limit is 3% per rail, 32.4 mV
 at 1.08 V. The drop of the chip's grid down to the TopMetal1 pins is the chip's share of its own
 budget. A chip grid with other strap heights or a wider pitch feeds the block at other points, and
@@ -168,33 +169,49 @@ paths between the clocks) and a hold uncertainty of 0.05 ns, with 5% on-chip var
 net delays.
 
 The block's clock trees start at the ports, and their insertion delay is contained in the arcs of
-the timing views, so the chip's tree must allow for it. Every core_clk sink east of the coefficient
-column (dice_cordic, dice_post, dice_out and its clock gates) hangs on the branch buffer
-core_clk_east_root, an sg13g2_buf_16 that is placed at the sinks' centroid in the east strip before
-the tree is built. The tree builder reaches that buffer and the two dice_fetch clock gates from the
-port by a tree of their own, and the remaining core_clk registers by the port's register tree. In
-the release run the branch buffer carries 593 sinks and has its origin at (2131.20, 922.32) um.
+the timing views, so the chip's tree must allow for it. The trees are built as the Vegreville-DICE
+specification, section 6.1, plans them:
+
+- Every core_clk sink east of the coefficient column (dice_cordic, dice_post, dice_out and its
+  clock gates) hangs on the branch buffer core_clk_east_root, an sg13g2_buf_16 that is placed at
+  the sinks' centroid in the east strip before the tree is built. In the release run it carries
+  593 sinks and has its origin at (2131.20, 922.32) um.
+- The S capture clock gate of dice_fetch is cloned in the layout: u_fetch.u_capture_gate.u_cell
+  clocks the 64 sample registers of the S0/S1 channel and u_fetch.u_capture_gate.u_cell_upper
+  the 64 of the S2/S3 channel, each at the centre of its registers. The layout holds 13 clock
+  gates, the RTL 12.
+- Registers that the tree builder leaves more than 200 um from their leaf get an sg13g2_buf_16
+  of their own (three in the release run).
+- The clock nets above the leaves are routed on Metal4 and Metal5; the leaf nets on any signal
+  layer.
+- Subtrees that arrive early get sg13g2_buf_16 delay cells at their inputs, first on the
+  placement estimate and again, in up to three rounds, on the routed and extracted wires, and
+  ctl_clk's tree is delayed at its root so that its insertion delay lies up to 0.20 ns ahead of
+  core_clk's.
 
 The project's own clock check, run in the base sign-off, measures each tree as the late network
 latency at its register and macro clock pins, on the slow corner's parasitics (capacitance at 1.12
 times) without derates, and takes the insertion delay of a tree as the mean of its least and
 greatest sink latency. Each tree's spread must stay within 0.30 ns, and the two insertion delays
-within 0.20 ns of each other (the Vegreville-DICE specification, section 6.1). In the release run
-the check of the release commit stopped before it measured the trees, because the port net feeds
-two tree cells (section 10). The check as corrected in commit f23b2cc, which reads the port's
-arrival at the earliest of them, measured the release run's database as follows.
+within 0.20 ns of each other (the Vegreville-DICE specification, section 6.1). It measured the
+release run's final layout as follows.
 
 +--------------------------------------+-----------------------------------+-----------------------------------+
 | Figure                               | core_clk                          | ctl_clk                           |
 +======================================+===================================+===================================+
-| Sink latency                         | 2.446 to 3.435 ns                 | 2.787 to 2.943 ns                 |
+| Sink latency                         | 2.252 to 2.453 ns                 | 2.121 to 2.268 ns                 |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Insertion delay                      | 2.941 ns                          | 2.865 ns                          |
+| Insertion delay                      | 2.353 ns                          | 2.195 ns                          |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Spread of the tree                   | 0.989 ns (bound missed)           | 0.155 ns                          |
+| Spread of the tree                   | 0.201 ns                          | 0.147 ns                          |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Gap between the insertion delays     | 0.076 ns                                                              |
+| Gap between the insertion delays     | 0.158 ns                                                              |
 +--------------------------------------+-----------------------------------+-----------------------------------+
+
+The sign-off tool's clocks check on the same layout reads a clock-pin slew of at most 121.85 ps at
+the typical corner (limit 150 ps) and a port-register skew of 0.079 ns on core_clk and 0.056 ns on
+ctl_clk at the slow corner (limit 0.5 ns), with the port registers' clock arriving at a mean of
+2.506 ns (core_clk) and 2.477 ns (ctl_clk) after the port at that corner, derates included.
 
 4 Resets
 ========
@@ -337,9 +354,9 @@ Its views are made from the ECO B results, which hold both ECOs. The revisions d
 | Result bits 63 to 50   | Driven 0                 | Driven 0                                       |
 +------------------------+--------------------------+------------------------------------------------+
 | Scan chains            | As in section 5          | Chain 0 with 8 more flops (threshold, 203 in   |
-|                        |                          | all), chain 6 with 2 more and chain 7 with 9   |
-|                        |                          | more (flag path), 401 to 411 flops each on     |
-|                        |                          | chains 1 to 7 (ECO B in the release run)       |
+|                        |                          | all), chain 6 and chain 7 with 6 and 5 more    |
+|                        |                          | (flag path), 401 to 407 flops each on chains   |
+|                        |                          | 1 to 7 (ECO B in the release run)              |
 +------------------------+--------------------------+------------------------------------------------+
 | Outline, pins, supply  | Sections 1 and 2         | Identical                                      |
 | pins, macros           |                          |                                                |
@@ -356,10 +373,11 @@ cells against each ECO's start layout, the routed base for ECO A and ECO A's lay
 +----------------------------+------------------------------------+------------------------------------+
 | Figure                     | ECO A (release run)                | ECO B (release run)                |
 +============================+====================================+====================================+
-| Sign-off tool              | SIGNOFF FAIL (clocks failed)       | SIGNOFF FAIL (slack, clocks,       |
-|                            |                                    | electrical failed)                 |
+| Sign-off tool              | SIGNOFF PASS with --record (30     | SIGNOFF PASS with --record (30     |
+|                            | checks passed) and with --release  | checks passed) and with --release  |
+|                            | (31 passed)                        | (31 passed)                        |
 +----------------------------+------------------------------------+------------------------------------+
-| Cells added, removed,      | 251, 0, 0, 0 (251 of 300)          | 232, 1, 0, 0 (233 of 300)          |
+| Cells added, removed,      | 250, 0, 0, 0 (250 of 300)          | 230, 1, 0, 0 (231 of 300)          |
 | resized and moved (frozen  |                                    |                                    |
 | figures)                   |                                    |                                    |
 +----------------------------+------------------------------------+------------------------------------+
@@ -369,11 +387,13 @@ cells against each ECO's start layout, the routed base for ECO A and ECO A's lay
 |                            |                                    | clock-tree changes for the new     |
 |                            |                                    | flops                              |
 +----------------------------+------------------------------------+------------------------------------+
-| Setup, func, slow corner   | +0.054 ns                          | -2.572 ns                          |
+| Setup, func, slow corner   | +0.0536 ns                         | +0.0536 ns                         |
 +----------------------------+------------------------------------+------------------------------------+
-| Hold, worst corner         | +0.092 ns (fast corner)            | -0.237 ns (slow corner)            |
+| Hold, worst corner         | +0.0873 ns (fast corner)           | +0.0870 ns (fast corner)           |
 +----------------------------+------------------------------------+------------------------------------+
-| Static IR drop, VDD and    | 0.240% (2.88 mV) and 0.192% (2.31  | 0.240% (2.88 mV) and 0.193% (2.32  |
+| Patched registers, flow    | Setup +0.422 ns, hold +0.405 ns    | Setup +0.993 ns, hold +0.087 ns    |
++----------------------------+------------------------------------+------------------------------------+
+| Static IR drop, VDD and    | 0.182% (2.18 mV) and 0.193% (2.32  | 0.182% (2.18 mV) and 0.1935% (2.32 |
 | VSS                        | mV)                                | mV)                                |
 +----------------------------+------------------------------------+------------------------------------+
 
@@ -446,8 +466,8 @@ can be given on the command line.
 +----------------------+----------------------+------------------------------------+
 
 The release run's views are written in build/views/base and build/views/eco_b, each from the final
-GDS and database of its revision, with 2 threads. The base took 198 s and the ECO revision 189 s,
-most of it in the two constraint sessions (106 s and 104 s).
+GDS and database of its revision, with 1 thread. The base took 138 s and the ECO revision 144 s,
+most of it in the two constraint sessions (78 s and 82 s).
 
 10 Known misses and open items
 ==============================
@@ -458,74 +478,37 @@ Their verdicts are these.
 +--------------------+------------------------------------+--------------------------------------------+
 | Level              | Sign-off tool (release run)        | Own checks (release run)                   |
 +====================+====================================+============================================+
-| Base (dice)        | SIGNOFF FAIL, 28 checks passed,    | The clock check fails. The scan shift,     |
-|                    | clocks failed                      | four-state reset, floorplan, place, ECO    |
-|                    |                                    | room, clock-leaf slot and feed-point       |
-|                    |                                    | checks pass.                               |
+| Base (dice)        | SIGNOFF PASS with --record (29     | The scan shift (all 8 chains), four-state  |
+|                    | checks passed) and with --release  | reset, floorplan, place, clock, ECO room,  |
+|                    | (30 passed)                        | clock-leaf slot and feed-point checks      |
+|                    |                                    | pass.                                      |
 +--------------------+------------------------------------+--------------------------------------------+
-| ECO A (dice_eco_a) | SIGNOFF FAIL, 29 checks passed,    | The scan shift, four-state reset,          |
-|                    | clocks failed                      | feed-point and ECO count checks pass.      |
+| ECO A (dice_eco_a) | SIGNOFF PASS with --record (30     | The scan shift, four-state reset,          |
+|                    | checks passed) and with --release  | feed-point and ECO count checks pass.      |
+|                    | (31 passed)                        |                                            |
 +--------------------+------------------------------------+--------------------------------------------+
-| ECO B (dice_eco_b) | SIGNOFF FAIL, 27 checks passed,    | The scan shift, four-state reset,          |
-|                    | slack, clocks and electrical       | feed-point and ECO count checks pass.      |
-|                    | failed                             |                                            |
+| ECO B (dice_eco_b) | SIGNOFF PASS with --record (30     | The scan shift, four-state reset,          |
+|                    | checks passed) and with --release  | feed-point and ECO count checks pass.      |
+|                    | (31 passed)                        |                                            |
 +--------------------+------------------------------------+--------------------------------------------+
 
 The block counts as signed off only with SIGNOFF PASS from the sign-off tool on all three levels and
-every own check passing, so it is not signed off. The misses are listed below.
+every own check passing, which the release run met. No check of the sign-off tool or of the project
+is waived or pending. The items below are open.
 
-+----------------------------+--------------------------------------+--------------------------------------+
-| Item                       | Release run                          | Cause, or effect on the chip         |
-+============================+======================================+======================================+
-| Clock-pin slew at the      | Base: 212.53 ps at                   | The worst pin is clocked by the S    |
-| typical corner, at most    | u_fetch.sample_word[17], 12 of 3007  | capture clock gate of dice_fetch     |
-| 150 ps, in both modes      | clock pins over. ECO A: 212.53 ps at | (u_fetch.capture_clk). The base and  |
-| (sign-off tool)            | u_fetch.sample_word[17], 12 of 3007  | ECO A meet setup and hold with these |
-|                            | clock pins over. ECO B: 212.52 ps at | slews.                               |
-|                            | u_fetch.sample_word[17], 15 of 3026  |                                      |
-|                            | clock pins over.                     |                                      |
-+----------------------------+--------------------------------------+--------------------------------------+
-| Port-register clock skew   | Base: 0.584 ns,                      | The register is the first flop of    |
-| of core_clk, func, slow    | u_fetch.sample_word[96] at 3.515 ns  | scan chain 1 and meets scan_in[1]    |
-| corner, at most 0.5 ns     | against the mean of 2.931 ns, 1 of   | only at its scan input, which        |
-| (sign-off tool)            | 129 port registers over. ECO A:      | functional mode does not select.     |
-|                            | 0.583 ns, u_fetch.sample_word[96] at | Shift mode, whose bound is 1.2 ns,   |
-|                            | 3.518 ns against the mean of 2.935   | passes. The port budgets of section  |
-|                            | ns, 1 of 129 port registers over.    | 6 are counted from the mean arrival. |
-|                            | ECO B: 0.583 ns,                     |                                      |
-|                            | u_fetch.sample_word[96] at 3.518 ns  |                                      |
-|                            | against the mean of 2.935 ns, 1 of   |                                      |
-|                            | 130 port registers over.             |                                      |
-+----------------------------+--------------------------------------+--------------------------------------+
-| Setup of ECO B, func, slow | -2.572 ns from                       | The path runs from a threshold flop  |
-| corner (sign-off tool)     | u_regs.cfg_threshold[3] to           | (ctl_clk) to the flag bit of the     |
-|                            | u_post.result_data[49], 1 of 7014    | result word (core_clk), and its      |
-|                            | endpoints missing                    | start drives more than its load      |
-|                            |                                      | limit (row below). ECO A and the     |
-|                            |                                      | base meet setup.                     |
-+----------------------------+--------------------------------------+--------------------------------------+
-| Hold of ECO B (sign-off    | -0.237 ns at the slow corner from    | The path is the scan stitch from the |
-| tool)                      | u_post.result_data[49] to the scan   | new flag flop to a FIFO entry of     |
-|                            | input of u_out.entry[32], 1          | dice_out, and it misses in shift     |
-|                            | endpoint, at every corner in both    | mode as well as in functional mode.  |
-|                            | modes                                |                                      |
-+----------------------------+--------------------------------------+--------------------------------------+
-| Slew and load limits of    | Slew 7 pins over, worst              | The two slowest pins are an antenna  |
-| ECO B, slow corner, both   | eco_diode_4/A at 2.55 ns against     | diode and a drive buffer of ECO B    |
-| modes (sign-off tool)      | 2.507 ns. Capacitance 2 pins over,   | (eco_diode_4, eco_b_drive_4613400),  |
-|                            | worst u_regs.cfg_threshold[3]/Q at   | and both overloaded outputs are      |
-|                            | 333.8 fF against 300 fF.             | threshold flops (cfg_threshold[3]    |
-|                            |                                      | and [7]). The base and ECO A are     |
-|                            |                                      | clean.                               |
-+----------------------------+--------------------------------------+--------------------------------------+
-| Spread of each tree and    | Base: the check stopped, since the   | The check reads the port's arrival   |
-| gap between the insertion  | core_clk port feeds 2 pins           | at the one cell that the port feeds. |
-| delays (own clock check,   | (delaybuf_10_core_clk and            | Until it reads the release run's     |
-| section 3)                 | clkbuf_0_core_clk) where it expects  | tree, the bounds of section 3 are    |
-|                            | 1. No tree figure was measured.      | not verified.                        |
-+----------------------------+--------------------------------------+--------------------------------------+
-
-Every other check of the sign-off tool passes at each level, among them setup, hold, slew, load and
-fanout of the base and ECO A, port buffers, antennas, routing, DRC, LVS, IR drop, equivalence and
-the RTL check. The base's worst setup slack in the release run is +0.054 ns (func, slow corner) and
-its worst hold slack +0.092 ns (fast corner).
+- The clock latencies move between the flow's stages by more than the 0.10 ns that the flow aims
+  at: in the release run the latest core_clk sink moved 0.154 ns from the clock-tree estimate to
+  the global routes and 0.124 ns from there to the routed wires. The trees are evened on the
+  routed and extracted database, so the final figures of section 3 stand; the open item is the
+  flow's estimate, not the layout.
+- What the sign-off tool's checks leave out, by their own notes in the release run: equivalence
+  and the RTL check compare the block with scan_en and scan_mode at 0 and leave the scan outputs
+  out, and the RTL check rests 51 of 12,054 compare points (CORDIC stage registers) on 20,000
+  random cycles rather than a proof; the scan shift simulation flushes every chain through the
+  final netlist but proves nothing about shift mode beyond that. DRC runs 862 KLayout rules on
+  the GDS without the kit's extra rules (not run for a release of over 10,000 cells) and without
+  density; the SRAM macros are black boxes to DRC and LVS. The router's check skips some
+  LEF58_ENCLOSURE rules and holds the tree builder's 85 root-level clock nets with a non-default
+  rule to the LEF's spacing. IR drop is static. Power leaves glitch power out.
+- Layer density was not checked in the release run. Whether the block's layers meet the kit's
+  density rules is left to the chip's fill and its density check.

@@ -8,57 +8,65 @@ and streams one 64-bit result per pixel. It is one flat block (`dice`) in IHP SG
 macros, clocked at 120 MHz (core_clk) and 60 MHz (ctl_clk, AXI4-Lite registers and coefficient
 table).
 
-![Final layout, run 12](runs/img/run12-final.png)
+![Final layout, run 16](runs/img/run16-final.png)
 
-The picture shows run 12 after routing: the four sample buffers stand as facing pairs in the west,
-the class buffer and the five coefficient macros in the centre-east, the lanes and dice_project
-between the columns, and the CORDIC, dice_post and dice_out in the east strip. The dense
-horizontal bands are the wiring along the macro channels. The unit map of the same layout
-(runs/img/run12-units.png, `make unit-map`) colours the cells by unit.
+The picture shows run 16, the release run of release 1.1, after routing: the four sample buffers
+stand as facing pairs in the west, the class buffer and the five coefficient macros in the
+centre-east, the lanes and dice_project between the columns, and the CORDIC, dice_post and
+dice_out in the east strip. The dense horizontal bands are the wiring along the macro channels.
+The unit map of the same layout (runs/img/run16-units.png, `make unit-map`) colours the cells by
+unit.
 
 ## Targets and results
 
-The table below compares the specification's targets with the measurements of run 12, the run
-of commit b38bb74 (release 1.1's RTL and flow) from a clean checkout with `make signoff`, read by
-the sign-off tool unless the source says otherwise. The block is one flat level, so its timing is
-the flat timing. Run 12 is not signed off: the sign-off tool fails its clock checks on the S
-capture tree, the project's clock check fails core_clk's spread, and ECO B misses setup on its
-flag path. Release 1.0 (commit d560013, run 07 and its ECOs, all three levels SIGNOFF PASS with
-the clock check open) stays the released design; its figures stand in runs/README.rst and the
-run 07 records.
+The table below compares the specification's targets with the measurements of run 16, the
+release run of release 1.1: `make signoff SIGNOFF_ARGS="--record --release"` of commit 964aabb
+from a clean checkout, with the sign-off runs of commit 160fd7e (record runs/run16-release.rst),
+read by the sign-off tool unless the source says otherwise. The block is one flat level, so its timing is the flat timing.
 
-| Target | Limit | Measured (run 12) | Source |
+| Target | Limit | Measured (run 16) | Source |
 |---|---|---|---|
 | Fit rate | at least 30.0 Mfits/s | 30.001 Mfits/s | bench, `+test=workload` |
 | Latency, sample read to result beat | at most 22 cycles | 21 cycles | bench, `+test=workload` |
-| Setup, every mode and corner | 0 ns slack | +0.054 ns (func, slow) | sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.092 ns (fast) | sign-off |
+| Setup, every mode and corner | 0 ns slack | +0.0535 ns (func, slow; u_cls.u_macro/B_DOUT[7] to u_fetch.coef_addr[7]) | sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.0873 ns (fast) | sign-off |
 | Flow against sign-off, worst setup | agree | +0.054 ns in both | final stage, sign-off |
-| Slew, capacitance, fanout | Liberty limits | clean; worst load 46.88 fF against 64 fF (a macro pin) | sign-off |
+| Slew, capacitance, fanout | Liberty limits | clean; worst load 299.9 fF against 300 fF (u_fetch.coef_word[206]), worst slew at the slow corner 0.538 ns against 0.595 ns (a macro pin) | sign-off |
 | Buffer at every switching port | every port | every port | sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 212.53 ps on 12 of 3007 pins, all on the S capture tree (missed) | sign-off |
-| Port-register clock skew | at most 0.5 ns | 0.584 ns on u_fetch.sample_word[96] (missed); ctl_clk 0.056 ns | sign-off |
-| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.989 ns (missed), ctl_clk 0.155 ns; 0.207 and 0.050 ns at the clock-tree stage | `scripts/check_clocks.tcl` of commit f23b2cc |
-| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.076 ns; 0.136 ns at the clock-tree stage | `scripts/check_clocks.tcl` of commit f23b2cc |
-| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 2.089 ns | `scripts/check_eco_room.tcl` |
-| Free area within 100 um of the patched blocks | at least 10,000 um2 | 105,090 um2 or more | `scripts/check_eco_room.tcl` |
-| Clock-leaf slots for the ECO B flops | 8 on ctl_clk by dice_regs, 1 on core_clk by dice_post, 1 on each of the ten gated clocks of dice_out (specification, section 10) | 57, 55, and 8 to 10 on each gated clock | `scripts/check_leaf_slots.tcl` |
+| Clock-pin slew, typical corner | at most 150 ps | 121.85 ps (u_regs.tbl_wstrb[3]), 0 of 3007 pins over | sign-off |
+| Port-register clock skew | at most 0.5 ns | core_clk 0.079 ns, ctl_clk 0.056 ns (func, slow) | sign-off |
+| Spread within each clock tree, slow corner, no derates | at most 0.30 ns | core_clk 0.201 ns, ctl_clk 0.147 ns | `scripts/check_clocks.tcl` |
+| Insertion gap between core_clk and ctl_clk | at most 0.20 ns | 0.158 ns | `scripts/check_clocks.tcl` |
+| Setup at the ECO A site (R + 8), slow corner | at least 2 ns | 2.211 ns | `scripts/check_eco_room.tcl` |
+| Free area within 100 um of the patched blocks | at least 10,000 um2 | 105,491 um2 or more | `scripts/check_eco_room.tcl` |
+| Clock-leaf slots for the ECO B flops | 8 on ctl_clk by dice_regs, 1 on core_clk by dice_post, 1 on each of the ten gated clocks of dice_out (specification, section 10) | 74, 55, and 8 to 10 on each gated clock | `scripts/check_leaf_slots.tcl` |
 | Starting utilization | 48% | 48.72% | floorplan check |
 | Die outline | 3,214,890 um2 | 2268.00 x 1417.50 um (1.600), 3,214,890 um2 | sign-off goals |
-| Cells | about 30,000 (estimate), at most 60,000 | 25,819 | sign-off structure check |
+| Cells | about 30,000 (estimate), at most 60,000 | 25,566 (buffers and ties aside); 36,864 placed without physical cells | sign-off size check |
 | Global-route overflow | 0 | 0 | global routing |
-| Static IR drop | at most 3% per rail | 0.240% (VDD), 0.192% (VSS) | sign-off |
-| Power, workload at the typical corner | none | 36.0 mW | sign-off |
-| DRC, routing rules, LVS | clean | clean | sign-off |
+| Static IR drop | at most 3% per rail | 0.182% (VDD), 0.193% (VSS) | sign-off |
+| Power, workload at the typical corner | none | 35.1 mW | sign-off |
+| DRC, routing rules, LVS | clean | clean (862 rules) | sign-off |
 | Antennas | clean | clean | sign-off |
 | Scan chains | 8, chains 1 to 7 within 5% | 195, then 401 to 402; every chain shifts clean | scan shift simulation |
 | Line and branch coverage, mutants | as the sign-off tool's limits | 97.1% and 92.5%; 27 of 30 and 17 of 20 mutants caught | sign-off |
-| ECO A, cells added, removed, resized or moved | at most 300 | 251 added (18 of them the repair round's drive buffers, named eco_a_), none removed, resized or moved; frozen ports, pins, outline, clock tree, placement and TopMetal1 pass | ECO A on run 12, sign-off frozen figures |
-| ECO A, sign-off | SIGNOFF PASS | SIGNOFF FAIL on the base's clock failures alone (29 passed); setup +0.054 ns, hold +0.092 ns; rounded registers +0.519 ns setup, +0.403 ns hold | ECO A on run 12, sign-off and stage report |
-| ECO B, cells added, removed, resized or moved | at most 300 | 232 added (81 drive buffers and 9 hold delay cells of the repair round among them, named eco_b_), 1 removed, none resized or moved: 233 in all; ECO A's cells untouched; frozen ports, pins, outline, clock tree and TopMetal1 pass | ECO B on run 12, sign-off frozen figures |
-| ECO B, sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: slack, clocks, electrical): setup -2.572 ns on the flag path u_regs.cfg_threshold[3] to u_post.result_data[49], hold -0.237 ns from result_data[49] to the scan input of u_out.entry[32], 2 pins over the load limit (cfg_threshold[3] and [7], 333.8 fF) and 7 over the slew limit; the RTL check passes with no retimed entry | ECO B on run 12, sign-off and stage report |
+| ECO A, cells added, removed, resized or moved | at most 300 | 250 added (17 of them the repair round's drive buffers, named eco_a_), none removed, resized or moved; frozen ports, pins, outline, clock tree, placement and TopMetal1 pass | ECO A, sign-off frozen figures |
+| ECO A, sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) and, with `--release`, SIGNOFF PASS (31 passed); setup +0.0536 ns, hold +0.0873 ns; rounded registers +0.422 ns setup, +0.405 ns hold | ECO A, sign-off and stage report |
+| ECO B, cells added, removed, resized or moved | at most 300 | 230 added (the repair round's 37 drive buffers and 8 hold delay cells among them, named eco_b_), 1 removed, none resized or moved: 231 in all; ECO A's cells untouched; frozen ports, pins, outline, clock tree and TopMetal1 pass | ECO B, sign-off frozen figures |
+| ECO B, sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) and, with `--release`, SIGNOFF PASS (31 passed); setup +0.0536 ns, hold +0.0870 ns; patched registers +0.993 ns setup, +0.087 ns hold | ECO B, sign-off and stage report |
 
 ## Status
+
+Release 1.1 is commit 160fd7e. Its flow, RTL, constraint and ECO inputs are those of commit
+964aabb, whose `make signoff SIGNOFF_ARGS="--record --release"` ran from a clean checkout with an
+empty build folder (run 16, record runs/run16-release.rst): synthesis to GDS took 1 h 31 min and
+ECO A and ECO B ended 2 h 18 min after the start, at 8 threads. The sign-off tool writes its
+record only in a run of its own, so that command stopped at the sign-off step; commit 160fd7e
+runs each level's sign-off first with `--record` and then with `--release`, and those runs on
+run 16's databases read SIGNOFF PASS for dice, dice_eco_a and dice_eco_b, with 29, 30 and 30 checks passed with `--record` and 30, 31 and 31 with `--release`. Every own
+check passed, and signoff/pending is empty. Release 1.0 (commit d560013, run 07 and its ECOs) is
+the release before it; its figures stand in runs/README.rst and the run 07 records. The figures
+in this file come from run 16; later commits change documents and records only.
 
 RTL freeze is declared at commit 1d4e7be. Five changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
@@ -67,72 +75,48 @@ sums, and the CORDIC's one-adder steps of commit 11d13ca, each proven equal to t
 (the last stage by stage over the range that the stages hold, with the whole CORDIC compared in
 simulation). The outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
 
-Release 1.0 is commit d560013 and remains the released design. Release 1.1 is not made: commit
-b38bb74 holds its RTL and flow, and its `make signoff` from a clean checkout (run 12, record
-runs/run12-release.rst) read SIGNOFF FAIL for dice (28 passed; failed: clocks), dice_eco_a (29 passed; failed: clocks) and dice_eco_b (27 passed; failed: slack, clocks, electrical), with the ECO counts 251 and 233 of 300, and every own check passing except the clock check, which stopped (exit 2) on the port net's two loads; the corrected check fails on the spread (0.989 ns). The make took 3 h 32 min at 8 threads. The figures above come from that run; later commits change
-documents, records and the clock check's reading of the port (commit f23b2cc) only.
-
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
   generated vectors (tests/cases/)
 - the RTL of every unit, at six lanes, with the ten SRAM macros behind wrappers; the CORDIC's
-  two-iteration steps with one adder between registers (worst step 6.822 ns of data path with
-  ideal clocks after the clock tree's repair, against 7.380 ns in run 07), proven stage by stage
-  against release 1.0 and compared on 2,000,400 words (`make cordic-equiv`, in CI); stage
-  registers named stage_x, stage_y, stage_z in every synthesis, so that ECO B needs no retimed
-  entry; design review CR-1 to CR-8
+  two-iteration steps with one adder between registers, proven stage by stage against release
+  1.0 and compared on 2,000,400 words (`make cordic-equiv`, in CI); design review CR-1 to CR-8
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
-  and mutant checks on the new RTL, in CI
-- one flow: the CORDIC's registers held in the east strip (flow/cordic_place.tcl), an east-strip
-  branch of core_clk made before the tree (flow/clock_east.tcl) and the delay-cell balance of the
-  clock-tree stage (flow/clock_skew.tcl); the trial switches CTS_BALANCE and CLOCK_BALANCE are
-  gone, and run 09's clock balance with them
-- in run 12's base: setup and hold in both modes at every corner (sign-off slack check), slew, load and
-  fanout, DRC, LVS, antennas, IR drop, crossings, equivalence, the RTL check and the bench pass;
-  of the own checks, the scan shift simulation through all 8 chains, the four-state reset check,
-  the floorplan (48.72% starting utilization), place and feed-point checks, the ECO room check
-  (2.089 ns at the ECO A site) and the clock-leaf slot check pass
-- ECO B's repair round names its cells eco_b_ and holds ECO A's cells
-- hand-off views of the base and ECO B written from run 12 (`make views`)
-
-Runs 13 and 14 (records runs/run13-clock-trial.rst and runs/run14-release.rst) tried release
-1.1's second form: the S capture gate cloned for each channel (commit 0f834a2), the clock nets
-above the leaves on Metal4/Metal5 with their layers' parasitics in every estimate and the trees
-evened on the routed, extracted database (2abc697), registers far from their leaf on a leaf of
-their own (3cf4369), and ECO B's comparison anchored at its register with feed buffers (c134ea9,
-cc6dbb1). Closed by them, on run 14's clean checkout of commit 3cf4369 (the same base flow as
-cc6dbb1), read to the final stage:
-- the project's clock check: core_clk spread 0.172 ns, ctl_clk 0.156 ns, insertion gap
-  0.130 ns (PASS; run 12: 0.989, 0.155 and 0.076 ns)
-- the sign-off tool's clocks check, 16 of 16 items: port-register skew 0.101 ns (run 12:
-  0.584 ns), clock-pin slew 124.18 ps at the typical corner (run 12: 212.53 ps)
-- the ECO A site at 2.161 ns (at least 2 ns)
-
-Run 14's base missed setup by 0.0895 ns (the class buffer's read path, whose macro clock the
-balance on global routes put 0.30 ns behind its capture register) and the slow corner's slew
-limit on 8 pins (read-data gates of dice_regs). Commit 8e34059 takes the global-route balance
-out and has the fix stage mend slew, and commit ebd4fa9 reads slew with a sixth in hand there.
-Run 15 (record runs/run15-route-balance.rst) ran that flow from run 14's clock-tree database:
-on its final layout the sign-off tool's slack (setup +0.0535 ns, hold +0.0873 ns), electrical
-and clocks checks pass, and the clock check reads 0.201 ns, 0.147 ns and 0.158 ns (PASS).
+  and mutant checks, in CI; the surviving mutants are listed in the specification, section 12.3
+- the flow (flow/): the CORDIC's registers held in the east strip, an east-strip branch of
+  core_clk made before the tree, the S capture clock gate cloned for each channel at the centre
+  of its registers, registers far from their leaf on a leaf of their own, the clock-tree stage's
+  delay-cell balance, the clock nets above the leaves on Metal4 and Metal5 with those layers'
+  parasitics in every estimate, the trees evened again in rounds on the routed and extracted
+  database, and the fix stage's last load, slew and ECO A site repairs
+- release 1.1 (run 16): on the base, setup and hold in both modes at every corner, slew, load and
+  fanout, port buffers, the clocks check (clock-pin slew 121.85 ps, port skew 0.079 ns), DRC,
+  LVS, antennas, IR drop, power, crossings, equivalence, the RTL check, gate-level simulation, the
+  bench, coverage and mutants, the record and the release bars pass; of the own checks, the scan
+  shift simulation through all 8 chains, the four-state reset check, the floorplan (48.72%
+  starting utilization), place and feed-point checks, the clock check (0.201 ns, 0.147 ns and
+  0.158 ns) and the ECO room (2.211 ns) and clock-leaf slot checks pass
+- ECO A and ECO B (eco/) on the release run's base: ECO A 250 of 300 cells, rounded registers
+  +0.422 ns setup; ECO B anchored at its register, 231 of 300 cells, patched registers +0.993 ns
+  setup and +0.087 ns hold; each SIGNOFF PASS with its own checks passing
+- hand-off views of the base and ECO B written from run 16's databases (`make views`), and the
+  chip integration notes (doc/integration.rst) from the same run
 
 Open:
-- release 1.1 is not made: it needs a clean-checkout `make signoff SIGNOFF_ARGS="--record
-  --release"` of a commit that holds these fixes, reading SIGNOFF PASS on all three levels with
-  every own check passing (about 3.5 hours at 8 threads); signoff/pending is empty for it
-- ECO A and ECO B in full on the new base: on run 15's first final layout (before commit
-  ebd4fa9's fix stage) ECO A routed with +0.231 ns setup and +0.409 ns hold at its rounded
-  registers, and ECO B with +1.026 ns and +0.063 ns at its patched registers; the sign-off
-  tool's frozen, slack and clocks checks passed on ECO B (232 added, 1 removed: 233 of 300;
-  setup +0.0600 ns, hold +0.0871 ns), its electrical check failed only on the base's two slew
-  pins that commit ebd4fa9 mends, and the same four checks on ECO A read the same (251 of
-  300; setup +0.0561 ns, hold +0.0873 ns); the ECOs' other checks were not run
-- run 15's base, read by every check of the sign-off tool, failed only electrical (those two
-  pins) and record (power 35.1 against run 12's recorded 36.0 mW, 816 against 810 excepted
-  endpoints; a release run with `--record` writes the file anew); every own check passed
-- the figures of the table above are still run 12's, the last run that went through every check
-  of the sign-off tool on all three levels; doc/integration.rst and the hand-off views are run
-  12's too
+- the clock latencies' correlation across stages: the aim that a sink group's latency moves by
+  at most 0.10 ns from the clock-tree stage to global routing and on to the routed wires is
+  missed. In run 16 the latest core_clk sink moved up by 0.154 ns from the tree's estimate to the
+  global routes and by 0.124 ns from the global routes to the routed wires, the earliest by
+  +0.039 and -0.075 ns, and ctl_clk's latest sink by +0.236 and -0.092 ns. Likely causes, read
+  from the reports and the DEF and not tried: the leaf
+  nets route on every signal layer and are estimated with the averaged signal wire, and the 85
+  root-level nets carry the tree builder's double-spacing rule (CTS_NDR_*), which no estimate
+  reads. The balance on the routed and extracted database makes up for it (final spread
+  0.201 ns against 0.30 ns); it is not worked on in release 1.1
+- the sign-off tool's own notes on what its checks leave out (equivalence with scan held off,
+  51 of 12,054 compare points of the RTL check on random cycles, DRC without the kit's extra
+  rules and density, the SRAMs as black boxes): doc/integration.rst, section 10
+- the surviving mutants (3 of 30 and 3 of 20), listed in the specification, section 12.3
 
 ## Tools
 
@@ -146,7 +130,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 |---|---|
 | `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
-| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage and sign-off |
+| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make check-leaf-slots` | free clock-leaf slots for the ECO B flops, on the final layout |
