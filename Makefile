@@ -30,7 +30,7 @@ INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pd
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl \
-                   flow/scan_chains.tcl \
+                   flow/scan_chains.tcl flow/spares.tcl flow/spare_plan.py \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl \
@@ -71,7 +71,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
-        cordic-equiv unit-map \
+        cordic-equiv unit-map check-spares check-spares-bad check-spares-final \
         signoff-base signoff-base-run check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
@@ -108,6 +108,7 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 	  RUN_LOG_NAME_STEM=report_place run
 	cp $(ORFS_WORK)/logs/ihp-sg13g2/dice/base/report_place.log $(REPORTS)/place.log
 	grep -h '^Scan chain' $(ORFS_LOGS)/3_3_place_gp.log > $(REPORTS)/scan_chains.rpt
+	cp $(ORFS_REPORTS)/spares.rpt $(REPORTS)/spares.rpt
 	touch $@
 
 # Clock tree with timing repair, then its timing on placement parasitics and
@@ -218,6 +219,20 @@ unit-map: $(BUILD)/final.done
 	python3 scripts/unit_map.py --csv $(REPORTS)/units.csv --png $(REPORTS)/units.png --width 1600 \
 	  --die $(DIE_BOX)
 
+# Spare clusters: count by type, reach, ties and hold (reports in
+# build/flow/spares_place or _final); the bad-input case removes the cluster
+# that alone reaches the most cells and wants the check to fail
+check-spares: $(BUILD)/place.done
+	DICE_ODB=$(RESULTS)/3_place.odb DICE_SPARES_WORK=$(BUILD)/spares_place \
+	  openroad -exit -no_init scripts/check_spares.tcl
+
+check-spares-bad: $(BUILD)/place.done
+	scripts/check_spares_bad.sh $(RESULTS)/3_place.odb
+
+check-spares-final: $(BUILD)/final.done
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPARES_WORK=$(BUILD)/spares_final \
+	  openroad -exit -no_init scripts/check_spares.tcl
+
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
@@ -248,18 +263,18 @@ done
 endef
 
 # The base and ECO A are built first. Then the base's and ECO A's sign-offs
-# run beside ECO B's stage and its sign-off, each sign-off with 4 jobs, so
-# that the three levels take about as long as ECO B alone.
+# run beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's
+# stage and sign-off, each sign-off with 4 jobs.
 signoff:
 	@$(MAKE) --no-print-directory final eco-a
 	@failed=""; \
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-base-run > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-eco-a-run > build/signoff-eco-a.log 2>&1 & eco_a=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-eco-b > build/signoff-eco-b.log 2>&1 & eco_b=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-eco-bc > build/signoff-eco-bc.log 2>&1 & eco_bc=$$!; \
 	wait $$base || failed="$$failed signoff-base"; \
 	wait $$eco_a || failed="$$failed signoff-eco-a"; \
-	wait $$eco_b || failed="$$failed signoff-eco-b"; \
-	tail -n 3 $(BUILD)/signoff-base.log build/signoff-eco-a.log build/signoff-eco-b.log; \
+	wait $$eco_bc || failed="$$failed signoff-eco-bc"; \
+	tail -n 3 $(BUILD)/signoff-base.log build/signoff-eco-a.log build/signoff-eco-bc.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-base: $(BUILD)/final.done
@@ -283,13 +298,15 @@ signoff-base-run:
 	  || failed="$$failed check-leaf-slots"; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --config signoff/dice.toml --check \
 	  || failed="$$failed power-sources"; \
+	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPARES_WORK=$(BUILD)/spares_final \
+	  openroad -exit -no_init scripts/check_spares.tcl || failed="$$failed check-spares"; \
 	$(call signoff_passes,dice); \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
-test: model-test cordic-equiv bench xcheck check-place early check-floorplan
+test: model-test cordic-equiv bench xcheck check-place early check-floorplan check-spares check-spares-bad
 
 clean:
 	rm -rf $(BUILD)

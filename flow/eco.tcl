@@ -543,7 +543,7 @@ proc hold_start_cells {fresh} {
   foreach inst $fresh { dict set names [$inst getName] 1 }
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $names [$inst getName]]} {
+    if {![dict exists $names [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -853,8 +853,12 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
   }
   foreach inst $fresh { dict set names [$inst getName] 1 }
   set held {}
+  set kept {}
   foreach inst [$block getInsts] {
-    if {![dict exists $names [$inst getName]]} {
+    if {[dict exists $names [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} {
+      dict set kept [$inst getName] 1
+    } else {
       dict set held [$inst getName] 1
       $inst setDoNotTouch 1
     }
@@ -869,7 +873,7 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
   foreach inst [$block getInsts] {
     if {[dict exists $held [$inst getName]]} {
       $inst setDoNotTouch 0
-    } else {
+    } elseif {![dict exists $kept [$inst getName]]} {
       lappend fresh $inst
     }
   }

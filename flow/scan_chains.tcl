@@ -9,6 +9,8 @@
 # so that a chain never ends on a synchronizer's first stage and the scan
 # path reuses the functional net.
 
+source $::env(DICE_ROOT)/flow/spares.tcl
+
 set block [ord::get_db_block]
 set core_chains 7
 set unit_limit  8
