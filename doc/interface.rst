@@ -423,8 +423,9 @@ time. The derivation is in the specification, section 6.5. The resets are seen a
 9 Revisions
 ===========
 
-The block is handed over as two revisions: the base, described above, and the base with ECO A and
-ECO B, which differ as stated below. Ports and latency are the same in both.
+The block is handed over as three revisions: the base, described above, the base with ECO A and
+ECO B, and that revision with ECO C, a change in metal only. They differ as stated below. Ports and
+latency are the same in all three.
 
 9.1 ECO A
 ---------
@@ -511,3 +512,25 @@ The notes below are added.
   LC_SHIFT with every strobe must carry the current THRESHOLD in bits [31:24].
 - After a control reset, THRESHOLD must be written again along with CLIP_LEVEL and
   CTRL.LC_SHIFT.
+
+9.3 ECO C
+---------
+
+ECO C builds on ECO B. The phase and amplitude of a pixel whose DEFECT flag is set read 0. No
+port, register, latency or throughput changes, and the ambient, every flag and the spare bits
+keep their values. LOWA is decided on the amplitude before it is masked, so a defect pixel of
+low amplitude still carries LOWA. An INVALID word, whose DEFECT is 0, stays exactly 2^48.
+
+Section 2.3, result word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows below replace the phase and amplitude rows of the result-word table.
+
++-----------+-------------+-------------------------------------------------------------------------------+
+| Bits      | Field       | Description                                                                   |
++===========+=============+===============================================================================+
+| [15:0]    | phase       | As ECO B, or 0 when DEFECT is set.                                            |
++-----------+-------------+-------------------------------------------------------------------------------+
+| [29:16]   | amplitude   | As ECO B, or 0 when DEFECT is set. SAT and LOWA follow the amplitude before   |
+|           |             | this mask.                                                                    |
++-----------+-------------+-------------------------------------------------------------------------------+
