@@ -212,3 +212,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 936 "[$inst getName] is on no chain"
   }
 }
+
+# Clusters for the cells that the scan-in buffers and the chains leave out of
+# reach, then the spares are held and reported (flow/spares.tcl)
+spare_top_up
+spare_finish

@@ -18,6 +18,11 @@ import numpy
 REACH = {"u_post": 50.0, "u_cordic": 100.0, "u_out": 100.0, "u_regs": 100.0, "u_project": 100.0}
 FAR_REACH = 200.0
 
+# Share of the reach that the plan uses. Cells move in detailed placement
+# and in the later repairs, and a cluster's centre is not its site, so the
+# plan keeps a tenth of the reach in hand for the check on the layout.
+PLAN_SHARE = 0.9
+
 # Radius within which the cells around a site name its unit
 UNIT_RADIUS = 100.0
 
@@ -165,6 +170,8 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--core", required=True, help="x0,y0,x1,y1 in um")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--existing", help="clusters.csv of the sites already built; only sites for "
+                        "the cells that they leave out of reach are written, with no spare flop")
     args = parser.parse_args()
 
     core = [float(value) for value in args.core.split(",")]
@@ -173,11 +180,20 @@ def main():
     if len(points) == 0:
         sys.exit("spare_plan: no cells")
     grid = candidates(core, boxes)
-    reach = numpy.array([REACH.get(label, FAR_REACH) for label in labels])
+    reach = numpy.array([REACH.get(label, FAR_REACH) for label in labels]) * PLAN_SHARE
+
+    # Sites already built count as chosen
+    existing = numpy.zeros((0, 2))
+    first = 0
+    if args.existing:
+        with open(args.existing) as source:
+            rows = list(csv.DictReader(source))
+        existing = numpy.array([(float(row["x"]), float(row["y"])) for row in rows]).reshape(-1, 2)
+        first = max((int(row["cluster"]) for row in rows), default=-1) + 1
 
     # Closest reach first; each later pass covers the cells that the sites
     # so far leave out of its own reach
-    sites = numpy.zeros((0, 2))
+    sites = existing
     for bound in sorted(set(reach)):
         group = points[reach == bound]
         left = numpy.ones(len(group), dtype=bool)
@@ -186,6 +202,7 @@ def main():
         if left.any():
             found = greedy_sites(grid, group[left], bound)
             sites = numpy.vstack([sites, prune(found, group[left], bound)])
+    sites = sites[len(existing):]
 
     # Unit of a site: the most common among the cells within UNIT_RADIUS,
     # or the nearest cell's
@@ -215,17 +232,18 @@ def main():
                 flops[index] = clock
                 taken += 1
 
-    nearest_sites(["u_post", "u_out"], CORE_FLOPS, "core_clk")
-    nearest_sites(["u_regs"], CONTROL_FLOPS, "ctl_clk")
+    if not args.existing:
+        nearest_sites(["u_post", "u_out"], CORE_FLOPS, "core_clk")
+        nearest_sites(["u_regs"], CONTROL_FLOPS, "ctl_clk")
 
     with open(args.out, "w", newline="") as sink:
         writer = csv.writer(sink)
         writer.writerow(["cluster", "x", "y", "kind", "unit", "flop"])
         for index, site in enumerate(sites):
             kind = "east" if site_units[index] in EAST_UNITS else "general"
-            writer.writerow([index, f"{site[0]:.2f}", f"{site[1]:.2f}", kind, site_units[index],
+            writer.writerow([first + index, f"{site[0]:.2f}", f"{site[1]:.2f}", kind, site_units[index],
                              flops[index]])
-    print(f"spare_plan: {len(sites)} clusters, "
+    print(f"spare_plan: {len(sites)} {'more ' if args.existing else ''}clusters, "
           f"{sum(1 for unit in site_units if unit in EAST_UNITS)} in the east strip")
 
 

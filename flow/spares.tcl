@@ -1,8 +1,12 @@
 # ============================================================================
 # spares.tcl
-# Spare-cell clusters after global placement
+# Spare-cell clusters after global placement and after the scan chains
 # ============================================================================
 
+# The flow sources its hooks inside a procedure, so the names that the
+# procedures below share are made global first.
+global block dbu work spare_masters spare_mix tie_loads core core_box clock_nets row_height \
+  held count by_unit clusters
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set work  $::env(RESULTS_DIR)/spares
@@ -39,60 +43,70 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-set cells [open $work/cells.csv w]
-puts $cells "name,kind,unit,x,y"
-set edges [open $work/edges.csv w]
-puts $edges "driver,load"
-set macros [open $work/macros.csv w]
-puts $macros "x0,y0,x1,y1"
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  if {[$master isBlock]} {
-    set edges_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set halo [$inst getHalo]
-    if {$halo ne "NULL"} {
-      set edges_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+# Cells (spares aside), their loads and the macro boxes, for the plan
+proc spare_dump {folder} {
+  set block [ord::get_db_block]
+  file mkdir $folder
+  set cells [open $folder/cells.csv w]
+  puts $cells "name,kind,unit,x,y"
+  set edges [open $folder/edges.csv w]
+  puts $edges "driver,load"
+  set macros [open $folder/macros.csv w]
+  puts $macros "x0,y0,x1,y1"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      set edges_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        set edges_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
+      puts $macros [join [lmap edge $edges_out {microns $edge}] ,]
+      continue
     }
-    puts $macros [join [lmap edge $edges_out {microns $edge}] ,]
-    continue
-  }
-  if {[$master getType] ne "CORE" || [regexp {fill|tap|antenna|decap|tie} [$master getName]]} continue
+    if {[$master getType] ne "CORE" || [regexp {fill|tap|antenna|decap|tie} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
 
-  # Registers name their unit, logic takes the units of the registers it feeds
-  set name [string map {\\ {}} [$inst getName]]
-  set unit ""
-  set kind logic
-  if {[regexp {^sg13g2_s?df} [$master getName]]} {
-    set kind register
-    set unit [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : "top"}]
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    if {[$net getSigType] eq "CLOCK"} { set kind clock }
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal]} { puts $edges "$name,[string map {\\ {}} [[$sink getInst] getName]]" }
+    # Registers name their unit, logic takes the units of the registers it feeds
+    set name [string map {\\ {}} [$inst getName]]
+    set unit ""
+    set kind logic
+    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+      set kind register
+      set unit [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : "top"}]
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {[$net getSigType] eq "CLOCK"} { set kind clock }
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} { puts $edges "$name,[string map {\\ {}} [[$sink getInst] getName]]" }
+      }
+    }
+    puts $cells [format "%s,%s,%s,%.3f,%.3f" $name $kind $unit \
+                   [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  puts $cells [format "%s,%s,%s,%.3f,%.3f" $name $kind $unit \
-                 [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  # The channels' soft blockages are kept clear of spares too
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts $macros "[microns [$box xMin]],[microns [$box yMin]],[microns [$box xMax]],[microns [$box yMax]]"
+  }
+  close $cells
+  close $edges
+  close $macros
 }
-# The channels' soft blockages are kept clear of spares too
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  puts $macros "[microns [$box xMin]],[microns [$box yMin]],[microns [$box xMax]],[microns [$box yMax]]"
-}
-close $cells
-close $edges
-close $macros
 
 set core [$block getCoreArea]
 set core_box [join [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] ,]
-puts [exec python3 $::env(DICE_ROOT)/flow/spare_plan.py --cells $work/cells.csv --edges $work/edges.csv \
-        --macros $work/macros.csv \
-        --core $core_box --out $work/clusters.csv]
+
+# Plan of the clusters in a folder, with the sites of an earlier plan
+# counted as built
+proc spare_plan {folder args} {
+  puts [exec python3 $::env(DICE_ROOT)/flow/spare_plan.py --cells $folder/cells.csv --edges $folder/edges.csv \
+          --macros $folder/macros.csv --core $::core_box --out $folder/clusters.csv {*}$args]
+}
 
 # ----------------------------------------------------------------------------
 # Clusters
@@ -116,117 +130,142 @@ proc spare_inst {name master x y} {
 }
 
 set held {}
-set source [open $work/clusters.csv]
-gets $source
 set count {}
 set by_unit {}
 set clusters 0
-while {[gets $source line] >= 0} {
-  lassign [split $line ,] cluster site_x site_y kind unit flop
-  set x0 [expr {round($site_x * $dbu)}]
-  set y0 [expr {round($site_y * $dbu)}]
 
-  # Cells side by side on two rows about the site
-  set members {}
-  dict for {type number} [dict get $spare_mix $kind] {
-    for {set i 0} {$i < $number} {incr i} { lappend members $type $i }
-  }
-  set width 0
-  foreach {type i} $members {
-    incr width [[[ord::get_db] findMaster [dict get $spare_masters $type]] getWidth]
-  }
-  set x [expr {$x0 - $width / 4}]
-  set y $y0
-  set half [expr {$x0 + $width / 4}]
-  set gates {}
-  foreach {type i} $members {
-    set master [dict get $spare_masters $type]
-    set inst [spare_inst "spare_${cluster}_${type}_$i" $master $x $y]
-    lappend gates $inst
-    incr x [[$inst getMaster] getWidth]
-    if {$x > $half && $y == $y0} {
-      set x [expr {$x0 - $width / 4}]
-      set y [expr {$y0 + $row_height}]
+# Clusters of a plan, built at their sites
+proc spare_build {plan} {
+  global block dbu spare_mix spare_masters tie_loads clock_nets row_height held count by_unit clusters
+  set source [open $plan]
+  gets $source
+  while {[gets $source line] >= 0} {
+    lassign [split $line ,] cluster site_x site_y kind unit flop
+    set x0 [expr {round($site_x * $dbu)}]
+    set y0 [expr {round($site_y * $dbu)}]
+
+    # Cells side by side on two rows about the site
+    set members {}
+    dict for {type number} [dict get $spare_mix $kind] {
+      for {set i 0} {$i < $number} {incr i} { lappend members $type $i }
     }
-    dict incr count $type
-    dict incr by_unit "$unit $type"
-  }
+    set width 0
+    foreach {type i} $members {
+      incr width [[[ord::get_db] findMaster [dict get $spare_masters $type]] getWidth]
+    }
+    set x [expr {$x0 - $width / 4}]
+    set y $y0
+    set half [expr {$x0 + $width / 4}]
+    set gates {}
+    foreach {type i} $members {
+      set master [dict get $spare_masters $type]
+      set inst [spare_inst "spare_${cluster}_${type}_$i" $master $x $y]
+      lappend gates $inst
+      incr x [[$inst getMaster] getWidth]
+      if {$x > $half && $y == $y0} {
+        set x [expr {$x0 - $width / 4}]
+        set y [expr {$y0 + $row_height}]
+      }
+      dict incr count $type
+      dict incr by_unit "$unit $type"
+    }
 
-  # Inputs of the cluster
-  set pins {}
-  set diodes {}
-  foreach inst $gates {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-        lappend diodes $iterm
-      } else {
-        lappend pins $iterm
+    # Inputs of the cluster
+    set pins {}
+    set diodes {}
+    foreach inst $gates {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+          lappend diodes $iterm
+        } else {
+          lappend pins $iterm
+        }
       }
     }
-  }
-  set flops {}
-  if {$flop ne ""} {
-    set inst [spare_inst "spare_${cluster}_flop_0" sg13g2_sdfrbpq_1 $x0 [expr {$y0 - $row_height}]]
-    lappend flops $inst
-    lappend pins [$inst findITerm D]
-    dict incr count "flop $flop"
-    dict incr by_unit "$unit flop"
-  }
-
-  set ties {}
-  for {set i 0} {$i * $tie_loads < [llength $pins]} {incr i} {
-    set tie [spare_inst "spare_${cluster}_tie_$i" sg13g2_tielo [expr {$x0 + $width / 4 + $i * 2000}] \
-               [expr {$y0 + 2 * $row_height}]]
-    set net [odb::dbNet_create $block "spare_${cluster}_low_$i"]
-    [$tie findITerm L_LO] connect $net
-    foreach iterm [lrange $pins [expr {$i * $tie_loads}] [expr {($i + 1) * $tie_loads - 1}]] {
-      $iterm connect $net
+    set flops {}
+    if {$flop ne ""} {
+      set inst [spare_inst "spare_${cluster}_flop_0" sg13g2_sdfrbpq_1 $x0 [expr {$y0 - $row_height}]]
+      lappend flops $inst
+      lappend pins [$inst findITerm D]
+      dict incr count "flop $flop"
+      dict incr by_unit "$unit flop"
     }
-    lappend ties $tie
-  }
-  foreach iterm $diodes { $iterm connect [[[lindex $ties end] findITerm L_LO] getNet] }
 
-  foreach inst $flops {
-    set high [spare_inst "spare_${cluster}_tiehi_0" sg13g2_tiehi [expr {$x0 - $width / 4 - 2000}] \
-                [expr {$y0 - $row_height}]]
-    set net [odb::dbNet_create $block "spare_${cluster}_high_0"]
-    [$high findITerm L_HI] connect $net
-    [$inst findITerm RESET_B] connect $net
-    [$inst findITerm CLK] connect [dict get $clock_nets $flop]
-    [$inst findITerm Q] connect [odb::dbNet_create $block "spare_${cluster}_flop_q_0"]
-    lappend ties $high
-  }
+    set ties {}
+    for {set i 0} {$i * $tie_loads < [llength $pins]} {incr i} {
+      set tie [spare_inst "spare_${cluster}_tie_$i" sg13g2_tielo [expr {$x0 + $width / 4 + $i * 2000}] \
+                 [expr {$y0 + 2 * $row_height}]]
+      set net [odb::dbNet_create $block "spare_${cluster}_low_$i"]
+      [$tie findITerm L_LO] connect $net
+      foreach iterm [lrange $pins [expr {$i * $tie_loads}] [expr {($i + 1) * $tie_loads - 1}]] {
+        $iterm connect $net
+      }
+      lappend ties $tie
+    }
+    foreach iterm $diodes { $iterm connect [[[lindex $ties end] findITerm L_LO] getNet] }
 
-  lappend held {*}$gates {*}$ties
-  incr clusters
+    foreach inst $flops {
+      set high [spare_inst "spare_${cluster}_tiehi_0" sg13g2_tiehi [expr {$x0 - $width / 4 - 2000}] \
+                  [expr {$y0 - $row_height}]]
+      set net [odb::dbNet_create $block "spare_${cluster}_high_0"]
+      [$high findITerm L_HI] connect $net
+      [$inst findITerm RESET_B] connect $net
+      [$inst findITerm CLK] connect [dict get $clock_nets $flop]
+      [$inst findITerm Q] connect [odb::dbNet_create $block "spare_${cluster}_flop_q_0"]
+      lappend ties $high
+    }
+
+    lappend held {*}$gates {*}$ties
+    incr clusters
+  }
+  close $source
 }
-close $source
 
-# Held from here on, so that no repair sizes, buffers or removes them.
-# Supply pins first, since the database skips held cells when it connects.
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+# Called once every cluster is built
+proc spare_finish {} {
+  global block held count by_unit clusters
+  # Held from here on, so that no repair sizes, buffers or removes them.
+  # Supply pins first, since the database skips held cells when it connects.
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
   }
+
+  # ----------------------------------------------------------------------------
+  # Report
+  # ----------------------------------------------------------------------------
+  set report [open $::env(REPORTS_DIR)/spares.rpt w]
+  puts $report "Spare clusters: $clusters"
+  set gates 0
+  dict for {type number} $count {
+    puts $report [format "  %-14s %4d" $type $number]
+    if {![string match flop* $type] && $type ne "diode"} { incr gates $number }
+  }
+  puts $report "Spare gates: $gates"
+  puts $report "By unit:"
+  foreach key [lsort [dict keys $by_unit]] {
+    puts $report [format "  %-12s %-6s %4d" {*}$key [dict get $by_unit $key]]
+  }
+  close $report
+  puts "Spare gates: $gates in $clusters clusters"
 }
 
 # ----------------------------------------------------------------------------
-# Report
+# First pass, on the global placement
 # ----------------------------------------------------------------------------
-set report [open $::env(REPORTS_DIR)/spares.rpt w]
-puts $report "Spare clusters: $clusters"
-set gates 0
-dict for {type number} $count {
-  puts $report [format "  %-14s %4d" $type $number]
-  if {![string match flop* $type] && $type ne "diode"} { incr gates $number }
+# The chains' scan-in buffers come later, halfway between their pins and
+# the chains' first flops, so scan_chains.tcl calls spare_top_up once they
+# stand, and then spare_finish.
+spare_dump $work
+spare_plan $work
+spare_build $work/clusters.csv
+
+proc spare_top_up {} {
+  spare_dump $::work/top_up
+  spare_plan $::work/top_up --existing $::work/clusters.csv
+  spare_build $::work/top_up/clusters.csv
 }
-puts $report "Spare gates: $gates"
-puts $report "By unit:"
-foreach key [lsort [dict keys $by_unit]] {
-  puts $report [format "  %-12s %-6s %4d" {*}$key [dict get $by_unit $key]]
-}
-close $report
-puts "Spare gates: $gates in $clusters clusters"
