@@ -2,13 +2,14 @@
 Vegreville-DICE ECOs
 ====================
 
-The two functional ECOs of the specification, section 10, are held as patches against the
-frozen design. The base RTL, bench, model and design.json are never edited. eco/apply.sh copies
-them into a build folder and applies the patches of one ECO there, so ECO B is built on the copy
-made for ECO A::
+The functional ECOs are held as patches against the frozen design. ECO A and ECO B are those of
+the specification, section 10, and ECO C follows them. The base RTL, bench, model and design.json
+are never edited. eco/apply.sh copies them into a build folder and applies the patches of one ECO
+there, so ECO B is built on the copy made for ECO A, and ECO C on the copy made for ECO B::
 
     eco/apply.sh . BUILD/eco_a eco/a
     eco/apply.sh BUILD/eco_a BUILD/eco_b eco/b
+    eco/apply.sh BUILD/eco_b BUILD/eco_c eco/c
 
 Patches are unified diffs taken from the copy's root (a/rtl/..., b/rtl/...) and are applied with
 patch -p1 in name order. design.json is written back with two-space indentation before the
@@ -86,7 +87,47 @@ software is given in the interface document, section 9.2.
 +----------------------+-----------------------------------------------------------------------+
 +----------------------+-----------------------------------------------------------------------+
 
-3 Layout patch
+3 ECO C
+=======
+
+ECO C builds on ECO B and masks defect pixels. A result word whose DEFECT flag (bit 45) is set
+reads 0 in phase [15:0] and amplitude [29:16]. Ambient and every flag keep their values. SAT,
+LOWC and LOWA are still decided on the amplitude ahead of the mask, so a defect pixel whose
+amplitude saturates carries SAT with an amplitude field of 0. INVALID words stay exactly 2^48. No
+port or register changes, no flop is added, and latency and throughput are unchanged.
+
+The mask is placed in dice_post at the packing stage R + 19, on the D inputs of
+result_data[29:0]. It is a module of its own (dice_mask, instance u_post.u_mask), kept apart in
+synthesis as dice_round is, so that the layout patch finds its gates by the instance name. Each
+bit is ANDed with the inverted flag, which is a kept net of its own (pass), so that synthesis onto
+the spare types gives 30 AND2 gates and one inverter, and the select's buffer tree hangs on one
+net. It takes {amplitude, phase} and pixel_defect, and result_data[29:0] loads its output for a
+valid pixel. The branch of an invalid pixel is
+unchanged. amplitude_packed, which ECO B compares with THRESHOLD, is taken ahead of the mask and
+therefore no longer equals the D pins of result_data[29:22] in a defect pixel.
+
+The testbench masks the words that it computes itself. It decides LOWC and LOWA of the words that
+it derives from expect_a.hex on an amplitude that it computes for every pixel of strips.hex,
+because a DEFECT word of the file no longer carries it. The picked vectors of the large-vector
+strip and the listed sums of the rounding-tie strip are sent without DEFECT, whose mask would
+hide their phase and amplitude. Every DEFECT word that leaves the block is checked to read 0 in
+bits [29:0].
+
+The patches are these.
+
++----------------------+-----------------------------------------------------------------------+
+| File                 | Contents                                                              |
++======================+=======================================================================+
+| 10-rtl.patch         | dice_mask (new) and dice_post: mask of phase and amplitude, the file  |
+|                      | list of design.json.                                                  |
++----------------------+-----------------------------------------------------------------------+
+| 20-model.patch       | Model option mask (--mask), gen_vectors.py option --eco c, tests of   |
+|                      | the mask and of the ECO C vectors.                                    |
++----------------------+-----------------------------------------------------------------------+
+| 30-bench.patch       | Bench changes and the bench runs of design.json.                      |
++----------------------+-----------------------------------------------------------------------+
+
+4 Layout patch
 ==============
 
 flow/eco.tcl copies the fan-in cone of every changed or new register from the netlist of the
@@ -151,30 +192,73 @@ of its clock ahead of the nearest flop. The stage times the layout with the flow
 in which the scan controls are free, so that the repair round also sees the shift paths that a
 new flop launches; a pin short of hold on such a path gets a delay cell too.
 
-4 Vectors
+ECO A and ECO B leave the spare cells of the base alone: every spare gate, diode and tie carries
+dont_touch, which their stages keep when they hold and release the start cells, and no spare
+flop is named in their register lists. Their sign-off runs the spare check against the start
+layout's spares, which fails on a spare that is used, sized or moved.
+
+ECO C is made in metal alone by flow/eco_metal.tcl, on ECO B's final layout:
+
+1. scripts/eco_metal_synth.py maps dice_mask of the patched copy with every library cell barred
+   but the spare gate types (flow/spares.tcl), which gives 30 and2_1 and one inv_2, and writes
+   the mapped cells as a Tcl list (build/eco_c/results/metal_patch.tcl). The whole patched copy
+   is also synthesised as ECO A and ECO B are, for the netlist names and the four-state check.
+2. eco/c/hookup.tcl names where the patch's ports meet the layout: data_in[k] is the net on the
+   D pin of u_post.result_data[k], data_out[k] takes that pin's place, and defect is the net on
+   the D pin of u_post.result_data[45].
+3. A spare is free while its inputs sit on its cluster's tie-low nets and its output is open.
+   Each patch cell gets a free spare of its type by distance to its pins: the cells of one type
+   take the assignment whose longest distance is least (a threshold searched over the distances,
+   with augmenting paths).
+4. The pins are reconnected, and a net with more than 8 loads is split by halves of its loads'
+   box and driven through free spare buffers (buf_2), so that the select of the mask drives
+   four buffers of at most 8 AND2 inputs each. A spare that is used has its dont_touch cleared.
+5. The touched nets' wires are destroyed and routed again, incrementally: global routing with the
+   flow's layer adjustments, a fanout, slew and load report (reports/metal_nets.rpt), then
+   detailed routing. A net with an antenna violation is joined in metal to the nearest free
+   spare diode, which leaves its tie-low net, and is routed again, three rounds at most; the
+   stage stops if a violation is left.
+
+No instance is created, removed, resized or moved, and fill, taps and decap stay as ECO B left
+them. reports/eco.rpt gives the patch cells, the tree buffers, the spare diodes joined, the nets
+rerouted and the spares used by type. The sign-off of ECO C holds it to no added, removed,
+resized or moved cell, with the placement and the base layers unchanged since ECO B.
+
+5 Vectors
 =========
 
 Each ECO has its own full vector set under tests/cases, in the names and formats of the base
-set, so that the testbench reads it with +cases=tests/cases/eco_a or +cases=tests/cases/eco_b.
-The tables, the streams and the configurations of each expected file are those of the base set
-(specification, section 12.1). The sets are generated by the patched model of each copy.
+set, so that the testbench reads it with +cases=tests/cases/eco_a, eco_b or eco_c. The tables,
+the streams and the configurations of each expected file are those of the base set
+(specification, section 12.1), apart from the class beats that ECO C marks. The sets are
+generated by the patched model of each copy.
 
-+------------------+-----------+---------------+----------------------------------------------+
-| Folder           | Rounding  | THRESHOLD     | Generator                                    |
-+==================+===========+===============+==============================================+
-| tests/cases      | floor     | none          | model/gen_vectors.py                         |
-+------------------+-----------+---------------+----------------------------------------------+
-| tests/cases/     | ECO A     | 0             | BUILD/eco_a/model/gen_vectors.py --eco a     |
-| eco_a            |           |               | --out tests/cases/eco_a                      |
-+------------------+-----------+---------------+----------------------------------------------+
-| tests/cases/     | ECO A     | 0x10          | BUILD/eco_b/model/gen_vectors.py --eco b     |
-| eco_b            |           |               | --out tests/cases/eco_b                      |
-+------------------+-----------+---------------+----------------------------------------------+
++------------------+-----------+---------------+--------+-------------------------------------+
+| Folder           | Rounding  | THRESHOLD     | Mask   | Generator                           |
++==================+===========+===============+========+=====================================+
+| tests/cases      | floor     | none          | none   | model/gen_vectors.py                |
++------------------+-----------+---------------+--------+-------------------------------------+
+| tests/cases/     | ECO A     | 0             | none   | BUILD/eco_a/model/gen_vectors.py    |
+| eco_a            |           |               |        | --eco a --out tests/cases/eco_a     |
++------------------+-----------+---------------+--------+-------------------------------------+
+| tests/cases/     | ECO A     | 0x10          | none   | BUILD/eco_b/model/gen_vectors.py    |
+| eco_b            |           |               |        | --eco b --out tests/cases/eco_b     |
++------------------+-----------+---------------+--------+-------------------------------------+
+| tests/cases/     | ECO A     | 0x10          | ECO C  | BUILD/eco_c/model/gen_vectors.py    |
+| eco_c            |           |               |        | --eco c --out tests/cases/eco_c     |
++------------------+-----------+---------------+--------+-------------------------------------+
 
 With THRESHOLD at its reset value of 0, ECO B gives exactly the words of tests/cases/eco_a. A
 bench run against tests/cases/eco_b must write CTRL[31:24] = 0x10 before the first strip. The
 generator checks that every expected file of eco_b holds words with and without LOWA, and words
 whose amplitude bits [13:6] are one below the threshold and equal to it.
+
+The ECO C set keeps the settings of eco_b. Its generator sets DEFECT on the class beats on both
+sides of the cut of each short sample row of the malformed strips, so bad_cls.hex of eco_c
+differs from the base file in those four beats alone. The generator checks that every expected
+file holds words without DEFECT and DEFECT words, among them one whose amplitude saturates ahead
+of the mask and one with LOWA, and that bad_expect.hex holds a DEFECT word next to an INVALID
+one. A bench run against tests/cases/eco_c fails on the RTL of ECO B.
 
 The model tests of a copy find the vectors through DICE_CASES, because the copy holds no
 tests/cases. A missing ECO set fails the test::

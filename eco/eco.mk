@@ -71,35 +71,123 @@ build/eco_%/eco.done: build/eco_%/eco.hash
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: eco-a eco-b signoff-eco-a signoff-eco-b signoff-eco-a-run signoff-eco-b-run
+.PHONY: eco-a eco-b eco-c signoff-eco-a signoff-eco-b signoff-eco-c signoff-eco-a-run signoff-eco-b-run \
+        signoff-eco-c-run signoff-eco-bc
 
 eco-a: build/eco_a/eco.done
 eco-b: build/eco_b/eco.done
+eco-c: build/eco_c/eco.done
 
 # Scan chains flushed through the ECO's final netlist, the four-state run on
 # its netlist, the feed points against its grid, then every check of the
-# sign-off tool and the ECO's size.
+# sign-off tool and the ECO's size. ECO A and ECO B (third argument 'spares')
+# also have their spare clusters checked against their start layout's, so
+# that no spare is used, sized or moved: the start layout is dumped first.
+define eco_spares
+DICE_ODB=$(ECO_START_$(1)) DICE_SPARES_WORK=build/eco_$(1)/spares_start \
+  openroad -exit -no_init scripts/check_spares.tcl > build/eco_$(1)/spares_start.log 2>&1; \
+if [ -s build/eco_$(1)/spares_start/spares.csv ]; then \
+  DICE_ODB=build/eco_$(1)/results/6_final.odb DICE_SPARES_WORK=build/eco_$(1)/spares \
+  DICE_SPARES_REFERENCE=build/eco_$(1)/spares_start/spares.csv \
+  openroad -exit -no_init scripts/check_spares.tcl || failed="$$failed check-spares"; \
+else echo "SPARES no dump of the start layout $(ECO_START_$(1))"; failed="$$failed check-spares"; fi;
+endef
+
 define eco_signoff
 @failed=""; \
+$(if $(filter spares,$(3)),$(call eco_spares,$(1))) \
 python3 scripts/scan_shift.py --netlist build/eco_$(1)/results/6_final.v \
   --chains build/eco_$(1)/reports/scan_chains.rpt --work build/eco_$(1)/scan_shift || failed="$$failed scan-shift"; \
 XCHECK_OUT=build/eco_$(1)/xcheck scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
 python3 scripts/power_sources.py --odb build/eco_$(1)/results/6_final.odb --config signoff/dice_eco_$(1).toml \
   --check || failed="$$failed power-sources"; \
 $(call signoff_passes,dice_eco_$(1)); \
-python3 scripts/eco_count.py build/signoff/dice_eco_$(1)/report.json || failed="$$failed eco-count"; \
+python3 scripts/eco_count.py build/signoff/dice_eco_$(1)/report.json $(if $(2),--limit $(2)) || failed="$$failed eco-count"; \
 if [ -n "$$failed" ]; then echo "make signoff-eco-$(1): failed:$$failed"; exit 1; fi
 endef
 
 signoff-eco-a: build/eco_a/eco.done
-	$(call eco_signoff,a)
+	$(call eco_signoff,a,,spares)
 
 signoff-eco-b: build/eco_b/eco.done
-	$(call eco_signoff,b)
+	$(call eco_signoff,b,,spares)
 
 # The checks alone, on an ECO layout already built
 signoff-eco-a-run:
-	$(call eco_signoff,a)
+	$(call eco_signoff,a,,spares)
 
 signoff-eco-b-run:
-	$(call eco_signoff,b)
+	$(call eco_signoff,b,,spares)
+
+# ============================================================================
+# ECO C: metal only, on ECO B's layout
+# ============================================================================
+# The patched copy is synthesised whole for the equivalence check, and the
+# mask module alone onto the spare gate types. flow/eco_metal.tcl then puts
+# each of its cells on a spare, buffers the select with spares, reconnects
+# pins and routes the changed nets, with no cell added, removed or moved.
+ECO_C_START   := build/eco_b/results/6_final.odb
+ECO_C_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(CURDIR)/build/eco_c/orfs NUM_CORES=$(NUM_CORES)
+ECO_C_RESULTS = $(CURDIR)/build/eco_c/orfs/results/ihp-sg13g2/dice/base
+ECO_C_FLOW    = flow/eco_metal.tcl flow/spares.tcl flow/extract.tcl flow/setrc.tcl flow/fastroute.tcl \
+                flow/dice.sdc constraints/func.sdc flow/config.mk eco/apply.sh scripts/eco_metal_synth.py \
+                scripts/eco_netlist_names.py scripts/masked_slack.tcl
+STDCELL_SLOW  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+build/eco_c/eco.hash: build/eco_b/eco.done FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard eco/c/*.patch)) eco/c/hookup.tcl $(wildcard build/eco_b/src/rtl/*) \
+	  build/eco_b/src/design.json build/eco_b/results/register_names.map $(ECO_C_FLOW) $(ECO_C_START) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-c inputs changed"; fi
+
+build/eco_c/eco.done: build/eco_c/eco.hash
+	eco/apply.sh build/eco_b/src build/eco_c/src eco/c
+	rm -rf build/eco_c/orfs build/eco_c/results build/eco_c/reports build/eco_c/patch
+	mkdir -p build/eco_c/results build/eco_c/reports
+	$(ECO_C_ORFS) VERILOG_FILES="$$($(ECO_RTL) build/eco_c/src/design.json)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	cp $(ECO_C_RESULTS)/1_2_yosys.v build/eco_c/results/1_synth_raw.v
+	python3 scripts/eco_metal_synth.py --rtl build/eco_c/src/rtl/dice_mask.sv --top dice_mask \
+	  --liberty $(STDCELL_SLOW) --spares flow/spares.tcl --work build/eco_c/patch \
+	  --out build/eco_c/results/metal_patch.tcl
+	$(ECO_C_ORFS) DICE_ECO=c DICE_ECO_START=$(CURDIR)/$(ECO_C_START) \
+	  DICE_METAL_PATCH=$(CURDIR)/build/eco_c/results/metal_patch.tcl DICE_ECO_HOOKUP=$(CURDIR)/eco/c/hookup.tcl \
+	  DICE_ECO_RESULTS=$(CURDIR)/build/eco_c/results DICE_ECO_REPORTS=$(CURDIR)/build/eco_c/reports \
+	  DICE_ECO_OUT=$(ECO_C_RESULTS)/6_1_fill.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco run
+	cp build/eco_c/orfs/logs/ihp-sg13g2/dice/base/eco.log build/eco_c/reports/eco.log
+	cp build/eco_b/results/register_names.map build/eco_c/results/register_names.map
+	cp build/eco_b/reports/scan_chains.rpt build/eco_c/reports/scan_chains.rpt
+	python3 scripts/eco_netlist_names.py build/eco_c/results/1_synth_raw.v \
+	  build/eco_c/results/register_names.map build/eco_c/results/1_synth.v
+	cp build/eco_b/results/6_final.sdc $(ECO_C_RESULTS)/6_1_fill.sdc
+	$(ECO_C_ORFS) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	cp $(addprefix $(ECO_C_RESULTS)/6_final.,odb gds v def) build/eco_c/results/
+	cp $(ECO_C_RESULTS)/6_1_fill.sdc build/eco_c/results/6_final.sdc
+	DICE_EXTRACT_ODB=build/eco_c/results/6_final.odb DICE_EXTRACT_SPEF=build/eco_c/results/6_final.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl
+	for corner in slow fast; do \
+	  DICE_ODB=build/eco_c/results/6_final.odb DICE_SPEF=build/eco_c/results/6_final.spef DICE_CORNER=$$corner \
+	    openroad -exit -no_init scripts/masked_slack.tcl > build/eco_c/reports/masked_$$corner.log 2>&1 || exit 1; \
+	  grep '^MASKED' build/eco_c/reports/masked_$$corner.log; \
+	done
+	touch $@
+
+# ECO C changes no cell
+signoff-eco-c: build/eco_c/eco.done
+	$(call eco_signoff,c,0)
+
+signoff-eco-c-run:
+	$(call eco_signoff,c,0)
+
+# ECO B's stage, then its sign-off beside ECO C's stage and sign-off
+signoff-eco-bc: build/eco_b/eco.done
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-eco-b-run > build/signoff-eco-b.log 2>&1 & eco_b=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-c > build/signoff-eco-c.log 2>&1 & eco_c=$$!; \
+	wait $$eco_b || failed="$$failed signoff-eco-b"; \
+	wait $$eco_c || failed="$$failed signoff-eco-c"; \
+	tail -n 3 build/signoff-eco-b.log build/signoff-eco-c.log; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco-bc: failed:$$failed"; exit 1; fi

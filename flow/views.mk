@@ -1,18 +1,20 @@
 # ============================================================================
 # views.mk
-# Hand-off views of the base and ECO B
+# Hand-off views of the base, ECO B and ECO C
 # ============================================================================
 
 VIEWS               ?= build/views
 VIEWS_BASE_RESULTS  ?= $(RESULTS)
 VIEWS_ECO_B_RESULTS ?= build/eco_b/results
+VIEWS_ECO_C_RESULTS ?= build/eco_c/results
 VIEWS_THREADS       ?= $(NUM_CORES)
 
 VIEWS_RESULTS_base  = $(VIEWS_BASE_RESULTS)
 VIEWS_RESULTS_eco_b = $(VIEWS_ECO_B_RESULTS)
+VIEWS_RESULTS_eco_c = $(VIEWS_ECO_C_RESULTS)
 
-# The base is built here when its results are the flow's own. ECO B comes
-# from its own makefile and must be in place.
+# The base is built here when its results are the flow's own. ECO B and
+# ECO C come from their own makefile and must be in place.
 VIEWS_DEPS_base = $(if $(filter $(RESULTS),$(VIEWS_BASE_RESULTS)),$(BUILD)/final.done)
 
 # Each session's time goes to work/times.txt, its output to work/STEP.log.
@@ -21,9 +23,9 @@ VIEWS_RUN = env time -a -o $$views/work/times.txt -f "$(1): %e s" env DICE_ROOT=
             openroad -exit -no_init -threads $(VIEWS_THREADS) $(2) > $$views/work/$(3).log 2>&1 \
             || { tail -n 20 $$views/work/$(3).log; exit 1; }
 
-.PHONY: views views-base views-eco_b check-views-sdc
+.PHONY: views views-base views-eco_b views-eco_c check-views-sdc
 
-views: views-base views-eco_b
+views: views-base views-eco_b views-eco_c
 
 # ----------------------------------------------------------------------------
 # One revision
@@ -33,7 +35,7 @@ views: views-base views-eco_b
 # and the nominal file serves the typical corner.
 views-base: $(VIEWS_DEPS_base)
 
-views-base views-eco_b: views-%:
+views-base views-eco_b views-eco_c: views-%:
 	@results=$(VIEWS_RESULTS_$*); \
 	for file in 6_final.odb 6_final.gds; do \
 	  test -s $$results/$$file || { echo "views $*: no $$results/$$file" >&2; exit 1; }; \
