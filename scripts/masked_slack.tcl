@@ -43,6 +43,8 @@ set rows {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^u_post\.result_data\[(\d+)\]} $name -> bit] || ($bit > 29 && $bit != 45)} continue
+  # Buffers that repair named after a register are no register
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
   set pin [sta::find_pin "[$inst getName]/D"]
   if {$pin eq "NULL" || $pin eq ""} { give_up "no D pin on $name" }
   set slack [get_property $pin [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
