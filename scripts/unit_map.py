@@ -27,6 +27,8 @@ UNIT_COLOURS = {
     "u_regs": ("white", (255, 255, 255)),
 }
 LANE_COLOUR = ("green", (40, 205, 60))
+# Spare clusters are drawn last, over the units, so that every one shows
+SPARE_COLOUR = ("pink", (255, 150, 200))
 # Lanes sit in generate scopes in this netlist (g_lane[0].u_lane...), so
 # their unit is g_lane[N]; both spellings are drawn green.
 LANE_PREFIXES = ("u_lane", "g_lane")
@@ -42,6 +44,7 @@ LEGEND = [
     ("u_ingest", UNIT_COLOURS["u_ingest"][1]),
     ("u_regs", UNIT_COLOURS["u_regs"][1]),
     ("shared/top/other", DIM_GREY),
+    ("spare", SPARE_COLOUR[1]),
 ]
 
 # 3 x 5 glyphs, rows top down; lower case is drawn as upper case
@@ -91,6 +94,8 @@ def colour_of(unit):
         return "dark grey", MACRO_FILL
     if unit == "clock":
         return "not drawn", None
+    if unit == "spare":
+        return SPARE_COLOUR
     if unit in UNIT_COLOURS:
         return UNIT_COLOURS[unit]
     if unit.startswith(LANE_PREFIXES):
@@ -197,9 +202,12 @@ def main():
     for dim_pass in (True, False):
         for box in boxes:
             colour = colour_of(box[0])[1]
-            if box[0] == "macro" or colour is None or (colour == DIM_GREY) != dim_pass:
+            if box[0] in ("macro", "spare") or colour is None or (colour == DIM_GREY) != dim_pass:
                 continue
             fill(*pixel_box(box), colour)
+    for box in boxes:
+        if box[0] == "spare":
+            fill(*pixel_box(box), SPARE_COLOUR[1])
 
     # Legend strip
     fill(0, map_height, width, height, STRIP)

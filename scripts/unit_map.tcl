@@ -28,6 +28,14 @@ set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
+  # Spare cells, diodes and ties included, are drawn as spares
+  if {[string match spare_* [$inst getName]]} {
+    set id [$inst getId]
+    lappend ids $id
+    set handle($id) $inst
+    set kind($id) spare
+    continue
+  }
   if {[regexp -nocase {fill|decap|tap|antenna} $master_name]} {
     incr skipped
     continue
@@ -118,7 +126,7 @@ foreach start $ids {
 # ----------------------------------------------------------------------------
 set csv [open $::env(DICE_UNITS_CSV) w]
 puts $csv "unit,x0,y0,x1,y1"
-set counts [dict create register 0 logic 0 clock 0 macro 0 unplaced 0 unreached 0]
+set counts [dict create register 0 logic 0 clock 0 macro 0 spare 0 unplaced 0 unreached 0]
 foreach id $ids {
   set inst $handle($id)
   if {![$inst isPlaced]} {
@@ -128,6 +136,9 @@ foreach id $ids {
   if {$kind($id) eq "macro"} {
     set cell_unit macro
     dict incr counts macro
+  } elseif {$kind($id) eq "spare"} {
+    set cell_unit spare
+    dict incr counts spare
   } elseif {$kind($id) eq "register"} {
     set cell_unit $unit($id)
     dict incr counts register
@@ -150,7 +161,7 @@ foreach id $ids {
 }
 close $csv
 
-puts [format "UNIT_MAP %d registers, %d logic (%d reach no register), %d clock, %d macros; %d unplaced and %d physical cells left out" \
+puts [format "UNIT_MAP %d registers, %d logic (%d reach no register), %d clock, %d macros, %d spares; %d unplaced and %d physical cells left out" \
         [dict get $counts register] [dict get $counts logic] [dict get $counts unreached] \
-        [dict get $counts clock] [dict get $counts macro] [dict get $counts unplaced] $skipped]
+        [dict get $counts clock] [dict get $counts macro] [dict get $counts spare] [dict get $counts unplaced] $skipped]
 puts "UNIT_MAP wrote $::env(DICE_UNITS_CSV)"
