@@ -190,7 +190,26 @@ foreach pin_name $slow_pins {
     incr slew_buffers
   }
 }
-puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers"
+
+# A pin still over its limit once its driver has taken a size or a buffer
+# sits at the end of a wire whose resistance sets the edge, so a buf_4 at
+# the pin drives it alone. In run 17 the wire buffer wire11266, sized to
+# buf_16, left u_coef2.u_macro/A_DIN[27] at 0.406 ns against the macro's
+# 0.38 ns at the fast corner. The parasitics of the nets are the extracted
+# ones, so the timer judges the new sizes on the routed wires.
+set load_buffers 0
+foreach pin_name [violating_pins -max_slew] {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "input"} continue
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    -buffer_name fix_slew_load_$load_buffers -net_name fix_slew_load_net_$load_buffers
+  puts "Slew: buf_4 at $pin_name, which its driver leaves slow"
+  incr load_buffers
+}
+puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers, buffers at slow pins: $load_buffers"
 # Back to the kit's limit for the report of what is left
 set_max_transition 2.507 [current_design]
 

@@ -94,6 +94,30 @@ def read_cells(cells_path, edges_path):
     return names, units, labels, numpy.array(points)
 
 
+def wire_points(names, labels, points, edges_path, boxes):
+    """Midpoints of the connections longer than two grid steps, each with
+    the unit of its load. Repair puts its buffers and hold cells on such
+    wires, often halfway, after the spares stand. Points in a macro or its
+    halo are left out, since no cell can stand there."""
+    index = {name: number for number, name in enumerate(names)}
+    extra, extra_labels = [], []
+    with open(edges_path) as source:
+        for row in csv.DictReader(source):
+            driver, load = index.get(row["driver"]), index.get(row["load"])
+            if driver is None or load is None:
+                continue
+            delta = points[load] - points[driver]
+            if (delta * delta).sum() <= (2 * GRID) ** 2:
+                continue
+            middle = (points[load] + points[driver]) / 2
+            if any(bx0 - HALO < middle[0] < bx1 + HALO and by0 - HALO < middle[1] < by1 + HALO
+                   for bx0, by0, bx1, by1 in boxes):
+                continue
+            extra.append(middle)
+            extra_labels.append(labels[load])
+    return numpy.array(extra).reshape(-1, 2), extra_labels
+
+
 def read_boxes(path):
     boxes = []
     with open(path) as source:
@@ -180,6 +204,9 @@ def main():
     if len(points) == 0:
         sys.exit("spare_plan: no cells")
     grid = candidates(core, boxes)
+    wires, wire_labels = wire_points(names, labels, points, args.edges, boxes)
+    points = numpy.vstack([points, wires])
+    labels = list(labels) + wire_labels
     reach = numpy.array([REACH.get(label, FAR_REACH) for label in labels]) * PLAN_SHARE
 
     # Sites already built count as chosen
@@ -243,6 +270,7 @@ def main():
             kind = "east" if site_units[index] in EAST_UNITS else "general"
             writer.writerow([first + index, f"{site[0]:.2f}", f"{site[1]:.2f}", kind, site_units[index],
                              flops[index]])
+    print(f"spare_plan: {len(points) - len(wires)} cells, {len(wires)} wire midpoints")
     print(f"spare_plan: {len(sites)} {'more ' if args.existing else ''}clusters, "
           f"{sum(1 for unit in site_units if unit in EAST_UNITS)} in the east strip")
 
