@@ -83,12 +83,14 @@ eco-c: build/eco_c/eco.done
 # sign-off tool and the ECO's size. ECO A and ECO B (third argument 'spares')
 # also have their spare clusters checked against their start layout's, so
 # that no spare is used, sized or moved: the start layout is dumped first.
+# The reach is reported there, not judged, since it belongs to the base's
+# plan and the ECOs add cells where the base had none.
 define eco_spares
 DICE_ODB=$(ECO_START_$(1)) DICE_SPARES_WORK=build/eco_$(1)/spares_start \
   openroad -exit -no_init scripts/check_spares.tcl > build/eco_$(1)/spares_start.log 2>&1; \
 if [ -s build/eco_$(1)/spares_start/spares.csv ]; then \
   DICE_ODB=build/eco_$(1)/results/6_final.odb DICE_SPARES_WORK=build/eco_$(1)/spares \
-  DICE_SPARES_REFERENCE=build/eco_$(1)/spares_start/spares.csv \
+  DICE_SPARES_REFERENCE=build/eco_$(1)/spares_start/spares.csv DICE_SPARES_REACH=reported \
   openroad -exit -no_init scripts/check_spares.tcl || failed="$$failed check-spares"; \
 else echo "SPARES no dump of the start layout $(ECO_START_$(1))"; failed="$$failed check-spares"; fi;
 endef

@@ -227,8 +227,8 @@ def check_flops(spares, parsed):
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
-def check_reach(spares, parsed, work):
-    item = Item("reach")
+def check_reach(spares, parsed, work, judged=True):
+    item = Item("reach" if judged else "reach (reported, not judged)")
     names, _, labels, points = spare_plan.read_cells(os.path.join(work, "cells.csv"),
                                                      os.path.join(work, "edges.csv"))
     if len(names) == 0:
@@ -285,8 +285,10 @@ def check_reach(spares, parsed, work):
                              int(within[:, index].sum()), int(alone[:, index].sum())])
 
     if len(misses):
-        return item.close(f"{len(misses)} of {len(names)} cells beyond their bound")
-    return item.close(f"{len(names)} cells within their bound of {len(clusters)} clusters")
+        faults = item.close(f"{len(misses)} of {len(names)} cells beyond their bound")
+    else:
+        faults = item.close(f"{len(names)} cells within their bound of {len(clusters)} clusters")
+    return faults if judged else 0
 
 
 # ----------------------------------------------------------------------------
@@ -400,6 +402,9 @@ def main():
     parser = argparse.ArgumentParser(description="judge the spare clusters of a layout")
     parser.add_argument("--work", required=True, help="folder of check_spares.tcl's dumps")
     parser.add_argument("--reference", help="spares.csv of another layout")
+    parser.add_argument("--reach-reported", action="store_true",
+                        help="report the reach without judging it (an ECO layout, whose new cells "
+                        "the base's plan did not know)")
     args = parser.parse_args()
 
     for file_name in ("cells.csv", "edges.csv", "spares.csv", "spare_nets.csv"):
@@ -417,7 +422,7 @@ def main():
     faults = naming.close(f"{len(spares)} spare instances")
     faults += check_count(spares, parsed, reference_clusters)
     faults += check_flops(spares, parsed)
-    faults += check_reach(spares, parsed, args.work)
+    faults += check_reach(spares, parsed, args.work, judged=not args.reach_reported)
     faults += check_unused(spares, parsed, nets)
     if reference is not None:
         faults += check_reference(spares, reference, args.reference)

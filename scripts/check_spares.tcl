@@ -3,6 +3,7 @@
 # Spare-cell clusters of a layout against their plan
 # ============================================================================
 # Usage: DICE_ODB=... DICE_SPARES_WORK=<folder> [DICE_SPARES_REFERENCE=<spares.csv>]
+#        [DICE_SPARES_REACH=reported]
 #        openroad -exit -no_init scripts/check_spares.tcl
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -24,6 +25,11 @@ if {[info exists ::env(DICE_SPARES_REFERENCE)] && $::env(DICE_SPARES_REFERENCE) 
   }
   set reference [list --reference [file normalize $::env(DICE_SPARES_REFERENCE)]]
 }
+# On an ECO layout the reach is reported, not judged
+set reach_args {}
+if {[info exists ::env(DICE_SPARES_REACH)] && $::env(DICE_SPARES_REACH) eq "reported"} {
+  set reach_args --reach-reported
+}
 set work [file normalize $::env(DICE_SPARES_WORK)]
 if {[catch {file mkdir $work} message]} { give_up "cannot make $work: $message" }
 
@@ -44,7 +50,7 @@ if {![llength $spares]} { give_up "found no spare instance in $::env(DICE_ODB)" 
 # ----------------------------------------------------------------------------
 puts "SPARES layout $::env(DICE_ODB), [llength $spares] spare instances"
 flush stdout
-set judge [list python3 $root_dir/scripts/check_spares.py --work $work {*}$reference]
+set judge [list python3 $root_dir/scripts/check_spares.py --work $work {*}$reference {*}$reach_args]
 set code [catch {exec {*}$judge >@ stdout 2>@ stderr} message options]
 if {$code} {
   set error_code [dict get $options -errorcode]
