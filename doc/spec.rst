@@ -1030,6 +1030,129 @@ within its 150 ps. scripts/check_leaf_slots.tcl checks the provision on the rout
 |                  |                      | need                               |                         |
 +------------------+----------------------+------------------------------------+-------------------------+
 
+10.1 Spare cells
+----------------
+
+A change made after the base layers have gone to masks can only rewire cells that are already
+placed. The base therefore holds clusters of spare gates, inserted after global placement by
+flow/spares.tcl, so that a later ECO can be made in metal alone. A cluster holds the gates, antenna
+diodes and tie cells below, placed side by side on two rows. Clusters in the east strip (CORDIC,
+dice_post and dice_out) carry more AND2 gates and buffers, since a mask of a whole result field
+there needs an AND2 for each bit and a buffer tree for its select.
+
++------------+------------------+--------------------+-----------------+
+| Spare      | Cell             | General cluster    | East cluster    |
++============+==================+====================+=================+
+| INV        | sg13g2_inv_2     | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| BUF        | sg13g2_buf_2     | 1                  | 2               |
++------------+------------------+--------------------+-----------------+
+| NAND2      | sg13g2_nand2_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| NOR2       | sg13g2_nor2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| AND2       | sg13g2_and2_1    | 1                  | 4               |
++------------+------------------+--------------------+-----------------+
+| OR2        | sg13g2_or2_1     | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| XOR2       | sg13g2_xor2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| MUX2       | sg13g2_mux2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| AOI21      | sg13g2_a21oi_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| OAI21      | sg13g2_o21ai_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| Gates      |                  | 10                 | 14              |
++------------+------------------+--------------------+-----------------+
+| Diode      | sg13g2_antennanp | 1                  | 2               |
++------------+------------------+--------------------+-----------------+
+| Tie-low    | sg13g2_tielo     | 3                  | 4               |
++------------+------------------+--------------------+-----------------+
+
+Every gate and diode input is tied to a tie-low cell of its cluster, at most 8 pins to a tie cell
+as the kit's fanout limit requires, and every gate output is left open. Gates, diodes and ties
+carry dont_touch from insertion on, and are fixed (FIRM) once detailed placement has legalized
+them, so that no repair, the fix stage, ECO A or ECO B sizes, moves or uses one. The metal-only
+stage clears dont_touch on each spare that it uses. The tie nets stay held.
+
+Clusters are sited so that every standard cell lies within reach of a cluster's centre: 50 um
+for the cells of dice_post, 100 um for those of dice_cordic, dice_out, dice_regs and
+dice_project, 200 um for the rest. dice_post is held closest because it packs the result fields,
+so that a mask of a whole field finds a spare within reach of each bit (section 10.2). Distances are straight lines from the cell's centre. A register belongs to the unit of its
+name, and a logic cell to the unit of the registers that it feeds, or to none if it feeds
+several. Sites are taken from a 20 um grid of points outside the macros, their halos and the
+channel blockages: each next site is the point that brings most of the cells still out of reach
+within it, first for the 50 um unit, then for the 100 um units and then for the rest, and a site
+whose cells are all within reach of another is dropped. The plan works to nine tenths of each
+reach (45, 90 and 180 um), since cells move in detailed placement and the later repairs, and a
+cluster's centre is not exactly its site. The scan chains are stitched after the first plan, and
+their scan-in buffers stand halfway between their pins and the chains' first flops, so a second
+pass adds clusters for the cells that the first leaves out of reach once the chains stand. Tie cells, fill, taps and diodes are not counted.
+
+Twelve spare scan flops (sg13g2_sdfrbpq_1) sit at the clusters nearest dice_post and dice_out (8,
+core_clk) and dice_regs (4, ctl_clk). Each takes its data from a tie-low of its cluster and its
+reset from a tie-high of its own. They carry no dont_touch, because the tree builder stops on a
+held flop and the chains must reach them. They are clocked by the clock tree like any flop,
+stitched into the chains by location and repaired like any flop, shift-mode hold included. ECO A
+and ECO B use none of them. Chains 1 to 7 stay within 5% of one another.
+
+On the base of run 17 the plan gives the figures below. The count is above the 500 gates (about
+2% of the standard cells) first estimated, because the reach rule must hold along the macro
+channels, whose cells stand in bands up to 900 um long, over dice_regs, whose registers spread
+over 1,000 um under the north edge, over the dice_project logic spread among the lanes, and over
+dice_post, which is held to 50 um.
+
++----------------------------------+------------------------------------------------+
+| Item                             | Run 17                                         |
++==================================+================================================+
+| Clusters                         | 103 (43 east, 60 general), one of them from    |
+|                                  | the second pass                                |
++----------------------------------+------------------------------------------------+
+| Spare gates                      | 1,202 (232 AND2, 146 buffers, 103 of each      |
+|                                  | other type)                                    |
++----------------------------------+------------------------------------------------+
+| Spare diodes, flops              | 146, 12 (8 core_clk, 4 ctl_clk)                |
++----------------------------------+------------------------------------------------+
+| Spare area, utilization          | 16,037 um2 (1,724 instances with the ties),    |
+|                                  | 0.52 points of the core                        |
++----------------------------------+------------------------------------------------+
+
+scripts/check_spares.tcl measures the reach and the count by type on the final layout, and on the
+layouts of ECO A and ECO B checks against each one's start layout that every spare stands where it
+stood, of the same master, with its inputs on its ties. On the ECO layouts the reach is reported
+and not judged: it belongs to the base's plan, and the ECOs add cells where the base had none (in
+the trial of run 17, two of ECO A's new cells stood 102 and 105 um from a cluster). The test command runs it on the placed
+database, and once more on a copy without the cluster that alone reaches the most cells, where it
+must fail.
+
+10.2 ECO C
+----------
+
+ECO C is a change in metal only on the layout of ECO B. A pixel whose DEFECT flag (bit 45) is set
+reads 0 in phase [15:0] and amplitude [29:16]. Ambient, every flag and the rest of the word are
+unchanged, INVALID words stay exactly 2^48, and LOWA (bit 49) is still judged on the amplitude
+before the mask. The mask is an AND2 gate on the data input of each of result_data[29:0] in
+dice_post, at the packing stage R + 19, whose other input is the inverted DEFECT as
+result_data[45] loads it. That input is 0 for an invalid pixel, whose phase and amplitude are 0
+already.
+
+The mask could also sit on the data inputs of the output register of dice_out. The packing stage
+was chosen for its slack and its spares. On the layout of ECO B of run 16 the data inputs of
+result_data[29:0] have at least 4.56 ns of setup slack at the slow corner (bit 15), against 2.70
+ns at the output register. The packing registers of the 30 bits lie within 210 x 360 um, inside
+the clusters of dice_post and the CORDIC's south end, while the output register spreads along the
+east edge.
+
+The select drives 30 AND2 inputs against the kit's fanout of 8, and no repair runs in a
+metal-only change. The inverted select therefore reaches the gates through a tree of spare
+buffers, one for each group of at most 8 gates. The stage maps the mask module onto the spare
+types alone (Yosys and ABC with every other cell barred), gives the gates of each type the free
+spares whose longest distance to the gates' pins is least, builds the buffer tree, reconnects the pins, and routes the changed nets
+again, first globally and then in detail, with no cell added, removed, resized or moved. An
+antenna on a rerouted net is mended by joining a free spare diode of a nearby cluster in metal.
+Fill, taps and decap stay as they are.
+
 11 Budgets
 ==========
 

@@ -204,11 +204,13 @@ estimate_parasitics -placement
 # clkbuf_6_46_0_core_clk_regs at (1258, 711) um clocked four registers 500
 # to 900 um east of it, and their clock pins read up to 155.4 ps of slew at
 # the typical corner on the final SPEF, against the sign-off bound of
-# 150 ps. The registers of a leaf that lie more than 200 um from it get a
+# 150 ps. The registers of a leaf that lie more than 150 um from it get a
 # buf_16 of their own at their centre, driven by the leaf's driver, which
 # keeps a free slot below the kit's fanout limit of 8 for it. The balance
-# below evens the new branch with the rest.
-set far_limit [expr {200 * $dbu}]
+# below evens the new branch with the rest. The bound was 200 um until run
+# 17, whose clkbuf_5_29_0_ctl_clk at (1620, 1319) um clocked three
+# registers of dice_regs 150 to 200 um south of it at up to 168.4 ps.
+set far_limit [expr {150 * $dbu}]
 set far_leaves 0
 foreach clock {core_clk ctl_clk} {
   dict for {name leaf} [clock_leaves $clock] {
