@@ -159,6 +159,7 @@ puts "Drivers sized up for load: $resized"
 set slew_fixed 0
 set slew_buffers 0
 set seen_drivers {}
+set resized {}
 set dbu [$block getDbUnitsPerMicron]
 set_max_transition 2.1 [current_design]
 set slow_pins [violating_pins -max_slew]
@@ -179,6 +180,7 @@ foreach pin_name $slow_pins {
   if {$bigger ne ""} {
     replace_cell $cell $bigger
     puts "Slew: $name $master -> $bigger ([get_full_name $driver])"
+    dict set resized $name 1
     incr slew_fixed
   } else {
     set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
@@ -191,16 +193,21 @@ foreach pin_name $slow_pins {
   }
 }
 
-# A pin still over its limit once its driver has taken a size or a buffer
-# sits at the end of a wire whose resistance sets the edge, so a buf_4 at
-# the pin drives it alone. In run 17 the wire buffer wire11266, sized to
+# A pin still over its limit once its driver has taken a larger size sits
+# at the end of a wire whose resistance sets the edge, so a buf_4 at the
+# pin drives it alone. In run 17 the wire buffer wire11266, sized to
 # buf_16, left u_coef2.u_macro/A_DIN[27] at 0.406 ns against the macro's
-# 0.38 ns at the fast corner. The parasitics of the nets are the extracted
-# ones, so the timer judges the new sizes on the routed wires.
+# 0.38 ns at the fast corner. The nets keep their extracted parasitics, so
+# the timer judges the new sizes on the routed wires. A net that now ends
+# at a buffer of the loop above still carries its old wire in the timer,
+# although the buffer stands at the driver, so only the nets of resized
+# drivers are taken.
 set load_buffers 0
 foreach pin_name [violating_pins -max_slew] {
   set pin [get_pins $pin_name]
   if {[get_property $pin direction] ne "input"} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || ![dict exists $resized [get_full_name [get_cells -of_objects $driver]]]} continue
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
