@@ -1084,11 +1084,15 @@ name, and a logic cell to the unit of the registers that it feeds, or to none if
 several. Sites are taken from a 20 um grid of points outside the macros, their halos and the
 channel blockages: each next site is the point that brings most of the cells still out of reach
 within it, first for the 50 um unit, then for the 100 um units and then for the rest, and a site
-whose cells are all within reach of another is dropped. The plan works to nine tenths of each
-reach (45, 90 and 180 um), since cells move in detailed placement and the later repairs, and a
-cluster's centre is not exactly its site. The scan chains are stitched after the first plan, and
-their scan-in buffers stand halfway between their pins and the chains' first flops, so a second
-pass adds clusters for the cells that the first leaves out of reach once the chains stand. Tie cells, fill, taps and diodes are not counted.
+whose cells are all within reach of another is dropped. The plan works to four fifths of each
+reach (40, 80 and 160 um), since cells move in detailed placement and the later repairs, and a
+cluster's centre is not exactly its site. Repair puts its buffers and hold cells on long wires,
+often halfway along them, after the spares stand, so the plan also counts the midpoint of every
+connection longer than 40 um, with the unit of its load. The scan chains are stitched after the
+first plan, and their scan-in buffers stand halfway between their pins and the chains' first
+flops, so a second pass adds clusters for the cells that the first leaves out of reach once the
+chains stand; a third pass does the same on the legal placement, after the resizer's repair and
+detailed placement, and legalizes its clusters with every other cell in place. Tie cells, fill, taps and diodes are not counted.
 
 Twelve spare scan flops (sg13g2_sdfrbpq_1) sit at the clusters nearest dice_post and dice_out (8,
 core_clk) and dice_regs (4, ctl_clk). Each takes its data from a tie-low of its cluster and its

@@ -82,7 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(DICE_ROOT)/flow/channels.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DICE_ROOT)/flow/scan_chains.tcl
 export PRE_RESIZE_TCL         = $(DICE_ROOT)/flow/capture.tcl
-export POST_DETAIL_PLACE_TCL  = $(DICE_ROOT)/flow/connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(DICE_ROOT)/flow/spares_dp.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -215,5 +215,5 @@ foreach inst [$block getInsts] {
 
 # Clusters for the cells that the scan-in buffers and the chains leave out of
 # reach, then the spares are held and reported (flow/spares.tcl)
-spare_top_up
+spare_top_up top_up
 spare_finish

@@ -20,8 +20,10 @@ FAR_REACH = 200.0
 
 # Share of the reach that the plan uses. Cells move in detailed placement
 # and in the later repairs, and a cluster's centre is not its site, so the
-# plan keeps a tenth of the reach in hand for the check on the layout.
-PLAN_SHARE = 0.9
+# plan keeps a fifth of the reach in hand for the check on the layout: with
+# a tenth, detailed placement moved a resizer buffer of dice_regs 16 um
+# and took it from 89.5 to 107.9 um of its nearest cluster.
+PLAN_SHARE = 0.8
 
 # Radius within which the cells around a site name its unit
 UNIT_RADIUS = 100.0
@@ -194,8 +196,9 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--core", required=True, help="x0,y0,x1,y1 in um")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--existing", help="clusters.csv of the sites already built; only sites for "
-                        "the cells that they leave out of reach are written, with no spare flop")
+    parser.add_argument("--existing", nargs="+", help="clusters.csv files of the sites already built; "
+                        "only sites for the cells that they leave out of reach are written, with no "
+                        "spare flop")
     args = parser.parse_args()
 
     core = [float(value) for value in args.core.split(",")]
@@ -213,8 +216,10 @@ def main():
     existing = numpy.zeros((0, 2))
     first = 0
     if args.existing:
-        with open(args.existing) as source:
-            rows = list(csv.DictReader(source))
+        rows = []
+        for path in args.existing:
+            with open(path) as source:
+                rows += list(csv.DictReader(source))
         existing = numpy.array([(float(row["x"]), float(row["y"])) for row in rows]).reshape(-1, 2)
         first = max((int(row["cluster"]) for row in rows), default=-1) + 1
 

@@ -235,15 +235,47 @@ proc spare_finish {} {
     }
   }
 
-  # ----------------------------------------------------------------------------
-  # Report
-  # ----------------------------------------------------------------------------
+  spare_report
+}
+
+# Report of every spare in the layout, by type and by the unit of its
+# cluster's site, from the plans of all passes
+proc spare_report {} {
+  set units {}
+  set clocks {}
+  foreach pass {. top_up top_up_dp} {
+    set plan $::work/$pass/clusters.csv
+    if {![file exists $plan]} continue
+    set source [open $plan]
+    gets $source
+    while {[gets $source line] >= 0} {
+      lassign [split $line ,] cluster site_x site_y kind unit flop
+      dict set units $cluster $unit
+      dict set clocks $cluster $flop
+    }
+    close $source
+  }
+  set count {}
+  set by_unit {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster type]} continue
+    if {$type in {tie tiehi}} continue
+    if {![dict exists $units $cluster]} { utl::error FLW 1102 "Spare [$inst getName] is in no plan" }
+    set unit [dict get $units $cluster]
+    if {$type eq "flop"} {
+      dict incr count "flop [dict get $clocks $cluster]"
+    } else {
+      dict incr count $type
+    }
+    dict incr by_unit "$unit $type"
+  }
   set report [open $::env(REPORTS_DIR)/spares.rpt w]
-  puts $report "Spare clusters: $clusters"
+  puts $report "Spare clusters: [dict size $units]"
   set gates 0
-  dict for {type number} $count {
-    puts $report [format "  %-14s %4d" $type $number]
-    if {![string match flop* $type] && $type ne "diode"} { incr gates $number }
+  foreach type [concat [dict keys $::spare_masters] {{flop core_clk} {flop ctl_clk}}] {
+    if {![dict exists $count $type]} continue
+    puts $report [format "  %-14s %4d" $type [dict get $count $type]]
+    if {![string match flop* $type] && $type ne "diode"} { incr gates [dict get $count $type] }
   }
   puts $report "Spare gates: $gates"
   puts $report "By unit:"
@@ -251,7 +283,19 @@ proc spare_finish {} {
     puts $report [format "  %-12s %-6s %4d" {*}$key [dict get $by_unit $key]]
   }
   close $report
-  puts "Spare gates: $gates in $clusters clusters"
+  puts "Spare gates: $gates in [dict size $units] clusters"
+}
+
+# A later pass: clusters for the cells that the passes before it leave out
+# of reach, numbered on from theirs
+proc spare_top_up {name} {
+  set existing {}
+  foreach pass {. top_up} {
+    if {$pass ne $name && [file exists $::work/$pass/clusters.csv]} { lappend existing $::work/$pass/clusters.csv }
+  }
+  spare_dump $::work/$name
+  spare_plan $::work/$name --existing {*}$existing
+  spare_build $::work/$name/clusters.csv
 }
 
 # ----------------------------------------------------------------------------
@@ -259,13 +303,13 @@ proc spare_finish {} {
 # ----------------------------------------------------------------------------
 # The chains' scan-in buffers come later, halfway between their pins and
 # the chains' first flops, so scan_chains.tcl calls spare_top_up once they
-# stand, and then spare_finish.
-spare_dump $work
-spare_plan $work
-spare_build $work/clusters.csv
-
-proc spare_top_up {} {
-  spare_dump $::work/top_up
-  spare_plan $::work/top_up --existing $::work/clusters.csv
-  spare_build $::work/top_up/clusters.csv
+# stand, and then spare_finish. The buffers of the resizer's repair after
+# global placement come later still, and detailed placement moves cells, so
+# flow/spares_dp.tcl tops up once more on the legal placement. Sourced by
+# that hook, this file only defines.
+if {![info exists ::spare_first_pass] || $::spare_first_pass} {
+  file delete -force $work/top_up $work/top_up_dp
+  spare_dump $work
+  spare_plan $work
+  spare_build $work/clusters.csv
 }
