@@ -38,6 +38,7 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_spl
                    flow/clock_branches.tcl \
                    flow/clock_tree.tcl \
                    flow/clock_leaves.tcl flow/clock_groups.tcl flow/slack.tcl flow/report.tcl flow/connect.tcl flow/dice.sdc \
+                   flow/spares.tcl flow/spare_plan.py \
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
                    flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \

@@ -347,6 +347,18 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts [format "Insertion delays after repair: core_clk %.3f ns, ctl_clk %.3f ns" \
         [tree_middle core_clk] [tree_middle ctl_clk]]
+
+# Spare clusters for the cells that the tree and the repair put out of
+# reach of every cluster: on run 19's tree the hold cell hold12378 of
+# dice_fetch stood 237.6 um from one, against 200 um. flow/spares.tcl is
+# sourced in a procedure of its own, since its shared names are global.
+proc spare_cts_top_up {} {
+  set ::spare_first_pass 0
+  source $::env(DICE_ROOT)/flow/spares.tcl
+  spare_top_up top_up_cts
+  spare_finish
+}
+spare_cts_top_up
 detailed_placement
 check_placement -verbose
 

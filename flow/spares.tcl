@@ -243,7 +243,7 @@ proc spare_finish {} {
 proc spare_report {} {
   set units {}
   set clocks {}
-  foreach pass {. top_up top_up_dp} {
+  foreach pass {. top_up top_up_dp top_up_cts} {
     set plan $::work/$pass/clusters.csv
     if {![file exists $plan]} continue
     set source [open $plan]
@@ -290,7 +290,7 @@ proc spare_report {} {
 # of reach, numbered on from theirs
 proc spare_top_up {name} {
   set existing {}
-  foreach pass {. top_up} {
+  foreach pass {. top_up top_up_dp top_up_cts} {
     if {$pass ne $name && [file exists $::work/$pass/clusters.csv]} { lappend existing $::work/$pass/clusters.csv }
   }
   spare_dump $::work/$name
@@ -305,10 +305,11 @@ proc spare_top_up {name} {
 # the chains' first flops, so scan_chains.tcl calls spare_top_up once they
 # stand, and then spare_finish. The buffers of the resizer's repair after
 # global placement come later still, and detailed placement moves cells, so
-# flow/spares_dp.tcl tops up once more on the legal placement. Sourced by
-# that hook, this file only defines.
+# flow/spares_dp.tcl tops up once more on the legal placement, and
+# flow/post_cts.tcl once more for the clock tree's buffers and the hold
+# cells of its repair. Sourced by those hooks, this file only defines.
 if {![info exists ::spare_first_pass] || $::spare_first_pass} {
-  file delete -force $work/top_up $work/top_up_dp
+  file delete -force $work/top_up $work/top_up_dp $work/top_up_cts
   spare_dump $work
   spare_plan $work
   spare_build $work/clusters.csv
