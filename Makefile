@@ -121,6 +121,7 @@ $(BUILD)/cts.done: $(BUILD)/cts.hash
 	  DICE_REPORTS=$(CURDIR)/$(REPORTS) DICE_STAGE=cts RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 	  RUN_LOG_NAME_STEM=report_cts run
 	cp $(ORFS_LOGS)/report_cts.log $(REPORTS)/cts.log
+	cp $(ORFS_REPORTS)/spares.rpt $(REPORTS)/spares.rpt
 	DICE_ROOT=$(CURDIR) DICE_ODB=$(RESULTS)/4_cts.odb DICE_REPORTS=$(REPORTS) \
 	  openroad -exit -no_init flow/clock_leaves.tcl
 	touch $@

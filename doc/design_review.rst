@@ -15,7 +15,8 @@ specification and the change, which ran a cycle-by-cycle comparison with release
 million words, stage proofs in Yosys and synthesis and timing of both versions without
 placement. A review of an earlier form of that change, whose sums were 20 + m bits wide, found
 that it moved the starting utilization to 49.43%, outside the floorplan check (run 11 record,
-section 3); the final form answers it. Every finding has been fixed in
+section 3); the final form answers it. SP-1 to SP-3 come from a review of the plan for the spare
+cells of the base and the metal-only ECO C, before either was built. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -294,3 +295,31 @@ The findings, their fixes and their coverage are these.
 |      | 12.3 quoted coverage of the    |          |                                |                              |                        |
 |      | old RTL.                       |          |                                |                              |                        |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| SP-1 | Spare flops with dont_touch    | serious  | Spare flops carry no           | Clock-tree stage, shift-mode | run 17: the 12 spare   |
+|      | stop the clock-tree builder at |          | dont_touch (specification,     | hold in sign-off, scan       | flops clocked and on   |
+|      | the flop and make the database |          | section 10.1); gates, diodes   | shift, ECO C stage log       | the chains, scan shift |
+|      | refuse every reconnection of   |          | and ties do. The metal-only    |                              | and shift-mode hold    |
+|      | their pins, so that neither    |          | stage clears dont_touch on     |                              | pass; ECO C's stage    |
+|      | the tree nor the scan chains   |          | each spare that it uses and    |                              | reconnected every pin  |
+|      | reach them.                    |          | releases a held net only while |                              |                        |
+|      |                                |          | it moves a pin.                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| SP-2 | ECO C's mask select would      | serious  | The patch drives the select    | ECO C stage                  | run 17: 4 spare        |
+|      | drive 31 pins against the      |          | through a tree of spare        | (reports/metal_nets.rpt),    | buffers of at most 8   |
+|      | kit's fanout of 8, and a       |          | buffers, at most 8 loads each; | ECO C electrical check       | loads, worst slew      |
+|      | metal-only change has no       |          | the stage reports fanout, slew |                              | 1.075 ns before        |
+|      | repair round to buffer it.     |          | and load of every patch net    |                              | routing; ECO C's       |
+|      |                                |          | before routing and stops on a  |                              | electrical check       |
+|      |                                |          | net over 8 loads.              |                              | failed only on the     |
+|      |                                |          |                                |                              | base's slow macro pin, |
+|      |                                |          |                                |                              | mended for run 18      |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+| SP-3 | ECO C's rerouted nets lie      | serious  | Each cluster holds one or two  | ECO C antenna check, the     | run 17: no antenna     |
+|      | where ECO B needed 9 to 29 new |          | spare diodes; a rerouted net   | sign-off tool's frozen check | violation on the 86    |
+|      | antenna diodes per run, and a  |          | with an antenna violation is   | of the base layers           | rerouted nets, no      |
+|      | metal-only change cannot add a |          | joined in metal to the nearest |                              | spare diode needed;    |
+|      | diode.                         |          | free one and routed again.     |                              | antenna and the frozen |
+|      |                                |          |                                |                              | check of the base      |
+|      |                                |          |                                |                              | layers pass            |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
+

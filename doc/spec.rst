@@ -1092,7 +1092,10 @@ connection longer than 40 um, with the unit of its load. The scan chains are sti
 first plan, and their scan-in buffers stand halfway between their pins and the chains' first
 flops, so a second pass adds clusters for the cells that the first leaves out of reach once the
 chains stand; a third pass does the same on the legal placement, after the resizer's repair and
-detailed placement, and legalizes its clusters with every other cell in place. Tie cells, fill, taps and diodes are not counted.
+detailed placement, and legalizes its clusters with every other cell in place, and a fourth at the
+end of the clock-tree stage, for the tree's buffers and the hold cells of its repair. Cells that
+the repairs of the routing stage add stand on no plan; the midpoints and the fifth in hand are
+meant to cover them, and the check on the final layout judges whether they do. Tie cells, fill, taps and diodes are not counted.
 
 Twelve spare scan flops (sg13g2_sdfrbpq_1) sit at the clusters nearest dice_post and dice_out (8,
 core_clk) and dice_regs (4, ctl_clk). Each takes its data from a tie-low of its cluster and its
@@ -1101,25 +1104,28 @@ held flop and the chains must reach them. They are clocked by the clock tree lik
 stitched into the chains by location and repaired like any flop, shift-mode hold included. ECO A
 and ECO B use none of them. Chains 1 to 7 stay within 5% of one another.
 
-On the base of run 17 the plan gives the figures below. The count is above the 500 gates (about
-2% of the standard cells) first estimated, because the reach rule must hold along the macro
-channels, whose cells stand in bands up to 900 um long, over dice_regs, whose registers spread
-over 1,000 um under the north edge, over the dice_project logic spread among the lanes, and over
-dice_post, which is held to 50 um.
+On the clock-tree database of run 19 the plan gives the figures below. The count is above the
+500 gates (about 2% of the standard cells) first estimated, because the reach rule must hold along
+the macro channels, whose cells stand in bands up to 900 um long, over dice_regs, whose registers
+spread over 1,000 um under the north edge, over the dice_project logic spread among the lanes,
+and over dice_post, which is held to 50 um, and because the plan keeps a fifth of each reach in
+hand.
 
 +----------------------------------+------------------------------------------------+
-| Item                             | Run 17                                         |
+| Item                             | Run 19                                         |
 +==================================+================================================+
-| Clusters                         | 103 (43 east, 60 general), one of them from    |
-|                                  | the second pass                                |
+| Clusters                         | 154 (63 east, 91 general): 130 in the first    |
+|                                  | pass, 4 after the scan chains, 11 on the legal |
+|                                  | placement, 9 after the clock tree              |
 +----------------------------------+------------------------------------------------+
-| Spare gates                      | 1,202 (232 AND2, 146 buffers, 103 of each      |
+| Spare gates                      | 1,792 (343 AND2, 217 buffers, 154 of each      |
 |                                  | other type)                                    |
 +----------------------------------+------------------------------------------------+
-| Spare diodes, flops              | 146, 12 (8 core_clk, 4 ctl_clk)                |
+| Spare diodes, flops              | 217, 12 (8 core_clk, 4 ctl_clk)                |
 +----------------------------------+------------------------------------------------+
-| Spare area, utilization          | 16,037 um2 (1,724 instances with the ties),    |
-|                                  | 0.52 points of the core                        |
+| Spare area, utilization          | 23,495 um2 (2,558 instances with the ties),    |
+|                                  | 0.76 points of the core: starting utilization  |
+|                                  | 48.72% without the spares, 49.48% with them    |
 +----------------------------------+------------------------------------------------+
 
 scripts/check_spares.tcl measures the reach and the count by type on the final layout, and on the

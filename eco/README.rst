@@ -185,7 +185,7 @@ or a new flop pin misses hold by the margin: a buffer at the driver for every 8 
 of a net that a new cell drives or that is over the fanout limit, only the new loads of a slow
 start net), a delay cell ahead of each pin short of hold, sizing of the new cells, routing of the
 changed nets, and the antenna check again. The round's buffers and delay cells carry the ECO's
-prefix (eco_b_drive_, eco_b_hold_), and an earlier ECO's are start cells, held like the rest.
+prefix (``eco_b_drive_``, ``eco_b_hold_``), and an earlier ECO's are start cells, held like the rest.
 A new flop joins the clock leaf of its clock that is nearest to its logic and has a free slot
 below the kit's fanout limit of 8. It is placed among that leaf's sinks, and joins the scan chain
 of its clock ahead of the nearest flop. The stage times the layout with the flow's constraints,

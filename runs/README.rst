@@ -340,6 +340,12 @@ The project's own checks were each seen to fail once on a bad input before they 
      - tests/cases/eco_count: a report with run 05's ECO B counts (348 added, 37 removed), and a
        report without the frozen check's figures
      - failed (exit 1) on both: 385 in all against 300, and no figure cells_added
+   * - ``scripts/check_spares.tcl`` (spare count by type, reach, ties, hold, against a
+       reference layout)
+     - the placed database without the cluster that alone reaches the most cells
+       (``scripts/check_spares_bad.sh``, run by ``make test``)
+     - failed (exit 1) in run 19: without cluster 31, 192 cells beyond their bound and cluster
+       31 named missing; the check also failed on the real layouts of runs 17 and 18 (section 1)
    * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
      - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
        comparison with the carry bit of one candidate inverted

@@ -68,6 +68,12 @@ check passed, and signoff/pending is empty. Release 1.0 (commit d560013, run 07 
 the release before it; its figures stand in runs/README.rst and the run 07 records. The figures
 in this file come from run 16; later commits change documents and records only.
 
+Release 1.2 (spare cells in the base, ECO A and ECO B on the new base, and ECO C as a change in
+metal only on ECO B's layout) is not released. Its flow, ECO C and checks are in place and were
+tried in runs 17 to 19 (records runs/run17-spares-trial.rst to runs/run19-spares-trial.rst); its
+release run from a clean checkout, first in a session of its own, has not run. The figures of the
+targets table above stay those of release 1.1 until that run.
+
 RTL freeze is declared at commit 1d4e7be. Five changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
 (latency 21 cycles), carry-select forms of the CORDIC's second iterations and of the I and Q pair
@@ -101,8 +107,24 @@ Closed:
   setup and +0.087 ns hold; each SIGNOFF PASS with its own checks passing
 - hand-off views of the base and ECO B written from run 16's databases (`make views`), and the
   chip integration notes (doc/integration.rst) from the same run
+- spare cells in the base (specification, section 10.1): flow/spares.tcl plans clusters after
+  global placement, after the scan chains and on the legal placement, holds them from placement
+  on and reports them by type and unit; scripts/check_spares.tcl measures count, reach, ties and
+  hold, passes on the placed database in CI (run 19: 145 clusters, 1,682 gates, worst margin
+  8.9 um) and fails on it with a cluster removed
+- ECO C (eco/c, specification, section 10.2): the RTL, model and bench patches and the vectors
+  of tests/cases/eco_c; the bench passes on ECO C's RTL and fails on ECO B's (run 17 record,
+  section 6); the metal-only stage (`make eco-c`), which in run 17 put the 31-gate mask and 4
+  select buffers on spares with no cell added, removed, resized or moved, and whose sign-off
+  there passed equivalence, the frozen check with the base layers, antenna, routing, LVS and
+  slack
 
 Open:
+- release 1.2: its release run (`make signoff SIGNOFF_ARGS="--record --release"` from a clean
+  checkout, first in a session) has not run, so no level of release 1.2 is signed off; the
+  trials' misses and what mended them are in the run 17 to 19 records
+- the spare count, 1,682 gates in run 19, is above the plan's first estimate of about 500 (2% of
+  the cells), for the reasons given in the specification, section 10.1
 - the clock latencies' correlation across stages: the aim that a sink group's latency moves by
   at most 0.10 ns from the clock-tree stage to global routing and on to the routed wires is
   missed. In run 16 the latest core_clk sink moved up by 0.154 ns from the tree's estimate to the
@@ -128,14 +150,16 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through global placement, the place check, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
-| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot and feed-point checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
+| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot, feed-point and spare-cell checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`, each with the spare check against its start layout) and ECO C (`make signoff-eco-c`: scan shift, four-state and feed-point checks, every check of the sign-off tool, and no cell changed); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
+| `make eco-c` | ECO C in metal only on ECO B's layout: the patch mapped onto the spare gate types, placed on free spares, its select buffered by spare buffers, the changed nets routed again; reports in build/eco_c/reports (eco.rpt, metal_nets.rpt, masked_slow.log and masked_fast.log) |
+| `make check-spares-final` | the spare-cell check (count by type, reach, ties, hold) on the final layout |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make check-leaf-slots` | free clock-leaf slots for the ECO B flops, on the final layout |
 | `make unit-map` | the final layout's cells coloured by unit, in build/flow/reports/units.png |
-| `make views` | the hand-off views of the base and ECO B in build/views: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists with and without physical cells, SPEF at each corner and SDC for each mode |
+| `make views` | the hand-off views of the base, ECO B and ECO C in build/views: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists with and without physical cells, SPEF at each corner and SDC for each mode |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases/ |
 
 ## Layout of the repository
@@ -143,7 +167,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review and chip integration notes |
-| eco/ | ECO A and ECO B patches and the script that applies them |
+| eco/ | ECO A, ECO B and ECO C patches, ECO C's hookup, and the script that applies them |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench and the four-state check bench |
 | model/ | reference model, vector generator and its checks |
