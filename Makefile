@@ -41,6 +41,7 @@ INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_spl
                    flow/spares.tcl flow/spare_plan.py \
                    constraints/func.sdc flow/config.mk
 INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flow/route_repair.tcl \
+                   flow/spares.tcl flow/spare_plan.py flow/connect.tcl \
                    flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl flow/config.mk
 INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
