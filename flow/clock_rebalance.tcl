@@ -41,8 +41,11 @@ proc ::rebalance_ctl {tag} {
   set ahead [expr {$core_middle - $ctl_middle}]
   puts [format "Insertion delays: core_clk %.3f ns, ctl_clk %.3f ns, ctl_clk ahead by %.3f ns" \
           $core_middle $ctl_middle $ahead]
-  # A buf_2 on the root reads about 0.08 ns at the slow corner.
-  if {$ahead - $::rebalance_lag <= 0.04} { return 0 }
+  # A buf_2 on the root reads about 0.08 ns at the slow corner. It is added
+  # once ctl_clk is more than the lag ahead: in run 19 a last round read
+  # 0.175 ns, under the 0.19 ns at which a delay was added until then, and
+  # the clock check read 0.210 ns on the final layout against 0.20 ns.
+  if {$ahead <= $::rebalance_lag} { return 0 }
   set root_net [[$block findBTerm ctl_clk] getNet]
   set root_load ""
   foreach iterm [$root_net getITerms] {
