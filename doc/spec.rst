@@ -1093,9 +1093,11 @@ first plan, and their scan-in buffers stand halfway between their pins and the c
 flops, so a second pass adds clusters for the cells that the first leaves out of reach once the
 chains stand; a third pass does the same on the legal placement, after the resizer's repair and
 detailed placement, and legalizes its clusters with every other cell in place, and a fourth at the
-end of the clock-tree stage, for the tree's buffers and the hold cells of its repair. Cells that
-the repairs of the routing stage add stand on no plan; the midpoints and the fifth in hand are
-meant to cover them, and the check on the final layout judges whether they do. Tie cells, fill, taps and diodes are not counted.
+end of the clock-tree stage, for the tree's buffers and the hold cells of its repair, and a fifth
+after the repair of global routing, whose clusters are legalized with every other cell locked and
+whose tie nets are routed globally before detailed routing. Cells that the repair after detailed
+routing and the fix stage add stand on no plan; the midpoints and the fifth of each reach in hand
+are meant to cover them, and the check on the final layout judges whether they do. Tie cells, fill, taps and diodes are not counted.
 
 Twelve spare scan flops (sg13g2_sdfrbpq_1) sit at the clusters nearest dice_post and dice_out (8,
 core_clk) and dice_regs (4, ctl_clk). Each takes its data from a tie-low of its cluster and its
@@ -1116,7 +1118,8 @@ hand.
 +==================================+================================================+
 | Clusters                         | 154 (63 east, 91 general): 130 in the first    |
 |                                  | pass, 4 after the scan chains, 11 on the legal |
-|                                  | placement, 9 after the clock tree              |
+|                                  | placement, 9 after the clock tree; the pass    |
+|                                  | after global routing added 3 more in run 20    |
 +----------------------------------+------------------------------------------------+
 | Spare gates                      | 1,792 (343 AND2, 217 buffers, 154 of each      |
 |                                  | other type)                                    |

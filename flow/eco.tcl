@@ -814,6 +814,26 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
                        [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set loads [lsort -integer -index 0 $loads]
+
+    # An antenna diode of this ECO protects the wire to the load beside it,
+    # so it follows that load onto the buffer's net. In run 19 ECO B's diode
+    # eco_b_diode_7 stayed on its a21oi_1's net, 300 um from the drive buffer
+    # beside the gate, and read 2.977 ns of slew against 2.507 ns.
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set diode_inst [$iterm getInst]
+      if {![string match ${::eco_prefix}diode_* [$diode_inst getName]]} continue
+      lassign [$diode_inst getLocation] diode_x diode_y
+      set nearest ""
+      foreach load $loads {
+        set load_iterm [sta::sta_to_db_pin [get_pins [lindex $load 1]]]
+        lassign [[$load_iterm getInst] getLocation] load_x load_y
+        set span [expr {abs($load_x - $diode_x) + abs($load_y - $diode_y)}]
+        if {$nearest eq "" || $span < [lindex $nearest 0]} { set nearest [list $span $load_iterm] }
+      }
+      if {$nearest ne ""} { lappend diodes [list $iterm [lindex $nearest 1]] }
+    }
+
     lassign [[$driver_iterm getInst] getLocation] x y
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
       set group {}
@@ -822,6 +842,14 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${::eco_prefix}drive_$drivers -net_name ${::eco_prefix}drive_net_$drivers
       incr drivers
+    }
+    foreach entry $diodes {
+      lassign $entry diode load_iterm
+      set load_net [$load_iterm getNet]
+      if {$load_net eq "NULL" || $load_net eq [$diode getNet]} continue
+      $diode disconnect
+      $diode connect $load_net
+      puts "Antenna diode [[$diode getInst] getName] moved with [[$load_iterm getInst] getName] to [$load_net getName]"
     }
   }
   puts "Drive buffers on slow or overloaded nets: $drivers"

@@ -283,6 +283,40 @@ figures read worse than the flow's.
      - 0 (router)
      - 532,122
      - `Run 16 <run16-release.rst>`_
+   * - 17
+     - flow of 9977386, ECO and sign-off targets of 5d81d85 (trial copy)
+     - GDS, ECO A, B and C, every sign-off without ``--record``: SIGNOFF FAIL on dice (clocks,
+       electrical, record), the same misses on the ECO levels; ECO C's frozen check with the
+       base layers, equivalence, antenna, routing and LVS pass; spare check fails on 2 hold cells
+     - +0.046 (flow), +0.0456 (sign-off)
+     - 0
+     - +0.0879 (sign-off)
+     - 0
+     - 0 (router)
+     - 545,270
+     - `Run 17 <run17-spares-trial.rst>`_
+   * - 18
+     - flow of 7ee3a21, fa8928c and d66a936 (trial copy)
+     - GDS; sign-off's electrical, clocks and slack checks alone pass; spare check fails on the
+       placed database (1 cell) and the final layout (5 cells)
+     - +0.079 (flow), +0.0788 (sign-off)
+     - 0
+     - +0.0533 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - `Run 18 <run18-spares-trial.rst>`_
+   * - 19, 20
+     - placement of e9e570d, clock tree and later of 8544201 (trial copies); run 20: routing of
+       fbe075d
+     - RUN19_STAGE
+     - +0.080 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 (router)
+     - RUN19_AREA
+     - `Runs 19 and 20 <run19-spares-trial.rst>`_
 
 2 Own checks
 ============
