@@ -306,17 +306,20 @@ figures read worse than the flow's.
      - 0 (router)
      - not read
      - `Run 18 <run18-spares-trial.rst>`_
-   * - 19, 20
+   * - 19 to 21
      - placement of e9e570d, clock tree and later of 8544201 (trial copies); run 20: routing of
-       fbe075d
-     - RUN19_STAGE
-     - +0.080 (flow)
+       fbe075d; run 21: ECO B of 394d8df
+     - GDS, ECO A, B and C, every sign-off with ``--record``: SIGNOFF PASS on dice and dice_eco_a,
+       FAIL on dice_eco_b and dice_eco_c (electrical, one ECO B net); clock gap 0.210 ns and the
+       final spare reach (2 cells) miss; ECO C 0 cells changed, frozen base layers pass; run 21's
+       ECO B passes electrical and slack
+     - +0.0802 (sign-off), +0.080 (flow)
      - 0
-     - +0.051 (flow)
+     - +0.0608 (sign-off)
      - 0
      - 0 (router)
-     - RUN19_AREA
-     - `Runs 19 and 20 <run19-spares-trial.rst>`_
+     - 554,690
+     - `Runs 19 to 21 <run19-spares-trial.rst>`_
 
 2 Own checks
 ============

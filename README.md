@@ -70,7 +70,13 @@ in this file come from run 16; later commits change documents and records only.
 
 Release 1.2 (spare cells in the base, ECO A and ECO B on the new base, and ECO C as a change in
 metal only on ECO B's layout) is not released. Its flow, ECO C and checks are in place and were
-tried in runs 17 to 19 (records runs/run17-spares-trial.rst to runs/run19-spares-trial.rst); its
+tried in runs 17 to 20 (records runs/run17-spares-trial.rst, run18-spares-trial.rst and
+run19-spares-trial.rst). In run 19 the base and ECO A read SIGNOFF PASS, but the clock check's
+insertion gap (0.210 ns against 0.20 ns), the spare reach on the final layout (two buffers of the
+global-route repair) and ECO B's electrical check (an antenna diode left on a buffered net) missed;
+commits 5c9df0e, fbe075d and 394d8df mend them. Of those, only the ECO diode rule has met the
+sign-off tool, on ECO B alone (run 21: electrical and slack checks pass); none has had a whole
+trial. The
 release run from a clean checkout, first in a session of its own, has not run. The figures of the
 targets table above stay those of release 1.1 until that run.
 
@@ -111,7 +117,8 @@ Closed:
   global placement, after the scan chains and on the legal placement, holds them from placement
   on and reports them by type and unit; scripts/check_spares.tcl measures count, reach, ties and
   hold, passes on the placed database in CI (run 19: 145 clusters, 1,682 gates, worst margin
-  8.9 um) and fails on it with a cluster removed
+  8.9 um) and fails on it with a cluster removed; ECO A and ECO B used, sized or moved no spare
+  in runs 17 and 19
 - ECO C (eco/c, specification, section 10.2): the RTL, model and bench patches and the vectors
   of tests/cases/eco_c; the bench passes on ECO C's RTL and fails on ECO B's (run 17 record,
   section 6); the metal-only stage (`make eco-c`), which in run 17 put the 31-gate mask and 4
@@ -122,7 +129,12 @@ Closed:
 Open:
 - release 1.2: its release run (`make signoff SIGNOFF_ARGS="--record --release"` from a clean
   checkout, first in a session) has not run, so no level of release 1.2 is signed off; the
-  trials' misses and what mended them are in the run 17 to 19 records
+  trials' misses and what mended them are in the run 17 to 19 records, and the last three
+  mends (clock gap, spare pass after global routing, ECO diodes on buffered nets) want a trial
+  through sign-off before that run
+- the spare check on the final layout judges cells that the repair after detailed routing and
+  the fix stage add, which no pass of the plan sees; in runs 19 and 20 none of them fell out of
+  reach, but nothing holds them to it
 - the spare count, 1,682 gates in run 19, is above the plan's first estimate of about 500 (2% of
   the cells), for the reasons given in the specification, section 10.1
 - the clock latencies' correlation across stages: the aim that a sink group's latency moves by
