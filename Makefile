@@ -45,6 +45,7 @@ INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flo
                    flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl flow/config.mk
 INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
+                   flow/spares.tcl flow/spare_plan.py flow/connect.tcl \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
@@ -73,7 +74,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
-        cordic-equiv unit-map check-spares check-spares-bad check-spares-final \
+        cordic-equiv unit-map check-spares check-spares-bad check-spares-final report-spares-added \
         signoff-base signoff-base-run check-leaf-slots \
         model-test bench scan-shift signoff views test clean FORCE
 
@@ -156,6 +157,7 @@ $(BUILD)/fix.done: $(BUILD)/fix.hash
 	  RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_fix run
 	cp $(ORFS_LOGS)/5_4_fix.log $(REPORTS)/fix.log
 	cp $(ORFS_REPORTS)/fix_antennas.log $(REPORTS)/fix_antennas.log
+	cp $(ORFS_REPORTS)/spares.rpt $(REPORTS)/spares.rpt
 	touch $@
 
 # Final database, extraction and GDS, then timing on the extracted
@@ -235,6 +237,15 @@ check-spares-bad: $(BUILD)/place.done
 check-spares-final: $(BUILD)/final.done
 	DICE_ODB=$(RESULTS)/6_final.odb DICE_SPARES_WORK=$(BUILD)/spares_final \
 	  openroad -exit -no_init scripts/check_spares.tcl
+
+# Reach of the cells that came after the pass on the global routes, read on
+# the spare check's dumps of the final layout (make check-spares-final first)
+report-spares-added:
+	DICE_ODB=$(ORFS_RESULTS)/5_1_grt.odb DICE_NAMES=$(BUILD)/spares_final/grt_names.txt \
+	  openroad -exit -no_init scripts/spare_added.tcl
+	python3 scripts/spare_added.py --work $(BUILD)/spares_final --names $(BUILD)/spares_final/grt_names.txt \
+	  > $(REPORTS)/spares_added.rpt
+	head -n 12 $(REPORTS)/spares_added.rpt
 
 # Scan chains flushed through the final netlist in shift mode
 scan-shift: $(BUILD)/final.done

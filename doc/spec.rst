@@ -1095,9 +1095,10 @@ chains stand; a third pass does the same on the legal placement, after the resiz
 detailed placement, and legalizes its clusters with every other cell in place, and a fourth at the
 end of the clock-tree stage, for the tree's buffers and the hold cells of its repair, and a fifth
 after the repair of global routing, whose clusters are legalized with every other cell locked and
-whose tie nets are routed globally before detailed routing. Cells that the repair after detailed
-routing and the fix stage add stand on no plan; the midpoints and the fifth of each reach in hand
-are meant to cover them, and the check on the final layout judges whether they do. Tie cells, fill, taps and diodes are not counted.
+whose tie nets are routed globally before detailed routing, and a sixth in the fix stage, after
+its own legalization, for the cells that the repair after detailed routing and the fix stage add.
+Its clusters are legalized with every other cell locked, and their tie nets are routed with the
+fix stage's changed nets. Tie cells, fill, taps and diodes are not counted.
 
 Twelve spare scan flops (sg13g2_sdfrbpq_1) sit at the clusters nearest dice_post and dice_out (8,
 core_clk) and dice_regs (4, ctl_clk). Each takes its data from a tie-low of its cluster and its

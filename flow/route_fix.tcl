@@ -91,6 +91,25 @@ proc violating_pins {option} {
   return [lsort -unique $pins]
 }
 
+# Pins over a limit with their worst value, as pin value pairs
+proc violating_pin_values {option} {
+  set file $::env(DICE_FIX_WORK)/check[string map {- _} $option]_values.rpt
+  report_check_types $option -violators > $file
+  set chan [open $file]
+  set text [read $chan]
+  close $chan
+  set values {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max capacitance|max slew|max fanout|Pin\s+Limit|-+)} $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin value]} {
+      utl::error FLW 990 "Unparsed line in $file: $line"
+    }
+    if {![dict exists $values $pin] || [dict get $values $pin] < $value} { dict set values $pin $value }
+  }
+  return $values
+}
+
 # Database instance of a timing cell
 proc db_inst {cell} {
   set name [get_full_name $cell]
@@ -126,20 +145,60 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Load: the driver takes the next size
 # ----------------------------------------------------------------------------
+# Loads are read against five sixths of each output's limit, as slews are
+# below. An ECO reroutes nets that it does not change: in run 22 ECO B's
+# routing took u_fetch.coef_word[295] from 277.9 fF on the base to 302.8 fF
+# against 300 fF. Every standard-cell output limit of the kit is 300 fF or
+# more, so the design-wide bar below finds every candidate, and each is then
+# judged against its own cell's limit from the slow Liberty.
+proc load_limits {} {
+  set limits {}
+  foreach file $::env(SLOW_LIB_FILES) {
+    set chan [open $file]
+    set cell ""
+    while {[gets $chan line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+      if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set value [expr {$value * 1000.0}]
+        if {![dict exists $limits $cell] || [dict get $limits $cell] < $value} { dict set limits $cell $value }
+      }
+    }
+    close $chan
+  }
+  return $limits
+}
+set limits [load_limits]
+if {![dict exists $limits sg13g2_sdfrbpq_1]} { utl::error FLW 997 "No load limits read from SLOW_LIB_FILES" }
+set_cmd_units -capacitance fF
+set_max_capacitance 250 [current_design]
 set resized 0
-foreach pin_name [violating_pins -max_capacitance] {
+foreach {pin_name load} [violating_pin_values -max_capacitance] {
+  # Ports meet the bar through their nets; the report of what is left
+  # judges them at their own limits.
+  if {[llength [get_ports -quiet $pin_name]]} continue
   set pin [get_pins $pin_name]
   if {[get_property $pin direction] ne "output"} {
     utl::error FLW 991 "Load limit missed at $pin_name, which is no output"
   }
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
+  if {![dict exists $limits $master]} { utl::error FLW 998 "No load limit for $master in SLOW_LIB_FILES" }
+  set limit [dict get $limits $master]
+  if {$load <= $limit * 5.0 / 6.0} continue
   set bigger [next_size $master]
-  if {$bigger eq ""} { utl::error FLW 992 "No larger size of $master for [get_full_name $cell]" }
+  if {$bigger eq ""} {
+    if {$load <= $limit} {
+      puts [format "Load: %s %.1f fF of %.0f fF, no larger size of %s" $pin_name $load $limit $master]
+      continue
+    }
+    utl::error FLW 992 "No larger size of $master for [get_full_name $cell]"
+  }
   replace_cell $cell $bigger
-  puts "Load: [get_full_name $cell] $master -> $bigger ([get_full_name $pin])"
+  puts [format "Load: %s %s -> %s (%s, %.1f fF of %.0f fF)" [get_full_name $cell] $master $bigger $pin_name $load $limit]
   incr resized
 }
+# Back to the kit's limits: the design-wide bar is lifted above every one
+set_max_capacitance 100000 [current_design]
 puts "Drivers sized up for load: $resized"
 
 # ----------------------------------------------------------------------------
@@ -163,8 +222,30 @@ set resized {}
 set dbu [$block getDbUnitsPerMicron]
 set_max_transition 2.1 [current_design]
 set slow_pins [violating_pins -max_slew]
+set macro_buffers 0
 foreach pin_name $slow_pins {
   set pin [get_pins $pin_name]
+
+  # A macro input takes a buf_4 at the pin, and its driver is left as it
+  # is. A larger driver alone is judged on the old wire, and its net is
+  # routed again once the cell has moved: in run 22 wire11265, sized to
+  # buf_16, left u_coef2.u_macro/A_DIN[24] at 0.390 ns against the macro's
+  # 0.38 ns at the fast corner after that new route.
+  set inst [db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    if {[get_property $pin direction] ne "input"} {
+      utl::error FLW 999 "Slew limit missed at the macro output $pin_name"
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name fix_slew_macro_$macro_buffers -net_name fix_slew_macro_net_$macro_buffers
+    puts "Slew: buf_4 at the macro pin $pin_name"
+    incr macro_buffers
+    continue
+  }
+
   if {[get_property $pin direction] eq "output"} {
     set driver $pin
   } else {
@@ -216,7 +297,8 @@ foreach pin_name [violating_pins -max_slew] {
   puts "Slew: buf_4 at $pin_name, which its driver leaves slow"
   incr load_buffers
 }
-puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers, buffers at slow pins: $load_buffers"
+puts "Drivers sized up for slew: $slew_fixed, slew buffers: $slew_buffers, buffers at macro pins: $macro_buffers,\
+      buffers at slow pins: $load_buffers"
 # Back to the kit's limit for the report of what is left
 set_max_transition 2.507 [current_design]
 
@@ -329,6 +411,36 @@ detailed_placement
 check_placement -verbose
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare clusters for the cells added after global routing
+# ----------------------------------------------------------------------------
+# The repair after detailed routing and this stage add cells that no pass of
+# the spare plan saw: in run 22 the route stage's hold cell hold13045 of
+# dice_regs stood 108.3 um from a cluster against 100 um. A last pass of
+# flow/spares.tcl adds clusters for such cells and legalizes them with every
+# other cell locked. Their tie nets are new, so they are routed below with
+# the changed nets.
+set ::spare_first_pass 0
+source $::env(DICE_ROOT)/flow/spares.tcl
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+spare_top_up top_up_fix
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+if {$added} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  utl::info FLW 1105 "Spare cells placed in the fix stage: $added, placement violations [check_placement -verbose]"
+}
+spare_finish
+source $::env(DICE_ROOT)/flow/connect.tcl
 
 set changed 0
 dict for {name pins} [net_signatures] {

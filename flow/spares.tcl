@@ -243,7 +243,7 @@ proc spare_finish {} {
 proc spare_report {} {
   set units {}
   set clocks {}
-  foreach pass {. top_up top_up_dp top_up_cts top_up_grt} {
+  foreach pass {. top_up top_up_dp top_up_cts top_up_grt top_up_fix} {
     set plan $::work/$pass/clusters.csv
     if {![file exists $plan]} continue
     set source [open $plan]
@@ -290,7 +290,7 @@ proc spare_report {} {
 # of reach, numbered on from theirs
 proc spare_top_up {name} {
   set existing {}
-  foreach pass {. top_up top_up_dp top_up_cts top_up_grt} {
+  foreach pass {. top_up top_up_dp top_up_cts top_up_grt top_up_fix} {
     if {$pass ne $name && [file exists $::work/$pass/clusters.csv]} { lappend existing $::work/$pass/clusters.csv }
   }
   spare_dump $::work/$name
@@ -307,11 +307,12 @@ proc spare_top_up {name} {
 # global placement come later still, and detailed placement moves cells, so
 # flow/spares_dp.tcl tops up once more on the legal placement, and
 # flow/post_cts.tcl once more for the clock tree's buffers and the hold
-# cells of its repair, and flow/post_grt.tcl once more for the buffers of
-# the repair of global routing. Sourced by those hooks, this file only
+# cells of its repair, flow/post_grt.tcl once more for the buffers of
+# the repair of global routing, and flow/route_fix.tcl once more for the
+# cells of the repairs after detailed routing. Sourced by those hooks, this file only
 # defines.
 if {![info exists ::spare_first_pass] || $::spare_first_pass} {
-  file delete -force $work/top_up $work/top_up_dp $work/top_up_cts $work/top_up_grt
+  file delete -force $work/top_up $work/top_up_dp $work/top_up_cts $work/top_up_grt $work/top_up_fix
   spare_dump $work
   spare_plan $work
   spare_build $work/clusters.csv
