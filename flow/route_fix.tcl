@@ -170,35 +170,45 @@ proc load_limits {} {
 set limits [load_limits]
 if {![dict exists $limits sg13g2_sdfrbpq_1]} { utl::error FLW 997 "No load limits read from SLOW_LIB_FILES" }
 set_cmd_units -capacitance fF
-set_max_capacitance 250 [current_design]
-set resized 0
-foreach {pin_name load} [violating_pin_values -max_capacitance] {
-  # Ports meet the bar through their nets; the report of what is left
-  # judges them at their own limits.
-  if {[llength [get_ports -quiet $pin_name]]} continue
-  set pin [get_pins $pin_name]
-  if {[get_property $pin direction] ne "output"} {
-    utl::error FLW 991 "Load limit missed at $pin_name, which is no output"
-  }
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  if {![dict exists $limits $master]} { utl::error FLW 998 "No load limit for $master in SLOW_LIB_FILES" }
-  set limit [dict get $limits $master]
-  if {$load <= $limit * 5.0 / 6.0} continue
-  set bigger [next_size $master]
-  if {$bigger eq ""} {
-    if {$load <= $limit} {
-      puts [format "Load: %s %.1f fF of %.0f fF, no larger size of %s" $pin_name $load $limit $master]
-      continue
+
+# Drivers above five sixths of their limit take the next size, or are only
+# counted when apply is 0
+proc size_heavy_drivers {{apply 1}} {
+  global limits
+  set_max_capacitance 250 [current_design]
+  set resized 0
+  foreach {pin_name load} [violating_pin_values -max_capacitance] {
+    # Ports meet the bar through their nets; the report of what is left
+    # judges them at their own limits.
+    if {[llength [get_ports -quiet $pin_name]]} continue
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} {
+      utl::error FLW 991 "Load limit missed at $pin_name, which is no output"
     }
-    utl::error FLW 992 "No larger size of $master for [get_full_name $cell]"
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![dict exists $limits $master]} { utl::error FLW 998 "No load limit for $master in SLOW_LIB_FILES" }
+    set limit [dict get $limits $master]
+    if {$load <= $limit * 5.0 / 6.0} continue
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      if {$load <= $limit} {
+        puts [format "Load: %s %.1f fF of %.0f fF, no larger size of %s" $pin_name $load $limit $master]
+        continue
+      }
+      utl::error FLW 992 "No larger size of $master for [get_full_name $cell]"
+    }
+    incr resized
+    if {!$apply} continue
+    replace_cell $cell $bigger
+    puts [format "Load: %s %s -> %s (%s, %.1f fF of %.0f fF)" [get_full_name $cell] $master $bigger $pin_name \
+            $load $limit]
   }
-  replace_cell $cell $bigger
-  puts [format "Load: %s %s -> %s (%s, %.1f fF of %.0f fF)" [get_full_name $cell] $master $bigger $pin_name $load $limit]
-  incr resized
+  # Back to the kit's limits: the design-wide bar is lifted above every one
+  set_max_capacitance 100000 [current_design]
+  return $resized
 }
-# Back to the kit's limits: the design-wide bar is lifted above every one
-set_max_capacitance 100000 [current_design]
+set resized [size_heavy_drivers]
 puts "Drivers sized up for load: $resized"
 
 # ----------------------------------------------------------------------------
@@ -400,17 +410,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Cells new or resized: [dict size $moved_names]"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells named in moved are legalized with every other cell locked
+proc legalize_moved {moved} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
 }
-detailed_placement
-check_placement -verbose
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_connect
+legalize_moved $moved_names
 
 # ----------------------------------------------------------------------------
 # Spare clusters for the cells added after global routing
@@ -442,30 +456,63 @@ if {$added} {
 spare_finish
 source $::env(DICE_ROOT)/flow/connect.tcl
 
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr changed
-}
-global_route -end_incremental
-puts "Routing $changed changed nets again"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_fix_drc.rpt -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Nets whose pins changed since before lose their wires and are routed
+# again, then antennas are repaired and the fill put back.
+proc route_changed {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
+  }
+  global_route -end_incremental
+  puts "Routing $changed changed nets again"
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_fix_drc.rpt -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
+  if {![design_is_routed]} { utl::error FLW 993 "Design has unrouted nets after the fix" }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 }
-check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
-if {![design_is_routed]} { utl::error FLW 993 "Design has unrouted nets after the fix" }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
+route_changed $before
 load_extraction route_fix_after
 puts "Routed, after the fix\n[corner_slack]"
+
+# ----------------------------------------------------------------------------
+# Load rounds on the new routes
+# ----------------------------------------------------------------------------
+# The stage's own routing moves nets whose pins it did not change: on run
+# 22's routed database it took u_fetch.coef_word[84] from 241.5 to 286.7 fF.
+# Drivers that the new routes put above five sixths of their limit take the
+# next size and their nets are routed again, for at most two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  set heavy [size_heavy_drivers 0]
+  puts "Load round $round: drivers above five sixths of their limit: $heavy"
+  if {!$heavy} break
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  set before [net_signatures]
+  global_route -start_incremental
+  size_heavy_drivers
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} { dict set moved [$inst getName] 1 }
+  }
+  legalize_moved $moved
+  route_changed $before
+  load_extraction route_fix_after_$round
+  puts "Routed, after load round $round\n[corner_slack]"
+}
+puts "Drivers above five sixths of their limit after the load rounds: [size_heavy_drivers 0]"
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
 puts "Slew violations left: [llength [violating_pins -max_slew]]"
