@@ -12,7 +12,7 @@ Every figure in these notes comes from the release run of release 1.1 (run 16 of
 which built commit 964aabb from a clean checkout with ``make signoff SIGNOFF_ARGS="--record
 --release"``; the sign-off tool's runs followed commit 160fd7e, which runs each level's sign-off
 once with ``--record`` and once with ``--release`` and changes no flow input. The sign-off tool reads SIGNOFF PASS for the base, ECO A and ECO B, with ``--record`` and with
-``--release``, and every own check of the project passes (section 10).
+``--release``, and every own check of the project passes (section 11).
 
 1 Outline and pins
 ==================
@@ -286,7 +286,7 @@ The block is closed against the external delays, drivers and loads below, which 
 specification's port limits. An external delay is the time spent outside the block, before an
 input pin or after an output pin, with a minimum of 0 ns. It is counted against the clock as it
 reaches the block's registers, at the mean arrival of the block's tree, and not against the clock
-at the port. The constraint files of section 9 name the register clock pin that each budget is
+at the port. The constraint files of section 10 name the register clock pin that each budget is
 counted from. The chip's paths to and from the block must stay within these budgets.
 
 +------------------------+--------+------------+---------------+----------+--------------+-------+
@@ -397,8 +397,112 @@ cells against each ECO's start layout, the routed base for ECO A and ECO A's lay
 | VSS                        | mV)                                | mV)                                |
 +----------------------------+------------------------------------+------------------------------------+
 
-9 Hand-off views
-================
+9 Spare cells
+=============
+
+From release 1.2 on, the base holds clusters of spare gates, so that a later functional change
+can be made in the metal layers alone, with every cell of the base, fill and taps included, where
+it stands. Release 1.1, whose views these notes describe, holds none. Release 1.2 also adds ECO C,
+a masking of the phase and amplitude of defect pixels (the Vegreville-DICE interface document,
+section 9.3), made this way on the layout of ECO B. A cluster stands on two rows, with its tie
+cells on the row above, and holds the cells below. Clusters in the east strip (dice_cordic,
+dice_post and dice_out) carry more AND2 gates and buffers, since a mask of a whole result field
+there needs an AND2 for each bit and a buffer tree for its select.
+
++------------+------------------+--------------------+-----------------+
+| Spare      | Cell             | General cluster    | East cluster    |
++============+==================+====================+=================+
+| INV        | sg13g2_inv_2     | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| BUF        | sg13g2_buf_2     | 1                  | 2               |
++------------+------------------+--------------------+-----------------+
+| NAND2      | sg13g2_nand2_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| NOR2       | sg13g2_nor2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| AND2       | sg13g2_and2_1    | 1                  | 4               |
++------------+------------------+--------------------+-----------------+
+| OR2        | sg13g2_or2_1     | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| XOR2       | sg13g2_xor2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| MUX2       | sg13g2_mux2_1    | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| AOI21      | sg13g2_a21oi_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| OAI21      | sg13g2_o21ai_1   | 1                  | 1               |
++------------+------------------+--------------------+-----------------+
+| Diode      | sg13g2_antennanp | 1                  | 2               |
++------------+------------------+--------------------+-----------------+
+| Tie-low    | sg13g2_tielo     | 3                  | 4               |
++------------+------------------+--------------------+-----------------+
+
+Twelve clusters also hold a spare scan flop (sg13g2_sdfrbpq_1) with a tie-high cell for its
+reset: eight on core_clk by dice_post and dice_out and four on ctl_clk by dice_regs. These flops
+are clocked by the tree and stitched into the scan chains like any other flop, so a change that
+uses one must keep its chain's order.
+
+9.1 Names
+---------
+
+Every spare can be found by name in both netlists of section 10 and in the layout.
+
++------------------------+-----------------------------------+--------------------------------------+
+| Item                   | Instance                          | Net                                  |
++========================+===================================+======================================+
+| Gate or diode          | spare_C_TYPE_N (TYPE inv, buf,    | Inputs on spare_C_low_K, output open |
+|                        | nand2, nor2, and2, or2, xor2,     |                                      |
+|                        | mux2, a21oi, o21ai or diode)      |                                      |
++------------------------+-----------------------------------+--------------------------------------+
+| Tie-low cell           | spare_C_tie_K                     | spare_C_low_K, at most 8 pins        |
++------------------------+-----------------------------------+--------------------------------------+
+| Flop                   | spare_C_flop_0                    | D on spare_C_low_K, RESET_B on       |
+|                        |                                   | spare_C_high_0, Q on                 |
+|                        |                                   | spare_C_flop_q_0                     |
++------------------------+-----------------------------------+--------------------------------------+
+| Tie-high cell          | spare_C_tiehi_0                   | spare_C_high_0                       |
++------------------------+-----------------------------------+--------------------------------------+
+
+C is the cluster's number. A gate is free while every input stands on a tie-low net of its own
+cluster and its output drives nothing. Gates, diodes and tie cells carry dont_touch and are
+placed FIRM, so that no repair of the block moves, sizes or removes them. A change that uses a
+spare clears its dont_touch and leaves the tie net held.
+
+9.2 Map
+-------
+
+The clusters are sited so that every standard cell lies within reach of a cluster's centre:
+50 um for the cells of dice_post, 100 um for those of dice_cordic, dice_out, dice_regs and
+dice_project, and 200 um for the rest. The distance is a straight line between cell centres,
+and a logic cell counts with the unit of the registers that it feeds. ``make check-spares-final``
+measures this on the final layout and writes every spare with its cell, position, orientation and
+nets to build/flow/spares_final/spares.csv, and each cluster's centre to reach.csv beside it.
+``make unit-map`` draws the layout's cells by unit, with the spares in pink.
+
+9.3 A change in metal only
+--------------------------
+
+``make eco-c`` makes ECO C in this way, and a later change can follow the same steps. Its patch
+(eco/c) and its hookup file, which names the register pins where the change meets the layout,
+are the only inputs that belong to the change.
+
+1. The changed logic is mapped onto the spare types alone, by Yosys and ABC with every other
+   cell barred.
+2. The gates of each type are given free spares so that the longest distance from a gate to the
+   pins that it joins is least.
+3. A net above the kit's fanout of 8 is split into groups of at most 8 loads, each driven by the
+   free spare buffer nearest its centre.
+4. Each spare leaves its tie net and is joined to its nets. No cell is added, removed, resized
+   or moved.
+5. The changed nets are routed again, first globally and then in detail. A net that breaks the
+   antenna rule is joined to the nearest free spare diode and routed once more.
+
+Only the signal routing changes. TopMetal1, the power grid and every cell of the base, fill and
+taps included, stay as they were, which the sign-off tool's frozen check of ECO C compares with
+ECO B's layout.
+
+10 Hand-off views
+=================
 
 ``make views`` writes the views of both revisions, the base in build/views/base and the ECO
 revision in build/views/eco_b. Each folder holds the files below.
@@ -469,7 +573,7 @@ The release run's views are written in build/views/base and build/views/eco_b, e
 GDS and database of its revision, with 1 thread. The base took 138 s and the ECO revision 144 s,
 most of it in the two constraint sessions (78 s and 82 s).
 
-10 Known misses and open items
+11 Known misses and open items
 ==============================
 
 The release run judges three levels, each with the sign-off tool and with the project's own checks.

@@ -320,6 +320,20 @@ figures read worse than the flow's.
      - 0 (router)
      - 554,690
      - `Runs 19 to 21 <run19-spares-trial.rst>`_
+   * - 22
+     - 7b99f6a, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"`` (meant as
+       release 1.2's run)
+     - GDS, ECO A, B and C, every sign-off with ``--record``: SIGNOFF FAIL on all four levels on
+       the electrical check alone (a macro pin's fast slew 0.3901 ns; coef_word[295]'s load
+       302.8 fF under ECO B and C); the final spare check misses 1 cell; clock check 0.240,
+       0.190 and 0.094 ns (PASS); ECO C 0 cells changed, frozen 8 of 8
+     - +0.0815 (sign-off), +0.081 (flow)
+     - 0
+     - +0.0954 (sign-off)
+     - 0
+     - 0 (router)
+     - 554,960
+     - `Run 22 <run22-release-trial.rst>`_
 
 2 Own checks
 ============
@@ -399,6 +413,14 @@ figures of run 16's base, ECO A and ECO B, written by the three ``--record`` sig
 
 4 Release
 =========
+
+Release 1.2
+-----------
+
+Release 1.2 is not made. Its first whole run, run 22 (commit 7b99f6a from a clean clone, record
+run22-release-trial.rst), failed the sign-off tool's electrical check on all four levels and the
+spare check on the base. The fixes of commits ecb30ab and eb77fc6 were shown on run 22's
+databases, and the next whole run of the commit that carries them is release 1.2's next attempt.
 
 Release 1.1
 -----------

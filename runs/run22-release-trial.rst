@@ -208,7 +208,8 @@ inherits unchanged.
 6 Misses, causes and fixes
 ==========================
 
-Each miss went into signoff/pending with its figure and cause.
+Each miss went into signoff/pending with its figure and cause, and each fix was shown on this
+run's databases before it was committed (section 7).
 
 1. **Slew at u_coef2.u_macro/A_DIN[24], 0.3901 ns against 0.38 ns at the fast corner** (base,
    and so every ECO). The fix stage read the pin over its limit, sized its driver wire11265 from
@@ -228,4 +229,150 @@ Each miss went into signoff/pending with its figure and cause.
    while ECO B changed none of its pins. The base left the coefficient word's registers with no
    room: its worst load was 298.6 fF. Fix: the fix stage sizes up every driver whose load is more
    than five sixths of its own limit (250 fF for a flop's 300 fF), as its slew step already reads
-   slews against 2.1 ns in place of 2.507 ns. First attempt.
+   slews against 2.1 ns in place of 2.507 ns, and in rounds on its own new routes (commit
+   eb77fc6, section 7). First attempt.
+
+7 Fixes shown on run 22's databases
+===================================
+
+Each fix ran on run 22's routed database in a copy of its own, at 6 threads, with the fix stage
+and the final stage alone (``make -o build/flow/route.done fix final``), followed by the base's
+own checks and sign-off (``make signoff-base-run``, without ``--record``) and the ECO stages on
+the new base.
+
+The first copy had commit ecb30ab (macro-pin buffer, load margin, spare pass). Its fix stage::
+
+    Load: u_fetch.coef_word[295]$_DFF_P_ sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2 (u_fetch.coef_word[295]$_DFF_P_/Q, 291.4 fF of 300 fF)
+    Drivers sized up for load: 34
+    Slew: buf_4 at the macro pin u_coef2.u_macro/A_DIN[24]
+    Drivers sized up for slew: 6, slew buffers: 6, buffers at macro pins: 1, buffers at slow pins: 0
+    spare_plan: 1 more clusters, 0 in the east strip
+    [INFO FLW-1105] Spare cells placed in the fix stage: 14, placement violations
+    Load violations left: 0
+    Slew violations left: 0
+
+The base's own checks all passed, the spare check among them (158 clusters, worst margin +8.9 um
+at a dice_post cell), with the clock check at 0.231 ns, 0.191 ns and 0.088 ns. The sign-off tool
+passed every check but the record, electrical and slack included (setup +0.0979 ns, hold
++0.0958 ns); the record item compared the cell area and the excepted endpoints with release 1.1's
+runs/signoff.csv, since this run had no ``--record``. ECO B's sign-off on that base passed
+electrical and slack, and ECO C's electrical, slack and frozen checks passed on its metal-only
+change of that ECO B (``signoff run signoff/dice_eco_c.toml --only electrical,slack,frozen``).
+
+The sign-off tool's extraction of that base showed the fix stage's own routing at work on nets
+that it had not changed: u_fetch.coef_word[84] read 241.5 fF before the stage and 286.7 fF after
+it, coef_word[192] 250.1 and 274.7 fF. Such a net leaves an ECO as little room as run 22's base
+did, so commit eb77fc6 adds the load rounds on the stage's new routes. The second copy had that
+commit. Its fix stage sized the same 34 drivers, then::
+
+    Load round 1: drivers above five sixths of their limit: 6
+    Load: u_fetch.coef_word[84]$_DFF_P_ sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2 (u_fetch.coef_word[84]$_DFF_P_/Q, 286.7 fF of 300 fF)
+    Load round 2: drivers above five sixths of their limit: 0
+    ECO A site setup slack, routed: 2.205 ns
+    Load violations left: 0
+    Slew violations left: 0
+
+On that base every own check passed: scan shift, four-state, floorplan, place, the clock check
+(0.232 ns, 0.191 ns, 0.088 ns), ECO room (2.205 ns), leaf slots, feed points and the spare check
+(158 clusters, 1,832 gates, worst margin +8.9 um). ``make report-spares-added`` gave hold13045 at
+79.6 um of 100 um from the new cluster 157, and every other cell added after the pass on the
+global routes within its bound as before. The sign-off tool's verdict was::
+
+    FAIL  electrical   19 of 20 items passed, 1277 s
+            fail pending/slew/*/fast_1p32V_m40C: nothing fails under the pending row dice*:electrical:slew/*/fast_1p32V_m40C: remove the row
+    FAIL  record       17 of 19 items passed, 0 s
+            fail cell_area_um2: 5.5526e+05, recorded as 5.3212e+05 (within 1.06e+04)
+            fail excepted_endpoints: 810, recorded as 816 (within 0.02)
+    SIGNOFF FAIL dice (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+that is, every electrical item passed and only run 22's pending row failed, since nothing failed
+under it; the record item failed as in the first copy. Setup read +0.0984 ns and hold +0.0954 ns.
+On the sign-off tool's extraction of that base the heaviest load is u_fetch.coef_word[90] at
+248.4 fF, 0.83 of its 300 fF (run 22: 298.6 fF). signoff/pending was then emptied in the copy and
+in the repository, and the ECO sign-offs ran on that base:
+
++----------------+----------------------------------------------+-------------------------------------+
+| Level          | Sign-off tool (no ``--record``)              | Own checks                          |
++================+==============================================+=====================================+
+| dice_eco_a     | 30 passed, record failed (as for the base);  | spare check against the base, scan  |
+|                | electrical 19 of 19; setup +0.0973 ns, hold  | shift, four-state, feed points, ECO |
+|                | +0.0948 ns                                   | count (249 of 300) pass             |
++----------------+----------------------------------------------+-------------------------------------+
+| dice_eco_b     | 30 passed, record failed; electrical 19 of   | spare check against ECO A, scan     |
+|                | 19, frozen 7 of 7; setup +0.0981 ns, hold    | shift, four-state, feed points, ECO |
+|                | +0.0954 ns                                   | count (233 of 300) pass             |
++----------------+----------------------------------------------+-------------------------------------+
+| dice_eco_c     | 30 passed, record failed (runs/signoff.csv   | scan shift, four-state, feed        |
+|                | has no row for it before a ``--record``      | points, ECO count (0 against 0)     |
+|                | run); electrical 19 of 19, frozen 8 of 8;    | pass                                |
+|                | setup +0.0982 ns, hold +0.0942 ns            |                                     |
++----------------+----------------------------------------------+-------------------------------------+
+
+ECO C used the same 35 spares and rerouted 85 nets; its masked registers read +4.810 ns of setup
+at the slow corner and +0.256 ns of hold at the fast corner. Nothing failed under any of run
+22's four pending rows on these databases, so the rows were taken out. These are results of the
+stages on run 22's routed database, not of a whole run: the next whole run builds every stage
+again from the new commit.
+
+8 What limits setup and load
+============================
+
+The worst setup paths and loads were read on run 19's final database, the last base that read
+SIGNOFF PASS, in an OpenROAD session outside the flow that loads it as the sign-off tool's timing
+deck of that run does (slow corner, 1.12 times the extracted capacitance, 5% derates). It gave the sign-off figures exactly: setup +0.0802 ns, worst load 293.3 fF, worst slew
+0.528 ns.
+
+The 50 worst setup endpoints are all reads of a macro into dice_fetch: 7 from the class buffer's
+B_DOUT into u_fetch.coef_addr (+0.080 to +0.377 ns), 32 from u_smp3 and 11 from u_smp2 into
+u_fetch.sample_word (+0.460 to +0.492 ns). The worst path, broken down:
+
++--------------------------------------------------+-------------+
+| Part of u_cls.u_macro/B_DOUT[7] to               | ns          |
+| u_fetch.coef_addr[7]/D                           |             |
++==================================================+=============+
+| Launch clock at B_CLK                            | 2.348       |
++--------------------------------------------------+-------------+
+| Macro, B_CLK to B_DOUT[7] (6.444 without derate) | 6.766       |
++--------------------------------------------------+-------------+
+| Two repeaters (buf_4, buf_16)                    | 0.372       |
++--------------------------------------------------+-------------+
+| mux2_2 into the register, 100.2 fF load          | 0.402       |
++--------------------------------------------------+-------------+
+| Nets                                             | 0.054       |
++--------------------------------------------------+-------------+
+| Arrival                                          | 9.942       |
++--------------------------------------------------+-------------+
+| Period, capture clock, reconvergence credit      | 8.333,      |
+|                                                  | 2.246,      |
+|                                                  | 0.117       |
++--------------------------------------------------+-------------+
+| Setup time, uncertainty                          | 0.424, 0.25 |
++--------------------------------------------------+-------------+
+| Required                                         | 10.022      |
++--------------------------------------------------+-------------+
+| Slack                                            | +0.080      |
++--------------------------------------------------+-------------+
+
+The macro's access time sets the path: with its derate it takes 81% of the period, and leaves
+0.83 ns for everything after the pin. Of that, the distance costs about 0.6 ns. B_DOUT[7] stands
+at (1371.7, 720.9) um on the class buffer's south edge and the register at (1723.6, 1094.5) um
+between u_coef3 and u_coef4, with 1,120 um of routed wire through two repeaters. The clock helps
+by 0.015 ns once the reconvergence credit is counted, and the 5% derates cost the path 0.475 ns,
+0.322 ns of it on the macro arc. The next speed job would place the address mux and
+u_fetch.coef_addr[7:0] beside the class buffer's read pins (about +0.6 ns, an estimate from the
+path's parts), since their outputs have at least 4.67 ns to spare on their way to the
+coefficient macros. Registering the class read before the mux would add about 0.4 ns more at
+the same latency, and feeding the class buffer's clock pins ahead of the delay cell
+clkdly_rt_25 about 0.11 ns. Useful skew at the capture registers is bounded by their fast hold
+of +0.167 to +0.197 ns.
+
+The worst load of run 19 is u_fetch.coef_word[295] at 293.3 fF against 300 fF (run 16:
+coef_word[206] at 299.9 fF; run 22: coef_word[265] at 298.6 fF). The ten heaviest nets are all
+driven by the Q of an sg13g2_sdfrbpq_1, with 3 or 4 loads, and wire is 96 to 97% of each load.
+They cross the coefficient column (x 1,245 to 2,030 um) or the sample buffers, and run up to 2.8
+times their bounding box: coef_word[295] goes round u_coef3 and u_coef4 on Metal4 for 1,526 um of
+wire. Fanout plays no part. The fix stage now sizes every such flop above 250 fF (section 7),
+which leaves 0.83 of the limit as the worst ratio on run 22's database; moving the coefficient
+word's registers to their macros' side of the column would shorten the wires themselves. The
+worst slew of run 19, 0.528 ns against 0.595 ns at the slow corner, is at
+u_coef2.u_macro/A_DIN[27], on a 1,582 um net from a buf_8 in the channel north of it.

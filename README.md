@@ -64,21 +64,31 @@ ECO A and ECO B ended 2 h 18 min after the start, at 8 threads. The sign-off too
 record only in a run of its own, so that command stopped at the sign-off step; commit 160fd7e
 runs each level's sign-off first with `--record` and then with `--release`, and those runs on
 run 16's databases read SIGNOFF PASS for dice, dice_eco_a and dice_eco_b, with 29, 30 and 30 checks passed with `--record` and 30, 31 and 31 with `--release`. Every own
-check passed, and signoff/pending is empty. Release 1.0 (commit d560013, run 07 and its ECOs) is
+check passed. Release 1.0 (commit d560013, run 07 and its ECOs) is
 the release before it; its figures stand in runs/README.rst and the run 07 records. The figures
-in this file come from run 16; later commits change documents and records only.
+of the targets table come from run 16. The commits since then add release 1.2's spare cells,
+ECO C and flow fixes, and no release run of them has passed yet.
 
 Release 1.2 (spare cells in the base, ECO A and ECO B on the new base, and ECO C as a change in
-metal only on ECO B's layout) is not released. Its flow, ECO C and checks are in place and were
-tried in runs 17 to 20 (records runs/run17-spares-trial.rst, run18-spares-trial.rst and
-run19-spares-trial.rst). In run 19 the base and ECO A read SIGNOFF PASS, but the clock check's
-insertion gap (0.210 ns against 0.20 ns), the spare reach on the final layout (two buffers of the
-global-route repair) and ECO B's electrical check (an antenna diode left on a buffered net) missed;
-commits 5c9df0e, fbe075d and 394d8df mend them. Of those, only the ECO diode rule has met the
-sign-off tool, on ECO B alone (run 21: electrical and slack checks pass); none has had a whole
-trial. The
-release run from a clean checkout, first in a session of its own, has not run. The figures of the
-targets table above stay those of release 1.1 until that run.
+metal only on ECO B's layout) is not released. Its whole run, run 22 (record
+runs/run22-release-trial.rst), built commit 7b99f6a from a clean checkout with
+`make signoff SIGNOFF_ARGS="--record --release"` in 1 h 56 min and read SIGNOFF FAIL on all four
+levels with `--record`, each on the sign-off tool's electrical check alone: a fast-corner slew of
+0.3901 ns against 0.38 ns at u_coef2.u_macro/A_DIN[24] (base, and so every ECO), and a load of
+302.8 fF against 300 fF on u_fetch.coef_word[295] after ECO B's routing (ECO B and ECO C). The
+spare check on the final layout missed one cell, the route stage's hold cell hold13045 at
+108.3 um against 100 um. Every other own check passed, the clock check at 0.240 ns and 0.190 ns
+of spread and 0.094 ns of gap. ECO C changed no cell, passed the frozen check with the base
+layers, equivalence, routing, LVS and DRC, and used 35 spares. The fix stage now puts a buffer
+at a macro input over its slew limit, sizes up every driver above five sixths of its load limit
+in rounds on its own new routes, and runs a last pass of the spare plan (commits ecb30ab and
+eb77fc6). On run 22's routed database the new fix stage and the ECO stages after it passed every
+own check, and the sign-off tool passed every check on the base, ECO A, ECO B and ECO C but the
+record, which those runs, made without `--record`, compared with release 1.1's runs/signoff.csv;
+on the base the electrical check also failed on run 22's pending row, since nothing failed under
+it (run 22 record, section 7); base setup read +0.0984 ns and hold +0.0954 ns, and the heaviest load
+248.4 fF. signoff/pending is empty again. The next whole run of HEAD, from a clean checkout and
+first in a session of its own, is the release run of release 1.2.
 
 RTL freeze is declared at commit 1d4e7be. Five changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
@@ -114,29 +124,31 @@ Closed:
 - hand-off views of the base and ECO B written from run 16's databases (`make views`), and the
   chip integration notes (doc/integration.rst) from the same run
 - spare cells in the base (specification, section 10.1): flow/spares.tcl plans clusters after
-  global placement, after the scan chains and on the legal placement, holds them from placement
-  on and reports them by type and unit; scripts/check_spares.tcl measures count, reach, ties and
-  hold, passes on the placed database in CI (run 19: 145 clusters, 1,682 gates, worst margin
-  8.9 um) and fails on it with a cluster removed; ECO A and ECO B used, sized or moved no spare
-  in runs 17 and 19
+  global placement, after the scan chains, on the legal placement, after the clock tree, after
+  the repair of global routing and, since commit ecb30ab, in the fix stage; they are held from
+  placement on and reported by type and unit; scripts/check_spares.tcl measures count, reach,
+  ties and hold, passes on the placed database in CI and fails on it with a cluster removed. In
+  run 22, 157 clusters held 1,822 gates (23,876 um2 with their ties, 0.77 points of the core) and
+  ECO A and ECO B used, sized or moved no spare
 - ECO C (eco/c, specification, section 10.2): the RTL, model and bench patches and the vectors
   of tests/cases/eco_c; the bench passes on ECO C's RTL and fails on ECO B's (run 17 record,
-  section 6); the metal-only stage (`make eco-c`), which in run 17 put the 31-gate mask and 4
-  select buffers on spares with no cell added, removed, resized or moved, and whose sign-off
-  there passed equivalence, the frozen check with the base layers, antenna, routing, LVS and
-  slack
+  section 6); the metal-only stage (`make eco-c`), which in run 22 put the 31-gate mask and 4
+  select buffers on spares and rerouted 85 nets with no cell added, removed, resized or moved;
+  its sign-off there passed equivalence, the frozen check with the base layers, antenna,
+  routing, LVS, DRC and slack, and failed only on ECO B's electrical items
+- the chip integration notes' account of the spare cells: contents, names, map and the steps of
+  a change in metal only (section 9)
 
 Open:
-- release 1.2: its release run (`make signoff SIGNOFF_ARGS="--record --release"` from a clean
-  checkout, first in a session) has not run, so no level of release 1.2 is signed off; the
-  trials' misses and what mended them are in the run 17 to 19 records, and the last three
-  mends (clock gap, spare pass after global routing, ECO diodes on buffered nets) want a trial
-  through sign-off before that run
-- the spare check on the final layout judges cells that the repair after detailed routing and
-  the fix stage add, which no pass of the plan sees; in runs 19 and 20 none of them fell out of
-  reach, but nothing holds them to it
-- the spare count, 1,682 gates in run 19, is above the plan's first estimate of about 500 (2% of
+- release 1.2: no level is signed off. Run 22, its whole run from a clean checkout, failed on
+  three items (the status above, and the run 22 record); their fixes are committed and were
+  shown on run 22's databases, and a whole run of HEAD has not been made
+- the spare count, 1,822 gates in run 22, is above the plan's first estimate of about 500 (2% of
   the cells), for the reasons given in the specification, section 10.1
+- the load margin: the fix stage's own routing raised loads on nets that it had not changed by up
+  to 45 fF (run 22's database, coef_word[84] from 241.5 to 286.7 fF), and ECO B's routing raised
+  coef_word[295] by 25 fF; the rounds on the new routes hold the base to five sixths of each
+  limit, but what an ECO's routing adds is not bounded by anything in the flow
 - the clock latencies' correlation across stages: the aim that a sink group's latency moves by
   at most 0.10 ns from the clock-tree stage to global routing and on to the routed wires is
   missed. In run 16 the latest core_clk sink moved up by 0.154 ns from the tree's estimate to the
@@ -149,7 +161,7 @@ Open:
   0.201 ns against 0.30 ns); it is not worked on in release 1.1
 - the sign-off tool's own notes on what its checks leave out (equivalence with scan held off,
   51 of 12,054 compare points of the RTL check on random cycles, DRC without the kit's extra
-  rules and density, the SRAMs as black boxes): doc/integration.rst, section 10
+  rules and density, the SRAMs as black boxes): the chip integration notes, section 11
 - the surviving mutants (3 of 30 and 3 of 20), listed in the specification, section 12.3
 
 ## Tools
@@ -168,6 +180,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make eco-c` | ECO C in metal only on ECO B's layout: the patch mapped onto the spare gate types, placed on free spares, its select buffered by spare buffers, the changed nets routed again; reports in build/eco_c/reports (eco.rpt, metal_nets.rpt, masked_slow.log and masked_fast.log) |
 | `make check-spares-final` | the spare-cell check (count by type, reach, ties, hold) on the final layout |
+| `make report-spares-added` | after `make check-spares-final`: the cells added after the spare pass on the global routes, each with its distance to the nearest cluster, in build/flow/reports/spares_added.rpt |
 | `make check-eco-room` | setup slack at the ECO A site and free area near the patched blocks, on the final layout |
 | `make check-leaf-slots` | free clock-leaf slots for the ECO B flops, on the final layout |
 | `make unit-map` | the final layout's cells coloured by unit, in build/flow/reports/units.png |
