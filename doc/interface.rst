@@ -132,8 +132,9 @@ class beat delays the results and never changes them.
 One beat leaves per pixel, in strip and pixel order. Every strip gives exactly 256 beats, tuser
 is 1 on pixel 0 and tlast on pixel 255. Once tvalid is high, the beat and its data stay until
 tready is high, except at a core reset (section 7). While tready is low the block stops taking
-new pixels once eight results are owed, and both input treadys fall once the strip buffers are
-full. Nothing is lost or repeated.
+new pixels once ten results are owed, eight in the pipeline and FIFO and one each in the output
+and skid registers. Both input treadys then fall once the strip buffers are full. Nothing is
+lost or repeated.
 
 The result word carries the fields below, defined in the Vegreville-DICE specification,
 section 2.
@@ -169,8 +170,9 @@ section 2.
 The slave serves one transaction at a time, with these rules:
 
 - awready, wready and arready are 1 while the slave is idle with nothing held. A ready falls
-  once its channel has been captured, and all three are 0 while a transaction is served, until
-  its response has been taken.
+  once its channel has been captured. After an AR handshake awready and wready stay 1 for one
+  more ctl_clk cycle, and an AW or W captured then is served after the read. Otherwise all three
+  are 0 while a transaction is served, until its response has been taken.
 - AW and W may arrive in either order or together. The write is done once both are held.
 - A write is done before a read when both AW and W are held at the moment the slave chooses. A
   read that arrives while only AW or only W is held is served first.
@@ -183,7 +185,8 @@ The slave serves one transaction at a time, with these rules:
 3.2 Register map
 ----------------
 
-The registers lie at offsets 0x0000 to 0x00FF and the coefficient table at 0x4000 to 0x7FFF.
+The registers lie at offsets 0x0000 to 0x0014 and the coefficient table at 0x4000 to 0x7FFF.
+Offsets 0x0018 to 0x00FF hold no register and lie outside the map.
 
 +-------------------+--------------+---------+-------------+-------------------------------------------------+
 | Offset            | Name         | Access  | Reset       | Contents                                        |
@@ -238,8 +241,9 @@ Bits that are not listed read 0 and ignore writes. The fields are these.
 | ERROR       | [3]     | CORE_RESET     | Set in every ctl_clk cycle while STATUS.CORE_RESET is 1, so it    |
 |             |         |                | can be cleared only after the core has left reset.                |
 +-------------+---------+----------------+-------------------------------------------------------------------+
-| ERROR       | [4]     | TABLE_BUSY     | A table access was refused because the engine was not idle. Not   |
-|             |         |                | set by any other SLVERR.                                          |
+| ERROR       | [4]     | TABLE_BUSY     | A table access was refused because the engine was not idle. Set   |
+|             |         |                | as the SLVERR response is given. Not set by any other SLVERR, and |
+|             |         |                | never by an access to words 10 to 15.                             |
 +-------------+---------+----------------+-------------------------------------------------------------------+
 | CLIP_LEVEL  | [15:0]  | LEVEL          | A sample >= LEVEL sets CLIP.                                      |
 +-------------+---------+----------------+-------------------------------------------------------------------+
@@ -300,7 +304,9 @@ Where requests can meet on one address or resource, the outcome is fixed as foll
 +--------------------------------------+--------------------------------------------------------------+
 | Core reset during a table access     | OKAY if the core finished the access first, otherwise        |
 |                                      | SLVERR. A write is done whole or not at all, and answered    |
-|                                      | OKAY only if done. A read answered with SLVERR returns 0.    |
+|                                      | OKAY only if done. A write answered SLVERR may have been     |
+|                                      | done, and is written again after the reset. A read answered  |
+|                                      | with SLVERR returns 0.                                       |
 +--------------------------------------+--------------------------------------------------------------+
 | Control reset during a table access  | The response is lost. A write that the core had granted is   |
 |                                      | done whole, one it had not granted is not done.              |
@@ -310,9 +316,11 @@ Where requests can meet on one address or resource, the outcome is fixed as foll
 ========
 
 With ENABLE = 1 both input streams are accepted as buffer space allows and pixels are processed.
-Writing ENABLE = 0 stops acceptance on both streams and stops the start of new pixels. Beats
-accepted before the treadys fall are kept, pixels already started complete, and their results are
-delivered. Partly received strips stay buffered and continue when ENABLE is set again.
+ENABLE takes effect in the core at the edge at which BVALID of its write rises, and the treadys
+follow one core_clk cycle later. Writing ENABLE = 0 stops acceptance on both streams and stops
+the start of new pixels. Beats accepted before the treadys fall are kept, pixels already started
+complete, and their results are delivered. Partly received strips stay buffered and continue
+when ENABLE is set again.
 
 6 Malformed input
 =================
@@ -368,9 +376,11 @@ time. The derivation is in the specification, section 6.5. The resets are seen a
 |                    | STATUS.CORE_RESET still reads 1 is answered with SLVERR.                       |
 +--------------------+--------------------------------------------------------------------------------+
 | ctl_rst_n falls    | The AXI4-Lite readys, bvalid and rvalid fall at once and transactions in       |
-|                    | flight are lost. Every register returns to its reset value. Stream beats may   |
-|                    | still be accepted for up to 4 ctl_clk cycles, and every beat accepted is kept. |
-|                    | Pixels already started complete and their results are delivered.               |
+|                    | flight are lost. Every register but STRIP_COUNT returns to its reset value.    |
+|                    | Stream beats may still be accepted for up to 4 ctl_clk cycles, and every beat  |
+|                    | accepted is kept. Pixels already started complete and their results are        |
+|                    | delivered. Pixels in flight use the old or the reset value of CLIP_LEVEL and   |
+|                    | LC_SHIFT, one value per pixel.                                                 |
 +--------------------+--------------------------------------------------------------------------------+
 | ctl_rst_n rises    | The readys rise within 4 ctl_clk cycles. A transaction offered in the first    |
 |                    | cycle after the reset waits for its ready and is then served normally.         |
@@ -500,8 +510,9 @@ THRESHOLD can be written at any time, also while pixels are in flight. The flag 
 decided in one pipeline stage from one value of THRESHOLD, so in the result stream every word up
 to some pixel is flagged against the old value and every later word against the new one. Result
 beats transferred before BVALID of the write rises carry the old value. A pixel whose subframe 3
-beat and class beat are both transferred after BVALID has risen carries the new value. Pixels in
-between may carry either. A control reset returns THRESHOLD to 0 in the same way.
+beat and class beat are both transferred after BVALID has risen carries the new value. A beat
+transferred at the edge at which BVALID rises counts as transferred before it. Pixels in between
+may carry either. A control reset returns THRESHOLD to 0 in the same way.
 
 Section 8.2, software
 ~~~~~~~~~~~~~~~~~~~~~

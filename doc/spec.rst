@@ -200,15 +200,14 @@ one turn::
     phase16 = ((z + 8) >> 4) mod 2^16
     mag     = x
 
-x stays non-negative. Its largest value is the CORDIC gain 1.646760 times sqrt(2) x 131,070,
-which is 305,245 < 2^19, so 20 signed bits hold x and y through every iteration. With
-I18 = Q18 = 0 every iteration takes the y >= 0 branch, so phase16 = 0x4707 (the rounded sum of
-ATAN) and mag = 0.
+x stays non-negative. Its largest value, reached at I18 = Q18 = 131,070, is 305,247 < 2^19,
+so 20 signed bits hold x and y through every iteration. With I18 = Q18 = 0 every iteration
+takes the y >= 0 branch, so phase16 = 0x4707 (the rounded sum of ATAN) and mag = 0.
 
-Because x and y carry no fraction bits, the phase error grows as the vector shrinks. Over
-400,000 random vectors of the model it is about 35,000 / \|v\| LSB and never more than
-55,000 / \|v\| + 1 LSB, where \|v\| is the magnitude of (I18, Q18). The amplitude error is at
-most 8 LSB.
+Because x and y carry no fraction bits, the phase error grows as the vector shrinks. With \|v\|
+the magnitude of (I18, Q18), it is about 35,000 / \|v\| LSB and, over every input within the
+range of section 2.2, never more than 63,000 / \|v\| + 1 LSB. The amplitude error is at most
+8 LSB.
 
 2.4 Post-processing and flags
 -----------------------------
@@ -307,7 +306,7 @@ still make p missing has either ended or written p, so the test is well defined.
 4.1 Issue
 ---------
 
-Pixel p of buffer e is issued in a cycle in which all of the following hold:
+Pixel p of buffer e is issued in the first cycle in which all of the following hold:
 
 - cfg_enable, the core's copy of ENABLE, is 1.
 - No coefficient-table access has been granted and not yet finished (section 5.3).
