@@ -75,7 +75,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         cordic-equiv unit-map check-spares check-spares-bad check-spares-final report-spares-added \
-        signoff-base signoff-base-run check-leaf-slots \
+        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -196,6 +196,21 @@ early: $(BUILD)/place.done
 xcheck: $(BUILD)/synth.done
 	scripts/xcheck.sh $(RESULTS)/1_synth.v
 
+# No register behind a macro pin or a crossing is cleared asynchronously; the
+# bad case must fail and the good one pass
+check-resets: $(BUILD)/synth.done
+	scripts/check_resets.sh $(RESULTS)/1_synth.v
+
+check-resets-bad:
+	@if scripts/check_resets.sh tests/cases/resets/bad.v tests/cases/resets/bad.sdc > $(BUILD)/check_resets_bad.log 2>&1; then \
+	  echo "check-resets-bad: the check passed tests/cases/resets/bad.v"; exit 1; fi
+	@grep -q '^RESET CHECK FAIL: [0-9]* asynchronously cleared' $(BUILD)/check_resets_bad.log || \
+	  { tail -n 5 $(BUILD)/check_resets_bad.log; echo "check-resets-bad: no rule failure on bad.v"; exit 1; }
+	@scripts/check_resets.sh tests/cases/resets/good.v tests/cases/resets/good.sdc > $(BUILD)/check_resets_good.log 2>&1 || \
+	  { tail -n 5 $(BUILD)/check_resets_good.log; echo "check-resets-bad: the good case failed"; exit 1; }
+	@tail -n 1 $(BUILD)/check_resets_bad.log
+	@tail -n 1 $(BUILD)/check_resets_good.log
+
 model-test:
 	python3 -m pytest -q model
 
@@ -301,6 +316,7 @@ signoff-base-run:
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.rpt \
 	  --work $(BUILD)/scan_shift || failed="$$failed scan-shift"; \
 	scripts/xcheck.sh $(RESULTS)/1_synth.v || failed="$$failed xcheck"; \
+	scripts/check_resets.sh $(RESULTS)/6_final.v || failed="$$failed check-resets"; \
 	python3 scripts/check_floorplan.py --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb \
 	  --config flow/config.mk || failed="$$failed check-floorplan"; \
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
@@ -320,7 +336,8 @@ signoff-base-run:
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
-test: model-test cordic-equiv bench xcheck check-place early check-floorplan check-spares check-spares-bad
+test: model-test cordic-equiv bench xcheck check-resets check-resets-bad check-place early check-floorplan check-spares \
+      check-spares-bad
 
 clean:
 	rm -rf $(BUILD)

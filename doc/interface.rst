@@ -368,7 +368,8 @@ time. The derivation is in the specification, section 6.5. The resets are seen a
 |                    | result beat that was offered and not taken is withdrawn, and results in flight |
 |                    | are lost. Beats of partly received strips are lost. The coefficient table is   |
 |                    | kept. Within 6 ctl_clk cycles STATUS.CORE_RESET reads 1, ERROR.CORE_RESET is   |
-|                    | set and CTRL.ENABLE reads 0. STRIP_COUNT reads 0.                              |
+|                    | set and CTRL.ENABLE reads 0. STRIP_COUNT reads 0. A beat offered in the first  |
+|                    | 3 core_clk cycles of the reset can set ERROR.SMP_LEN, SMP_ORDER or CLS_LEN.    |
 +--------------------+--------------------------------------------------------------------------------+
 | core_rst_n rises   | The treadys stay low until ENABLE is written to 1 after STATUS.CORE_RESET has  |
 |                    | returned to 0, even if ENABLE was 1 before the reset. A stream beat offered in |
@@ -380,9 +381,11 @@ time. The derivation is in the specification, section 6.5. The resets are seen a
 |                    | Stream beats may still be accepted for up to 4 ctl_clk cycles, and every beat  |
 |                    | accepted is kept. Pixels already started complete and their results are        |
 |                    | delivered. Pixels in flight use the old or the reset value of CLIP_LEVEL and   |
-|                    | LC_SHIFT, one value per pixel.                                                 |
+|                    | LC_SHIFT, one value per pixel. A write offered in the first 3 ctl_clk cycles   |
+|                    | of the reset is refused, but can take effect for those cycles, and a table     |
+|                    | write can be done. It is offered again after the reset and done again.         |
 +--------------------+--------------------------------------------------------------------------------+
-| ctl_rst_n rises    | The readys rise within 4 ctl_clk cycles. A transaction offered in the first    |
+| ctl_rst_n rises    | The readys rise within 5 ctl_clk cycles. A transaction offered in the first    |
 |                    | cycle after the reset waits for its ready and is then served normally.         |
 +--------------------+--------------------------------------------------------------------------------+
 | Both together      | Both outcomes. After release, ERROR.CORE_RESET may read 1 or 0, depending on   |

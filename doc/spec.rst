@@ -103,10 +103,11 @@ on, an RTL change needs a reason from a report, a review finding or a failing te
 is held at the figures of section 8.1 (die 2268.00 x 1417.50 um, 3,214,890 um2) and is set in
 the flow configuration instead of being computed from synthesis.
 
-Five changes followed freeze. The first two answer setup misses in the sign-off report of run 03
+Six changes followed freeze. The first two answer setup misses in the sign-off report of run 03
 at the slow corner, the third the misses that run 04 left in CORDIC stage 1, the fourth the
-setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns), and the
-fifth the CORDIC steps that met setup only with skew of the clock tree in their favour (run 10).
+setup slack that section 10 reserves at stage R + 8 (run 04: 1.676 ns against 2 ns), the
+fifth the CORDIC steps that met setup only with skew of the clock tree in their favour (run 10),
+and the sixth a core reset that could write a table byte into another class (section 6.3).
 None of them changes a result bit, the latency or the fit rate. The third and fourth were proven
 equivalent to the RTL before them, and the fifth stage by stage over the range that the stages
 hold, with the whole CORDIC compared in simulation (section 12.4). The table below lists them.
@@ -134,6 +135,12 @@ hold, with the whole CORDIC compared in simulation (section 12.4). The table bel
 | stage[1][57], 8.795 ns of     | in each two-iteration stage; setup    | a step (section 4.2), stage       |
 | data path at global routing   | met only with 0.4 to 0.5 ns of clock  | registers renamed stage_x, _y, _z |
 | (run 10)                      | skew in the stage's favour            | (start_x, _y, _z for start)       |
++-------------------------------+---------------------------------------+-----------------------------------+
+| Netlist simulation, core      | coef_we, coef_en and coef_addr took   | Every register but the ports'     |
+| reset 150 ps before the edge  | their inputs from table_start, which  | readys and responses reset from   |
+| that ends a table write's     | the asynchronous core reset changed   | rst_n_sync; internal copies of    |
+| grant: host byte written into | between clock edges                   | the readys, tvalid and tlast      |
+| the class on the K read port  |                                       | (section 6.3)                     |
 +-------------------------------+---------------------------------------+-----------------------------------+
 
 2 Arithmetic
@@ -533,9 +540,11 @@ The C read pins therefore drive nothing but their capture flops.
   pixel uses any more, and the next pixel's own C read loads them again before its operands are
   selected.
 - The registers that drive macro enable and write-enable pins are reset synchronously from the
-  domain's rst_n_sync (section 6.3). Address, data and mask registers have no reset. No
-  asynchronous reset reaches a macro pin, so a reset asserted at any moment leaves the stored
-  contents intact, and the coefficient table survives every reset.
+  domain's rst_n_sync (section 6.3). Address, data and mask registers have no reset. No register
+  in the fan-in of a macro pin register is cleared asynchronously, so every macro pin register
+  takes its input from logic that changes only at clock edges. A reset asserted at any moment
+  therefore leaves the stored contents intact, and the coefficient table survives every reset.
+  A table write granted in the cycles before the core's rst_n_sync asserts is done whole.
 
 6 Clocks and resets
 ===================
@@ -644,21 +653,32 @@ it has seen tbl_ack low, so the core never takes a field in the cycle in which i
 core_rst_n and ctl_rst_n are active low and asynchronous. Each enters a dice_reset_sync in its
 own domain, which has two outputs:
 
-- rst_n_async asserts asynchronously with the port and is released after two flops of the
-  domain's clock. It resets every flop that neither crosses domains nor drives a macro pin.
+- rst_n_async asserts asynchronously with the port and is released after three flops of the
+  domain's clock. It clears only the port registers that must fall at once with the reset: the
+  AXI4-Lite readys, bvalid and rvalid with bresp, rresp and rdata, the two stream treadys, and
+  the result port's tvalid, tuser and tlast.
+- rst_n_sync comes from two flops without clear that sample the first flop of the asynchronous
+  chain. It asserts on a clock edge at most three cycles after the port falls and is released at
+  the same edge as rst_n_async. It resets, synchronously, every other register that has a reset.
   Pure data pipelines have no reset.
-- rst_n_sync comes from a separate two-flop synchronizer without asynchronous clear, so it both
-  asserts and releases on clock edges, at most three cycles after the port changes. It resets,
-  synchronously, every register that the other domain reads and every register that drives a
-  macro enable or write enable.
 
-A register read by the other domain therefore changes only on its own clock edge, even when its
-reset arrives in the middle of a cycle. In shift mode both outputs equal the port. A port's
-ready rises no earlier than the cycle after both outputs of its domain are released.
+The logic of each domain reads internal copies of the readys and of tvalid and tlast, which
+rst_n_sync resets, never the port registers. No register that drives a macro pin or that the
+other domain reads, nor any register in its fan-in, is therefore cleared asynchronously, so each
+changes only on its own clock edge, even when a reset arrives in the middle of a cycle.
+scripts/check_resets.tcl checks this in timing analysis on the synthesized netlist. In shift mode
+both outputs equal the port. A port's ready rises no earlier than the cycle after both outputs
+of its domain are released.
+
+Between the fall of the port and the assertion of rst_n_sync the logic runs on for up to three
+cycles. A beat or an AXI4-Lite channel that is offered then is refused at the port but can still
+be taken inside, where the reset discards it, except that a register write can hold for those
+cycles and a table write can be done whole. In the latter two cases the master offers the same
+write again after the reset, and it is done again.
 
 Each domain's reset state is the registered inverse of its rst_n_sync (core_in_reset,
 ctl_in_reset), held in the top. Each crosses to the other domain through a two-flop dice_sync
-that is reset by the receiving domain's rst_n_async, with these starting values:
+that is reset by the receiving domain's rst_n_sync, with these starting values:
 
 - The core's view of the control reset starts at 1 after every core reset, including
   power-up. This is the conservative value, and it holds only the core's table logic.

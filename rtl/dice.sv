@@ -102,17 +102,17 @@ module dice (
   // starts out seeing the core out of reset. The core side starts out
   // seeing the control domain in reset, which only holds the table FSM.
   dice_sync #(.RESET_VALUE(1'b0)) u_core_in_reset_sync (
-    .clk   (ctl_clk),
-    .rst_n (ctl_rst_n_async),
-    .d     (core_in_reset),
-    .q     (core_in_reset_ctl)
+    .clk        (ctl_clk),
+    .rst_n_sync (ctl_rst_n_sync),
+    .d          (core_in_reset),
+    .q          (core_in_reset_ctl)
   );
 
   dice_sync #(.RESET_VALUE(1'b1)) u_ctl_in_reset_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n_async),
-    .d     (ctl_in_reset),
-    .q     (ctl_in_reset_core)
+    .clk        (core_clk),
+    .rst_n_sync (core_rst_n_sync),
+    .d          (ctl_in_reset),
+    .q          (ctl_in_reset_core)
   );
 
   // ==========================================================================
@@ -364,7 +364,6 @@ module dice (
 
   dice_fetch u_fetch (
     .clk               (core_clk),
-    .rst_n             (core_rst_n_async),
     .rst_n_sync        (core_rst_n_sync),
     .scan_en           (scan_en),
     .cfg_enable        (cfg_enable),
@@ -438,7 +437,7 @@ module dice (
 
   dice_project u_project (
     .clk           (core_clk),
-    .rst_n         (core_rst_n_async),
+    .rst_n_sync    (core_rst_n_sync),
     .sample_word   (sample_word),
     .coef_word     (coef_word),
     .capture_start (capture_start),
@@ -476,7 +475,7 @@ module dice (
 
   dice_post u_post (
     .clk           (core_clk),
-    .rst_n         (core_rst_n_async),
+    .rst_n_sync    (core_rst_n_sync),
     .magnitude     (magnitude),
     .angle         (angle),
     .ambient       (ambient),

@@ -5,7 +5,6 @@
 
 module dice_fetch (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         rst_n_sync,
   input  logic         scan_en,
 
@@ -125,8 +124,8 @@ module dice_fetch (
               && credits != 4'd0
               && spacing == 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       engine_buffer <= 1'b0;
       pixel         <= 8'd0;
       spacing       <= 2'd0;
@@ -140,8 +139,8 @@ module dice_fetch (
   end
 
   // One credit for every free result FIFO entry
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       credits <= FULL;
     end else if (issue && !credit_return) begin
       credits <= credits - 4'd1;
@@ -162,8 +161,8 @@ module dice_fetch (
   info_t      info_capture;  // R+1
   info_t      info_start;    // R+2
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       valid_front <= 4'b0000;
       valid_start <= 1'b0;
     end else begin
@@ -209,8 +208,8 @@ module dice_fetch (
   end
 
   // Buffer released once the S read of its last pixel has been presented
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       buf_release <= 2'b00;
     end else begin
       buf_release[0] <= valid_front[2] && info_read.last && !smp_rd_addr[8];
@@ -313,8 +312,8 @@ module dice_fetch (
   logic [TAIL-1:0] valid_tail;
   info_t           info_tail [TAIL];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       valid_tail <= '0;
     end else begin
       valid_tail <= {valid_tail[TAIL-2:0], valid_start};
@@ -358,8 +357,8 @@ module dice_fetch (
                       || table_state == SELECT
                       || table_state == DONE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       table_state <= WAIT_LOW;
     end else if (ctl_in_reset) begin
       table_state <= WAIT_LOW;

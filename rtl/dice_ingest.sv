@@ -46,13 +46,16 @@ module dice_ingest (
   logic       cls_take;
   logic       cls_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic       smp_ready;
+  logic       cls_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       smp_take <= 1'b0;
       cls_take <= 1'b0;
     end else begin
-      smp_take <= s_axis_smp_tvalid & s_axis_smp_tready;
-      cls_take <= s_axis_cls_tvalid & s_axis_cls_tready;
+      smp_take <= s_axis_smp_tvalid & smp_ready;
+      cls_take <= s_axis_cls_tvalid & cls_ready;
     end
   end
 
@@ -225,8 +228,8 @@ module dice_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       smp_buf  <= 1'b0;
       smp_row  <= 2'd0;
       smp_beat <= 8'd0;
@@ -271,8 +274,8 @@ module dice_ingest (
   // After a reset the streams stay stopped until ENABLE has been seen low,
   // because the control side may clear a stale ENABLE only after this
   // domain has already left reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       armed <= 1'b0;
     end else if (!cfg_enable) begin
       armed <= 1'b1;
@@ -288,7 +291,7 @@ module dice_ingest (
   logic smp_ready_next;
   logic cls_ready_next;
 
-  assign smp_pin_take   = s_axis_smp_tvalid & s_axis_smp_tready;
+  assign smp_pin_take   = s_axis_smp_tvalid & smp_ready;
   assign smp_pin_closes = smp_pin_take
                         & ~smp_skip_next
                         & (smp_row_next == 2'd3)
@@ -296,13 +299,16 @@ module dice_ingest (
   assign smp_ready_next = cfg_enable & armed
                         & ~smp_full_next[smp_buf_next ^ smp_pin_closes];
 
-  assign cls_pin_take   = s_axis_cls_tvalid & s_axis_cls_tready;
+  assign cls_pin_take   = s_axis_cls_tvalid & cls_ready;
   assign cls_pin_closes = cls_pin_take
                         & ~cls_skip_next
                         & (s_axis_cls_tlast | (cls_beat_next == 8'd255));
   assign cls_ready_next = cfg_enable & armed
                         & ~cls_full_next[cls_buf_next ^ cls_pin_closes];
 
+  // The port copies fall at once with the core reset. Everything inside
+  // reads the internal copies, reset from rst_n_sync, so that no write
+  // enable or address sees the reset between clock edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_smp_tready <= 1'b0;
@@ -310,6 +316,16 @@ module dice_ingest (
     end else begin
       s_axis_smp_tready <= smp_ready_next;
       s_axis_cls_tready <= cls_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      smp_ready <= 1'b0;
+      cls_ready <= 1'b0;
+    end else begin
+      smp_ready <= smp_ready_next;
+      cls_ready <= cls_ready_next;
     end
   end
 
@@ -342,8 +358,8 @@ module dice_ingest (
   logic smp_order_error_q;
   logic cls_len_error_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       smp_len_error_q   <= 1'b0;
       smp_order_error_q <= 1'b0;
       cls_len_error_q   <= 1'b0;

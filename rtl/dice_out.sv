@@ -62,8 +62,8 @@ module dice_out (
   assign push  = result_valid && !(empty && pop);
   assign head  = empty ? incoming : entry[read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
       count         <= 4'd0;
@@ -101,8 +101,8 @@ module dice_out (
     assign entry[k] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       credit_return <= 1'b0;
     end else begin
       credit_return <= pop;
@@ -117,10 +117,12 @@ module dice_out (
   logic  output_clk;
   logic  skid_clk;
   logic  output_valid;
+  logic  stage_valid;
+  logic  stage_last;
   word_t output_word;
   word_t skid_word;
 
-  assign output_enable = m_axis_res_tready || !output_valid;
+  assign output_enable = m_axis_res_tready || !stage_valid;
 
   dice_clock_gate u_output_gate (
     .clk         (clk),
@@ -167,8 +169,21 @@ module dice_out (
     skid_word <= head;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // tvalid and tlast of the port fall at once with the core reset. The
+  // skid, the strip count and the status read these copies instead, which
+  // are reset from rst_n_sync and so never change between clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
+    end else if (output_enable) begin
+      stage_valid <= skid_valid || pop;
+      stage_last  <= skid_valid ? skid_word.last : pop && head.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= !output_enable && (skid_valid || pop);
@@ -187,15 +202,15 @@ module dice_out (
   logic [15:0] entered_last;
   logic        held_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       entered_last <= 16'd0;
     end else if (pop && head.last) begin
       entered_last <= entered_last + 16'd1;
     end
   end
 
-  assign held_last = (output_valid && output_word.last) || (skid_valid && skid_word.last);
+  assign held_last = (stage_valid && stage_last) || (skid_valid && skid_word.last);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -203,7 +218,7 @@ module dice_out (
       sts_result_pending <= 1'b0;
     end else begin
       strip_count        <= entered_last - 16'(held_last);
-      sts_result_pending <= results_in_flight || output_valid || skid_valid;
+      sts_result_pending <= results_in_flight || stage_valid || skid_valid;
     end
   end
 

@@ -5,7 +5,7 @@
 
 module dice_post (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n_sync,
 
   // CORDIC outputs, stage R+18
   input  logic [18:0] magnitude,
@@ -71,8 +71,8 @@ module dice_post (
   assign low_contrast   = amplitude < contrast_floor;
   assign saturated      = amplitude_sat || ambient_sat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= pixel_valid;

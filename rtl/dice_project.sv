@@ -5,7 +5,7 @@
 
 module dice_project (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_n_sync,
 
   // capture registers, new pixel when capture_start is high (R+2)
   input  logic [127:0] sample_word,
@@ -47,8 +47,8 @@ module dice_project (
 
   for (genvar c = 0; c < COPIES; c++) begin : g_sequence
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n_sync) begin
         step[c] <= 3'b000;
       end else begin
         step[c] <= {step[c][1:0], capture_start};

@@ -88,13 +88,16 @@ module dice_regs (
   logic        ar_full;
   logic [15:2] ar_addr;
 
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
 
-  assign aw_take = s_axil_awvalid & s_axil_awready;
-  assign w_take  = s_axil_wvalid & s_axil_wready;
-  assign ar_take = s_axil_arvalid & s_axil_arready;
+  assign aw_take = s_axil_awvalid & aw_ready;
+  assign w_take  = s_axil_wvalid & w_ready;
+  assign ar_take = s_axil_arvalid & ar_ready;
 
   always_ff @(posedge clk) begin
     if (aw_take) begin
@@ -246,13 +249,46 @@ module dice_regs (
   assign w_full_next  = (w_full | w_take) & ~write_start;
   assign ar_full_next = (ar_full | ar_take) & ~read_start;
 
+  // The port's readys and responses fall at once with the control reset.
+  // Everything inside reads the internal copies of the readys, reset from
+  // rst_n_sync with the transaction state, so that no register that the core
+  // samples sees the reset between clock edges.
+  logic aw_ready_next;
+  logic w_ready_next;
+  logic ar_ready_next;
+
+  assign aw_ready_next = (state_next == IDLE) & ~aw_full_next;
+  assign w_ready_next  = (state_next == IDLE) & ~w_full_next;
+  assign ar_ready_next = (state_next == IDLE) & ~ar_full_next & ~(aw_full_next & w_full_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      state        <= IDLE;
+      aw_full      <= 1'b0;
+      w_full       <= 1'b0;
+      ar_full      <= 1'b0;
+      access_write <= 1'b0;
+      aw_ready     <= 1'b0;
+      w_ready      <= 1'b0;
+      ar_ready     <= 1'b0;
+    end else begin
+      state        <= state_next;
+      aw_full      <= aw_full_next;
+      w_full       <= w_full_next;
+      ar_full      <= ar_full_next;
+      aw_ready     <= aw_ready_next;
+      w_ready      <= w_ready_next;
+      ar_ready     <= ar_ready_next;
+      if (write_start) begin
+        access_write <= 1'b1;
+      end else if (read_start) begin
+        access_write <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      aw_full        <= 1'b0;
-      w_full         <= 1'b0;
-      ar_full        <= 1'b0;
-      access_write   <= 1'b0;
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
       s_axil_arready <= 1'b0;
@@ -262,20 +298,11 @@ module dice_regs (
       s_axil_rresp   <= RESP_OKAY;
       s_axil_rdata   <= 32'd0;
     end else begin
-      state          <= state_next;
-      aw_full        <= aw_full_next;
-      w_full         <= w_full_next;
-      ar_full        <= ar_full_next;
-      s_axil_awready <= (state_next == IDLE) & ~aw_full_next;
-      s_axil_wready  <= (state_next == IDLE) & ~w_full_next;
-      s_axil_arready <= (state_next == IDLE) & ~ar_full_next & ~(aw_full_next & w_full_next);
+      s_axil_awready <= aw_ready_next;
+      s_axil_wready  <= w_ready_next;
+      s_axil_arready <= ar_ready_next;
       s_axil_bvalid  <= bvalid_next;
       s_axil_rvalid  <= rvalid_next;
-      if (write_start) begin
-        access_write <= 1'b1;
-      end else if (read_start) begin
-        access_write <= 1'b0;
-      end
       if (bvalid_next & ~s_axil_bvalid) begin
         s_axil_bresp <= resp_next;
       end
@@ -362,8 +389,8 @@ module dice_regs (
   assign error_clear = (error_write & w_strb[0]) ? w_data[4:0] : 5'd0;
 
   // A new event wins over a clear in the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       error <= 5'd0;
     end else begin
       error <= (error & ~error_clear) | error_set;

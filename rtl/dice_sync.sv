@@ -7,15 +7,15 @@ module dice_sync #(
   parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n_sync,
   input  logic d,
   output logic q
 );
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       stage <= {2{RESET_VALUE}};
     end else begin
       stage <= {stage[0], d};

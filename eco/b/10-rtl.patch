@@ -8,7 +8,7 @@
    output logic        tbl_req,
    output logic        tbl_we,
    output logic [7:0]  tbl_class,
-@@ -242,6 +243,17 @@
+@@ -245,6 +246,17 @@
      end
    end
  
@@ -26,7 +26,7 @@
    assign aw_full_next = (aw_full | aw_take) & ~write_start;
    assign w_full_next  = (w_full | w_take) & ~write_start;
    assign ar_full_next = (ar_full | ar_take) & ~read_start;
-@@ -280,9 +292,10 @@
+@@ -307,9 +319,10 @@
          s_axil_bresp <= resp_next;
        end
        if (rvalid_next & ~s_axil_rvalid) begin
@@ -39,7 +39,7 @@
      end
    end
  
-@@ -332,6 +345,7 @@
+@@ -359,6 +372,7 @@
        cfg_enable     <= 1'b0;
        cfg_lc_shift   <= LC_SHIFT_RESET;
        cfg_clip_level <= CLIP_RESET;
@@ -47,7 +47,7 @@
      end else begin
        if (core_in_reset) begin
          cfg_enable <= 1'b0;
-@@ -341,6 +355,9 @@
+@@ -368,6 +382,9 @@
        if (ctrl_write & w_strb[1]) begin
          cfg_lc_shift <= w_data[11:8];
        end
@@ -75,7 +75,7 @@
      .tbl_req            (tbl_req),
      .tbl_we             (tbl_we),
      .tbl_class          (tbl_class),
-@@ -461,7 +463,7 @@
+@@ -460,7 +462,7 @@
    logic [18:0] magnitude;
    logic [19:0] angle;
    logic        result_valid;
@@ -84,7 +84,7 @@
    logic        result_first;
    logic        result_last;
  
-@@ -488,6 +490,7 @@
+@@ -487,6 +489,7 @@
      .pixel_defect  (pixel_defect),
      .pixel_clip    (pixel_clip),
      .cfg_lc_shift  (cfg_lc_shift),
@@ -127,7 +127,7 @@
 +  assign low_amplitude  = amplitude_packed < cfg_threshold;
    assign saturated      = amplitude_sat || ambient_sat;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
 @@ -83,9 +92,9 @@
      result_first <= pixel_first;
      result_last  <= pixel_last;
@@ -177,8 +177,8 @@
    assign head  = empty ? incoming : entry[read_pointer];
 +  assign head_flag = empty ? incoming_flag : entry_flag[read_pointer];
  
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   always_ff @(posedge clk) begin
+     if (!rst_n_sync) begin
 @@ -93,12 +105,15 @@
      );
  
@@ -196,8 +196,8 @@
 +    assign entry_flag[k] = stored_flag;
    end
  
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -146,6 +161,7 @@
+   always_ff @(posedge clk) begin
+@@ -148,6 +163,7 @@
  
    always_ff @(posedge output_clk) begin
      output_word.data <= skid_valid ? skid_word.data : head.data;
@@ -205,15 +205,15 @@
    end
  
    // tuser and tlast are reset with tvalid and cleared with it, so that no
-@@ -165,6 +181,7 @@
+@@ -167,6 +183,7 @@
  
    always_ff @(posedge skid_clk) begin
      skid_word <= head;
 +    skid_flag <= head_flag;
    end
  
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -176,7 +193,7 @@
+   // tvalid and tlast of the port fall at once with the core reset. The
+@@ -191,7 +208,7 @@
    end
  
    assign m_axis_res_tvalid = output_valid;

@@ -51,8 +51,8 @@
 +    .data_out (masked_fields)
 +  );
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   always_ff @(posedge clk) begin
+     if (!rst_n_sync) begin
        result_valid <= 1'b0;
 @@ -95,7 +104,7 @@
        result_data <= {2'b01, 48'd0};
