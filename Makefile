@@ -75,7 +75,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         cordic-equiv unit-map check-spares check-spares-bad check-spares-final report-spares-added \
-        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad \
+        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad reset-race \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -211,6 +211,11 @@ check-resets-bad:
 	@tail -n 1 $(BUILD)/check_resets_bad.log
 	@tail -n 1 $(BUILD)/check_resets_good.log
 
+# A core reset just ahead of the edge that ends a table write's grant, with
+# the write enable's logic 300 ps slower than the address select
+reset-race: $(BUILD)/synth.done
+	RESET_RACE_OUT=$(BUILD)/reset_race scripts/reset_race.sh $(RESULTS)/1_synth.v
+
 model-test:
 	python3 -m pytest -q model
 
@@ -317,6 +322,7 @@ signoff-base-run:
 	  --work $(BUILD)/scan_shift || failed="$$failed scan-shift"; \
 	scripts/xcheck.sh $(RESULTS)/1_synth.v || failed="$$failed xcheck"; \
 	scripts/check_resets.sh $(RESULTS)/6_final.v || failed="$$failed check-resets"; \
+	RESET_RACE_OUT=$(BUILD)/reset_race scripts/reset_race.sh $(RESULTS)/1_synth.v || failed="$$failed reset-race"; \
 	python3 scripts/check_floorplan.py --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb \
 	  --config flow/config.mk || failed="$$failed check-floorplan"; \
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \
@@ -336,7 +342,7 @@ signoff-base-run:
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
-test: model-test cordic-equiv bench xcheck check-resets check-resets-bad check-place early check-floorplan check-spares \
+test: model-test cordic-equiv bench xcheck check-resets check-resets-bad reset-race check-place early check-floorplan check-spares \
       check-spares-bad
 
 clean:

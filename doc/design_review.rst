@@ -16,7 +16,9 @@ million words, stage proofs in Yosys and synthesis and timing of both versions w
 placement. A review of an earlier form of that change, whose sums were 20 + m bits wide, found
 that it moved the starting utilization to 49.43%, outside the floorplan check (run 11 record,
 section 3); the final form answers it. SP-1 to SP-3 come from a review of the plan for the spare
-cells of the base and the metal-only ECO C, before either was built. Every finding has been fixed in
+cells of the base and the metal-only ECO C, before either was built. RS-1 was found by working a
+core reset through the grant cycle of a table write on the RTL of release 1.1, and shown in a
+simulation of the synthesized netlist. Every finding has been fixed in
 the Vegreville-DICE specification or interface document, or is closed with its reason below. The
 status column names each covering testbench run that passes on the design as built, and each
 covering check that has not been run yet.
@@ -322,4 +324,17 @@ The findings, their fixes and their coverage are these.
 |      |                                |          |                                |                              | check of the base      |
 |      |                                |          |                                |                              | layers pass            |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+
-
+| RS-1 | A core reset 150 ps before the | serious  | Only the port registers that   | scripts/reset_race.sh (make  | reset-race fails on    |
+|      | edge that ends a table write's |          | must fall at once keep an      | reset-race), the             | the netlist before the |
+|      | grant loaded coef_we and       |          | asynchronous clear. Every      | timing-analysis check        | fix and passes after   |
+|      | coef_en from a table_start     |          | other register resets from     | scripts/check_resets.tcl     | it; check-resets fails |
+|      | that the asynchronous clear of |          | rst_n_sync, the logic reads    | (make check-resets)          | before (167 cleared    |
+|      | the table state was changing,  |          | internal copies of the port    |                              | registers behind 274   |
+|      | with coef_addr already on the  |          | registers, and both reset      |                              | protected ones) and    |
+|      | K read port's class, and wrote |          | outputs are released at the    |                              | passes after           |
+|      | the host's byte into that      |          | same edge (specification,      |                              |                        |
+|      | class. The same structure fed  |          | section 6.3).                  |                              |                        |
+|      | the table acknowledge, the     |          |                                |                              |                        |
+|      | request fields and the status  |          |                                |                              |                        |
+|      | sent across the clocks.        |          |                                |                              |                        |
++------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

@@ -174,9 +174,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail) |
+| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the reset-path check on the synthesized netlist (`make check-resets`) and its bad and good cases (`make check-resets-bad`), the gate-level reset race (`make reset-race`), the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
-| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the floorplan, place, clock, ECO-room, leaf-slot, feed-point and spare-cell checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`, each with the spare check against its start layout) and ECO C (`make signoff-eco-c`: scan shift, four-state and feed-point checks, every check of the sign-off tool, and no cell changed); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
+| `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the reset-path check on the final netlist, the gate-level reset race, the floorplan, place, clock, ECO-room, leaf-slot, feed-point and spare-cell checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`, each with the spare check against its start layout) and ECO C (`make signoff-eco-c`: scan shift, four-state, reset-path and feed-point checks, every check of the sign-off tool, and no cell changed); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
 | `make eco-c` | ECO C in metal only on ECO B's layout: the patch mapped onto the spare gate types, placed on free spares, its select buffered by spare buffers, the changed nets routed again; reports in build/eco_c/reports (eco.rpt, metal_nets.rpt, masked_slow.log and masked_fast.log) |
 | `make check-spares-final` | the spare-cell check (count by type, reach, ties, hold) on the final layout |
@@ -194,7 +194,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 | doc/ | specification, interface, design review and chip integration notes |
 | eco/ | ECO A, ECO B and ECO C patches, ECO C's hookup, and the script that applies them |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench and the four-state check bench |
+| tb/ | top-level testbench, the four-state check bench and the gate-level reset race bench |
 | model/ | reference model, vector generator and its checks |
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC for the func and shift modes |
