@@ -1347,31 +1347,40 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 12.3 Coverage and known weaknesses
 ----------------------------------
 
-Over the 12 runs the sign-off tool measures 97.1% line (629 of 648) and 92.5% branch (245 of 265)
-coverage of the RTL of commit b38bb74, against 99.2% and 97.7% at commit 55a0f7e. The drop is the
+Over the 12 runs the sign-off tool measures 97.2% line (652 of 671) and 92.7% branch (254 of 274)
+coverage of the RTL of commit cdfb964, against 99.2% and 97.7% at commit 55a0f7e. The drop is the
 CORDIC's arctangent table: the one-adder stages of section 4.2 take their constants as parameters,
 so the case items 2 to 15 and the default of atan_step are evaluated at elaboration only and never
-execute in simulation (15 lines and branches). Its mutation check catches 27 of 30 mutants over
-all modules (26 required), with one more proven equivalent by the tool (bit 13 of sy >>> m in
-stage 2, where sy's upper bits are always 0), and 17 of 20 in control logic (14 required). At
-freeze it caught 27 of 30 and 17 of 20. The draw changes with the RTL.
+execute in simulation (15 lines and branches). Its mutation check catches 26 of 30 mutants over
+all modules (at least 85% required), with one more proven equivalent by the tool and one set
+aside, and 18 of 20 in control logic (at least 70% required). At freeze it caught 27 of 30 and
+17 of 20. The draw changes with the RTL.
 
-The surviving mutants show where the bench is blind. None of them is visible at the ports under
-the bench's conditions:
+The surviving mutants show where the bench is blind. The first five are not visible at the ports
+under any legal stimulus that could be found:
 
 - The skid register's clock gate fed with the inverted clock. In zero-delay simulation the
   register takes at the falling edge the value it would take at the next rising edge, and nothing
   reads it in between.
+- The first stage of the core's view of the control reset stuck at 0. A control reset clears
+  tbl_req at the same ctl_clk edge that raises ctl_in_reset, so the core sees the request drop
+  first, finishes any access and is back in IDLE with tbl_ack low within 4 core_clk cycles, well
+  inside a reset of legal length.
 - !table_hold stuck at 1 in the issue condition. A grant needs ENABLE = 0 and issue needs
   ENABLE = 1, and ENABLE can only be set by a CTRL write, which the slave serves after the table
   response, when the table access has long ended.
 - Two mutants of dice_regs that start the table-field load on a register read or write. The load
   reloads the request fields without raising tbl_req, the core reads the fields only during a
   granted access, and the next access loads them again.
-- The armed flop of the ingest never reset. It matters only if ENABLE is 1 when the core leaves
-  reset, and with resets of legal length the control domain has always cleared ENABLE first.
-- The credit_return flop never reset. It is loaded from pop, which is 0 in reset, at every clock
-  edge inside the reset.
+
+One survivor is visible and the bench does not reach it. With the reset of s3_count of strip
+buffer 1 removed, a core reset taken while buffer 1 holds subframe 3 beats leaves its count
+standing, and after a restart the engine can issue pixels of buffer 1 before their own subframe 3
+beats arrive, reading the old strip's samples. The bench's core resets never find buffer 1 in
+that state. A case that fills both buffers behind held-back results, resets the core and restarts
+with a pause before the second strip's subframe 3 row catches it on a netlist with this mutant and
+passes on the design, but the testbench files are locked by the sign-off configuration and do
+not carry it.
 
 Some mutants of the CORDIC steps cannot be caught at the ports, because they change only values
 that never occur. Bit 19 of x is always 0, so x_pos = x, an x_out without the forced 0 and a
