@@ -591,9 +591,11 @@ column (dice_cordic, dice_post, dice_out and its clock gates) hangs on a buffer 
 at their centroid in the east strip before the tree is built, so that the strip's leaves are
 local. The tree builder reaches that buffer and the three dice_fetch clock gates from the port
 by a tree of their own, and the remaining registers by the port's register tree. After the tree,
-registers that the tree builder left more than 200 um from their leaf get a buf_16 of their own
-at their centre, driven by the leaf's driver, so that no clock pin's slew at the typical corner
-nears its limit of 150 ps; then subtrees that arrive early get buf_16 delay cells at their
+registers that the tree builder left more than 150 um from their leaf get a buf_16 of their own
+at their centre, driven by the leaf's driver, or the leaf itself moves to them when all of its
+registers are that far, so that no clock pin's slew at the typical corner nears its limit of
+150 ps. The same test is made again after the legalisation that follows the tree's timing
+repair. Then subtrees that arrive early get buf_16 delay cells at their
 inputs until every core_clk sink lies
 within 0.20 ns of the latest, which leaves 0.10 ns of the bound for routing, and the ctl_clk
 tree is delayed at its root until its insertion delay lies 0.20 ns ahead of core_clk's, which
@@ -606,8 +608,8 @@ that the balance reads the wires that the router lays; leaf nets route on any si
 are estimated as signal wires. The trees are evened again with the same window on the routed
 and extracted database before the route stage's repair, in rounds, each legalised with every
 other cell locked, routed and extracted before the next is judged (flow/clock_rebalance.tcl);
-these rounds delay ctl_clk's root further only while its insertion delay lies more than 0.19 ns
-ahead of core_clk's. Every change is a delay cell ahead of a whole subtree; no sink moves. The
+these rounds delay ctl_clk's root further while its insertion delay lies more than 0.15 ns
+ahead of core_clk's, with as many buf_2 delays at once as bring it to about 0.08 ns ahead. Every change is a delay cell ahead of a whole subtree; no sink moves. The
 global routes' latencies are reported, not balanced: a balance there did not converge (run 14
 record, section 2).
 
@@ -653,22 +655,25 @@ it has seen tbl_ack low, so the core never takes a field in the cycle in which i
 core_rst_n and ctl_rst_n are active low and asynchronous. Each enters a dice_reset_sync in its
 own domain, which has two outputs:
 
-- rst_n_async asserts asynchronously with the port and is released after three flops of the
+- rst_n_async asserts asynchronously with the port and is released after two flops of the
   domain's clock. It clears only the port registers that must fall at once with the reset: the
   AXI4-Lite readys, bvalid and rvalid with bresp, rresp and rdata, the two stream treadys, and
   the result port's tvalid, tuser and tlast.
-- rst_n_sync comes from two flops without clear that sample the first flop of the asynchronous
-  chain. It asserts on a clock edge at most three cycles after the port falls and is released at
-  the same edge as rst_n_async. It resets, synchronously, every other register that has a reset.
-  Pure data pipelines have no reset.
+- rst_n_sync comes from a separate two-flop synchronizer without asynchronous clear, so it both
+  asserts and releases on clock edges, at most three cycles after the port changes. It resets,
+  synchronously, every other register that has a reset. Pure data pipelines have no reset.
 
 The logic of each domain reads internal copies of the readys and of tvalid and tlast, which
 rst_n_sync resets, never the port registers. No register that drives a macro pin or that the
 other domain reads, nor any register in its fan-in, is therefore cleared asynchronously, so each
 changes only on its own clock edge, even when a reset arrives in the middle of a cycle.
-scripts/check_resets.tcl checks this in timing analysis on the synthesized netlist. In shift mode
-both outputs equal the port. A port's ready rises no earlier than the cycle after both outputs
-of its domain are released.
+scripts/check_resets.tcl checks this in timing analysis on the synthesized and the final
+netlists. The two outputs can be released one edge apart. A port register and its copy still
+rise together, because each pair waits for a register that rst_n_sync holds at 0 and that is set
+no earlier than the edge after release: live for the AXI4-Lite readys, armed for the treadys,
+and the result pipeline, empty after a reset, for tvalid. In shift mode both outputs equal the
+port. A port's ready rises no earlier than the cycle after both outputs of its domain are
+released.
 
 Between the fall of the port and the assertion of rst_n_sync the logic runs on for up to three
 cycles. A beat or an AXI4-Lite channel that is offered then is refused at the port but can still

@@ -33,7 +33,7 @@ proc ::rebalance_trees {} {
   return $added
 }
 
-# One ctl_clk root delay if the tree is too early: 1 if added
+# ctl_clk root delays if the tree is too early: the count added
 proc ::rebalance_ctl {tag} {
   set block [ord::get_db_block]
   set core_middle [tree_middle core_clk]
@@ -41,26 +41,35 @@ proc ::rebalance_ctl {tag} {
   set ahead [expr {$core_middle - $ctl_middle}]
   puts [format "Insertion delays: core_clk %.3f ns, ctl_clk %.3f ns, ctl_clk ahead by %.3f ns" \
           $core_middle $ctl_middle $ahead]
-  # A buf_2 on the root reads about 0.08 ns at the slow corner. It is added
-  # once ctl_clk is more than the lag ahead: in run 19 a last round read
-  # 0.175 ns, under the 0.19 ns at which a delay was added until then, and
-  # the clock check read 0.210 ns on the final layout against 0.20 ns.
+  # A buf_2 on the root reads about 0.09 ns at the slow corner. Delays are
+  # added once ctl_clk is more than the lag ahead: in run 19 a last round
+  # read 0.175 ns, under the 0.19 ns at which a delay was added until then,
+  # and the clock check read 0.210 ns on the final layout against 0.20 ns.
+  # Enough of them are chained to bring the gap down to about 0.08 ns in
+  # one round, since the same round's core_clk balance raises core_clk too:
+  # at commit cdfb964 one delay a round took a gap of 0.350 ns only to
+  # 0.195 ns in three rounds, and the fix stage's larger flops left 0.240 ns
+  # on the final layout.
   if {$ahead <= $::rebalance_lag} { return 0 }
-  set root_net [[$block findBTerm ctl_clk] getNet]
-  set root_load ""
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} { set root_load [$iterm getInst] }
-  }
-  lassign [$root_load getLocation] x y
+  set count [expr {max(1, int(floor(($ahead - 0.08) / 0.09)))}]
   set dbu [$block getDbUnitsPerMicron]
-  set name ctl_clk_delay_${tag}_[incr ::rebalance_ctl_count]
-  set buffer [insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_2 \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net]
-  # insert_buffer appends a number to the names that it is given
-  set output [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-  $output setSigType CLOCK
-  return 1
+  for {set k 0} {$k < $count} {incr k} {
+    set root_net [[$block findBTerm ctl_clk] getNet]
+    set root_load ""
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} { set root_load [$iterm getInst] }
+    }
+    lassign [$root_load getLocation] x y
+    set name ctl_clk_delay_${tag}_[incr ::rebalance_ctl_count]
+    set buffer [insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net]
+    # insert_buffer appends a number to the names that it is given
+    set output [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    $output setSigType CLOCK
+  }
+  puts "ctl_clk root delays added: $count"
+  return $count
 }
 set ::rebalance_ctl_count 0
 

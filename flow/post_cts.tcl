@@ -209,56 +209,112 @@ estimate_parasitics -placement
 # keeps a free slot below the kit's fanout limit of 8 for it. The balance
 # below evens the new branch with the rest. The bound was 200 um until run
 # 17, whose clkbuf_5_29_0_ctl_clk at (1620, 1319) um clocked three
-# registers of dice_regs 150 to 200 um south of it at up to 168.4 ps.
+# registers of dice_regs 150 to 200 um south of it at up to 168.4 ps. A
+# leaf whose registers lie close together moves to them instead, and far
+# registers more than 100 um apart get a buffer for each group, driven by
+# the leaf when its driver has no free slot or when every register is far.
 set far_limit [expr {150 * $dbu}]
-set far_leaves 0
-foreach clock {core_clk ctl_clk} {
-  dict for {name leaf} [clock_leaves $clock] {
-    lassign $leaf x y fanout gated loads
-    set inst [$block findInst $name]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set far {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign $load sink_name pin
-      set sink [$block findInst $sink_name]
-      if {![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} continue
-      set box [$sink getBBox]
-      set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($sink_x - $x) + abs($sink_y - $y) <= $far_limit} continue
-      lappend far [$sink findITerm $pin]
-      incr sum_x $sink_x
-      incr sum_y $sink_y
+set ::far_leaves 0
+proc far_registers {block far_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach clock {core_clk ctl_clk} {
+    dict for {name leaf} [clock_leaves $clock] {
+      lassign $leaf x y fanout gated loads
+      set inst [$block findInst $name]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set far {}
+      set all_flops 1
+      set points {}
+      foreach load $loads {
+        lassign $load sink_name pin
+        set sink [$block findInst $sink_name]
+        set box [$sink getBBox]
+        set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list $sink_x $sink_y]
+        if {![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+          set all_flops 0
+          continue
+        }
+        if {abs($sink_x - $x) + abs($sink_y - $y) <= $far_limit} continue
+        lappend far [list [$sink findITerm $pin] $sink_x $sink_y]
+      }
+      if {![llength $far]} continue
+
+      # A leaf of registers alone that all lie near their centre goes there
+      set centre_x 0
+      set centre_y 0
+      foreach point $points {
+        incr centre_x [lindex $point 0]
+        incr centre_y [lindex $point 1]
+      }
+      set centre_x [expr {$centre_x / [llength $points]}]
+      set centre_y [expr {$centre_y / [llength $points]}]
+      set compact $all_flops
+      foreach point $points {
+        lassign $point px py
+        if {abs($px - $centre_x) + abs($py - $centre_y) > $far_limit / 2} { set compact 0 }
+      }
+      if {$compact} {
+        $inst setLocation $centre_x $centre_y
+        $inst setPlacementStatus PLACED
+        puts [format "Far registers of %s: the leaf moves to them at %.1f %.1f um" $name \
+                [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+        continue
+      }
+
+      # Otherwise the far registers, in groups of those within 100 um of
+      # each other, get a buf_16 of their own, driven by the leaf's driver
+      # while it has a free slot below the kit's fanout limit of 8, else by
+      # the leaf itself
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      set all_far [expr {[llength $far] == [llength $loads]}]
+      while {[llength $far]} {
+        lassign [lindex $far 0] seed_pin seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $far {
+          lassign $entry pin px py
+          if {abs($px - $seed_x) + abs($py - $seed_y) <= 100 * $dbu} {
+            lappend group $entry
+          } else {
+            lappend rest $entry
+          }
+        }
+        set far $rest
+        set driver_net $input_net
+        set parent_fanout 0
+        foreach iterm [$input_net getITerms] { if {[$iterm isInputSignal]} { incr parent_fanout } }
+        if {$all_far || $parent_fanout >= 8} { set driver_net $output_net }
+        set own [odb::dbInst_create $block [$inst getMaster] clkbuf_far_$::far_leaves]
+        set net [odb::dbNet_create $block clkbuf_far_${::far_leaves}_net]
+        $net setSigType CLOCK
+        [$own findITerm A] connect $driver_net
+        [$own findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+          lassign $entry pin px py
+          $pin disconnect
+          $pin connect $net
+          incr sum_x $px
+          incr sum_y $py
+        }
+        set group_x [expr {$sum_x / [llength $group]}]
+        set group_y [expr {$sum_y / [llength $group]}]
+        $own setLocation $group_x $group_y
+        $own setPlacementStatus PLACED
+        puts [format "Far registers of %s: %d on clkbuf_far_%d at %.1f %.1f um, driven by %s" $name \
+                [llength $group] $::far_leaves [expr {double($group_x) / $dbu}] \
+                [expr {double($group_y) / $dbu}] [expr {$driver_net eq $input_net ? "its driver" : "the leaf"}]]
+        incr ::far_leaves
+      }
     }
-    if {![llength $far]} continue
-    set input_net [[$inst findITerm A] getNet]
-    set parent_fanout 0
-    foreach iterm [$input_net getITerms] { if {[$iterm isInputSignal]} { incr parent_fanout } }
-    if {$parent_fanout >= 8} {
-      utl::warn FLW 957 "Far registers of $name stay on it: its driver has no free slot"
-      continue
-    }
-    set own [odb::dbInst_create $block [$inst getMaster] clkbuf_far_$far_leaves]
-    set net [odb::dbNet_create $block clkbuf_far_${far_leaves}_net]
-    $net setSigType CLOCK
-    [$own findITerm A] connect $input_net
-    [$own findITerm X] connect $net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set centre_x [expr {$sum_x / [llength $far]}]
-    set centre_y [expr {$sum_y / [llength $far]}]
-    $own setLocation $centre_x $centre_y
-    $own setPlacementStatus PLACED
-    puts [format "Far registers of %s: %d on clkbuf_far_%d at %.1f %.1f um" $name [llength $far] \
-            $far_leaves [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
-    incr far_leaves
   }
 }
-puts "Leaves of their own for far registers: $far_leaves"
+far_registers $block $far_limit
+puts "Leaves of their own for far registers: $::far_leaves"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -333,6 +389,16 @@ puts [format "ctl_clk root delayed by %d buffers: ctl_clk %.3f ns against core_c
 set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
 repair_timing_helper -setup_margin 0.5
 
+detailed_placement
+
+# Legalisation can take a leaf far from its registers again: in the layout
+# of commit cdfb964 three leaves of dice_fetch's table registers stood at
+# the north edge of a macro, 190 um from their registers in the channel
+# below, whose clock pins read 196 ps of slew at the typical corner. The
+# far registers are judged again on the legal placement.
+set far_before $::far_leaves
+far_registers $block $far_limit
+puts "Far registers after legalisation: [expr {$::far_leaves - $far_before}] new leaves"
 detailed_placement
 
 # Legalisation moves the delay cells and repair resizes the tree's loads, so

@@ -363,37 +363,46 @@ proc site_slack {pins} {
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/route_fix_before_$corner.spef }
 puts [format "ECO A site setup slack before: %.3f ns" [site_slack $site_pins]]
-set_clock_uncertainty -setup 2.25 $site_pins
-puts [format "ECO A site setup slack with 2 ns more uncertainty: %.3f ns" [site_slack $site_pins]]
 
 # A buf_4 at the driver of each net slower than 0.4 ns on a failing site
-# path, for at most 8 loads
-set site_d {}
-foreach pin $site_pins { lappend site_d [sta::find_pin "[get_full_name [get_cells -of_objects $pin]]/D"] }
-set dbu [$block getDbUnitsPerMicron]
-set site_buffers 0
-set seen {}
-foreach path [find_timing_paths -to $site_d -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
-    set net [get_nets -of_objects $pin]
-    set name [get_full_name $net]
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] > 8 || ![llength $loads]} continue
-    lassign [[db_inst [get_cells -of_objects $pin]] getLocation] x y
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name fix_site_$site_buffers -net_name fix_site_net_$site_buffers
-    puts "Site buffer fix_site_$site_buffers on $name ([llength $loads] loads)"
-    incr site_buffers
+# path, for at most 8 loads, then sizing and pin swaps, with the site flops'
+# setup uncertainty raised by the 2 ns of room and a margin. The routes then
+# cost the site up to 0.1 ns against the estimate (1.948 ns routed after
+# 2.042 ns estimated, commit cdfb964), so the margin is 0.1 ns.
+proc repair_site {site_pins prefix margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_clock_uncertainty -setup [expr {2.25 + $margin}] $site_pins
+  puts [format "ECO A site setup slack with 2 ns more uncertainty and %.2f ns of margin: %.3f ns" \
+    $margin [site_slack $site_pins]]
+  set site_d {}
+  foreach pin $site_pins { lappend site_d [sta::find_pin "[get_full_name [get_cells -of_objects $pin]]/D"] }
+  set count 0
+  set seen {}
+  foreach path [find_timing_paths -to $site_d -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] > 8 || ![llength $loads]} continue
+      lassign [[db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      puts "Site buffer ${prefix}_$count on $name ([llength $loads] loads)"
+      incr count
+    }
   }
+  puts "Site buffers: $count"
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
+  unset_clock_uncertainty -setup $site_pins
+  return $count
 }
-puts "Site buffers: $site_buffers"
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
-unset_clock_uncertainty -setup $site_pins
+repair_site $site_pins fix_site 0.1
 
 puts [format "ECO A site setup slack after repair (estimate for changed nets): %.3f ns" [site_slack $site_pins]]
 puts "After the fixes (estimate for changed nets)\n[corner_slack]"
@@ -484,6 +493,7 @@ proc route_changed {before} {
 }
 route_changed $before
 load_extraction route_fix_after
+set latest route_fix_after
 puts "Routed, after the fix\n[corner_slack]"
 
 # ----------------------------------------------------------------------------
@@ -510,9 +520,45 @@ for {set round 1} {$round <= 2} {incr round} {
   legalize_moved $moved
   route_changed $before
   load_extraction route_fix_after_$round
+  set latest route_fix_after_$round
   puts "Routed, after load round $round\n[corner_slack]"
 }
 puts "Drivers above five sixths of their limit after the load rounds: [size_heavy_drivers 0]"
+
+# ----------------------------------------------------------------------------
+# Site rounds on the new routes
+# ----------------------------------------------------------------------------
+# The routed site slack can still fall short of the 2 ns that ECO A needs
+# (1.948 ns at commit cdfb964, where the start of the worst path, a lane's
+# accumulator flop, drove 230 fF at 0.74 ns of slew). The site is mended
+# again on the extracted routes, and the changed nets are routed again, for
+# at most two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  set routed [site_slack $site_pins]
+  puts [format "Site round %d: ECO A site setup slack, routed: %.3f ns" $round $routed]
+  if {$routed >= 2.02} break
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  set before [net_signatures]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/${latest}_$corner.spef }
+  repair_site $site_pins fix_site_round${round} 0.1
+  puts [format "Site round %d: estimate for changed nets %.3f ns" $round [site_slack $site_pins]]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set moved $name 1
+    }
+  }
+  legalize_moved $moved
+  route_changed $before
+  load_extraction route_fix_site_$round
+  set latest route_fix_site_$round
+  puts "Routed, after site round $round\n[corner_slack]"
+}
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
 puts "Slew violations left: [llength [violating_pins -max_slew]]"

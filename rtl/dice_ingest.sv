@@ -308,7 +308,9 @@ module dice_ingest (
 
   // The port copies fall at once with the core reset. Everything inside
   // reads the internal copies, reset from rst_n_sync, so that no write
-  // enable or address sees the reset between clock edges.
+  // enable or address sees the reset between clock edges. Both copies stay
+  // low until armed is set, at least an edge after either reset output is
+  // released, so they always rise together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_smp_tready <= 1'b0;

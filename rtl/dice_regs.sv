@@ -256,10 +256,23 @@ module dice_regs (
   logic aw_ready_next;
   logic w_ready_next;
   logic ar_ready_next;
+  logic live;
 
-  assign aw_ready_next = (state_next == IDLE) & ~aw_full_next;
-  assign w_ready_next  = (state_next == IDLE) & ~w_full_next;
-  assign ar_ready_next = (state_next == IDLE) & ~ar_full_next & ~(aw_full_next & w_full_next);
+  // rst_n_async and rst_n_sync have synchronizers of their own and can be
+  // released one edge apart. The readys wait for live, set an edge after
+  // rst_n_sync is released, so that a port ready and its copy always rise
+  // at the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  assign aw_ready_next = live & (state_next == IDLE) & ~aw_full_next;
+  assign w_ready_next  = live & (state_next == IDLE) & ~w_full_next;
+  assign ar_ready_next = live & (state_next == IDLE) & ~ar_full_next & ~(aw_full_next & w_full_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin

@@ -11,29 +11,29 @@ module dice_reset_sync (
   output logic rst_n_sync
 );
 
-  logic [2:0] async_stage;
+  logic [1:0] async_stage;
   logic [1:0] sync_stage;
 
   // Asynchronous assert, synchronous release
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      async_stage <= 3'b000;
+      async_stage <= 2'b00;
     end else begin
-      async_stage <= {async_stage[1:0], 1'b1};
+      async_stage <= {async_stage[0], 1'b1};
     end
   end
 
   // Synchronous assert and release
-  // The second chain samples the first stage of the asynchronous chain, so
-  // that this output never changes between clock edges and is released at
-  // the same edge as rst_n_async: a register of the port and its internal
-  // copy then leave reset together.
+  // The raw reset is sampled here as data on purpose, beside its use as a
+  // clear above, so that this output never changes between clock edges.
+  // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
-    sync_stage <= {sync_stage[0], async_stage[0]};
+    sync_stage <= {sync_stage[0], rst_n_in};
   end
+  // verilator lint_on SYNCASYNCNET
 
   // Scan bypass
-  assign rst_n_async = scan_mode ? rst_n_in : async_stage[2];
+  assign rst_n_async = scan_mode ? rst_n_in : async_stage[1];
   assign rst_n_sync  = scan_mode ? rst_n_in : sync_stage[1];
 
 endmodule
