@@ -1352,8 +1352,8 @@ the AXI4-Lite readys and valids are low in a control reset. The runs add these c
 12.3 Coverage and known weaknesses
 ----------------------------------
 
-Over the 12 runs the sign-off tool measures 97.2% line (652 of 671) and 92.7% branch (254 of 274)
-coverage of the RTL of commit cdfb964, against 99.2% and 97.7% at commit 55a0f7e. The drop is the
+Over the 12 runs the sign-off tool measures 97.2% line (657 of 676) and 92.8% branch (256 of 276)
+coverage of the RTL of commit 7605a7a, against 99.2% and 97.7% at commit 55a0f7e. The drop is the
 CORDIC's arctangent table: the one-adder stages of section 4.2 take their constants as parameters,
 so the case items 2 to 15 and the default of atan_step are evaluated at elaboration only and never
 execute in simulation (15 lines and branches). Its mutation check catches 26 of 30 mutants over
