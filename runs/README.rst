@@ -334,6 +334,19 @@ figures read worse than the flow's.
      - 0 (router)
      - 554,960
      - `Run 22 <run22-release-trial.rst>`_
+   * - 23
+     - b580365 (RTL of cdfb964), the base alone; a clean-clone whole run of b580365 stopped in
+       its route stage
+     - GDS and the base's sign-off without ``--record``: crossings (reset synchronizer's first
+       stage), clocks (typical clock-pin slew 196.32 ps) and record fail; the clock check's gap
+       0.240 ns and the ECO room 1.948 ns fail
+     - +0.1662 (sign-off)
+     - 0
+     - +0.1109 (sign-off)
+     - 0
+     - 0 (router)
+     - 560,174
+     - `Run 23 <run23-reset-trial.rst>`_
 
 2 Own checks
 ============
@@ -397,6 +410,15 @@ The project's own checks were each seen to fail once on a bad input before they 
        (``scripts/check_spares_bad.sh``, run by ``make test``)
      - failed (exit 1) in run 19: without cluster 31, 192 cells beyond their bound and cluster
        31 named missing; the check also failed on the real layouts of runs 17 and 18 (section 1)
+   * - ``scripts/check_resets.tcl`` (no asynchronously cleared register behind a macro pin or
+       a crossing, in timing analysis)
+     - the synthesized netlist of commit 0edae46, before the reset mend; tests/cases/resets/bad.v
+       (``make check-resets-bad``, run by ``make test``)
+     - failed (exit 1): 167 cleared registers among 709 in the fan-in of 274 protected ones, 1565
+       first-level paths; on bad.v 3 cleared registers behind 3 protected ones
+   * - ``scripts/reset_race.sh`` (core reset in the grant cycle of a table write, gate level)
+     - the synthesized netlist of commit 0edae46, before the reset mend
+     - failed (exit 1) at 50 and 150 ps: byte 0x28 written into word 6 of class 0x12
    * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
      - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
        comparison with the carry bit of one candidate inverted
