@@ -33,7 +33,11 @@ estimate_parasitics -placement
 # branch, with a free slot whose output arrives closest to the clock of the
 # registers that capture the macro's read data, within 150 um of the pin.
 # Distance costs 0.2 ns per 100 um, so that the clock wire stays short; a
-# leaf 600 um away broke the macro pin's slew limit.
+# leaf 600 um away broke the macro pin's slew limit. A buffer within reach
+# must also arrive within 0.25 ns of the target: on the placement of commit
+# 7605a7a the only free one near u_smp2's pins was a delay buffer on the
+# root's path, 0.87 ns early, and the pin stayed 0.8 ns ahead of the tree
+# after every later balance. Without one, the macro gets a leaf of its own.
 set dbu [$block getDbUnitsPerMicron]
 set candidates {}
 dict for {name leaf} [clock_leaves core_clk 1] {
@@ -73,6 +77,7 @@ dict for {macro_name pin_names} $pins_of {
       if {$fanout + [llength $pin_names] > $fanout_max} continue
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
       if {$distance > $reach} continue
+      if {$reach < 1000.0 && abs($arrival - $target) > 0.25} continue
       set cost [expr {abs($arrival - $target) + 0.002 * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         lassign [list $name $cost $distance $arrival] best best_cost best_distance best_arrival
