@@ -616,3 +616,9 @@ is waived or pending. The items below are open.
   rule to the LEF's spacing. IR drop is static. Power leaves glitch power out.
 - Layer density was not checked in the release run. Whether the block's layers meet the kit's
   density rules is left to the chip's fill and its density check.
+- The RTL of this release can write one byte of a table write into another class when core_rst_n
+  falls within a few hundred picoseconds of the edge that ends the write's grant (Vegreville-DICE
+  design review, finding RS-1). The table then holds a wrong coefficient byte with nothing to
+  flag it, until software loads the class again. The mended reset structure of the specification,
+  section 6.3, is not in a signed-off release yet. Until it is, software that has asserted
+  core_rst_n during table writes reloads the whole table after the reset.
