@@ -532,8 +532,9 @@ puts "Drivers above five sixths of their limit after the load rounds: [size_heav
 # (1.948 ns at commit cdfb964, where the start of the worst path, a lane's
 # accumulator flop, drove 230 fF at 0.74 ns of slew). The site is mended
 # again on the extracted routes, and the changed nets are routed again, for
-# at most two rounds.
-for {set round 1} {$round <= 2} {incr round} {
+# at most four rounds (at commit 7605a7a two rounds took the routed slack
+# from 1.344 to 1.641 and 1.765 ns, still rising).
+for {set round 1} {$round <= 4} {incr round} {
   set routed [site_slack $site_pins]
   puts [format "Site round %d: ECO A site setup slack, routed: %.3f ns" $round $routed]
   if {$routed >= 2.02} break
