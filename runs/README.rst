@@ -347,6 +347,18 @@ figures read worse than the flow's.
      - 0 (router)
      - 560,174
      - `Run 23 <run23-reset-trial.rst>`_
+   * - 24
+     - 7605a7a, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
+     - GDS; ECO A stopped at its register renaming; no sign-off read (the machine restarted
+       during the base's); the clock check's core_clk spread 1.001 ns and the ECO room 1.765 ns
+       fail
+     - +0.101 (flow)
+     - not read
+     - +0.110 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 24 <run24-release-trial.rst>`_
 
 2 Own checks
 ============
