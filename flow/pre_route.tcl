@@ -9,9 +9,12 @@
 # Metal2 carries most pin access, so the detailed router gets more room
 # there than the placer's flat 0.3 gave it. Set here, so that placement keeps
 # its own figure. With 0.5 on Metal3 and 0.15 on Metal5, a few GCells at
-# the east end of the class buffer's channel overflowed by one track.
+# the east end of the class buffer's channel overflowed by one track; with
+# 0.40 on Metal3, eight GCells at the west end of the channel between the
+# class buffer and coefficient macro 2 (x = 1238 to 1246 um, y = 590 to
+# 706 um) did, each by one track (commit 228768a).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
