@@ -76,6 +76,43 @@ foreach inst [$netlist getInsts] {
 }
 puts "Registers found by their output net: [dict size $::eco_aliases]"
 
+# Registers that synthesis numbered itself (a recoded state machine's
+# flops, _58291_) have names and output nets that change with any change
+# before them in the netlist (ECO B of run 25: the two state flops of
+# dice_regs were _58291_ and _58292_ in the layout and _58228_ and _58229_ in
+# the ECO's synthesis). The numbered netlist registers still unmatched pair
+# with the numbered layout registers that no netlist register claims, in
+# the order of their numbers, when the counts agree; the sign-off tool's
+# equivalence check proves the pairing.
+set numbered_netlist {}
+set claimed {}
+foreach inst [$netlist getInsts] {
+  if {![eco_is_register $inst]} continue
+  set key [eco_key [$inst getName]]
+  set mapped [eco_layout_key $key]
+  if {[dict exists $::eco_layout_registers $mapped]} {
+    dict set claimed $mapped 1
+  } elseif {[regexp {^_(\d+)_$} $key -> number]} {
+    lappend numbered_netlist [list $number $key]
+  }
+}
+set numbered_layout {}
+dict for {key inst} $::eco_layout_registers {
+  if {[dict exists $claimed $key] || ![eco_is_register $inst]} continue
+  if {[regexp {^_(\d+)_$} $key -> number]} { lappend numbered_layout [list $number $key] }
+}
+if {[llength $numbered_netlist]} {
+  if {[llength $numbered_netlist] != [llength $numbered_layout]} {
+    utl::error FLW 960 "[llength $numbered_netlist] numbered netlist registers without a layout register\
+      ([join [lmap pair $numbered_netlist {lindex $pair 1}]]) against [llength $numbered_layout] unclaimed\
+      numbered layout registers ([join [lmap pair $numbered_layout {lindex $pair 1}]])"
+  }
+  foreach from [lsort -integer -index 0 $numbered_netlist] to [lsort -integer -index 0 $numbered_layout] {
+    dict set ::eco_aliases [lindex $from 1] [lindex $to 1]
+    puts "Numbered register [lindex $from 1] paired with layout register [lindex $to 1]"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Fill out, incremental global routing
 # ----------------------------------------------------------------------------
@@ -390,6 +427,64 @@ foreach {register at} $eco_anchors {
   foreach cell $cone { dict set ::eco_cone_cells [$cell getName] 1 }
   dict set ::eco_anchor_flops [$flop getName] 1
   puts "Anchored $register and the [llength $cone] new gates that feed it alone at $at"
+}
+
+# A group named in eco_groups of the register list (a pattern of changed
+# registers and a depth) gathers the new gates that feed its registers alone,
+# up to that many levels before them, at the centroid of the registers.
+# Placed at their neighbours' centroids, ECO A's rounding gates zig-zagged
+# across a coefficient macro between the base's sum logic and the rounded
+# registers, each crossing a wire of about 200 fF, and ECO A missed setup by
+# 0.486 ns (run 25 record). Unlike an anchored cone, a group's gates count in
+# the centroids of the other new cells, which therefore stand between their
+# sources and the group rather than at their sources (with the group's gates
+# left out, a copied gate stood among the lanes and loaded a lane register's
+# output with 125 fF). Nets into a group's gates get no feed buffers: the
+# drive buffers after routing take the slow ones.
+if {![info exists eco_groups]} { set eco_groups {} }
+set ::eco_group_cells {}
+foreach {pattern depth} $eco_groups {
+  set inside {}
+  set sum_x 0
+  set sum_y 0
+  dict for {key inst} $::eco_layout_registers {
+    if {![string match $pattern $key] || ![$inst isPlaced]} continue
+    dict set inside [$inst getName] 1
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set members [dict size $inside]
+  if {!$members} { utl::error FLW 959 "No placed register matches eco_groups pattern $pattern" }
+  set at [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+  set cone {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set found {}
+    foreach inst $fresh {
+      set name [$inst getName]
+      if {[dict exists $inside $name] || [eco_is_register $inst]} continue
+      set loads [eco_loads $inst]
+      if {![llength $loads]} continue
+      set all 1
+      foreach load $loads { if {![dict exists $inside $load]} { set all 0; break } }
+      if {$all} { lappend found $inst }
+    }
+    foreach inst $found { dict set inside [$inst getName] 1 }
+    set cone [concat $cone $found]
+  }
+  set moved 0
+  foreach cell $cone {
+    dict set ::eco_group_cells [$cell getName] 1
+    if {[dict exists $anchored [$cell getName]]} continue
+    $cell setLocation {*}$at
+    $cell setPlacementStatus PLACED
+    dict set anchored [$cell getName] 1
+    incr moved
+  }
+  puts [format "Group %s: %d registers, %d new gates within %d levels, %d placed at (%.1f, %.1f)" \
+          $pattern $members [llength $cone] $depth $moved \
+          [expr {double([lindex $at 0]) / [$block getDbUnitsPerMicron]}] \
+          [expr {double([lindex $at 1]) / [$block getDbUnitsPerMicron]}]]
 }
 
 for {set round 0} {$round < 50} {incr round} {

@@ -211,6 +211,53 @@ proc size_heavy_drivers {{apply 1}} {
 set resized [size_heavy_drivers]
 puts "Drivers sized up for load: $resized"
 
+# A macro output cannot take a larger size. One whose net is above five
+# sixths of the macro's limit gets a buf_8 at the pin that drives the net's
+# loads: in run 25 u_cls.u_macro/B_DOUT[6] drove 56 fF of wire to a repair
+# buffer 167 um away and read 64.59 fF against the SRAM's 64 fF at sign-off.
+proc net_load_ff {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  sta::with_output_to_variable text [list report_net -digits 4 $net_name]
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    utl::error FLW 989 "No total capacitance in report_net of $net_name"
+  }
+  if {$high eq ""} { set high $low }
+  return [expr {max($low, $high)}]
+}
+proc buffer_heavy_macro_outputs {prefix} {
+  global limits
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} { utl::error FLW 988 "No load limit for the macro $master in SLOW_LIB_FILES" }
+    set limit [dict get $limits $master]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set load [net_load_ff $iterm]
+      if {$load <= $limit * 5.0 / 6.0} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { lappend loads [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"] }
+      }
+      if {![llength $loads]} continue
+      set box [$iterm getBBox]
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      puts [format "Load: buf_8 at the macro pin %s/%s (%.1f fF of %.0f fF)" [$inst getName] [[$iterm getMTerm] getName] $load $limit]
+      incr count
+    }
+  }
+  return $count
+}
+puts "Macro outputs buffered for load: [buffer_heavy_macro_outputs fix_load_macro]"
+
 # ----------------------------------------------------------------------------
 # Slew: the driver of a slow net takes the next size, or a buffer
 # ----------------------------------------------------------------------------
@@ -524,6 +571,16 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "Routed, after load round $round\n[corner_slack]"
 }
 puts "Drivers above five sixths of their limit after the load rounds: [size_heavy_drivers 0]"
+set heavy_macro_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set limit [dict get $limits [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[net_load_ff $iterm] > $limit * 5.0 / 6.0} { incr heavy_macro_pins }
+  }
+}
+puts "Macro outputs above five sixths of their limit after the load rounds: $heavy_macro_pins"
 
 # ----------------------------------------------------------------------------
 # Site rounds on the new routes

@@ -67,8 +67,12 @@ proc net_signatures {} {
 # The clock nets are evened a last time where their wires are known: delay
 # cells ahead of the early subtrees (flow/clock_rebalance.tcl), legalised
 # with every other cell locked, routed and extracted before the next round
-# is judged, three rounds at most. Only clock nets change here; the repair
-# below mends the hold and setup that the new arrivals move.
+# is judged, three rounds at most. A fourth round puts delays only at
+# ctl_clk's root, since the third round's core_clk delays raise core_clk
+# after ctl_clk was last judged: in run 25 the third round added 24 delay
+# cells, and the clock check read a gap of 0.296 ns on the final layout
+# against 0.20 ns. Only clock nets change here; the repair below mends the
+# hold and setup that the new arrivals move.
 source $::env(DICE_ROOT)/flow/clock_skew.tcl
 source $::env(DICE_ROOT)/flow/clock_groups.tcl
 source $::env(DICE_ROOT)/flow/clock_rebalance.tcl
@@ -76,12 +80,12 @@ set ::skew_prefix clkdly_rt_
 set clock_rounds_routed 0
 set groups [open $::env(REPORTS_DIR)/dice_route_clock_groups.rpt w]
 puts $groups [clock_group_table "detailed routing, before its balance" "extracted"]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set before_round [net_signatures]
   set names {}
   foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
   global_route -start_incremental
-  set added [rebalance_trees]
+  set added [expr {$round <= 3 ? [rebalance_trees] : 0}]
   incr added [rebalance_ctl rt]
   puts "Clock balance on extracted routes, round $round: $added delay cells"
   if {!$added} {

@@ -19,3 +19,11 @@ for {set bit 0} {$bit < 18} {incr bit} {
     lappend eco_reuse "u_project.truncated_$lane\[$bit\]" "u_project.cordic_$lane\[$bit\]/D"
   }
 }
+
+# The rounding gates of each channel stand at its registers (flow/eco.tcl,
+# eco_groups): a group is a pattern of changed registers and the number of
+# gate levels before them that gather there.
+set eco_groups {
+  u_project.cordic_i* 5
+  u_project.cordic_q* 5
+}
