@@ -359,6 +359,19 @@ figures read worse than the flow's.
      - not read
      - not read
      - `Run 24 <run24-release-trial.rst>`_
+   * - 25
+     - 228768a, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``; from global
+       routing on, 272861f
+     - GDS, ECO A; base SIGNOFF FAIL on one macro output's load (64.59 fF), ECO A SIGNOFF FAIL on
+       setup (-0.486 ns); ECO B stopped on two numbered registers; clock check gap 0.296 ns and
+       ECO room 1.601 ns fail
+     - +0.2808 (sign-off), +0.281 (flow)
+     - 0
+     - +0.0934 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 568,252
+     - `Run 25 <run25-release-trial.rst>`_
 
 2 Own checks
 ============
