@@ -152,6 +152,13 @@ the nets of the reuse list. Registers of the two databases are paired as follows
 | Merged registers            | A register that the layout does not know by name is found by |
 |                             | the net that it drives.                                      |
 +-----------------------------+--------------------------------------------------------------+
+| Numbered registers          | Registers that synthesis numbered itself (_58291_, the flops |
+|                             | of dice_regs' recoded state machine) and that match nothing  |
+|                             | pair with the numbered layout registers that no netlist      |
+|                             | register claims, in the order of their numbers; the stage    |
+|                             | stops if the counts differ. The equivalence check proves the |
+|                             | pairing.                                                     |
++-----------------------------+--------------------------------------------------------------+
 
 Registers of the start layout keep their names: the frozen check counts a renamed cell as one
 removed and one added, and as a changed clock-tree sink. The stage writes instead, for each
@@ -176,7 +183,11 @@ read their near inputs over short wires; ECO B places its flag register and the 
 result_data[29], beside the amplitude bits that it compares. Each net that enters such a cone
 from a driver more than 200 um away reaches it through a buffer of its own beside the driver
 (eco_b_feed_*), and through repeaters at equal steps of at most 400 um on the way; ECO B's
-threshold bits travel so from dice_regs. The other new cells go to the centroid of their neighbours,
+threshold bits travel so from dice_regs. A group that the register list names in eco_groups (a
+pattern of changed registers and a depth) gathers the new gates that feed its registers alone,
+up to that many levels before them, at the centroid of the registers, with no feed buffers;
+ECO A gathers its rounding gates so at cordic_i and at cordic_q, five levels deep. The other new
+cells go to the centroid of their neighbours, the groups' gates counted among them,
 and then to the nearest free sites with every start cell locked. The new cells are sized on placement
 parasitics before routing. After routing, antennas are checked on every net and a diode (named
 with the ECO's prefix, eco_a_diode_* or eco_b_diode_*) is placed at each violating pin. A repair round follows where the patched registers miss setup or
