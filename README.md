@@ -69,33 +69,44 @@ the release before it; its figures stand in runs/README.rst and the run 07 recor
 of the targets table come from run 16. The commits since then add release 1.2's spare cells,
 ECO C and flow fixes, and no release run of them has passed yet.
 
-Release 1.2 (spare cells in the base, ECO A and ECO B on the new base, and ECO C as a change in
-metal only on ECO B's layout) is not released. Its whole run, run 22 (record
-runs/run22-release-trial.rst), built commit 7b99f6a from a clean checkout with
-`make signoff SIGNOFF_ARGS="--record --release"` in 1 h 56 min and read SIGNOFF FAIL on all four
-levels with `--record`, each on the sign-off tool's electrical check alone: a fast-corner slew of
-0.3901 ns against 0.38 ns at u_coef2.u_macro/A_DIN[24] (base, and so every ECO), and a load of
-302.8 fF against 300 fF on u_fetch.coef_word[295] after ECO B's routing (ECO B and ECO C). The
-spare check on the final layout missed one cell, the route stage's hold cell hold13045 at
-108.3 um against 100 um. Every other own check passed, the clock check at 0.240 ns and 0.190 ns
-of spread and 0.094 ns of gap. ECO C changed no cell, passed the frozen check with the base
-layers, equivalence, routing, LVS and DRC, and used 35 spares. The fix stage now puts a buffer
-at a macro input over its slew limit, sizes up every driver above five sixths of its load limit
-in rounds on its own new routes, and runs a last pass of the spare plan (commits ecb30ab and
-eb77fc6). On run 22's routed database the new fix stage and the ECO stages after it passed every
-own check, and the sign-off tool passed every check on the base, ECO A, ECO B and ECO C but the
-record, which those runs, made without `--record`, compared with release 1.1's runs/signoff.csv;
-on the base the electrical check also failed on run 22's pending row, since nothing failed under
-it (run 22 record, section 7); base setup read +0.0984 ns and hold +0.0954 ns, and the heaviest load
-248.4 fF. signoff/pending is empty again. The next whole run of HEAD, from a clean checkout and
-first in a session of its own, is the release run of release 1.2.
+Release 1.1's RTL carries the reset race of design review finding RS-1: a core reset at the grant
+edge of a table write could write one of the host's bytes into another class (chip integration
+notes, section 11). The RTL of HEAD mends it (specification, sections 5.3 and 6.3, commits
+cdfb964 and 7605a7a): every register that drives a macro pin or that the other clock domain
+reads resets from the synchronized reset alone, which the reset-path check (`make check-resets`)
+and the gate-level reset race (`make reset-race`) show on the synthesized and final netlists.
+The mend is in no signed-off release yet.
 
-RTL freeze is declared at commit 1d4e7be. Five changes followed it (specification, section 1.4):
+Release 1.2 (spare cells in the base, ECO A and ECO B on the new base, and ECO C as a change in
+metal only on ECO B's layout, now with the reset mend) is not released: no level of HEAD is
+signed off. Its whole runs so far, each a `make signoff SIGNOFF_ARGS="--record --release"` from a
+clean checkout recorded in runs/, were trials:
+
+- run 22 (commit 7b99f6a, before the mend): SIGNOFF FAIL on all four levels on the electrical
+  check alone;
+- run 24 (commit 7605a7a): ECO A's stage stopped on two numbered register names, and the clock
+  check (core_clk spread 1.001 ns) and the ECO room (1.765 ns) missed;
+- run 25 (commits 228768a and 272861f): the base passed every check of the sign-off tool but
+  one, a macro output's load of 64.59 fF against 64 fF (setup +0.2808 ns, hold +0.0934 ns,
+  crossings, clocks, equivalence, LVS, DRC, gate-level simulation, bench, coverage and mutants
+  passed); every own check of the base passed but the clock check (insertion gap 0.296 ns
+  against 0.20 ns) and the ECO room (1.601 ns against 2 ns); ECO A missed setup by 0.486 ns,
+  and ECO B's stage stopped on two numbered state-machine flops.
+
+Commit 6379e35 answers run 25's four misses (a buffer at each heavy macro output in the fix
+stage, a last ctl_clk root round in the route stage, ECO register groups, the pairing of
+numbered registers). On run 25's layout its ECO A stage read +0.297 ns on the patched
+registers with 280 cells, and its ECO B stage paired the two flops; the route- and fix-stage
+changes have not yet been through a whole run. The ECO room of the base is open: the fix
+stage's four site rounds held it at 1.6 ns on run 25's layout, and no change that raises it is
+known yet (run 25 record, section 3). signoff/pending is empty.
+
+RTL freeze is declared at commit 1d4e7be. Six changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
 (latency 21 cycles), carry-select forms of the CORDIC's second iterations and of the I and Q pair
 sums, and the CORDIC's one-adder steps of commit 11d13ca, each proven equal to the RTL before it
 (the last stage by stage over the range that the stages hold, with the whole CORDIC compared in
-simulation). The outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
+simulation), and the reset mend above, which changes no result bit and passes the bench. The outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -103,6 +114,11 @@ Closed:
 - the RTL of every unit, at six lanes, with the ten SRAM macros behind wrappers; the CORDIC's
   two-iteration steps with one adder between registers, proven stage by stage against release
   1.0 and compared on 2,000,400 words (`make cordic-equiv`, in CI); design review CR-1 to CR-8
+- the reset mend (specification, section 6.3) and its checks: the reset-path check, which fails
+  when an asynchronously cleared register reaches a macro pin's register or a register that the
+  other domain reads (tests/cases/resets holds its bad and good cases), and the gate-level reset
+  race of design review finding RS-1, which writes nothing into another class on the mended
+  netlist; both run in `make test` and in CI, and passed on run 25's final netlist
 - the self-checking testbench (twelve runs), passing the sign-off tool's design, bench, coverage
   and mutant checks, in CI; the surviving mutants are listed in the specification, section 12.3
 - the flow (flow/): the CORDIC's registers held in the east strip, an east-strip branch of
@@ -140,9 +156,12 @@ Closed:
   a change in metal only (section 9)
 
 Open:
-- release 1.2: no level is signed off. Run 22, its whole run from a clean checkout, failed on
-  three items (the status above, and the run 22 record); their fixes are committed and were
-  shown on run 22's databases, and a whole run of HEAD has not been made
+- release 1.2 and the reset mend: no level of HEAD is signed off. Run 25's misses (the status
+  above, and the run 25 record) have fixes in commit 6379e35, of which the ECO stages' were
+  shown on run 25's layout; a whole run of HEAD has not been made
+- the ECO room: setup at the ECO A site read 1.601 ns against 2 ns in run 25 and 1.765 ns in
+  run 24; the fix stage's site rounds do not converge on it. ECO A met setup there (+0.297 ns)
+  only with its gates gathered at the registers
 - the spare count, 1,822 gates in run 22, is above the plan's first estimate of about 500 (2% of
   the cells), for the reasons given in the specification, section 10.1
 - the load margin: the fix stage's own routing raised loads on nets that it had not changed by up
@@ -162,7 +181,8 @@ Open:
 - the sign-off tool's own notes on what its checks leave out (equivalence with scan held off,
   51 of 12,054 compare points of the RTL check on random cycles, DRC without the kit's extra
   rules and density, the SRAMs as black boxes): the chip integration notes, section 11
-- the surviving mutants (3 of 30 and 3 of 20), listed in the specification, section 12.3
+- the surviving mutants (4 of 30 and 2 of 20 at commit 7605a7a), listed in the specification,
+  section 12.3; one of them is visible at the ports and no bench test reaches it
 
 ## Tools
 
