@@ -117,6 +117,8 @@ eco-a NUM_CORES=6`` in a copy of the build)::
 A first form of the groups, which left the groups' gates out of the other new cells'
 centroids, read -0.301 ns: the copied gates then stood among the lanes, and one loaded
 g_lane[3].u_lane.acc[8] with 125 fF at 0.795 ns of slew. ECO B's stage with the pairing of item
-4, on that first form's ECO A layout (4 threads), paired _58228_ with _58291_ and _58229_ with
-_58292_ and found 8 changed and 19 new registers. The fix-stage and route-stage changes of items
+4, on that first form's ECO A layout (``make -o build/eco_a/eco.done eco-b NUM_CORES=4``),
+paired _58228_ with _58291_ and _58229_ with _58292_, found 8 changed and 19 new registers, and
+ended with 212 cells added and 1 removed, patched endpoints setup +2.094 ns and hold +0.188 ns.
+No sign-off ran on these trial layouts. The fix-stage and route-stage changes of items
 1 and 2 were not run on this run's databases; the next whole run shows them.
