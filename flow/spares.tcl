@@ -287,12 +287,20 @@ proc spare_report {} {
 }
 
 # A later pass: clusters for the cells that the passes before it leave out
-# of reach, numbered on from theirs
+# of reach, numbered on from theirs. Only the passes before it count, and
+# the folders of the passes after it are removed: a stage run again in a
+# build that holds a later stage's pass would read that stale pass (run 26:
+# the route stage, run again after run 25's fix stage, numbered its clusters
+# on from the old fix-stage pass, and the spare check then missed 9 of them).
 proc spare_top_up {name} {
+  set passes {. top_up top_up_dp top_up_cts top_up_grt top_up_fix}
+  set index [lsearch -exact $passes $name]
+  if {$index < 1} { utl::error FLW 987 "Unknown spare pass $name" }
   set existing {}
-  foreach pass {. top_up top_up_dp top_up_cts top_up_grt top_up_fix} {
-    if {$pass ne $name && [file exists $::work/$pass/clusters.csv]} { lappend existing $::work/$pass/clusters.csv }
+  foreach pass [lrange $passes 0 [expr {$index - 1}]] {
+    if {[file exists $::work/$pass/clusters.csv]} { lappend existing $::work/$pass/clusters.csv }
   }
+  foreach pass [lrange $passes [expr {$index + 1}] end] { file delete -force $::work/$pass }
   spare_dump $::work/$name
   spare_plan $::work/$name --existing {*}$existing
   spare_build $::work/$name/clusters.csv
