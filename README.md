@@ -95,11 +95,16 @@ clean checkout recorded in runs/, were trials:
 
 Commit 6379e35 answers run 25's four misses (a buffer at each heavy macro output in the fix
 stage, a last ctl_clk root round in the route stage, ECO register groups, the pairing of
-numbered registers). On run 25's layout its ECO A stage read +0.297 ns on the patched
-registers with 280 cells, and its ECO B stage paired the two flops; the route- and fix-stage
-changes have not yet been through a whole run. The ECO room of the base is open: the fix
-stage's four site rounds held it at 1.6 ns on run 25's layout, and no change that raises it is
-known yet (run 25 record, section 3). signoff/pending is empty.
+numbered registers). Run 26 (record runs/run26-trial.rst) ran it from global routing on, with
+run 25's earlier stages taken over: the base and ECO A read SIGNOFF PASS with `--record` (base
+setup +0.1958 ns, hold +0.0944 ns; ECO A +0.185 ns on its patched registers with 283 cells), the
+clock check passed (spreads 0.200 and 0.081 ns, gap 0.174 ns), and ECO B's stage ended at
++1.592 ns. Run 26 is a trial and no release: its route stage read a stale spare pass of run
+25's fix stage, so its spare clusters are not those of a clean run and the spare check failed
+(commit b24afe4 mends the passes). The ECO room of the base is open: the fix stage's four site
+rounds held it at 1.6 ns in runs 25 and 26, and no change that raises it is known yet (run 25
+record, section 3); ECO A meets setup without it. signoff/pending is empty. The next whole run
+of HEAD, from a clean checkout, is release 1.2's candidate.
 
 RTL freeze is declared at commit 1d4e7be. Six changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
@@ -156,12 +161,12 @@ Closed:
   a change in metal only (section 9)
 
 Open:
-- release 1.2 and the reset mend: no level of HEAD is signed off. Run 25's misses (the status
-  above, and the run 25 record) have fixes in commit 6379e35, of which the ECO stages' were
-  shown on run 25's layout; a whole run of HEAD has not been made
-- the ECO room: setup at the ECO A site read 1.601 ns against 2 ns in run 25 and 1.765 ns in
-  run 24; the fix stage's site rounds do not converge on it. ECO A met setup there (+0.297 ns)
-  only with its gates gathered at the registers
+- release 1.2 and the reset mend: no release holds them. Run 26 passed the sign-off of the base
+  and ECO A with the fixes of commit 6379e35, on a build that had taken over run 25's earlier
+  stages and a stale spare pass; a whole run of HEAD from a clean checkout has not been made
+- the ECO room: setup at the ECO A site read 1.608 ns against 2 ns in run 26, 1.601 ns in run
+  25 and 1.765 ns in run 24; the fix stage's site rounds do not converge on it. ECO A met setup
+  there (+0.185 ns in run 26) only with its gates gathered at the registers
 - the spare count, 1,822 gates in run 22, is above the plan's first estimate of about 500 (2% of
   the cells), for the reasons given in the specification, section 10.1
 - the load margin: the fix stage's own routing raised loads on nets that it had not changed by up
