@@ -455,6 +455,11 @@ The project's own checks were each seen to fail once on a bad input before they 
    * - ``scripts/reset_race.sh`` (core reset in the grant cycle of a table write, gate level)
      - the synthesized netlist of commit 0edae46, before the reset mend
      - failed (exit 1) at 50 and 150 ps: byte 0x28 written into word 6 of class 0x12
+   * - ``scripts/eco_numbered_map.py`` (ECO C's numbered state flops paired with the layout's)
+     - run 26's ECO C netlist against ECO B's final netlist with the flop _58292_ renamed
+       u_not_numbered
+     - failed (exit 1): 2 numbered netlist registers without a layout register against 1
+       unclaimed; on the true netlist it paired _58270_ with _58291_ and _58271_ with _58292_
    * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
      - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
        comparison with the carry bit of one candidate inverted
