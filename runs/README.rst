@@ -374,8 +374,9 @@ figures read worse than the flow's.
      - `Run 25 <run25-release-trial.rst>`_
    * - 26
      - 6379e35, run 25's stages to the clock tree taken over; from global routing on
-     - GDS, ECO A and B; base and ECO A SIGNOFF PASS with ``--record``; clock check PASS (0.200,
-       0.081 and 0.174 ns); ECO room 1.608 ns and the spare check (a stale pass of run 25) fail
+     - GDS, ECO A and B; base, ECO A and ECO B SIGNOFF PASS with ``--record``, base and ECO A
+       with ``--release`` too; ECO C stopped on a register name; clock check PASS (0.200, 0.081
+       and 0.174 ns); ECO room 1.608 ns and the spare check (a stale pass of run 25) fail
      - +0.1958 (sign-off), +0.196 (flow)
      - 0
      - +0.0944 (sign-off)

@@ -31,6 +31,21 @@ The sign-off tool with ``--record``::
 
     SIGNOFF PASS dice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS dice_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS dice_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and with ``--release``, after them::
+
+    SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dice_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    ECO COUNT PASS (ECO A)
+
+ECO B's ``--release`` pass read SIGNOFF FAIL on frozen and goals, because ECO A's layout, its
+start, had been removed under it: a ``make eco-c`` started in the same build at 23:41, with the
+changed ECO C scripts of section 3 copied in, found ECO A's inputs changed (the renaming script
+is one of them) and began ECO A again. That verdict says nothing of the design; it was stopped
+and ECO B's layout was kept. ECO C's stage in the make stopped at once, in
+``scripts/eco_netlist_names.py``: "renamed registers collide with cells of the netlist" (item 5
+of section 3).
 
 On the base: setup +0.1958 ns (func, slow; u_regs.cfg_clip_level[7] to u_fetch.info_tail[0][0]),
 hold +0.0944 ns (fast), clock-pin slew 41.36 ps at the typical corner, port skew 0.084 ns
@@ -77,7 +92,13 @@ The final stage read setup +0.196 ns and hold +0.094 ns; the final layout has 40
    round and put one delay at its root; the clock check read 0.174 ns on the final layout.
 3. **ECO A.** The register groups gathered 38 gates at each channel's registers, and ECO A met
    setup by 0.185 ns and passed its sign-off.
-4. **ECO B.** The stage paired the numbered state flops and ended at +1.592 ns setup.
+4. **ECO B.** The stage paired the numbered state flops and ended at +1.592 ns setup; its
+   ``--record`` sign-off passed.
+5. **ECO C stopped.** ECO C reused ECO B's register map on its own synthesis, where the state
+   flops are _58270_ and _58271_ and _58291_ is a buffer, so the renaming would have given two
+   cells one name. Commit d2cbbe5 pairs ECO C's own numbered flops with the layout's
+   (scripts/eco_numbered_map.py: _58270_ with _58291_, _58271_ with _58292_ on this run's
+   netlists) and renames a numbered gate that bears a target's name (_58291_ to _58291_gate).
 
 The ECO room is still short, 1.608 ns: the fix stage's four site rounds read 1.696, 1.621,
 1.602 and 1.637 ns routed, as in run 25. The spare check's misses come from the stale pass of

@@ -96,11 +96,13 @@ clean checkout recorded in runs/, were trials:
 Commit 6379e35 answers run 25's four misses (a buffer at each heavy macro output in the fix
 stage, a last ctl_clk root round in the route stage, ECO register groups, the pairing of
 numbered registers). Run 26 (record runs/run26-trial.rst) ran it from global routing on, with
-run 25's earlier stages taken over: the base and ECO A read SIGNOFF PASS with `--record` (base
-setup +0.1958 ns, hold +0.0944 ns; ECO A +0.185 ns on its patched registers with 283 cells), the
-clock check passed (spreads 0.200 and 0.081 ns, gap 0.174 ns), and ECO B's stage ended at
-+1.592 ns. Run 26 is a trial and no release: its route stage read a stale spare pass of run
-25's fix stage, so its spare clusters are not those of a clean run and the spare check failed
+run 25's earlier stages taken over: the base, ECO A and ECO B read SIGNOFF PASS with
+`--record`, and the base and ECO A with `--release` too (base setup +0.1958 ns, hold
++0.0944 ns; ECO A +0.185 ns on its patched registers with 283 cells; ECO B +1.592 ns), and the
+clock check passed (spreads 0.200 and 0.081 ns, gap 0.174 ns). ECO C's stage stopped on a
+register name that its own synthesis gives to a buffer (commit d2cbbe5 pairs its numbered flops
+anew). Run 26 is a trial and no release: its route stage read a stale spare pass of run 25's
+fix stage, so its spare clusters are not those of a clean run and the spare check failed
 (commit b24afe4 mends the passes). The ECO room of the base is open: the fix stage's four site
 rounds held it at 1.6 ns in runs 25 and 26, and no change that raises it is known yet (run 25
 record, section 3); ECO A meets setup without it. signoff/pending is empty. The next whole run
