@@ -99,6 +99,10 @@ The final stage read setup +0.196 ns and hold +0.094 ns; the final layout has 40
    cells one name. Commit d2cbbe5 pairs ECO C's own numbered flops with the layout's
    (scripts/eco_numbered_map.py: _58270_ with _58291_, _58271_ with _58292_ on this run's
    netlists) and renames a numbered gate that bears a target's name (_58291_ to _58291_gate).
+   ECO C's stage of that commit on this run's ECO B layout (``make -o build/eco_b/eco.done
+   eco-c NUM_CORES=4``) ended: 31 patch cells on spares (30 and2, 1 inv) and 4 spare buffers on
+   the select, no cell added, 88 nets rerouted, no antenna violation; masked registers setup
+   +4.624 ns (slow), hold +0.270 ns (fast). No sign-off of it ran.
 
 The ECO room is still short, 1.608 ns: the fix stage's four site rounds read 1.696, 1.621,
 1.602 and 1.637 ns routed, as in run 25. The spare check's misses come from the stale pass of
