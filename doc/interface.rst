@@ -170,9 +170,11 @@ section 2.
 The slave serves one transaction at a time, with these rules:
 
 - awready, wready and arready are 1 while the slave is idle with nothing held. A ready falls
-  once its channel has been captured. After an AR handshake awready and wready stay 1 for one
-  more ctl_clk cycle, and an AW or W captured then is served after the read. Otherwise all three
-  are 0 while a transaction is served, until its response has been taken.
+  once its channel has been captured. awready and wready are 1 in the ctl_clk cycle in which the
+  slave chooses a read, the cycle after its AR handshake or after the B handshake of the write it
+  was held behind, unless their channel is held, and an AW or W captured then is served after
+  the read. Otherwise all three are 0 while a transaction is served, until its response has been
+  taken.
 - AW and W may arrive in either order or together. The write is done once both are held.
 - A write is done before a read when both AW and W are held at the moment the slave chooses. A
   read that arrives while only AW or only W is held is served first.
