@@ -322,7 +322,7 @@ signoff-base-run:
 	  --work $(BUILD)/scan_shift || failed="$$failed scan-shift"; \
 	scripts/xcheck.sh $(RESULTS)/1_synth.v || failed="$$failed xcheck"; \
 	scripts/check_resets.sh $(RESULTS)/6_final.v || failed="$$failed check-resets"; \
-	RESET_RACE_OUT=$(BUILD)/reset_race scripts/reset_race.sh $(RESULTS)/1_synth.v || failed="$$failed reset-race"; \
+	RESET_RACE_OUT=$(BUILD)/reset_race_final scripts/reset_race.sh $(RESULTS)/6_final.v || failed="$$failed reset-race"; \
 	python3 scripts/check_floorplan.py --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb \
 	  --config flow/config.mk || failed="$$failed check-floorplan"; \
 	DICE_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init flow/place_check.tcl || failed="$$failed place-check"; \

@@ -102,6 +102,8 @@ python3 scripts/scan_shift.py --netlist build/eco_$(1)/results/6_final.v \
   --chains build/eco_$(1)/reports/scan_chains.rpt --work build/eco_$(1)/scan_shift || failed="$$failed scan-shift"; \
 XCHECK_OUT=build/eco_$(1)/xcheck scripts/xcheck.sh build/eco_$(1)/results/1_synth.v || failed="$$failed xcheck"; \
 scripts/check_resets.sh build/eco_$(1)/results/6_final.v || failed="$$failed check-resets"; \
+RESET_RACE_OUT=build/eco_$(1)/reset_race scripts/reset_race.sh build/eco_$(1)/results/6_final.v \
+  || failed="$$failed reset-race"; \
 python3 scripts/power_sources.py --odb build/eco_$(1)/results/6_final.odb --config signoff/dice_eco_$(1).toml \
   --check || failed="$$failed power-sources"; \
 $(call signoff_passes,dice_eco_$(1)); \

@@ -455,7 +455,10 @@ The project's own checks were each seen to fail once on a bad input before they 
        first-level paths; on bad.v 3 cleared registers behind 3 protected ones
    * - ``scripts/reset_race.sh`` (core reset in the grant cycle of a table write, gate level)
      - the synthesized netlist of commit 0edae46, before the reset mend
-     - failed (exit 1) at 50 and 150 ps: byte 0x28 written into word 6 of class 0x12
+     - failed (exit 1) at 50 and 150 ps: byte 0x28 written into word 6 of class 0x12. On final
+       netlists (run 26's base, ECO B and ECO C, with tie cells named after the registers) it
+       passed; no final netlist from before the mend is kept, so its failure on a final
+       netlist has not been seen
    * - ``scripts/eco_numbered_map.py`` (ECO C's numbered state flops paired with the layout's)
      - run 26's ECO C netlist against ECO B's final netlist with the flop _58292_ renamed
        u_not_numbered

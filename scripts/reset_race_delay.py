@@ -14,6 +14,8 @@ WRITE_ENABLE = r"u_fetch\.coef_we"
 MACRO_ENABLE = r"u_fetch\.coef_en(?:_reg)?\[\d+\]"
 REGISTER_NAME = re.compile(r"^\\?(?:{}(?:_reg)?|{})(?:\$\S*)?$".format(WRITE_ENABLE, MACRO_ENABLE))
 
+FLOP_CELL = re.compile(r"^sg13g2_s?df")
+
 TOP = "dice"
 MODULE = re.compile(r"^[ \t]*module[ \t]+(\\\S+|[A-Za-z_][\w$]*)", re.M)
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(", re.M)
@@ -97,6 +99,10 @@ def find_registers(text):
     for match in INSTANCE.finditer(text):
         name = match.group(2)
         if not REGISTER_NAME.match(name):
+            continue
+        # The final netlist holds tie cells named after their register
+        # (u_fetch.coef_en[0]$_SDFF_PN0__2616, sg13g2_tiehi): flops only.
+        if not FLOP_CELL.match(match.group(1)):
             continue
         module = module_at(text, match.start())
         if module != TOP:
