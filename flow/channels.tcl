@@ -15,6 +15,7 @@
 # macro inputs and their diodes.
 
 source $::env(DICE_ROOT)/flow/capture.tcl
+source $::env(DICE_ROOT)/flow/site_room.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -17,6 +17,7 @@ set fanout_max  6
 # the macros out.
 set ::clock_tree_built 1
 source $::env(DICE_SDC)
+source $::env(DICE_ROOT)/flow/site_room.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
