@@ -167,7 +167,68 @@ proc ::skew_visit {node above top window step} {
   foreach child [lindex [dict get $::skew_tree $node] 2] {
     incr added [skew_visit $child $below $top $window $step]
   }
+  incr added [skew_visit_macro_pins $node $below $top $window]
   return $added
+}
+
+# SRAM clock pins that hang on a tree cell together with later subtrees get
+# a chain of their own when the cell's delay leaves them early. In the
+# layout of commit 8bfbb43 u_smp2's two clock pins hung on a branch buffer
+# with three subtrees and stayed 0.15 ns under the window through every
+# round (core_clk spread 0.372 ns on the final layout), since a delay ahead
+# of the buffer would have pushed its subtrees past the top.
+proc ::skew_visit_macro_pins {node below top window} {
+  set pins {}
+  set need_low  -1e9
+  set need_high 1e9
+  foreach sink [lindex [dict get $::skew_tree $node] 3] {
+    if {![regexp {/[AB]_CLK$} $sink]} continue
+    set latency [dict get $::skew_latency $sink]
+    lassign [skew_band $sink $window] low high
+    if {$top - $low - $latency - $below <= 0.0} continue
+    lappend pins $sink
+    set need_low  [expr {max($need_low,  $top - $low - $latency - $below)}]
+    set need_high [expr {min($need_high, $top - $high - $latency - $below)}]
+  }
+  if {![llength $pins]} { return 0 }
+  set count [skew_count $need_low $need_high]
+  if {$count <= 0} { return 0 }
+  skew_delay_pins $pins $count $::skew_cell
+  return $count
+}
+
+# Count buffers in series between a net and the given sink pins, beside the
+# first pin; the pins leave the net for the chain's output.
+proc ::skew_delay_pins {pins count cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set iterms {}
+  foreach sink $pins {
+    set slash [string last / $sink]
+    set inst [$block findInst [string range $sink 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { utl::error FLW 1127 "No instance for the clock pin $sink" }
+    lappend iterms [$inst findITerm [string range $sink [expr {$slash + 1}] end]]
+  }
+  set net [[lindex $iterms 0] getNet]
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    set name "${::skew_prefix}[incr ::skew_delays]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock pins delayed by $count $cell: [join $pins { }]"
 }
 
 proc ::skew_pass {port window step {top ""}} {
