@@ -609,7 +609,9 @@ are estimated as signal wires. The trees are evened again with the same window o
 and extracted database before the route stage's repair, in rounds, each legalised with every
 other cell locked, routed and extracted before the next is judged (flow/clock_rebalance.tcl);
 these rounds delay ctl_clk's root further while its insertion delay lies more than 0.15 ns
-ahead of core_clk's, with as many buf_2 delays at once as bring it to about 0.08 ns ahead. Every change is a delay cell ahead of a whole subtree; no sink moves. The
+ahead of core_clk's, with as many buf_2 delays at once as bring it to about 0.08 ns ahead. Every change is a delay cell ahead of a whole subtree, or ahead of SRAM clock pins that
+share a tree cell with later subtrees and would stay early under it (flow/clock_skew.tcl); no
+sink moves. The
 global routes' latencies are reported, not balanced: a balance there did not converge (run 14
 record, section 2).
 
@@ -1029,6 +1031,13 @@ gated clock of dice_out has 8 leaves with 8 to 10 free slots in all, although 74
 leaves by dice_out hold 7 sinks.
 ECO B on run 07 took 19 slots and left the clock-pin slew at 135.6 ps at the typical corner,
 within its 150 ps. scripts/check_leaf_slots.tcl checks the provision on the routed base.
+
+The flow holds the setup room at the truncation stage as a constraint: from global placement to
+detailed routing the 36 registers of the stage carry 2.35 ns of setup uncertainty, core_clk's
+0.25 ns, the 2 ns of room and 0.1 ns of margin (flow/site_room.tcl), so that placement and every
+repair treat their paths as critical. The fix stage repairs the stage once more on the routed
+database, and sign-off and the final checks read the constraints without it.
+scripts/check_eco_room.tcl measures the room on the routed base.
 
 +------------------+----------------------+------------------------------------+-------------------------+
 | Provision        | Where                | Size                               | For                     |
