@@ -327,14 +327,15 @@ The findings, their fixes and their coverage are these.
 | RS-1 | A core reset 150 ps before the | serious  | Only the port registers that   | scripts/reset_race.sh (make  | reset-race fails on    |
 |      | edge that ends a table write's |          | must fall at once keep an      | reset-race), the             | the netlist before the |
 |      | grant loaded coef_we and       |          | asynchronous clear. Every      | timing-analysis check        | fix and passes after   |
-|      | coef_en from a table_start     |          | other register resets from     | scripts/check_resets.tcl     | it; check-resets fails |
-|      | that the asynchronous clear of |          | rst_n_sync, the logic reads    | (make check-resets)          | before (167 cleared    |
-|      | the table state was changing,  |          | internal copies of the port    |                              | registers behind 274   |
-|      | with coef_addr already on the  |          | registers, and both reset      |                              | protected ones) and    |
-|      | K read port's class, and wrote |          | outputs are released at the    |                              | passes after           |
-|      | the host's byte into that      |          | same edge (specification,      |                              |                        |
-|      | class. The same structure fed  |          | section 6.3).                  |                              |                        |
-|      | the table acknowledge, the     |          |                                |                              |                        |
-|      | request fields and the status  |          |                                |                              |                        |
-|      | sent across the clocks.        |          |                                |                              |                        |
+|      | coef_en from a table_start     |          | other register resets from     | scripts/check_resets.tcl     | it, and on the final   |
+|      | that the asynchronous clear of |          | rst_n_sync, the logic reads    | (make check-resets)          | netlists of the base,  |
+|      | the table state was changing,  |          | internal copies of the port    |                              | ECO A, ECO B and ECO C |
+|      | with coef_addr already on the  |          | registers, and both reset      |                              | of run 27 (release     |
+|      | K read port's class, and wrote |          | outputs are released at the    |                              | 1.2); check-resets     |
+|      | the host's byte into that      |          | same edge (specification,      |                              | fails before (167      |
+|      | class. The same structure fed  |          | section 6.3).                  |                              | cleared registers      |
+|      | the table acknowledge, the     |          |                                |                              | behind 274 protected   |
+|      | request fields and the status  |          |                                |                              | ones) and passes       |
+|      | sent across the clocks.        |          |                                |                              | after, on every        |
+|      |                                |          |                                |                              | level's final netlist  |
 +------+--------------------------------+----------+--------------------------------+------------------------------+------------------------+

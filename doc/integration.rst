@@ -8,11 +8,12 @@ chip places it, feeds it from TopMetal2, drives its two clocks and two resets, a
 scan chains to the chip's test controller. The ports, registers and modes are those of the
 Vegreville-DICE interface document.
 
-Every figure in these notes comes from the release run of release 1.1 (run 16 of the runs table),
-which built commit 964aabb from a clean checkout with ``make signoff SIGNOFF_ARGS="--record
---release"``; the sign-off tool's runs followed commit 160fd7e, which runs each level's sign-off
-once with ``--record`` and once with ``--release`` and changes no flow input. The sign-off tool reads SIGNOFF PASS for the base, ECO A and ECO B, with ``--record`` and with
-``--release``, and every own check of the project passes (section 11).
+Every figure in these notes comes from the release run of release 1.2 (run 27 of the runs table),
+which built commit 022b6bd from a clean checkout with ``make signoff SIGNOFF_ARGS="--record
+--release"``, and from ``make views`` on its databases. The sign-off tool reads SIGNOFF PASS for the
+base, ECO A, ECO B and ECO C, with ``--record`` and with ``--release``. Every own check of the
+project passes but one: the setup room at the ECO A site reads 1.608 ns against the 2 ns of the
+Vegreville-DICE specification, section 10 (section 11).
 
 1 Outline and pins
 ==================
@@ -50,7 +51,7 @@ belongs to the block, and the chip places no shape there.
 
 The 261 signal pins stand on the routing tracks at the outline, evenly spread, each bus in bit
 order. The south edge has no pins. Positions are pin centres along the edge, as read from the
-release run's routed DEF. They are fixed with the floorplan and are the same in both revisions.
+release run's routed DEF. They are fixed with the floorplan and are the same in every revision.
 
 +--------+--------+----------------+----------+------------------------+------+
 | Edge   | Layer  | Pin shape      | Pitch    | Span                   | Pins |
@@ -136,7 +137,7 @@ points are the power sources of the sign-off configuration.
 +------+------------------------------------------------------+--------+----------------+
 
 The VSS straps lie half a pitch above the VDD straps. With these feeds and the workload activity,
-the base sign-off of the release run reads a static drop of 0.182% (2.18 mV) on VDD and 0.193% (2.32
+the base sign-off of the release run reads a static drop of 0.184% (2.21 mV) on VDD and 0.137% (1.65
 mV) on VSS from the TopMetal1 pins to the cells. The specification's limit is 3% per rail, 32.4 mV
 at 1.08 V. The drop of the chip's grid down to the TopMetal1 pins is the chip's share of its own
 budget. A chip grid with other strap heights or a wider pitch feeds the block at other points, and
@@ -175,17 +176,18 @@ specification, section 6.1, plans them:
 - Every core_clk sink east of the coefficient column (dice_cordic, dice_post, dice_out and its
   clock gates) hangs on the branch buffer core_clk_east_root, an sg13g2_buf_16 that is placed at
   the sinks' centroid in the east strip before the tree is built. In the release run it carries
-  593 sinks and has its origin at (2131.20, 922.32) um.
+  603 sinks and has its origin at (2123.04, 899.64) um.
 - The S capture clock gate of dice_fetch is cloned in the layout: u_fetch.u_capture_gate.u_cell
   clocks the 64 sample registers of the S0/S1 channel and u_fetch.u_capture_gate.u_cell_upper
   the 64 of the S2/S3 channel, each at the centre of its registers. The layout holds 13 clock
   gates, the RTL 12.
-- Registers that the tree builder leaves more than 200 um from their leaf get an sg13g2_buf_16
-  of their own (three in the release run).
+- Registers that the tree builder leaves more than 150 um from their leaf get an sg13g2_buf_16
+  of their own, or their leaf moves to them (18 such buffers and 3 moved leaves in the release
+  run).
 - The clock nets above the leaves are routed on Metal4 and Metal5; the leaf nets on any signal
   layer.
 - Subtrees that arrive early get sg13g2_buf_16 delay cells at their inputs, first on the
-  placement estimate and again, in up to three rounds, on the routed and extracted wires, and
+  placement estimate and again, in up to four rounds, on the routed and extracted wires, and
   ctl_clk's tree is delayed at its root so that its insertion delay lies up to 0.20 ns ahead of
   core_clk's.
 
@@ -199,19 +201,19 @@ release run's final layout as follows.
 +--------------------------------------+-----------------------------------+-----------------------------------+
 | Figure                               | core_clk                          | ctl_clk                           |
 +======================================+===================================+===================================+
-| Sink latency                         | 2.252 to 2.453 ns                 | 2.121 to 2.268 ns                 |
+| Sink latency                         | 2.527 to 2.727 ns                 | 2.412 to 2.493 ns                 |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Insertion delay                      | 2.353 ns                          | 2.195 ns                          |
+| Insertion delay                      | 2.627 ns                          | 2.453 ns                          |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Spread of the tree                   | 0.201 ns                          | 0.147 ns                          |
+| Spread of the tree                   | 0.200 ns                          | 0.081 ns                          |
 +--------------------------------------+-----------------------------------+-----------------------------------+
-| Gap between the insertion delays     | 0.158 ns                                                              |
+| Gap between the insertion delays     | 0.174 ns                                                              |
 +--------------------------------------+-----------------------------------+-----------------------------------+
 
-The sign-off tool's clocks check on the same layout reads a clock-pin slew of at most 121.85 ps at
-the typical corner (limit 150 ps) and a port-register skew of 0.079 ns on core_clk and 0.056 ns on
+The sign-off tool's clocks check on the same layout reads a clock-pin slew of at most 41.36 ps at
+the typical corner (limit 150 ps) and a port-register skew of 0.084 ns on core_clk and 0.050 ns on
 ctl_clk at the slow corner (limit 0.5 ns), with the port registers' clock arriving at a mean of
-2.506 ns (core_clk) and 2.477 ns (ctl_clk) after the port at that corner, derates included.
+2.833 ns (core_clk) and 2.738 ns (ctl_clk) after the port at that corner, derates included.
 
 4 Resets
 ========
@@ -257,21 +259,21 @@ chain ends on the first stage of a synchronizer. The chains of the release run's
 +-------+----------+--------------------------+----------------------+
 | Chain | Clock    | Ports                    | Flops (release run)  |
 +=======+==========+==========================+======================+
-| 0     | ctl_clk  | scan_in[0], scan_out[0]  | 195                  |
+| 0     | ctl_clk  | scan_in[0], scan_out[0]  | 205                  |
 +-------+----------+--------------------------+----------------------+
-| 1     | core_clk | scan_in[1], scan_out[1]  | 402                  |
+| 1     | core_clk | scan_in[1], scan_out[1]  | 400                  |
 +-------+----------+--------------------------+----------------------+
 | 2     | core_clk | scan_in[2], scan_out[2]  | 401                  |
 +-------+----------+--------------------------+----------------------+
-| 3     | core_clk | scan_in[3], scan_out[3]  | 402                  |
+| 3     | core_clk | scan_in[3], scan_out[3]  | 399                  |
 +-------+----------+--------------------------+----------------------+
-| 4     | core_clk | scan_in[4], scan_out[4]  | 402                  |
+| 4     | core_clk | scan_in[4], scan_out[4]  | 401                  |
 +-------+----------+--------------------------+----------------------+
-| 5     | core_clk | scan_in[5], scan_out[5]  | 402                  |
+| 5     | core_clk | scan_in[5], scan_out[5]  | 400                  |
 +-------+----------+--------------------------+----------------------+
-| 6     | core_clk | scan_in[6], scan_out[6]  | 401                  |
+| 6     | core_clk | scan_in[6], scan_out[6]  | 400                  |
 +-------+----------+--------------------------+----------------------+
-| 7     | core_clk | scan_in[7], scan_out[7]  | 402                  |
+| 7     | core_clk | scan_in[7], scan_out[7]  | 400                  |
 +-------+----------+--------------------------+----------------------+
 
 The scan ports are timed against the clock of their chain with 0 to 25% of the period outside the
@@ -333,78 +335,96 @@ The chip must observe the following when it places and routes around the block.
 8 Revisions
 ===========
 
-Two revisions are handed off. The base is the routed block. The ECO revision is the base with ECO
-A and ECO B applied as functional ECOs of the Vegreville-DICE specification, section 10, each of
-at most 300 instances on the routed base, with macros, pins, clock tree and power grid unchanged.
-Its views are made from the ECO B results, which hold both ECOs. The revisions differ as follows.
+Three revisions are handed off. The base is the routed block. The ECO revision is the base with
+ECO A and ECO B applied as functional ECOs of the Vegreville-DICE specification, section 10, each
+of at most 300 instances on the routed base, with macros, pins, clock tree and power grid
+unchanged; its views are made from the ECO B results, which hold both ECOs. The ECO C revision
+is the ECO revision with ECO C (the Vegreville-DICE interface document, section 9.3) made in the
+metal layers alone on spare cells of the base (section 9.3 below): every cell, the fill and the
+taps included, and TopMetal1 stand as in the ECO revision. The revisions differ as follows.
 
-+------------------------+--------------------------+------------------------------------------------+
-| Item                   | Base                     | ECO revision (ECO A and ECO B)                 |
-+========================+==========================+================================================+
-| I and Q at the         | Truncated (floor) to 18  | Rounded to nearest with ties away from zero    |
-| arctangent input       | bits                     | (ECO A), within -131,070 to 131,070            |
-+------------------------+--------------------------+------------------------------------------------+
-| CTRL[31:24]            | Spare, reads 0, writes   | Threshold, read and write, reset 0 (ECO B)     |
-|                        | ignored                  |                                                |
-+------------------------+--------------------------+------------------------------------------------+
-| Result bit 49          | Spare, driven 0          | Flag, 1 when amp14[13:6] is below the          |
-| (m_axis_res_tdata[49]) |                          | threshold. A threshold of 0 flags no pixel     |
-|                        |                          | (ECO B).                                       |
-+------------------------+--------------------------+------------------------------------------------+
-| Result bits 63 to 50   | Driven 0                 | Driven 0                                       |
-+------------------------+--------------------------+------------------------------------------------+
-| Scan chains            | As in section 5          | Chain 0 with 8 more flops (threshold, 203 in   |
-|                        |                          | all), chain 6 and chain 7 with 6 and 5 more    |
-|                        |                          | (flag path), 401 to 407 flops each on chains   |
-|                        |                          | 1 to 7 (ECO B in the release run)              |
-+------------------------+--------------------------+------------------------------------------------+
-| Outline, pins, supply  | Sections 1 and 2         | Identical                                      |
-| pins, macros           |                          |                                                |
-+------------------------+--------------------------+------------------------------------------------+
-| Views                  | build/views/base         | build/views/eco_b                              |
-+------------------------+--------------------------+------------------------------------------------+
++------------------------+---------------------+------------------------------+------------------------+
+| Item                   | Base                | ECO revision (ECO A and ECO  | ECO C revision         |
+|                        |                     | B)                           |                        |
++========================+=====================+==============================+========================+
+| I and Q at the         | Truncated (floor)   | Rounded to nearest with ties | As the ECO revision    |
+| arctangent input       | to 18 bits          | away from zero (ECO A),      |                        |
+|                        |                     | within -131,070 to 131,070   |                        |
++------------------------+---------------------+------------------------------+------------------------+
+| CTRL[31:24]            | Spare, reads 0,     | Threshold, read and write,   | As the ECO revision    |
+|                        | writes ignored      | reset 0 (ECO B)              |                        |
++------------------------+---------------------+------------------------------+------------------------+
+| Result bit 49          | Spare, driven 0     | Flag, 1 when amp14[13:6] is  | As the ECO revision    |
+| (m_axis_res_tdata[49]) |                     | below the threshold. A       |                        |
+|                        |                     | threshold of 0 flags no      |                        |
+|                        |                     | pixel (ECO B).               |                        |
++------------------------+---------------------+------------------------------+------------------------+
+| Phase and amplitude    | As computed         | As computed                  | 0 when DEFECT is set;  |
+| (result bits [29:0])   |                     |                              | SAT and LOWA follow    |
+|                        |                     |                              | the amplitude before   |
+|                        |                     |                              | the mask               |
++------------------------+---------------------+------------------------------+------------------------+
+| Result bits 63 to 50   | Driven 0            | Driven 0                     | Driven 0               |
++------------------------+---------------------+------------------------------+------------------------+
+| Scan chains            | As in section 5     | Chain 0 with 8 more flops    | As the ECO revision    |
+|                        |                     | (threshold, 213 in all),     |                        |
+|                        |                     | chains 5, 6 and 7 with 1, 8  |                        |
+|                        |                     | and 2 more (flag path), 399  |                        |
+|                        |                     | to 408 flops each on chains  |                        |
+|                        |                     | 1 to 7 (ECO B in the release |                        |
+|                        |                     | run)                         |                        |
++------------------------+---------------------+------------------------------+------------------------+
+| Outline, pins, supply  | Sections 1 and 2    | Identical                    | Identical              |
+| pins, macros           |                     |                              |                        |
++------------------------+---------------------+------------------------------+------------------------+
+| Views                  | build/views/base    | build/views/eco_b            | build/views/eco_c      |
++------------------------+---------------------+------------------------------+------------------------+
 
 With CTRL[31:24] left at 0, result bit 49 of the ECO revision stays 0, and its results differ from
-the base only where the rounding of ECO A changes I or Q by one least significant bit.
+the base only where the rounding of ECO A changes I or Q by one least significant bit. The ECO C
+revision differs from the ECO revision only in the phase and amplitude of defect pixels.
 
-The sign-offs of the two ECOs in the release run gave the figures below. The frozen check counts
-cells against each ECO's start layout, the routed base for ECO A and ECO A's layout for ECO B.
+The sign-offs of the three ECOs in the release run gave the figures below. The frozen check
+counts cells against each ECO's start layout: the routed base for ECO A, ECO A's layout for
+ECO B and ECO B's layout for ECO C, whose check also holds every cell's placement and the base
+layers.
 
-+----------------------------+------------------------------------+------------------------------------+
-| Figure                     | ECO A (release run)                | ECO B (release run)                |
-+============================+====================================+====================================+
-| Sign-off tool              | SIGNOFF PASS with --record (30     | SIGNOFF PASS with --record (30     |
-|                            | checks passed) and with --release  | checks passed) and with --release  |
-|                            | (31 passed)                        | (31 passed)                        |
-+----------------------------+------------------------------------+------------------------------------+
-| Cells added, removed,      | 250, 0, 0, 0 (250 of 300)          | 230, 1, 0, 0 (231 of 300)          |
-| resized and moved (frozen  |                                    |                                    |
-| figures)                   |                                    |                                    |
-+----------------------------+------------------------------------+------------------------------------+
-| Frozen items               | Ports, pins, pin order, outline,   | Ports, pins, pin order, outline,   |
-|                            | clock tree, placement and          | clock tree and TopMetal1           |
-|                            | TopMetal1 unchanged                | unchanged, with 19 listed          |
-|                            |                                    | clock-tree changes for the new     |
-|                            |                                    | flops                              |
-+----------------------------+------------------------------------+------------------------------------+
-| Setup, func, slow corner   | +0.0536 ns                         | +0.0536 ns                         |
-+----------------------------+------------------------------------+------------------------------------+
-| Hold, worst corner         | +0.0873 ns (fast corner)           | +0.0870 ns (fast corner)           |
-+----------------------------+------------------------------------+------------------------------------+
-| Patched registers, flow    | Setup +0.422 ns, hold +0.405 ns    | Setup +0.993 ns, hold +0.087 ns    |
-+----------------------------+------------------------------------+------------------------------------+
-| Static IR drop, VDD and    | 0.182% (2.18 mV) and 0.193% (2.32  | 0.182% (2.18 mV) and 0.1935% (2.32 |
-| VSS                        | mV)                                | mV)                                |
-+----------------------------+------------------------------------+------------------------------------+
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Figure                       | ECO A (release run)        | ECO B (release run)        | ECO C (release run)        |
++==============================+============================+============================+============================+
+| Sign-off tool                | SIGNOFF PASS with --record | SIGNOFF PASS with --record | SIGNOFF PASS with --record |
+|                              | (30 checks passed) and     | (30 checks passed) and     | (30 checks passed) and     |
+|                              | with --release (31 passed) | with --release (31 passed) | with --release (31 passed) |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Cells added, removed,        | 283, 0, 0, 0 (283 of 300)  | 211, 1, 0, 0 (212 of 300)  | 0, 0, 0, 0 (none allowed)  |
+| resized and moved (frozen    |                            |                            |                            |
+| figures)                     |                            |                            |                            |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Frozen items                 | Ports, pins, pin order,    | Ports, pins, pin order,    | Ports, pins, pin order,    |
+|                              | outline, clock tree,       | outline, clock tree and    | outline, clock tree,       |
+|                              | placement and TopMetal1    | TopMetal1 unchanged        | placement, base layers and |
+|                              | unchanged                  |                            | TopMetal1 unchanged        |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Setup, func, slow corner     | +0.1142 ns                 | +0.0990 ns                 | +0.0997 ns                 |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Hold, worst corner           | +0.1025 ns (fast corner)   | +0.1024 ns (fast corner)   | +0.1023 ns (fast corner)   |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Patched registers, flow      | Setup +0.185 ns, hold      | Setup +1.592 ns, hold      | Masked registers: setup    |
+|                              | +0.430 ns                  | +0.150 ns                  | +4.624 ns, hold +0.270 ns  |
++------------------------------+----------------------------+----------------------------+----------------------------+
+| Static IR drop, VDD and VSS  | 0.184% (2.20 mV) and       | 0.184% (2.21 mV) and       | 0.184% (2.21 mV) and       |
+|                              | 0.138% (1.65 mV)           | 0.138% (1.66 mV)           | 0.138% (1.66 mV)           |
++------------------------------+----------------------------+----------------------------+----------------------------+
 
 9 Spare cells
 =============
 
-From release 1.2 on, the base holds clusters of spare gates, so that a later functional change
-can be made in the metal layers alone, with every cell of the base, fill and taps included, where
-it stands. Release 1.1, whose views these notes describe, holds none. Release 1.2 also adds ECO C,
+The base holds clusters of spare gates, so that a later functional change can be made in the
+metal layers alone, with every cell of the base, fill and taps included, where it stands. ECO C,
 a masking of the phase and amplitude of defect pixels (the Vegreville-DICE interface document,
-section 9.3), made this way on the layout of ECO B. A cluster stands on two rows, with its tie
+section 9.3), is made this way on the layout of ECO B. In the release run the base holds 174 clusters,
+107 general and 67 in the east strip, with 2,008 spare gates, 241 diodes, 589 tie-low cells and
+12 flops with their tie-high cells. A cluster stands on two rows, with its tie
 cells on the row above, and holds the cells below. Clusters in the east strip (dice_cordic,
 dice_post and dice_out) carry more AND2 gates and buffers, since a mask of a whole result field
 there needs an AND2 for each bit and a buffer tree for its select.
@@ -504,8 +524,9 @@ ECO B's layout.
 10 Hand-off views
 =================
 
-``make views`` writes the views of both revisions, the base in build/views/base and the ECO
-revision in build/views/eco_b. Each folder holds the files below.
+``make views`` writes the views of the three revisions, the base in build/views/base, the ECO
+revision in build/views/eco_b and the ECO C revision in build/views/eco_c. Each folder holds the
+files below.
 
 +--------------------------------+--------------------------------------------------------------+
 | File                           | Contents                                                     |
@@ -553,7 +574,7 @@ register clock pin that it is measured from, and applies to its own revision's n
 files keep the characterization driver of each input. ``make views`` checks every written SDC for
 such references, and ``make check-views-sdc VIEWS_SDC_FILES=...`` repeats the check on any file.
 
-The base is built first when its results are the flow's own. The ECO revision's results must be
+The base is built first when its results are the flow's own. The ECO revisions' results must be
 in place, or ``make views`` stops with the file that is missing. The inputs and the output folder
 can be given on the command line.
 
@@ -566,59 +587,71 @@ can be given on the command line.
 +----------------------+----------------------+------------------------------------+
 | VIEWS_ECO_B_RESULTS  | build/eco_b/results  | Results of the ECO revision        |
 +----------------------+----------------------+------------------------------------+
+| VIEWS_ECO_C_RESULTS  | build/eco_c/results  | Results of the ECO C revision      |
++----------------------+----------------------+------------------------------------+
 | VIEWS_THREADS        | NUM_CORES            | Threads of each OpenROAD session   |
 +----------------------+----------------------+------------------------------------+
 
-The release run's views are written in build/views/base and build/views/eco_b, each from the final
-GDS and database of its revision, with 1 thread. The base took 138 s and the ECO revision 144 s,
-most of it in the two constraint sessions (78 s and 82 s).
+The release run's views are written in build/views/base, build/views/eco_b and build/views/eco_c,
+each from the final GDS and database of its revision, with 1 thread (``make views
+VIEWS_THREADS=1``, 5 min 29 s for the three). The timed steps took 105 s for the base, 118 s for
+the ECO revision and 104 s for the ECO C revision, about half of it in the two constraint
+sessions (57 s, 66 s and 57 s).
 
 11 Known misses and open items
 ==============================
 
-The release run judges three levels, each with the sign-off tool and with the project's own checks.
-Their verdicts are these.
+The release run judges four levels, each with the sign-off tool and with the project's own
+checks. Their verdicts are these.
 
 +--------------------+------------------------------------+--------------------------------------------+
 | Level              | Sign-off tool (release run)        | Own checks (release run)                   |
 +====================+====================================+============================================+
 | Base (dice)        | SIGNOFF PASS with --record (29     | The scan shift (all 8 chains), four-state  |
-|                    | checks passed) and with --release  | reset, floorplan, place, clock, ECO room,  |
-|                    | (30 passed)                        | clock-leaf slot and feed-point checks      |
-|                    |                                    | pass.                                      |
+|                    | checks passed) and with --release  | reset, reset-path, reset race, floorplan,  |
+|                    | (30 passed)                        | place, clock, clock-leaf slot, feed-point  |
+|                    |                                    | and spare checks pass. The ECO room check  |
+|                    |                                    | fails: 1.608 ns against 2 ns.              |
 +--------------------+------------------------------------+--------------------------------------------+
 | ECO A (dice_eco_a) | SIGNOFF PASS with --record (30     | The scan shift, four-state reset,          |
-|                    | checks passed) and with --release  | feed-point and ECO count checks pass.      |
-|                    | (31 passed)                        |                                            |
+|                    | checks passed) and with --release  | reset-path, reset race, feed-point, spare  |
+|                    | (31 passed)                        | and ECO count checks pass.                 |
 +--------------------+------------------------------------+--------------------------------------------+
 | ECO B (dice_eco_b) | SIGNOFF PASS with --record (30     | The scan shift, four-state reset,          |
-|                    | checks passed) and with --release  | feed-point and ECO count checks pass.      |
-|                    | (31 passed)                        |                                            |
+|                    | checks passed) and with --release  | reset-path, reset race, feed-point, spare  |
+|                    | (31 passed)                        | and ECO count checks pass.                 |
++--------------------+------------------------------------+--------------------------------------------+
+| ECO C (dice_eco_c) | SIGNOFF PASS with --record (30     | The scan shift, four-state reset,          |
+|                    | checks passed) and with --release  | reset-path, reset race, feed-point and ECO |
+|                    | (31 passed)                        | count checks pass.                         |
 +--------------------+------------------------------------+--------------------------------------------+
 
-The block counts as signed off only with SIGNOFF PASS from the sign-off tool on all three levels and
-every own check passing, which the release run met. No check of the sign-off tool or of the project
-is waived or pending. The items below are open.
+The reset race of the four levels ran on their final netlists after the make, with the script of
+a later commit that runs it there; the make of commit 022b6bd ran it on the synthesized netlist.
+
+The block counts as signed off in full only with SIGNOFF PASS from the sign-off tool on every
+level and every own check passing. The release run misses the ECO room, so release 1.2 is not
+signed off in full. No check of the sign-off tool is waived or pending. The items below are open.
+
+- The setup room at the ECO A site (the truncation stage R + 8) is 1.608 ns at the slow corner
+  against the specification's 2 ns, at u_project.cordic_q[17], whose path runs from lane 2's
+  accumulator to the rounded registers by the CORDIC's start registers in the north-east. ECO A
+  itself meets setup there (+0.185 ns on its patched registers) and signs off. A change after
+  this release keeps the room as a constraint of the flow and read 2.105 ns in its own whole run
+  (run 29 of the runs table); that run is not signed off.
 
 - The clock latencies move between the flow's stages by more than the 0.10 ns that the flow aims
-  at: in the release run the latest core_clk sink moved 0.154 ns from the clock-tree estimate to
-  the global routes and 0.124 ns from there to the routed wires. The trees are evened on the
+  at: in the release run the latest core_clk sink moved 0.269 ns from the clock-tree estimate to
+  the global routes and 0.252 ns from there to the routed wires, before the route stage's rounds. The trees are evened on the
   routed and extracted database, so the final figures of section 3 stand; the open item is the
   flow's estimate, not the layout.
 - What the sign-off tool's checks leave out, by their own notes in the release run: equivalence
   and the RTL check compare the block with scan_en and scan_mode at 0 and leave the scan outputs
-  out, and the RTL check rests 51 of 12,054 compare points (CORDIC stage registers) on 20,000
-  random cycles rather than a proof; the scan shift simulation flushes every chain through the
-  final netlist but proves nothing about shift mode beyond that. DRC runs 862 KLayout rules on
-  the GDS without the kit's extra rules (not run for a release of over 10,000 cells) and without
-  density; the SRAM macros are black boxes to DRC and LVS. The router's check skips some
-  LEF58_ENCLOSURE rules and holds the tree builder's 85 root-level clock nets with a non-default
-  rule to the LEF's spacing. IR drop is static. Power leaves glitch power out.
+  out; the scan shift simulation flushes every chain through the final netlist but proves
+  nothing about shift mode beyond that. DRC runs 862 KLayout rules on the GDS without the kit's
+  extra rules (not run for a release of over 10,000 cells) and without density; the SRAM macros
+  are black boxes to DRC and LVS. The router's check skips some LEF58_ENCLOSURE rules and holds
+  the clock nets with a non-default rule to the LEF's spacing. IR drop is static. Power leaves
+  glitch power out.
 - Layer density was not checked in the release run. Whether the block's layers meet the kit's
   density rules is left to the chip's fill and its density check.
-- The RTL of this release can write one byte of a table write into another class when core_rst_n
-  falls within a few hundred picoseconds of the edge that ends the write's grant (Vegreville-DICE
-  design review, finding RS-1). The table then holds a wrong coefficient byte with nothing to
-  flag it, until software loads the class again. The mended reset structure of the specification,
-  section 6.3, is not in a signed-off release yet. Until it is, software that has asserted
-  core_rst_n during table writes reloads the whole table after the reset.

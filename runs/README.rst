@@ -384,6 +384,41 @@ figures read worse than the flow's.
      - 0 (sign-off)
      - 568,056
      - `Run 26 <run26-trial.rst>`_
+   * - 27
+     - 022b6bd, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
+     - GDS, ECO A, B and C; SIGNOFF PASS on all four levels with ``--record`` and ``--release``;
+       own checks pass but the ECO room (1.608 ns);
+       reset race passes on the four final netlists
+     - +0.1958 (sign-off), +0.196 (flow)
+     - 0
+     - +0.0944 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 568,056
+     - `Run 27 <run27-clean-run.rst>`_
+   * - 28
+     - 8bfbb43, clean checkout, stopped after GDS
+     - GDS; ECO room 2.111 ns (PASS); clock check fails (core_clk spread 0.372 ns, u_smp2's
+       clock pins early); no sign-off run
+     - +0.034 (flow)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 28 <run28-site-room-trial.rst>`_
+   * - 29
+     - 410578c, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
+     - GDS, ECO A; own checks of the base all pass (ECO room 2.105 ns, clock check 0.188,
+       0.085 and 0.115 ns); base sign-off FAIL on parasitics (spare_48_low_3 read as two
+       pieces); ECO A SIGNOFF FAIL on parasitics and setup (-0.118 ns); see the record
+     - +0.066 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 29 <run29-release.rst>`_
 
 2 Own checks
 ============
@@ -464,6 +499,12 @@ The project's own checks were each seen to fail once on a bad input before they 
        u_not_numbered
      - failed (exit 1): 2 numbered netlist registers without a layout register against 1
        unclaimed; on the true netlist it paired _58270_ with _58291_ and _58271_ with _58292_
+   * - ``scripts/spef_split_nets.py`` (nets whose extracted RC network leaves pins apart; a
+       report, run by hand, in no make target yet)
+     - run 29's final SPEF at the slow corner
+     - failed (exit 1): spare_48_low_3, 7 pins in 2 parts, the net that the sign-off tool's
+       parasitics check failed; on run 27's SPEF it passed (0 of 37,125 nets split), and a
+       missing or empty file stops it (exit 2)
    * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
      - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
        comparison with the carry bit of one candidate inverted
@@ -475,8 +516,9 @@ The project's own checks were each seen to fail once on a bad input before they 
 
 runs/signoff.csv is generated: the sign-off tool writes it with ``--record`` (``make signoff
 SIGNOFF_ARGS=--record``), and its record check compares later runs with it. Its rows hold the
-figures of run 16's base, ECO A and ECO B, written by the three ``--record`` sign-offs of run 16
-(release 1.1). Release 1.0's figures (run 07) are in its records.
+figures of run 27's base, ECO A, ECO B and ECO C, written by the four ``--record`` sign-offs of
+run 27 (release 1.2). Release 1.1's figures (run 16) and release 1.0's (run 07) are in their
+records.
 
 4 Release
 =========
@@ -484,10 +526,18 @@ figures of run 16's base, ECO A and ECO B, written by the three ``--record`` sig
 Release 1.2
 -----------
 
-Release 1.2 is not made. Its first whole run, run 22 (commit 7b99f6a from a clean clone, record
-run22-release-trial.rst), failed the sign-off tool's electrical check on all four levels and the
-spare check on the base. The fixes of commits ecb30ab and eb77fc6 were shown on run 22's
-databases, and the next whole run of the commit that carries them is release 1.2's next attempt.
+Release 1.2 is run 27's build of commit 022b6bd (record run27-clean-run.rst), a whole run from
+a clean checkout: SIGNOFF PASS on the base, ECO A, ECO B and ECO C with ``--record`` and with
+``--release``, and every own check passing but the ECO room of the base, 1.608 ns against the
+specification's 2 ns. It is therefore not signed off in full. It carries the reset mend of design
+review finding RS-1, and the gate-level reset race passed on its four final netlists.
+
+Its earlier attempts: run 22 (commit 7b99f6a, SIGNOFF FAIL on all four levels on the electrical
+check alone), run 24 (commit 7605a7a, ECO A stopped on two numbered registers), run 25 (commits
+228768a and 272861f, one macro output's load on the base, ECO A's setup), and run 26 (commit
+6379e35, a trial build that took over run 25's earlier stages). The flow commits after it,
+8bfbb43 and 410578c, meet the ECO room (runs 28 and 29), but run 29's base failed the sign-off
+tool's parasitics check on one spare tie net (run29-release.rst).
 
 Release 1.1
 -----------

@@ -14,6 +14,12 @@ routing 01:38, fix 02:05, final 02:07, ECO A 02:21, ECO B 02:42 and ECO C 02:50.
 sign-offs then ran until 04:05, three levels side by side with 4 jobs each, beside run 28 and run 29 on the
 same machine (load up to 19 on 15 cores).
 
+Run 27's final layout and its unit map:
+
+.. image:: img/run27-final.png
+
+.. image:: img/run27-units.png
+
 The base's timing, clock, ECO room and ECO figures are those of run 26: at a fixed thread count
 the flow repeats exactly, and run 26's stale spare pass changed the numbering of the spare
 clusters, not the rest. The spare check, which failed in run 26 on that stale pass, passes.
@@ -82,7 +88,7 @@ coef_en, and at 150 ps without it.
 3 Standing
 ==========
 
-Run 27 is a clean whole run of one commit. Its one miss is the ECO room of the specification,
+Run 27 is the release run of release 1.2. Its one miss is the ECO room of the specification,
 section 10: 1.608 ns against 2 ns, as in runs 25 and 26, where the fix stage's site rounds stall
 (run 25 record, section 3). Run 28 adds the site's room as a flow constraint (commit 8bfbb43) and
 run 29 also the SRAM clock-pin chains (commit 410578c).
