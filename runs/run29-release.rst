@@ -50,7 +50,11 @@ check reads no open and ECO A's LVS, on the same net, passed. A scan of the fina
 run (every ``*D_NET`` whose ``*CONN`` pins are not joined by its ``*RES`` network;
 scripts/spef_split_nets.py) finds this net alone in runs 28 and 29 and none in run 27. How the
 extractor comes to read the touching branches apart was not located, and no flow step finds or
-mends such a wire yet.
+mends such a wire yet. Decoded with odb's wire decoder, the net's wire is eleven paths with no
+junction: the first runs from the a21oi's via at (1099.44, 377.16) um east to (1099.92, 377.16)
+um, and the second from (1099.92, 375.06) um north to the same point, so these two paths meet
+only where both end. That the extractor fails to join paths that meet so is a guess from this
+wire alone, not a finding.
 
 The base's own checks on the final layout::
 
