@@ -409,15 +409,16 @@ figures read worse than the flow's.
      - `Run 28 <run28-site-room-trial.rst>`_
    * - 29
      - 410578c, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
-     - GDS, ECO A; own checks of the base all pass (ECO room 2.105 ns, clock check 0.188,
-       0.085 and 0.115 ns); base sign-off FAIL on parasitics (spare_48_low_3 read as two
-       pieces); ECO A SIGNOFF FAIL on parasitics and setup (-0.118 ns); see the record
-     - +0.066 (flow)
+     - GDS, ECO A, B and C; own checks of the base all pass (ECO room 2.105 ns, clock check
+       0.188, 0.085 and 0.115 ns); base SIGNOFF FAIL on parasitics (spare_48_low_3 read as two
+       pieces); ECO A, B and C SIGNOFF FAIL on parasitics and setup (-0.118,
+       -0.120 and -0.115 ns on u_regs.tbl_word[2] to u_fetch.tbl_rdata[26])
+     - +0.0660 (sign-off), +0.066 (flow)
      - 0
-     - +0.050 (flow)
+     - +0.0496 (sign-off)
      - 0
-     - not read
-     - not read
+     - 0 (sign-off)
+     - 570,235
      - `Run 29 <run29-release.rst>`_
 
 2 Own checks

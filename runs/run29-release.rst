@@ -23,14 +23,38 @@ Run 29's final layout and its unit map:
 2 Verdicts
 ==========
 
-The sign-off tool with ``--record`` on the base: FAIL on parasitics alone among the checks
-read so far (section 3). On ECO A: FAIL on parasitics (the same net) and on setup::
+The sign-off tool with ``--record``::
+
+    SIGNOFF FAIL dice (not signed off): 28 passed; failed: parasitics; not applicable: frozen,
+         rebuilt, levels, faults, record
+    SIGNOFF FAIL dice_eco_a (not signed off): 28 passed; failed: parasitics, slack; not
+         applicable: rebuilt, levels, faults, record
+
+with ECO COUNT PASS for ECO A. A level whose ``--record`` sign-off fails gets no ``--release``
+pass. ECO A's setup miss::
 
     fail setup/func/slow_1p08V_125C: -0.11781 ns (at least 0), u_regs.tbl_word[2]$_SDFFE_PN0P_/Q
          to u_fetch.tbl_rdata[26]$_SDFFE_PN0P_/D; 2 of 6962 endpoints miss, by 0.2069 ns in all
 
-ECO A's lock, design, size, structure, crossings, frozen, equivalence, LVS, routing, bench,
-electrical, corners, placement, power and antenna checks passed. The other verdicts of this run had not been read when this record was written.
+ECO B and ECO C failed the same two checks::
+
+    SIGNOFF FAIL dice_eco_b (not signed off): 28 passed; failed: parasitics, slack; not
+         applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL dice_eco_c (not signed off): 28 passed; failed: parasitics, slack; not
+         applicable: rebuilt, levels, faults, record
+
+with ECO COUNT PASS for each: setup -0.1200 ns (ECO B) and -0.1153 ns (ECO C) on the same path
+as ECO A's, 2 of 7,001 endpoints missing, and parasitics on spare_48_low_3. The make ended at
+05:23 with ``make signoff: failed: signoff-base signoff-eco-a signoff-eco-bc``.
+
+On the base the other checks passed: setup +0.0660 ns (func, slow; u_regs.tbl_word[1] to
+u_fetch.tbl_rdata[15]), hold +0.0496 ns (fast; scan_in[2] to u_project.cordic_i[1]), clock-pin
+slew 49.15 ps at the typical corner, port skew 0.067 ns (core_clk) and 0.060 ns (ctl_clk),
+heaviest macro output load 44.8 fF against 64 fF, IR drop 0.178% (VDD) and 0.141% (VSS), power
+36.65 mW, 862 DRC rules clean, LVS clean (149,686 instances), 25,858 cells (buffers and ties
+aside), coverage and mutants as in run 27. Against run 27 the base's setup fell from +0.1958 to
++0.0660 ns and its hold from +0.0944 to +0.0496 ns, on the crossing paths from dice_regs'
+table words to dice_fetch's read data and on a scan input.
 
 3 The base
 ==========
@@ -46,7 +70,7 @@ and likewise at the typical and fast corners. spare_48_low_3 is a tie-low net of
 with Via1 at each pin; two branches meet end to end at (1099.92, 377.16) um, over diode_0's pin.
 The flow's own extraction (6_final_slow.spef) splits the net there into two parts, {tie, o21ai,
 diode_1} and {diode_0, a21oi}, as the sign-off tool's does, while the sign-off tool's routing
-check reads no open and ECO A's LVS, on the same net, passed. A scan of the final SPEF of each
+check reads no open and every level's LVS passed. A scan of the final SPEF of each
 run (every ``*D_NET`` whose ``*CONN`` pins are not joined by its ``*RES`` network;
 scripts/spef_split_nets.py) finds this net alone in runs 28 and 29 and none in run 27. How the
 extractor comes to read the touching branches apart was not located, and no flow step finds or
@@ -92,10 +116,15 @@ What the two flow changes did, against run 27:
 ECO A: 286 cells added (17 of them antenna diodes), none removed, patched endpoints setup
 +0.630 ns and hold +0.412 ns (run 27: 283 cells, +0.185 ns). ECO B: 8 changed and 19 new
 registers, 216 cells added (14 antenna diodes) and 1 removed, patched endpoints setup +1.554 ns
-and hold +0.088 ns. ECO C's stage had not ended when this record was written.
+and hold +0.088 ns. ECO C, in metal only on ECO B's layout:
+31 patch cells and 4 spare buffers on the select, 1 spare diode joined, 89 nets rerouted, no
+antenna violation; masked registers setup +4.076 ns (slow, u_post.result_data[9]) and hold
++0.242 ns (fast, u_post.result_data[45]).
 
 5 Reset race on the final netlists
 ==================================
 
-The make runs the gate-level reset race on each level's final netlist (commit 5183a4f). On the
-base it passed (section 3). The ECO levels' results had not been read when this record was written.
+The make runs the gate-level reset race on each level's final netlist (commit 5183a4f). It
+passed on the base (section 3), ECO A, ECO B and ECO C. The spare checks of ECO A and ECO B
+against their start layouts, and the scan shift, four-state, reset-path and feed-point checks of
+the three ECOs, passed.

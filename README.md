@@ -96,8 +96,9 @@ flow.
 Run 29 passed every own check of the base, the ECO room among them, but the base's sign-off
 failed its parasitics check on one net, the tie net spare_48_low_3 of a spare cluster, which the
 extraction reads as two unconnected pieces although its wires touch (the routing check finds no
-open, and ECO A's LVS passes on it); ECO A's sign-off also missed setup by 0.118 ns
-(u_regs.tbl_word[2] to u_fetch.tbl_rdata[26]). Commit 5183a4f runs the reset race on each
+open, and LVS passes on it), and the sign-offs of ECO A, ECO B and ECO C failed on the same net
+and on setup, by 0.118, 0.120 and 0.115 ns on u_regs.tbl_word[2] to u_fetch.tbl_rdata[26], a
+path between the clocks that the base meets by 0.066 ns. Commit 5183a4f runs the reset race on each
 level's final netlist in its sign-off target.
 
 Release 1.1 (commit 160fd7e, run 16 and its ECOs) and release 1.0 (commit d560013, run 07) are
@@ -158,6 +159,8 @@ Closed:
 Open:
 - the ECO room of release 1.2: 1.608 ns against 2 ns at the ECO A site (run 27); the flow of
   HEAD meets it (2.105 ns in run 29) but its whole run is not signed off
+- run 29's setup on the paths from dice_regs' table words to dice_fetch's read data: +0.066 ns on
+  the base and -0.115 to -0.120 ns after each ECO's routing
 - run 29's parasitics miss: the extraction reads the wire of spare_48_low_3 as two pieces; its
   two branches meet end to end at one via, and the cause in the extractor's reading of the wire is
   not located; `python3 scripts/spef_split_nets.py FILE.spef` finds such nets in a SPEF, but no
