@@ -29,11 +29,11 @@ INPUTS_synth     = $(RTL) constraints/func.sdc flow/dice.sdc flow/setrc.tcl flow
 INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
-INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl flow/site_room.tcl \
+INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl flow/site_room.tcl flow/crossing_room.tcl \
                    flow/scan_chains.tcl flow/spares.tcl flow/spare_plan.py flow/spares_dp.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl flow/site_room.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl flow/site_room.tcl flow/crossing_room.tcl \
                    flow/clock_skew.tcl \
                    flow/clock_branches.tcl \
                    flow/clock_tree.tcl \
@@ -45,7 +45,7 @@ INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flo
                    flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl flow/config.mk
 INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
-                   flow/spares.tcl flow/spare_plan.py flow/connect.tcl \
+                   flow/spares.tcl flow/spare_plan.py flow/connect.tcl flow/split_nets.tcl scripts/spef_split_nets.py \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl \
                    constraints/func.sdc flow/config.mk
 INPUTS_final     = $(RESULTS)/5_fix.odb flow/extract.tcl flow/report.tcl flow/slack.tcl flow/clock_leaves.tcl \
@@ -75,7 +75,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         cordic-equiv unit-map check-spares check-spares-bad check-spares-final report-spares-added \
-        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad reset-race \
+        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad reset-race split-nets-cases \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -219,6 +219,12 @@ reset-race: $(BUILD)/synth.done
 model-test:
 	python3 -m pytest -q model
 
+# The routing stages' split-net finder (flow/split_nets.tcl) on its test
+# cases: a whole net, the same net with its wire in two pieces, and a
+# missing file
+split-nets-cases:
+	DICE_ROOT=$(CURDIR) openroad -exit -no_init scripts/split_nets_cases.tcl
+
 # One-adder CORDIC stages against the two-iteration form of release 1.0
 cordic-equiv:
 	scripts/cordic_equiv.sh
@@ -343,7 +349,7 @@ signoff-base-run:
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
 test: model-test cordic-equiv bench xcheck check-resets check-resets-bad reset-race check-place early check-floorplan check-spares \
-      check-spares-bad
+      check-spares-bad split-nets-cases
 
 clean:
 	rm -rf $(BUILD)

@@ -626,6 +626,11 @@ uncertainty, which gives these budgets:
   not reach a ctl_clk flop earlier than 0.5 + 0.05 ns plus its hold time after the common edge.
 - ctl_clk to core_clk: 8.333 - 0.5 - 0.50 = 7.33 ns for setup. Hold gains the latency.
 
+From global placement to detailed routing the flow times the ctl_clk to core_clk paths with
+0.85 ns of setup uncertainty, 0.35 ns more than the budget above (flow/crossing_room.tcl), as
+room for the ECOs, whose routing moves wires that they do not change. The fix and final stages
+and sign-off read the constraints without it.
+
 ctl_clk samples a core_clk signal on every second core_clk edge, so such a signal holds for at
 least two core_clk cycles, and core_clk sees every ctl_clk value twice. Requests between the
 domains are therefore levels with an acknowledge, never one-cycle pulses.

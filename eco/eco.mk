@@ -27,7 +27,7 @@ ECO_RTL = python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + f for f in
 # and the start layout.
 ECO_FLOW = flow/eco.tcl flow/eco_patch.tcl flow/eco_hookup.tcl flow/extract.tcl flow/slack.tcl \
            flow/setrc.tcl flow/fastroute.tcl flow/dice.sdc constraints/func.sdc flow/config.mk \
-           eco/apply.sh scripts/eco_netlist_names.py
+           eco/apply.sh scripts/eco_netlist_names.py flow/split_nets.tcl scripts/spef_split_nets.py
 ECO_SOURCE_FILES = $(if $(filter .,$(ECO_SOURCE_$*)),$(RTL) design.json, \
                    $(wildcard $(ECO_SOURCE_$*)/rtl/*) $(ECO_SOURCE_$*)/design.json)
 
@@ -137,7 +137,8 @@ ECO_C_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 ECO_C_RESULTS = $(CURDIR)/build/eco_c/orfs/results/ihp-sg13g2/dice/base
 ECO_C_FLOW    = flow/eco_metal.tcl flow/spares.tcl flow/extract.tcl flow/setrc.tcl flow/fastroute.tcl \
                 flow/dice.sdc constraints/func.sdc flow/config.mk eco/apply.sh scripts/eco_metal_synth.py \
-                scripts/eco_netlist_names.py scripts/eco_numbered_map.py scripts/masked_slack.tcl
+                scripts/eco_netlist_names.py scripts/eco_numbered_map.py scripts/masked_slack.tcl \
+                flow/split_nets.tcl scripts/spef_split_nets.py
 STDCELL_SLOW  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 build/eco_c/eco.hash: build/eco_b/eco.done FORCE
@@ -162,6 +163,7 @@ build/eco_c/eco.done: build/eco_c/eco.hash
 	  DICE_ECO_OUT=$(ECO_C_RESULTS)/6_1_fill.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco run
 	cp build/eco_c/orfs/logs/ihp-sg13g2/dice/base/eco.log build/eco_c/reports/eco.log
+	rm -f build/eco_c/results/eco_split_*.odb
 	python3 scripts/eco_numbered_map.py --netlist build/eco_c/results/1_synth_raw.v \
 	  --layout build/eco_b/results/6_final.v --map build/eco_b/results/register_names.map \
 	  --out build/eco_c/results/register_names.map

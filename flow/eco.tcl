@@ -767,6 +767,7 @@ proc load_extraction {name} {
   write_db $::env(DICE_EXTRACT_ODB)
   exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_ECO_RESULTS)/${name}_$corner.spef }
+  set ::eco_latest $name
 }
 
 # Worst slack at the patched registers and ports.
@@ -1012,6 +1013,29 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
   puts [format "Patched endpoints: setup %.3f ns, hold %.3f ns" \
           [endpoint_slack $patched max] [endpoint_slack $patched min]]
 }
+
+# ----------------------------------------------------------------------------
+# Split nets
+# ----------------------------------------------------------------------------
+# A net that the last extraction reads in pieces is routed again, for at
+# most three rounds (flow/split_nets.tcl).
+source $::env(DICE_ROOT)/flow/split_nets.tcl
+for {set round 1} {$round <= 3} {incr round} {
+  set split [split_net_names $::env(DICE_ECO_RESULTS)/$::eco_latest.spef]
+  puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+  if {![llength $split]} break
+  set before [net_signatures]
+  global_route -start_incremental
+  split_nets_release $split
+  puts "Split round $round: [llength $split] split nets and [reroute_changed $before] changed nets routed again"
+  detailed_route {*}$route_args
+  antenna_rounds $route_args
+  load_extraction eco_split_$round
+  puts "Routed, after split round $round\n[corner_slack]"
+}
+set split [split_net_names $::env(DICE_ECO_RESULTS)/$::eco_latest.spef]
+puts "Nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split rounds: [join $split { }]" }
 
 # ----------------------------------------------------------------------------
 # Fill and write

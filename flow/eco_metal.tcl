@@ -454,6 +454,41 @@ set left [dict size [antenna_nets]]
 puts "Antenna violations after the spare diodes: $left"
 
 # ----------------------------------------------------------------------------
+# Split nets
+# ----------------------------------------------------------------------------
+# A net that the extraction reads in pieces is routed again, for at most
+# three rounds (flow/split_nets.tcl). Extraction runs in a process of its
+# own (flow/extract.tcl), since it drops the router's patches from the
+# database of the session that runs it.
+source $::env(DICE_ROOT)/flow/split_nets.tcl
+proc metal_extraction {name} {
+  set ::env(DICE_EXTRACT_ODB)  $::env(DICE_ECO_RESULTS)/$name.odb
+  set ::env(DICE_EXTRACT_SPEF) $::env(DICE_ECO_RESULTS)/$name.spef
+  write_db $::env(DICE_EXTRACT_ODB)
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(DICE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  return $::env(DICE_EXTRACT_SPEF)
+}
+set split_rerouted 0
+set spef [metal_extraction eco_split_0]
+for {set round 1} {$round <= 3} {incr round} {
+  set split [split_net_names $spef]
+  puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+  if {![llength $split]} break
+  global_route -start_incremental
+  split_nets_release $split
+  foreach name $split { dict set touched $name [$block findNet $name] }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  incr split_rerouted [llength $split]
+  set spef [metal_extraction eco_split_$round]
+}
+set split [split_net_names $spef]
+puts "Nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split rounds: [join $split { }]" }
+set left [dict size [antenna_nets]]
+puts "Antenna violations after the split rounds: $left"
+
+# ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 write_db $::env(DICE_ECO_OUT)
@@ -464,6 +499,7 @@ puts $report "patch cells        [llength $metal_cells]"
 puts $report "tree buffers       $tree_buffers"
 puts $report "spare diodes       $diodes"
 puts $report "nets rerouted      [dict size $touched]"
+puts $report "split nets routed  $split_rerouted"
 puts $report "antenna violations $left"
 puts $report "spares used:"
 dict for {master count} $used_spares { puts $report [format "  %-18s %3d" $master $count] }

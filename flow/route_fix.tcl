@@ -620,4 +620,29 @@ for {set round 1} {$round <= 4} {incr round} {
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
 puts "Slew violations left: [llength [violating_pins -max_slew]]"
+
+# ----------------------------------------------------------------------------
+# Split nets
+# ----------------------------------------------------------------------------
+# A net that the last extraction reads in pieces is routed again, for at
+# most three rounds (flow/split_nets.tcl). On the layout of commit 410578c
+# the spare tie net spare_48_low_3 came out of the extraction in two pieces.
+source $::env(DICE_ROOT)/flow/split_nets.tcl
+for {set round 1} {$round <= 3} {incr round} {
+  set split [split_net_names $work/$latest.spef]
+  puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+  if {![llength $split]} break
+  remove_fillers
+  set before [net_signatures]
+  global_route -start_incremental
+  split_nets_release $split
+  route_changed $before
+  load_extraction route_fix_split_$round
+  set latest route_fix_split_$round
+  puts "Routed, after split round $round\n[corner_slack]"
+}
+set split [split_net_names $work/$latest.spef]
+puts "Nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
+if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split rounds: [join $split { }]" }
+puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 write_db $::env(DICE_FIX_OUT)
