@@ -628,8 +628,10 @@ uncertainty, which gives these budgets:
 
 From global placement to detailed routing the flow times the ctl_clk to core_clk paths with
 0.85 ns of setup uncertainty, 0.35 ns more than the budget above (flow/crossing_room.tcl), as
-room for the ECOs, whose routing moves wires that they do not change. The fix and final stages
-and sign-off read the constraints without it.
+room for the ECOs, whose routing moves wires that they do not change. On the routed layout the
+fix stage sizes these paths again with the same 0.85 ns while their slack at 0.50 ns is under
+0.30 ns, for at most two rounds. The final stage and sign-off read the constraints without the
+room.
 
 ctl_clk samples a core_clk signal on every second core_clk edge, so such a signal holds for at
 least two core_clk cycles, and core_clk sees every ctl_clk value twice. Requests between the

@@ -678,7 +678,7 @@ proc reroute_changed {before} {
     lappend ::eco_rerouted $name
     incr count
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   return $count
 }
 puts "Routing [reroute_changed $before] changed nets"

@@ -360,7 +360,7 @@ global_connect
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "Nets rerouted: [dict size $touched]"
 
 # Fanout, slew and load of the patch nets before detailed routing
@@ -447,7 +447,7 @@ for {set round 0} {$round < 3} {incr round} {
     dict set touched [$net getName] $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
 set left [dict size [antenna_nets]]
@@ -477,7 +477,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   split_nets_release $split
   foreach name $split { dict set touched $name [$block findNet $name] }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
   incr split_rerouted [llength $split]
   set spef [metal_extraction eco_split_$round]

@@ -523,7 +523,7 @@ proc route_changed {before} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr changed
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   puts "Routing $changed changed nets again"
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_fix_drc.rpt -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
@@ -620,6 +620,53 @@ for {set round 1} {$round <= 4} {incr round} {
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
 puts "Load violations left: [llength [violating_pins -max_capacitance]]"
 puts "Slew violations left: [llength [violating_pins -max_slew]]"
+
+# ----------------------------------------------------------------------------
+# Crossing rounds on the new routes
+# ----------------------------------------------------------------------------
+# The paths from ctl_clk to core_clk keep the flow's 0.35 ns of room
+# (flow/crossing_room.tcl) on the routed layout, for the ECOs' routing:
+# while their worst slack at the constraints' 0.50 ns of uncertainty is
+# under 0.30 ns, they are sized and their pins swapped with 0.85 ns of
+# uncertainty, and the changed nets are routed again, for at most two
+# rounds.
+proc crossing_slack {} {
+  set worst 1e30
+  foreach path [find_timing_paths -from [get_clocks ctl_clk] -to [get_clocks core_clk] -path_delay max \
+                  -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set routed [crossing_slack]
+  puts [format "Crossing round %d: ctl_clk to core_clk setup slack, routed: %.3f ns" $round $routed]
+  if {$routed >= 0.30} break
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  set before [net_signatures]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner $::env(DICE_FIX_WORK)/${latest}_$corner.spef }
+  set_clock_uncertainty -setup 0.85 -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
+  set_clock_uncertainty -setup 0.50 -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  puts [format "Crossing round %d: estimate for changed nets %.3f ns" $round [crossing_slack]]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set moved $name 1
+    }
+  }
+  legalize_moved $moved
+  route_changed $before
+  load_extraction route_fix_crossing_$round
+  set latest route_fix_crossing_$round
+  puts "Routed, after crossing round $round\n[corner_slack]"
+}
+puts [format "ctl_clk to core_clk setup slack, routed: %.3f ns" [crossing_slack]]
 
 # ----------------------------------------------------------------------------
 # Split nets
