@@ -676,7 +676,7 @@ puts [format "ctl_clk to core_clk setup slack, routed: %.3f ns" [crossing_slack]
 # the spare tie net spare_48_low_3 came out of the extraction in two pieces.
 source $::env(DICE_ROOT)/flow/split_nets.tcl
 for {set round 1} {$round <= 3} {incr round} {
-  set split [split_net_names $work/$latest.spef]
+  set split [split_net_names $::env(DICE_FIX_WORK)/$latest.spef]
   puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
   if {![llength $split]} break
   remove_fillers
@@ -688,7 +688,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set latest route_fix_split_$round
   puts "Routed, after split round $round\n[corner_slack]"
 }
-set split [split_net_names $work/$latest.spef]
+set split [split_net_names $::env(DICE_FIX_WORK)/$latest.spef]
 puts "Nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
 if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split rounds: [join $split { }]" }
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
