@@ -29,11 +29,11 @@ INPUTS_synth     = $(RTL) constraints/func.sdc flow/dice.sdc flow/setrc.tcl flow
 INPUTS_floorplan = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/setrc.tcl \
                    flow/config.mk
-INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl flow/site_room.tcl flow/crossing_room.tcl \
+INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/capture.tcl flow/cordic_place.tcl flow/channels.tcl flow/site_room.tcl \
                    flow/scan_chains.tcl flow/spares.tcl flow/spare_plan.py flow/spares_dp.tcl \
                    flow/report.tcl flow/slack.tcl flow/clock_tree.tcl flow/connect.tcl \
                    constraints/func.sdc flow/config.mk
-INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl flow/site_room.tcl flow/crossing_room.tcl \
+INPUTS_cts       = $(RESULTS)/3_place.odb flow/clock_macros.tcl flow/capture_split.tcl flow/clock_east.tcl flow/post_cts.tcl flow/site_room.tcl \
                    flow/clock_skew.tcl \
                    flow/clock_branches.tcl \
                    flow/clock_tree.tcl \

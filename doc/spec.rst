@@ -626,12 +626,10 @@ uncertainty, which gives these budgets:
   not reach a ctl_clk flop earlier than 0.5 + 0.05 ns plus its hold time after the common edge.
 - ctl_clk to core_clk: 8.333 - 0.5 - 0.50 = 7.33 ns for setup. Hold gains the latency.
 
-From global placement to detailed routing the flow times the ctl_clk to core_clk paths with
-0.85 ns of setup uncertainty, 0.35 ns more than the budget above (flow/crossing_room.tcl), as
-room for the ECOs, whose routing moves wires that they do not change. On the routed layout the
-fix stage sizes these paths again with the same 0.85 ns while their slack at 0.50 ns is under
-0.30 ns, for at most two rounds. The final stage and sign-off read the constraints without the
-room.
+On the routed layout the fix stage gives the ctl_clk to core_clk paths 0.35 ns of room for the
+ECOs, whose routing moves wires that they do not change: while their slack at the 0.50 ns above
+is under 0.30 ns, it sizes them with 0.85 ns of setup uncertainty, for at most two rounds
+(flow/route_fix.tcl). The final stage and sign-off read the constraints without the room.
 
 ctl_clk samples a core_clk signal on every second core_clk edge, so such a signal holds for at
 least two core_clk cycles, and core_clk sees every ctl_clk value twice. Requests between the

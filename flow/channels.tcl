@@ -16,7 +16,6 @@
 
 source $::env(DICE_ROOT)/flow/capture.tcl
 source $::env(DICE_ROOT)/flow/site_room.tcl
-source $::env(DICE_ROOT)/flow/crossing_room.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -18,7 +18,6 @@ set fanout_max  6
 set ::clock_tree_built 1
 source $::env(DICE_SDC)
 source $::env(DICE_ROOT)/flow/site_room.tcl
-source $::env(DICE_ROOT)/flow/crossing_room.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -624,12 +624,14 @@ puts "Slew violations left: [llength [violating_pins -max_slew]]"
 # ----------------------------------------------------------------------------
 # Crossing rounds on the new routes
 # ----------------------------------------------------------------------------
-# The paths from ctl_clk to core_clk keep the flow's 0.35 ns of room
-# (flow/crossing_room.tcl) on the routed layout, for the ECOs' routing:
+# The paths from ctl_clk to core_clk get 0.35 ns of room on the routed
+# layout, for the ECOs, whose routing moves wires that they do not change:
 # while their worst slack at the constraints' 0.50 ns of uncertainty is
 # under 0.30 ns, they are sized and their pins swapped with 0.85 ns of
 # uncertainty, and the changed nets are routed again, for at most two
-# rounds.
+# rounds. Their select is decoded from dice_regs' table word and spread
+# over the coefficient column by a buffer tree that no earlier repair
+# sizes, since the paths meet the constraints until the routes are laid.
 proc crossing_slack {} {
   set worst 1e30
   foreach path [find_timing_paths -from [get_clocks ctl_clk] -to [get_clocks core_clk] -path_delay max \

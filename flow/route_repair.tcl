@@ -89,7 +89,7 @@ for {set round 1} {$round <= 4} {incr round} {
   incr added [rebalance_ctl rt]
   puts "Clock balance on extracted routes, round $round: $added delay cells"
   if {!$added} {
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
     break
   }
   mark_clock_nets
@@ -111,7 +111,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr changed
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   puts "Routing $changed changed clock nets again"
   detailed_route {*}$all_args
   set clock_rounds_routed 1
@@ -164,9 +164,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Changed nets routed again
 # ----------------------------------------------------------------------------
-# Every incremental global route after detailed routing allows congestion:
-# the detailed router takes the changed nets at once, and an overflow in
-# their guides alone is no reason to stop the stage (GRT-0116).
 set block [ord::get_db_block]
 set after [net_signatures]
 set changed 0
@@ -176,7 +173,7 @@ dict for {name pins} $after {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
 }
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 puts "Routing $changed changed nets again"
 detailed_route {*}$all_args
 
@@ -219,7 +216,7 @@ if {[setup_wns] < 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr changed
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   puts "Routing $changed changed nets again after the last round"
   detailed_route {*}$all_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
