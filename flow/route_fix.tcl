@@ -674,8 +674,10 @@ puts [format "ctl_clk to core_clk setup slack, routed: %.3f ns" [crossing_slack]
 # Split nets
 # ----------------------------------------------------------------------------
 # A net that the last extraction reads in pieces is routed again, for at
-# most three rounds (flow/split_nets.tcl). On the layout of commit 410578c
-# the spare tie net spare_48_low_3 came out of the extraction in two pieces.
+# most three rounds (flow/split_nets.tcl). From the second round on, the
+# pins of a split spare tie net that lie apart from its tie cell move to
+# the nearest other tie cell of their cluster, since the router lays the
+# same wire again.
 source $::env(DICE_ROOT)/flow/split_nets.tcl
 for {set round 1} {$round <= 3} {incr round} {
   set split [split_net_names $::env(DICE_FIX_WORK)/$latest.spef]
@@ -684,7 +686,11 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   set before [net_signatures]
   global_route -start_incremental
-  split_nets_release $split
+  if {$round == 1} {
+    split_nets_release $split
+  } else {
+    split_nets_release [split_nets_retie [split_net_parts $::env(DICE_FIX_WORK)/$latest.spef]]
+  }
   route_changed $before
   load_extraction route_fix_split_$round
   set latest route_fix_split_$round

@@ -71,3 +71,94 @@ proc split_nets_release {names} {
     utl::info FLW 1135 "Split net $name routed again"
   }
 }
+
+# split_net_parts SPEF: a dict from each split net of SPEF to its parts,
+# each a list of INST/PIN names.
+proc split_net_parts {spef} {
+  set script $::env(DICE_ROOT)/scripts/spef_split_nets.py
+  set code 0
+  if {[catch {exec python3 $script --parts $spef} output options]} {
+    set status [dict get $options -errorcode]
+    if {[lindex $status 0] ne "CHILDSTATUS"} {
+      utl::error FLW 1130 "spef_split_nets.py did not run on $spef: $output"
+    }
+    set code [lindex $status 2]
+    regsub {\n?child process exited abnormally$} $output {} output
+  }
+  if {$code == 0} { return {} }
+  if {$code != 1} { utl::error FLW 1131 "spef_split_nets.py failed on $spef (exit $code): $output" }
+  set parts {}
+  foreach line [split $output \n] {
+    if {[regexp {^SPEF PART (\S+) \d+: (.*)$} $line -> name pins]} {
+      dict lappend parts [string map {\\ {}} $name] [string map {\\ {}} $pins]
+    }
+  }
+  return $parts
+}
+
+# split_nets_retie PARTS: inside global_route -start_incremental, the pins
+# of a split tie net that lie apart from its tie cell's part move to the
+# nearest other tie cell of the same kind in the same spare cluster, whose
+# net loses its wire as well, so that both nets are routed afresh: a wire
+# that the router lays again the same way splits again in the extraction.
+# Returns the split nets that are no tie nets of a cluster, for
+# split_nets_release.
+proc split_nets_retie {parts} {
+  set block [ord::get_db_block]
+  set rest {}
+  dict for {name net_parts} $parts {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 1134 "Split net $name is not in the layout" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {^(spare_\d+)_tie_\d+$} [[$driver getInst] getName] -> cluster]} {
+      lappend rest $name
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set term [[$driver getMTerm] getName]
+    set driver_pin [[$driver getInst] getName]/$term
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master || ![string match ${cluster}_tie_* [$inst getName]]} continue
+      set out [[$inst findITerm $term] getNet]
+      if {$out eq "NULL" || $out eq $net} continue
+      lappend ties $inst
+    }
+    if {![llength $ties]} {
+      lappend rest $name
+      continue
+    }
+    foreach part $net_parts {
+      if {[lsearch -exact $part $driver_pin] >= 0} continue
+      foreach pin $part {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { utl::error FLW 1138 "Bad pin name $pin" }
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach tie $ties {
+          lassign [$tie getLocation] tx ty
+          set span [expr {abs($tx - $x) + abs($ty - $y)}]
+          if {$best eq "" || $span < [lindex $best 0]} { set best [list $span $tie] }
+        }
+        set target [[[lindex $best 1] findITerm $term] getNet]
+        set inst [$iterm getInst]
+        set held [list [$inst isDoNotTouch] [$net isDoNotTouch] [$target isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $target setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $target
+        $inst setDoNotTouch [lindex $held 0]
+        $net setDoNotTouch [lindex $held 1]
+        $target setDoNotTouch [lindex $held 2]
+        if {[$target getWire] ne "NULL"} { odb::dbWire_destroy [$target getWire] }
+        utl::info FLW 1139 "Split net $name: $pin tied to [$target getName] instead"
+      }
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return $rest
+}

@@ -3,13 +3,15 @@
 # spef_split_nets.py
 # Nets whose extracted RC network leaves some of their pins apart
 # ============================================================================
-# Usage: python3 scripts/spef_split_nets.py FILE.spef
+# Usage: python3 scripts/spef_split_nets.py [--parts] FILE.spef
 #
 # For every *D_NET with more than one *CONN pin, the *RES resistors are taken
 # as edges; the net is split when its pins do not all lie in one connected
 # part. The sign-off tool's parasitics check fails such a net as "no or
 # partial parasitics". Exit 0 with no split net, 1 with any, 2 when the file
-# cannot be read or holds no net.
+# cannot be read or holds no net. With --parts, each split net's parts follow
+# it, one line each: "SPEF PART NET K: INST/PIN ...", in the order of the
+# *CONN section's first pin of each part.
 
 import re
 import sys
@@ -18,6 +20,14 @@ import sys
 def fail(message, code=2):
     print(f"SPEF SPLIT {message}")
     sys.exit(code)
+
+
+def pin_name(names, pin):
+    """INST/PIN of a *CONN pin such as *12:B1; a port stays as it is."""
+    inst, colon, term = pin.rpartition(":")
+    if not colon:
+        return names.get(pin, pin)
+    return f"{names.get(inst, inst)}/{term}"
 
 
 def split_nets(path):
@@ -62,9 +72,12 @@ def split_nets(path):
 
                 for a, b in edges:
                     parent[root(a)] = root(b)
-                parts = {root(pin) for pin in pins}
+                parts = {}
+                for pin in pins:
+                    parts.setdefault(root(pin), []).append(pin)
                 if len(pins) > 1 and len(parts) > 1:
-                    split.append((names.get(net, net), len(pins), len(parts)))
+                    named = [[pin_name(names, pin) for pin in part] for part in parts.values()]
+                    split.append((names.get(net, net), len(pins), len(parts), named))
                 net = None
             else:
                 fields = line.split()
@@ -80,16 +93,23 @@ def split_nets(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: spef_split_nets.py FILE.spef")
+    args = sys.argv[1:]
+    show_parts = args[:1] == ["--parts"]
+    if show_parts:
+        args = args[1:]
+    if len(args) != 1:
+        fail("usage: spef_split_nets.py [--parts] FILE.spef")
     try:
-        count, split = split_nets(sys.argv[1])
+        count, split = split_nets(args[0])
     except OSError as error:
-        fail(f"cannot read {sys.argv[1]}: {error}")
+        fail(f"cannot read {args[0]}: {error}")
     if count == 0:
-        fail(f"no net in {sys.argv[1]}")
-    for name, pins, parts in split:
+        fail(f"no net in {args[0]}")
+    for name, pins, parts, named in split:
         print(f"SPEF SPLIT {name}: {pins} pins in {parts} parts")
+        if show_parts:
+            for index, part in enumerate(named):
+                print(f"SPEF PART {name} {index}: {' '.join(part)}")
     print(f"SPEF SPLIT {'FAIL' if split else 'PASS'}: {len(split)} of {count} nets split")
     sys.exit(1 if split else 0)
 

@@ -15,6 +15,11 @@ set whole [split_net_names $cases/whole.spef]
 if {$whole ne {}} { lappend failed "whole.spef gave {$whole}" }
 set split [split_net_names $cases/split.spef]
 if {$split ne {tie_net}} { lappend failed "split.spef gave {$split}, not {tie_net}" }
+set parts [split_net_parts $cases/split.spef]
+if {$parts ne {tie_net {{u_tie/L_LO u_and/A} {u_or/B u_diode/A}}}} {
+  lappend failed "split.spef gave the parts {$parts}"
+}
+if {[split_net_parts $cases/whole.spef] ne {}} { lappend failed "whole.spef gave parts" }
 if {![catch {split_net_names $cases/missing.spef} message]} {
   lappend failed "a missing file gave no error"
 }
@@ -22,4 +27,4 @@ if {[llength $failed]} {
   puts "SPLIT CASES FAIL: [join $failed {; }]"
   exit 1
 }
-puts "SPLIT CASES PASS: whole.spef none, split.spef tie_net, a missing file stops ($message)"
+puts "SPLIT CASES PASS: whole.spef none, split.spef tie_net in two parts, a missing file stops ($message)"
