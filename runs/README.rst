@@ -420,6 +420,54 @@ figures read worse than the flow's.
      - 0 (sign-off)
      - 570,235
      - `Run 29 <run29-release.rst>`_
+   * - 30
+     - ffc47fb, clean checkout, ``make final eco-a`` (ECO A stopped)
+     - GDS; the final layout repeats run 29's (setup +0.067, hold +0.050 ns in the flow), and
+       its extraction splits spare_48_low_3 as run 29's did; the fix stage of commit 6aed675 run
+       alone on its routes (record, section 5)
+     - +0.067 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - not read
+     - not read
+     - `Run 30 <run30-repeat.rst>`_
+   * - 31
+     - f947cd7, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
+     - route stage; stopped in its last repair round on an incremental global route
+       (GRT-0116); no layout
+     - -0.393 (flow, with the 0.85 ns crossing room) before the last round
+     - not read
+     - +0.066 (flow) before the last round
+     - not read
+     - not read
+     - not read
+     - `Run 31 <run31-crossing-room-trial.rst>`_
+   * - 32
+     - 6aed675 (2e8319a from 18:25), clean checkout, ``make signoff SIGNOFF_ARGS="--record
+       --release"``
+     - route stage; its last repair round's guides congested (GRT-0115, then DRT-0352); no
+       layout
+     - -0.140 (flow, with the 0.85 ns crossing room) after the last round's sizing
+     - not read
+     - +0.120 (flow) after the last round's sizing
+     - not read
+     - not read
+     - not read
+     - `Run 32 <run32-congestion-trial.rst>`_
+   * - 33
+     - f8b462e from the fix stage on, on run 30's routes (ffc47fb, the same inputs to routing),
+       ``make signoff SIGNOFF_ARGS=--record``
+     - GDS and ECO A's layout; fix stage: crossing paths +0.404 ns, split net left after three
+       reroutes; base sign-off run alone: parasitics FAIL (spare_48_low_3), slack, LVS,
+       routing and the other checks that had ended pass; the make's sign-offs not recorded
+     - +0.068 (flow); crossing paths +0.404
+     - 0
+     - +0.049 (flow)
+     - 0
+     - 0 (sign-off routing check)
+     - not read
+     - `Run 33 <run33-fix-stage.rst>`_
 
 2 Own checks
 ============
@@ -500,12 +548,16 @@ The project's own checks were each seen to fail once on a bad input before they 
        u_not_numbered
      - failed (exit 1): 2 numbered netlist registers without a layout register against 1
        unclaimed; on the true netlist it paired _58270_ with _58291_ and _58271_ with _58292_
-   * - ``scripts/spef_split_nets.py`` (nets whose extracted RC network leaves pins apart; a
-       report, run by hand, in no make target yet)
-     - run 29's final SPEF at the slow corner
+   * - ``scripts/spef_split_nets.py`` (nets whose extracted RC network leaves pins apart), read
+       by ``flow/split_nets.tcl`` in the fix stage and the ECO stages
+     - run 29's and run 30's final SPEF; tests/cases/spef/split.spef (``make split-nets-cases``,
+       in ``make test``)
      - failed (exit 1): spare_48_low_3, 7 pins in 2 parts, the net that the sign-off tool's
        parasitics check failed; on run 27's SPEF it passed (0 of 37,125 nets split), and a
-       missing or empty file stops it (exit 2)
+       missing or empty file stops it (exit 2). On the test cases the stages' reader names
+       tie_net alone in split.spef, with its two parts (``--parts``), no net in whole.spef, and
+       stops on a missing file; with its parsing of the named nets removed it stopped on
+       split.spef (FLW 1133), and with the parsing of the parts removed the cases failed
    * - ``scripts/cordic_equiv.sh`` (one-adder CORDIC stages against release 1.0)
      - ``--bad``: the stage proofs over a range of 480,000, wider than the stages hold, and the
        comparison with the carry bit of one candidate inverted

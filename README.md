@@ -80,29 +80,48 @@ script of commit 5183a4f, which runs it there; commit 022b6bd ran it on the synt
 netlist). Release 1.2 also adds the spare cells of the base (specification, section 10.1) and
 ECO C, made in metal only on ECO B's layout (specification, section 10.2).
 
-HEAD's flow is not release 1.2's. Two flow commits follow 022b6bd, and their whole run, run 29
-(commit 410578c, record runs/run29-release.rst), is not signed off:
+HEAD's flow is not release 1.2's, and no whole run of HEAD is signed off. The flow commits
+after 022b6bd:
 
 - commit 8bfbb43 holds the ECO A site's room as a constraint from global placement to detailed
-  routing (flow/site_room.tcl): the room read 2.111 ns in run 28 and 2.105 ns in run 29;
+  routing (flow/site_room.tcl): the room read 2.111 ns in run 28 and 2.105 ns in runs 29 and 33;
 - commit 410578c gives SRAM clock pins that hang early under a tree cell with later subtrees a
   delay chain of their own (flow/clock_skew.tcl), after run 28's clock check failed on u_smp2's
-  pins (core_clk spread 0.372 ns); run 29 read 0.188 ns.
+  pins (core_clk spread 0.372 ns); run 29 read 0.188 ns;
+- commits f947cd7 to df0f398 add to the fix stage crossing rounds, which size the paths from
+  ctl_clk to core_clk with 0.35 ns of room for the ECOs (specification, section 6.2; on run 30's
+  routes one round took them from +0.067 to +0.404 ns), and split rounds, which route again a net
+  that the stage's extraction reads in pieces and, from the second round on, move the pins of a
+  split spare tie net that lie apart from its tie cell to the nearest other tie of its cluster
+  (flow/split_nets.tcl); the ECO stages route split nets again. Incremental global routes after
+  detailed routing in the fix and ECO stages allow congestion. A room on the crossing paths from
+  global placement on stopped the route stage in runs 31 and 32 and was taken out again.
 
 Release 1.2 is rebuilt by `make signoff SIGNOFF_ARGS="--record --release"` in a clean checkout
-of commit 022b6bd, and its views by `make views` there; the same command at HEAD builds run 29's
-flow.
+of commit 022b6bd, and its views by `make views` there.
 
-Run 29 passed every own check of the base, the ECO room among them, but the base's sign-off
-failed its parasitics check on one net, the tie net spare_48_low_3 of a spare cluster, which the
-extraction reads as two unconnected pieces although its wires touch (the routing check finds no
-open, and LVS passes on it), and the sign-offs of ECO A, ECO B and ECO C failed on the same net
-and on setup, by 0.118, 0.120 and 0.115 ns on u_regs.tbl_word[2] to u_fetch.tbl_rdata[26], a
-path between the clocks that the base meets by 0.066 ns. Commit 5183a4f runs the reset race on each
+Run 29 (commit 410578c, record runs/run29-release.rst) passed every own check of the base, the
+ECO room among them, but the base's sign-off failed its parasitics check on one net, the tie net
+spare_48_low_3 of a spare cluster, which the extraction reads as two unconnected pieces although
+its wires touch (the routing check finds no open, and LVS passes on it), and the sign-offs of
+ECO A, ECO B and ECO C failed on the same net and on setup, by 0.118, 0.120 and 0.115 ns on
+u_regs.tbl_word[2] to u_fetch.tbl_rdata[26], a path between the clocks that the base meets by
+0.066 ns. Run 30 (commit ffc47fb) repeated run 29's final layout. Run 33 (record
+runs/run33-fix-stage.rst) ran the fix stage of commit f8b462e on run 30's routes, then the final
+stage, the ECOs and `make signoff SIGNOFF_ARGS=--record`: its crossing round took the crossing paths to +0.404 ns (+0.344 ns on ECO A's
+repaired layout, in the flow's extraction); its split rounds routed spare_48_low_3 again three
+times and left it split; and the base's sign-off, run alone on its final layout, failed its
+parasitics check on that net, while slack, LVS, routing, electrical, antenna and the other checks
+that had ended passed. The make's own sign-offs of run 33 had not ended by this commit and are
+not recorded.
+Commit df0f398's tie move came after run 33's fix stage; on run 30's fixed database one round of
+it left no split net in the extraction (runs/run30-repeat.rst, section 5), but no final stage
+or sign-off has run with it. runs/signoff.csv still holds run 27's figures, so `make signoff`
+at HEAD also reads record differences against them. Commit 5183a4f runs the reset race on each
 level's final netlist in its sign-off target.
 
 Release 1.1 (commit 160fd7e, run 16 and its ECOs) and release 1.0 (commit d560013, run 07) are
-the releases before it; their figures stand in runs/README.rst and their run records. Release
+the releases before release 1.2; their figures stand in runs/README.rst and their run records. Release
 1.1's RTL carries the reset race of finding RS-1: a core reset at the grant edge of a table write
 could write one of the host's bytes into another class, so a chip built from release 1.1 reloads
 the coefficient table after a core reset during table writes.
@@ -158,13 +177,16 @@ Closed:
 
 Open:
 - the ECO room of release 1.2: 1.608 ns against 2 ns at the ECO A site (run 27); the flow of
-  HEAD meets it (2.105 ns in run 29) but its whole run is not signed off
-- run 29's setup on the paths from dice_regs' table words to dice_fetch's read data: +0.066 ns on
-  the base and -0.115 to -0.120 ns after each ECO's routing
-- run 29's parasitics miss: the extraction reads the wire of spare_48_low_3 as two pieces; its
-  two branches meet end to end at one via, and the cause in the extractor's reading of the wire is
-  not located; `python3 scripts/spef_split_nets.py FILE.spef` finds such nets in a SPEF, but no
-  flow step runs it or mends them yet
+  HEAD meets it (2.105 ns in runs 29 and 33) but no whole run of HEAD is signed off
+- a whole run of HEAD with SIGNOFF PASS on the base, ECO A, ECO B and ECO C, and runs/signoff.csv
+  recorded from it: not made. Run 33's base fails parasitics on the split net; its
+  ECO sign-offs are not recorded
+- the split-net miss: the extraction reads the wire of spare_48_low_3 as two pieces in runs 28
+  to 30 and 33, where its two branches meet end to end over a diode's pin; the cause in the
+  extractor's reading of the wire is not located. Routing the net again gives the same wire (run
+  33); moving its pins to another tie cured it on run 30's fixed database, not yet in a whole
+  run. The ECO stages route split nets again but do not move ties, so a split that an ECO's own
+  routing makes in a tie net would stay
 - the spare count, 2,008 gates in run 27, is above the plan's first estimate of about 500 (2%
   of the cells), for the reasons given in the specification, section 10.1
 - the load margin: the fix stage's own routing raised loads on nets that it had not changed by up
@@ -198,7 +220,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the reset-path check on the synthesized netlist (`make check-resets`) and its bad and good cases (`make check-resets-bad`), the gate-level reset race (`make reset-race`), the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail) |
+| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the reset-path check on the synthesized netlist (`make check-resets`) and its bad and good cases (`make check-resets-bad`), the gate-level reset race (`make reset-race`), the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail), and the fix and ECO stages' split-net reader on its test cases (`make split-nets-cases`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
 | `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the reset-path check and the gate-level reset race on the final netlist, the floorplan, place, clock, ECO-room, leaf-slot, feed-point and spare-cell checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`, each with the reset race on its final netlist and the spare check against its start layout) and ECO C (`make signoff-eco-c`: scan shift, four-state, reset-path, reset race and feed-point checks, every check of the sign-off tool, and no cell changed); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
