@@ -683,7 +683,8 @@ for {set round 1} {$round <= 3} {incr round} {
   set split [split_net_names $::env(DICE_FIX_WORK)/$latest.spef]
   puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
   if {![llength $split]} break
-  remove_fillers
+  # No cell moves here, so the fill stays: filler_placement after
+  # remove_fillers with no legalization between placed no filler.
   set before [net_signatures]
   global_route -start_incremental
   if {$round == 1} {
