@@ -459,13 +459,14 @@ figures read worse than the flow's.
      - f8b462e from the fix stage on, on run 30's routes (ffc47fb, the same inputs to routing),
        ``make signoff SIGNOFF_ARGS=--record``
      - GDS and ECO A's layout; fix stage: crossing paths +0.404 ns, split net left after three
-       reroutes; base sign-off run alone: parasitics FAIL (spare_48_low_3), slack, LVS,
-       routing and the other checks that had ended pass; the make's sign-offs not recorded
+       reroutes, and no fill; base sign-off run alone: parasitics FAIL (spare_48_low_3), DRC FAIL
+       (NW.b, pSD.b, no fill), slack, LVS, routing and the other checks that had ended pass;
+       the make's sign-offs not recorded
      - +0.068 (flow); crossing paths +0.404
      - 0
      - +0.049 (flow)
      - 0
-     - 0 (sign-off routing check)
+     - 3,583 (NW.b and pSD.b, sign-off)
      - not read
      - `Run 33 <run33-fix-stage.rst>`_
 

@@ -12,9 +12,9 @@ the same content in both commits, so the make redid none of those stages ("fix i
 was its first line) and the route stage's database is run 30's, which a clean run of commit
 f8b462e would make again at 8 threads (runs 29 and 30 read alike). The fix stage, the final
 stage, the ECOs and the sign-offs ran at commit f8b462e. ``--release`` was left out, so that the
-sign-offs would end sooner. The fix stage ended at 19:29 and the final stage at 19:32. Commit
-df0f398, which moves the pins of a split tie net to another tie, came after the fix stage had
-run; run 33 does not include it.
+sign-offs would end sooner. The fix stage ended at 19:29 and the final stage at 19:32. Commits
+df0f398, which moves the pins of a split tie net to another tie, and cd12877, which keeps the fill
+in the split rounds, came after the fix stage had run; run 33 includes neither.
 
 Run 33's final layout:
 
@@ -70,8 +70,19 @@ the split net, as expected from section 2::
         fail slow_1p08V_125C: 1 of 37296 loaded nets have no or partial parasitics (unrouted or
         open?): spare_48_low_3
 
-while slack (39 of 39), electrical (19 of 19), LVS (12 of 12), antenna, corners, crossings,
-equivalence, grid, placement and structure passed. The other checks (DRC, power, coverage, mutants and the rest) had not ended when this record was written.
+and its DRC check failed on two rules::
+
+    FAIL  drc          3 of 5 items passed
+        fail rule/NW.b: 3472 of '5.1.NW.b : Min. NWell space or notch (same net) ...'
+        fail rule/pSD.b: 111 of 'Min. pSD space or notch ...'
+
+because run 33's fix-stage database holds no fill: each split round called remove_fillers, and
+the fill placement that follows its routing placed no filler in rounds 1 and 3
+(``DPL-0001 Placed 0 filler instances``), with no legalization between them; commit cd12877
+leaves the fill in place in those rounds, which move no cell. Slack (39 of 39), electrical (19
+of 19), LVS (12 of 12), routing, antenna, corners, crossings, equivalence, grid, placement,
+structure, bench, clocks, constrained, exceptions, sdc, power, coverage, macros and gatesim
+passed. Mutants had not ended when this record was written.
 
 5 ECO A
 =======

@@ -88,7 +88,7 @@ after 022b6bd:
 - commit 410578c gives SRAM clock pins that hang early under a tree cell with later subtrees a
   delay chain of their own (flow/clock_skew.tcl), after run 28's clock check failed on u_smp2's
   pins (core_clk spread 0.372 ns); run 29 read 0.188 ns;
-- commits f947cd7 to df0f398 add to the fix stage crossing rounds, which size the paths from
+- commits f947cd7 to cd12877 add to the fix stage crossing rounds, which size the paths from
   ctl_clk to core_clk with 0.35 ns of room for the ECOs (specification, section 6.2; on run 30's
   routes one round took them from +0.067 to +0.404 ns), and split rounds, which route again a net
   that the stage's extraction reads in pieces and, from the second round on, move the pins of a
@@ -110,11 +110,12 @@ u_regs.tbl_word[2] to u_fetch.tbl_rdata[26], a path between the clocks that the 
 runs/run33-fix-stage.rst) ran the fix stage of commit f8b462e on run 30's routes, then the final
 stage, the ECOs and `make signoff SIGNOFF_ARGS=--record`: its crossing round took the crossing paths to +0.404 ns (+0.344 ns on ECO A's
 repaired layout, in the flow's extraction); its split rounds routed spare_48_low_3 again three
-times and left it split; and the base's sign-off, run alone on its final layout, failed its
-parasitics check on that net, while slack, LVS, routing, electrical, antenna and the other checks
-that had ended passed. The make's own sign-offs of run 33 had not ended by this commit and are
+times and left it split, and left the layout without fill; the base's sign-off, run alone on its
+final layout, failed its parasitics check on that net and its DRC check on NW.b and pSD.b, where
+the fill was missing, while slack, LVS, routing, electrical, antenna, bench, power, coverage and
+the other checks that had ended passed. Commit cd12877 keeps the fill in the split rounds. The make's own sign-offs of run 33 had not ended by this commit and are
 not recorded.
-Commit df0f398's tie move came after run 33's fix stage; on run 30's fixed database one round of
+Commit df0f398's tie move also came after run 33's fix stage; on run 30's fixed database one round of
 it left no split net in the extraction (runs/run30-repeat.rst, section 5), but no final stage
 or sign-off has run with it. runs/signoff.csv still holds run 27's figures, so `make signoff`
 at HEAD also reads record differences against them. Commit 5183a4f runs the reset race on each
@@ -179,8 +180,8 @@ Open:
 - the ECO room of release 1.2: 1.608 ns against 2 ns at the ECO A site (run 27); the flow of
   HEAD meets it (2.105 ns in runs 29 and 33) but no whole run of HEAD is signed off
 - a whole run of HEAD with SIGNOFF PASS on the base, ECO A, ECO B and ECO C, and runs/signoff.csv
-  recorded from it: not made. Run 33's base fails parasitics on the split net; its
-  ECO sign-offs are not recorded
+  recorded from it: not made. Run 33's base fails parasitics on the split net and DRC where
+  its fill was missing; its ECO sign-offs are not recorded
 - the split-net miss: the extraction reads the wire of spare_48_low_3 as two pieces in runs 28
   to 30 and 33, where its two branches meet end to end over a diode's pin; the cause in the
   extractor's reading of the wire is not located. Routing the net again gives the same wire (run
