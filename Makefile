@@ -44,7 +44,7 @@ INPUTS_route     = $(RESULTS)/4_cts.odb flow/pre_route.tcl flow/post_grt.tcl flo
                    flow/spares.tcl flow/spare_plan.py flow/connect.tcl \
                    flow/clock_skew.tcl flow/clock_groups.tcl flow/clock_rebalance.tcl \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl flow/config.mk
-INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl \
+INPUTS_fix       = $(RESULTS)/5_route.odb flow/route_fix.tcl flow/fill_check.tcl \
                    flow/spares.tcl flow/spare_plan.py flow/connect.tcl flow/split_nets.tcl scripts/spef_split_nets.py \
                    flow/extract.tcl flow/slack.tcl flow/setrc.tcl \
                    constraints/func.sdc flow/config.mk
@@ -75,7 +75,7 @@ $(BUILD)/final.hash: $(BUILD)/fix.done
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan place cts route fix final check-floorplan check-place check-eco-room early xcheck \
         cordic-equiv unit-map check-spares check-spares-bad check-spares-final report-spares-added \
-        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad reset-race split-nets-cases \
+        signoff-base signoff-base-run check-leaf-slots check-resets check-resets-bad reset-race split-nets-cases split-retie-case \
         model-test bench scan-shift signoff views test clean FORCE
 
 all: final
@@ -225,6 +225,10 @@ model-test:
 split-nets-cases:
 	DICE_ROOT=$(CURDIR) openroad -exit -no_init scripts/split_nets_cases.tcl
 
+# The tie move of the split rounds and the fill check on a six-cell layout
+split-retie-case:
+	DICE_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/split_retie_case.tcl
+
 # One-adder CORDIC stages against the two-iteration form of release 1.0
 cordic-equiv:
 	scripts/cordic_equiv.sh
@@ -349,7 +353,7 @@ signoff-base-run:
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
 test: model-test cordic-equiv bench xcheck check-resets check-resets-bad reset-race check-place early check-floorplan check-spares \
-      check-spares-bad split-nets-cases
+      check-spares-bad split-nets-cases split-retie-case
 
 clean:
 	rm -rf $(BUILD)

@@ -27,7 +27,7 @@ ECO_RTL = python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + f for f in
 # and the start layout.
 ECO_FLOW = flow/eco.tcl flow/eco_patch.tcl flow/eco_hookup.tcl flow/extract.tcl flow/slack.tcl \
            flow/setrc.tcl flow/fastroute.tcl flow/dice.sdc constraints/func.sdc flow/config.mk \
-           eco/apply.sh scripts/eco_netlist_names.py flow/split_nets.tcl scripts/spef_split_nets.py
+           eco/apply.sh scripts/eco_netlist_names.py flow/split_nets.tcl flow/fill_check.tcl scripts/spef_split_nets.py
 ECO_SOURCE_FILES = $(if $(filter .,$(ECO_SOURCE_$*)),$(RTL) design.json, \
                    $(wildcard $(ECO_SOURCE_$*)/rtl/*) $(ECO_SOURCE_$*)/design.json)
 
@@ -138,7 +138,7 @@ ECO_C_RESULTS = $(CURDIR)/build/eco_c/orfs/results/ihp-sg13g2/dice/base
 ECO_C_FLOW    = flow/eco_metal.tcl flow/spares.tcl flow/extract.tcl flow/setrc.tcl flow/fastroute.tcl \
                 flow/dice.sdc constraints/func.sdc flow/config.mk eco/apply.sh scripts/eco_metal_synth.py \
                 scripts/eco_netlist_names.py scripts/eco_numbered_map.py scripts/masked_slack.tcl \
-                flow/split_nets.tcl scripts/spef_split_nets.py
+                flow/split_nets.tcl flow/fill_check.tcl scripts/spef_split_nets.py
 STDCELL_SLOW  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 build/eco_c/eco.hash: build/eco_b/eco.done FORCE

@@ -1018,7 +1018,10 @@ if {$setup < 0 || $hold < 0.05 || [llength $slow_nets] || [llength $overloaded] 
 # Split nets
 # ----------------------------------------------------------------------------
 # A net that the last extraction reads in pieces is routed again, for at
-# most three rounds (flow/split_nets.tcl).
+# most three rounds (flow/split_nets.tcl). From the second round on, the
+# pins of a split spare tie net that lie apart from its tie cell move to
+# the nearest other tie cell of their cluster, since the router lays the
+# same wire again; no cell moves or changes.
 source $::env(DICE_ROOT)/flow/split_nets.tcl
 for {set round 1} {$round <= 3} {incr round} {
   set split [split_net_names $::env(DICE_ECO_RESULTS)/$::eco_latest.spef]
@@ -1026,7 +1029,11 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![llength $split]} break
   set before [net_signatures]
   global_route -start_incremental
-  split_nets_release $split
+  if {$round == 1} {
+    split_nets_release $split
+  } else {
+    split_nets_release [split_nets_retie [split_net_parts $::env(DICE_ECO_RESULTS)/$::eco_latest.spef]]
+  }
   puts "Split round $round: [llength $split] split nets and [reroute_changed $before] changed nets routed again"
   detailed_route {*}$route_args
   antenna_rounds $route_args
@@ -1043,6 +1050,8 @@ if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split roun
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+source $::env(DICE_ROOT)/flow/fill_check.tcl
+fill_check "ECO $::env(DICE_ECO)"
 write_db $::env(DICE_ECO_OUT)
 
 set report [open $reports/eco.rpt w]

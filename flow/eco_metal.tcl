@@ -457,7 +457,8 @@ puts "Antenna violations after the spare diodes: $left"
 # Split nets
 # ----------------------------------------------------------------------------
 # A net that the extraction reads in pieces is routed again, for at most
-# three rounds (flow/split_nets.tcl). Extraction runs in a process of its
+# three rounds (flow/split_nets.tcl), its pins moved to another tie of its
+# cluster from the second round on when it is a spare tie net. Extraction runs in a process of its
 # own (flow/extract.tcl), since it drops the router's patches from the
 # database of the session that runs it.
 source $::env(DICE_ROOT)/flow/split_nets.tcl
@@ -475,7 +476,16 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "Split round $round: nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
   if {![llength $split]} break
   global_route -start_incremental
-  split_nets_release $split
+  if {$round == 1} {
+    split_nets_release $split
+  } else {
+    # From the second round on, the pins of a split spare tie net apart
+    # from its tie move to another tie of the cluster: a change in metal
+    # only, since no cell moves or changes.
+    set spef_parts [split_net_parts $spef]
+    split_nets_release [split_nets_retie $spef_parts]
+    foreach name $::split_retie_targets { dict set touched $name [$block findNet $name] }
+  }
   foreach name $split { dict set touched $name [$block findNet $name] }
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
@@ -491,6 +501,8 @@ puts "Antenna violations after the split rounds: $left"
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
+source $::env(DICE_ROOT)/flow/fill_check.tcl
+fill_check "ECO $::env(DICE_ECO)"
 write_db $::env(DICE_ECO_OUT)
 
 set report [open $reports/eco.rpt w]

@@ -511,6 +511,7 @@ if {$added} {
 }
 spare_finish
 source $::env(DICE_ROOT)/flow/connect.tcl
+source $::env(DICE_ROOT)/flow/fill_check.tcl
 
 # Nets whose pins changed since before lose their wires and are routed
 # again, then antennas are repaired and the fill put back.
@@ -527,16 +528,27 @@ proc route_changed {before} {
   puts "Routing $changed changed nets again"
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_fix_drc.rpt -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
+  # A round that kept the fill (the split rounds move no cell) takes it
+  # out before the diodes go in; filler_placement after remove_fillers
+  # places nothing until a detailed_placement has run, so the placement
+  # is legalized with every cell locked before the fill goes back.
+  set refill 0
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    if {[fill_count]} {
+      remove_fillers
+      set refill 1
+    }
     repair_antennas
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
   if {![design_is_routed]} { utl::error FLW 993 "Design has unrouted nets after the fix" }
 
+  if {$refill} { legalize_moved {} }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+  fill_check "Fix stage"
 }
 route_changed $before
 load_extraction route_fix_after
@@ -701,4 +713,5 @@ set split [split_net_names $::env(DICE_FIX_WORK)/$latest.spef]
 puts "Nets that the extraction reads in pieces: [llength $split] ([join $split { }])"
 if {[llength $split]} { utl::warn FLW 1136 "Split nets left after the split rounds: [join $split { }]" }
 puts [format "ECO A site setup slack, routed: %.3f ns" [site_slack $site_pins]]
+fill_check "Fix stage, written"
 write_db $::env(DICE_FIX_OUT)

@@ -11,7 +11,9 @@
 # "no or partial parasitics". scripts/spef_split_nets.py finds such nets in
 # a SPEF. The stages that route (the fix stage, ECO A and ECO B, ECO C)
 # read their own last extraction with it and give each split net new wires
-# in a new global route, for at most three rounds.
+# in a new global route, for at most three rounds; from the second round
+# on, a split spare tie net's pins apart from its tie move to another tie
+# of the cluster (split_nets_retie), which changes no cell.
 
 # split_net_names SPEF: the split nets of SPEF, or an error when the check
 # cannot read it.
@@ -102,10 +104,12 @@ proc split_net_parts {spef} {
 # net loses its wire as well, so that both nets are routed afresh: a wire
 # that the router lays again the same way splits again in the extraction.
 # Returns the split nets that are no tie nets of a cluster, for
-# split_nets_release.
+# split_nets_release; ::split_retie_targets then names the tie nets that
+# took pins.
 proc split_nets_retie {parts} {
   set block [ord::get_db_block]
   set rest {}
+  set ::split_retie_targets {}
   dict for {name net_parts} $parts {
     set net [$block findNet $name]
     if {$net eq "NULL"} { utl::error FLW 1134 "Split net $name is not in the layout" }
@@ -155,6 +159,7 @@ proc split_nets_retie {parts} {
         $net setDoNotTouch [lindex $held 1]
         $target setDoNotTouch [lindex $held 2]
         if {[$target getWire] ne "NULL"} { odb::dbWire_destroy [$target getWire] }
+        lappend ::split_retie_targets [$target getName]
         utl::info FLW 1139 "Split net $name: $pin tied to [$target getName] instead"
       }
     }
