@@ -469,6 +469,18 @@ figures read worse than the flow's.
      - 3,583 (NW.b and pSD.b, sign-off)
      - not read
      - `Run 33 <run33-fix-stage.rst>`_
+   * - 35
+     - 2013eb1 from the fix stage on, on run 30's routes (ffc47fb, the same inputs to routing),
+       ``make final eco-a`` at 6 threads
+     - GDS and ECO A's layout, no sign-off; fix stage: crossing paths +0.404 ns, spare_48_low_3
+       read whole after its tie move, fill kept (108,821 fillers); ECO A: no split net
+     - +0.068 (flow); crossing paths +0.404
+     - 0
+     - +0.049 (flow)
+     - 0
+     - not run
+     - not read
+     - `Run 35 <run35-fix-preview.rst>`_
 
 2 Own checks
 ============
