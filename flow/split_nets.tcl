@@ -98,15 +98,16 @@ proc split_net_parts {spef} {
   return $parts
 }
 
-# split_nets_retie PARTS: inside global_route -start_incremental, the pins
-# of a split tie net that lie apart from its tie cell's part move to the
-# nearest other tie cell of the same kind in the same spare cluster, whose
-# net loses its wire as well, so that both nets are routed afresh: a wire
-# that the router lays again the same way splits again in the extraction.
-# Returns the split nets that are no tie nets of a cluster, for
-# split_nets_release; ::split_retie_targets then names the tie nets that
-# took pins.
-proc split_nets_retie {parts} {
+# split_nets_retie PARTS ?LIMIT?: inside global_route -start_incremental,
+# the pins of a split tie net that lie apart from its tie cell's part move
+# to the nearest other tie cell of the same kind in the same spare cluster
+# whose net holds fewer than LIMIT inputs, the spare plan's tie_loads
+# (flow/spares.tcl). Each net that takes pins loses its wire as well, so
+# that both are routed afresh: a wire that the router lays again the same
+# way splits again in the extraction. Returns the split nets that are no
+# tie nets of a cluster, for split_nets_release; ::split_retie_targets then
+# names the tie nets that took pins.
+proc split_nets_retie {parts {limit 8}} {
   set block [ord::get_db_block]
   set rest {}
   set ::split_retie_targets {}
@@ -125,11 +126,15 @@ proc split_nets_retie {parts} {
     set term [[$driver getMTerm] getName]
     set driver_pin [[$driver getInst] getName]/$term
     set ties {}
+    set loads {}
     foreach inst [$block getInsts] {
       if {[$inst getMaster] ne $master || ![string match ${cluster}_tie_* [$inst getName]]} continue
       set out [[$inst findITerm $term] getNet]
       if {$out eq "NULL" || $out eq $net} continue
       lappend ties $inst
+      set count 0
+      foreach load [$out getITerms] { if {[$load isInputSignal]} { incr count } }
+      dict set loads [$out getName] $count
     }
     if {![llength $ties]} {
       lappend rest $name
@@ -143,11 +148,17 @@ proc split_nets_retie {parts} {
         lassign [[$iterm getInst] getLocation] x y
         set best ""
         foreach tie $ties {
+          if {[dict get $loads [[[$tie findITerm $term] getNet] getName]] >= $limit} continue
           lassign [$tie getLocation] tx ty
           set span [expr {abs($tx - $x) + abs($ty - $y)}]
           if {$best eq "" || $span < [lindex $best 0]} { set best [list $span $tie] }
         }
+        if {$best eq ""} {
+          utl::warn FLW 1142 "Split net $name: no other tie of $cluster has room for $pin"
+          continue
+        }
         set target [[[lindex $best 1] findITerm $term] getNet]
+        dict incr loads [$target getName]
         set inst [$iterm getInst]
         set held [list [$inst isDoNotTouch] [$net isDoNotTouch] [$target isDoNotTouch]]
         $inst setDoNotTouch 0
