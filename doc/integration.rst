@@ -637,8 +637,11 @@ signed off in full. No check of the sign-off tool is waived or pending. The item
   against the specification's 2 ns, at u_project.cordic_q[17], whose path runs from lane 2's
   accumulator to the rounded registers by the CORDIC's start registers in the north-east. ECO A
   itself meets setup there (+0.185 ns on its patched registers) and signs off. A change after
-  this release keeps the room as a constraint of the flow and read 2.105 ns in its own whole run
-  (run 29 of the runs table); that run is not signed off.
+  this release keeps the room as a constraint of the flow and read 2.105 ns in its whole runs
+  (runs 29 and 34 of the runs table). Neither run is signed off, and their databases are not
+  handed off. Run 34 passes the sign-off tool on its base and ECO A and every own check of its
+  base but the spare check, where one spare tie net drives 9 inputs against the 8 that the
+  spare plan allows.
 
 - The clock latencies move between the flow's stages by more than the 0.10 ns that the flow aims
   at: in the release run the latest core_clk sink moved 0.269 ns from the clock-tree estimate to

@@ -469,6 +469,19 @@ figures read worse than the flow's.
      - 3,583 (NW.b and pSD.b, sign-off)
      - not read
      - `Run 33 <run33-fix-stage.rst>`_
+   * - 34
+     - 2013eb1, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
+     - GDS, ECO A, ECO B and ECO C; SIGNOFF PASS on the base and ECO A with ``--record``; spare
+       check FAIL on the base, ECO A and ECO B (tie net spare_48_low_2 with 9 inputs against
+       8); every other own check of the base passes, ECO room 2.105 ns; the ``--release`` passes and
+       the sign-offs of ECO B and ECO C not ended at the record
+     - +0.0682 (sign-off)
+     - 0
+     - +0.0493 (sign-off)
+     - 0
+     - 0
+     - 570,282 (cell area, sign-off)
+     - `Run 34 <run34-release.rst>`_
    * - 35
      - 2013eb1 from the fix stage on, on run 30's routes (ffc47fb, the same inputs to routing),
        ``make final eco-a`` at 6 threads

@@ -60,72 +60,39 @@ the flat timing.
 
 ## Status
 
-Release 1.2 is the build of run 27 (record runs/run27-clean-run.rst): `make signoff
-SIGNOFF_ARGS="--record --release"` of commit 022b6bd from a clean checkout with an empty build
-folder, at 8 threads, where synthesis to GDS took 1 h 21 min and the four levels' sign-offs ended
-3 h 19 min after the start. The sign-off tool reads SIGNOFF PASS for the base (dice), ECO A
-(dice_eco_a), ECO B (dice_eco_b) and ECO C (dice_eco_c), with 29, 30, 30 and 30 checks passed
-with `--record` and 30, 31, 31 and 31 with `--release`. Every own check passes but one: **the
-setup room at the ECO A site is 1.608 ns against the specification's 2 ns** (section 10), so
-release 1.2 is not signed off in full. runs/signoff.csv holds run 27's recorded figures, and the
-figures of the targets table and of the chip integration notes come from run 27 and from
-`make views` on its databases.
+**The block is not signed off.** Release 1.2 (commit 022b6bd, run 27, record
+runs/run27-clean-run.rst) is the release, and its databases are the ones handed off. The
+sign-off tool reads SIGNOFF PASS for its base (dice), ECO A (dice_eco_a), ECO B (dice_eco_b)
+and ECO C (dice_eco_c), with `--record` and with `--release`, and every own check passes but the
+setup room at the ECO A site, 1.608 ns against the specification's 2 ns (section 10). The
+targets table, runs/signoff.csv, the chip integration notes and the hand-off views (`make views`
+in a clean checkout of commit 022b6bd) are release 1.2's.
 
-Release 1.2 carries the reset mend of design review finding RS-1 (specification, sections 5.3
-and 6.3, commits cdfb964 and 7605a7a): every register that drives a macro pin or that the other
-clock domain reads resets from the synchronized reset alone. The reset-path check passes on the
-final netlist of every level, and the gate-level reset race writes nothing into another class on
-the final netlists of the base, ECO A, ECO B and ECO C of run 27 (run after the make with the
-script of commit 5183a4f, which runs it there; commit 022b6bd ran it on the synthesized
-netlist). Release 1.2 also adds the spare cells of the base (specification, section 10.1) and
-ECO C, made in metal only on ECO B's layout (specification, section 10.2).
+The flow at HEAD meets the ECO room, but none of its whole runs is signed off. Run 34 (record
+runs/run34-release.rst) is `make signoff SIGNOFF_ARGS="--record --release"` of commit 2013eb1
+from a clean checkout with an empty build folder, at 8 threads, where synthesis to GDS took
+2 h 45 min. Its base and ECO A read SIGNOFF PASS with `--record` (29 and 30 checks passed), with
+setup +0.0682 and +0.0633 ns and hold +0.0493 and +0.0474 ns. The `--release` passes and the
+sign-offs of ECO B and ECO C had not ended at this commit. Every own check of the base passes,
+the ECO room among them (2.105 ns), but one: the spare check fails on the base, ECO A and ECO B,
+because the fix stage's tie move put 9 inputs on the tie net spare_48_low_2 against the spare
+plan's 8. Commit 4687b1e mends that, and no whole run of it has been made. The misses of run 34
+stand in signoff/pending with their figures and causes.
 
-HEAD's flow is not release 1.2's, and no whole run of HEAD is signed off. The flow commits
-after 022b6bd:
+The fix stage routes again any net that its own extraction reads in pieces, and from the second
+round on moves the pins of a split spare tie net that lie apart from its tie cell to the nearest
+other tie of the same cluster (flow/split_nets.tcl). ECO A, ECO B and ECO C do the same on their
+own extractions, and the fix and ECO stages stop when their layout holds no filler cell
+(flow/fill_check.tcl). The fix stage also sizes the paths from ctl_clk to core_clk until they
+have 0.30 ns of slack at the constraints' uncertainty, which leaves room for the ECOs' routing
+(specification, section 6.2), and holds the ECO A site's setup room, which is also a constraint
+from global placement to detailed routing (flow/site_room.tcl).
 
-- commit 8bfbb43 holds the ECO A site's room as a constraint from global placement to detailed
-  routing (flow/site_room.tcl): the room read 2.111 ns in run 28 and 2.105 ns in runs 29 and 33;
-- commit 410578c gives SRAM clock pins that hang early under a tree cell with later subtrees a
-  delay chain of their own (flow/clock_skew.tcl), after run 28's clock check failed on u_smp2's
-  pins (core_clk spread 0.372 ns); run 29 read 0.188 ns;
-- commits f947cd7 to cd12877 add to the fix stage crossing rounds, which size the paths from
-  ctl_clk to core_clk with 0.35 ns of room for the ECOs (specification, section 6.2; on run 30's
-  routes one round took them from +0.067 to +0.404 ns), and split rounds, which route again a net
-  that the stage's extraction reads in pieces and, from the second round on, move the pins of a
-  split spare tie net that lie apart from its tie cell to the nearest other tie of its cluster
-  (flow/split_nets.tcl); the ECO stages route split nets again. Incremental global routes after
-  detailed routing in the fix and ECO stages allow congestion. A room on the crossing paths from
-  global placement on stopped the route stage in runs 31 and 32 and was taken out again.
-
-Release 1.2 is rebuilt by `make signoff SIGNOFF_ARGS="--record --release"` in a clean checkout
-of commit 022b6bd, and its views by `make views` there.
-
-Run 29 (commit 410578c, record runs/run29-release.rst) passed every own check of the base, the
-ECO room among them, but the base's sign-off failed its parasitics check on one net, the tie net
-spare_48_low_3 of a spare cluster, which the extraction reads as two unconnected pieces although
-its wires touch (the routing check finds no open, and LVS passes on it), and the sign-offs of
-ECO A, ECO B and ECO C failed on the same net and on setup, by 0.118, 0.120 and 0.115 ns on
-u_regs.tbl_word[2] to u_fetch.tbl_rdata[26], a path between the clocks that the base meets by
-0.066 ns. Run 30 (commit ffc47fb) repeated run 29's final layout. Run 33 (record
-runs/run33-fix-stage.rst) ran the fix stage of commit f8b462e on run 30's routes, then the final
-stage, the ECOs and `make signoff SIGNOFF_ARGS=--record`: its crossing round took the crossing paths to +0.404 ns (+0.344 ns on ECO A's
-repaired layout, in the flow's extraction); its split rounds routed spare_48_low_3 again three
-times and left it split, and left the layout without fill; the base's sign-off, run alone on its
-final layout, failed its parasitics check on that net and its DRC check on NW.b and pSD.b, where
-the fill was missing, while slack, LVS, routing, electrical, antenna, bench, power, coverage and
-the other checks that had ended passed. Commit cd12877 keeps the fill in the split rounds. The make's own sign-offs of run 33 had not ended by this commit and are
-not recorded.
-Commit df0f398's tie move also came after run 33's fix stage; on run 30's fixed database one round of
-it left no split net in the extraction (runs/run30-repeat.rst, section 5), but no final stage
-or sign-off has run with it. runs/signoff.csv still holds run 27's figures, so `make signoff`
-at HEAD also reads record differences against them. Commit 5183a4f runs the reset race on each
-level's final netlist in its sign-off target.
-
-Release 1.1 (commit 160fd7e, run 16 and its ECOs) and release 1.0 (commit d560013, run 07) are
-the releases before release 1.2; their figures stand in runs/README.rst and their run records. Release
-1.1's RTL carries the reset race of finding RS-1: a core reset at the grant edge of a table write
-could write one of the host's bytes into another class, so a chip built from release 1.1 reloads
-the coefficient table after a core reset during table writes.
+Every register that drives a macro pin or that the other clock domain reads resets from the
+synchronized reset alone (specification, sections 5.3 and 6.3, design review finding RS-1). The
+reset-path check and the gate-level reset race run on every level's final netlist. The base
+holds spare cells (specification, section 10.1), and ECO C is made in metal only on ECO B's
+layout (section 10.2).
 
 RTL freeze is declared at commit 1d4e7be. Six changes followed it (specification, section 1.4):
 a copy of the subframe sequence for each lane, the CORDIC's iteration 0 in a stage of its own
@@ -134,6 +101,14 @@ sums, and the CORDIC's one-adder steps of commit 11d13ca, each proven equal to t
 (the last stage by stage over the range that the stages hold, with the whole CORDIC compared in
 simulation), and the reset mend above, which changes no result bit and passes the bench. The
 outline is fixed at 2268.00 x 1417.50 um (die area 3,214,890 um2).
+
+Release 1.1 (commit 160fd7e, run 16 and its ECOs) and release 1.0 (commit d560013, run 07) came
+before release 1.2. Their figures stand in runs/README.rst and in their run records. Release 1.1's RTL
+carries the reset race of finding RS-1, so a chip built from it reloads the coefficient table
+after a core reset during table writes. A release is rebuilt by `make signoff
+SIGNOFF_ARGS="--record --release"` in a clean checkout of its commit, and its views by `make
+views` there. The ECO patches and ECO C's hookup in eco/ name registers of the RTL, not cells of
+one layout, so no ECO or metal-change script is tied to an earlier layout.
 
 Closed:
 - specification, interface and design review (doc/), bit-exact reference model (model/) and its
@@ -154,7 +129,10 @@ Closed:
   of its registers, registers far from their leaf on a leaf of their own, the clock-tree stage's
   delay-cell balance, the clock nets above the leaves on Metal4 and Metal5 with those layers'
   parasitics in every estimate, the trees evened again in rounds on the routed and extracted
-  database, and the fix stage's last load, slew and ECO A site repairs
+  database, the ECO A site's room held from global placement on, and the fix stage's load,
+  slew, ECO A site, crossing-path and split-net rounds
+- the fix and ECO stages' split-net rounds and fill check, with their cases in `make test`
+  (`make split-nets-cases`, `make split-retie-case`), each seen to fail on a bad input
 - release 1.2 (run 27), apart from the ECO room: on the base, setup and hold in both modes at
   every corner, slew, load and fanout, port buffers, the clocks check, DRC, LVS, antennas, IR
   drop, power, crossings, equivalence, the RTL check, gate-level simulation, the bench, coverage
@@ -162,47 +140,50 @@ Closed:
   simulation through all 8 chains, the four-state reset check, the reset-path check and the
   reset race, the floorplan (48.77% starting utilization), place and feed-point checks, the
   clock check (0.200 ns, 0.081 ns and 0.174 ns), the clock-leaf slot and spare checks pass
-- ECO A, ECO B and ECO C (eco/) on the release run's base: ECO A 283 of 300 cells, rounded
+- ECO A, ECO B and ECO C (eco/) on release 1.2's base: ECO A 283 of 300 cells, rounded
   registers +0.185 ns setup; ECO B 212 of 300 cells, patched registers +1.592 ns setup and
   +0.150 ns hold; ECO C in metal only, 31 patch gates and 4 buffers on spares, masked registers
   +4.624 ns setup and +0.270 ns hold; each SIGNOFF PASS with `--record` and `--release` and its
   own checks passing
+- the chip integration notes (doc/integration.rst) and the hand-off views of the base, the ECO
+  revision and the ECO C revision (`make views`), both of release 1.2 (run 27)
 - spare cells in the base (specification, section 10.1): flow/spares.tcl plans clusters after
   global placement, after the scan chains, on the legal placement, after the clock tree, after
   the repair of global routing and in the fix stage; they are held from placement on and
   reported by type and unit; scripts/check_spares.tcl measures count, reach, ties and hold,
   passes on the placed database in CI and fails on it with a cluster removed. In run 27, 174
-  clusters held 2,008 gates, 241 diodes and 12 flops
-- the chip integration notes (doc/integration.rst) and the hand-off views of the base, the ECO
-  revision and the ECO C revision (`make views`), both from run 27
+  clusters held 2,008 gates, 241 diodes and 12 flops, and in run 34, 176 clusters held 2,052
+  gates, 249 diodes and 12 flops
 
 Open:
-- the ECO room of release 1.2: 1.608 ns against 2 ns at the ECO A site (run 27); the flow of
-  HEAD meets it (2.105 ns in runs 29 and 33) but no whole run of HEAD is signed off
-- a whole run of HEAD with SIGNOFF PASS on the base, ECO A, ECO B and ECO C, and runs/signoff.csv
-  recorded from it: not made. Run 33's base fails parasitics on the split net and DRC where
-  its fill was missing; its ECO sign-offs are not recorded
-- the split-net miss: the extraction reads the wire of spare_48_low_3 as two pieces in runs 28
-  to 30 and 33, where its two branches meet end to end over a diode's pin; the cause in the
-  extractor's reading of the wire is not located. Routing the net again gives the same wire (run
-  33); moving its pins to another tie cured it on run 30's fixed database, not yet in a whole
-  run. The ECO stages route split nets again but do not move ties, so a split that an ECO's own
-  routing makes in a tie net would stay
-- the spare count, 2,008 gates in run 27, is above the plan's first estimate of about 500 (2%
+- a whole run of HEAD with SIGNOFF PASS on the base, ECO A, ECO B and ECO C and every own check
+  passing, and runs/signoff.csv recorded from it: not made. Run 34 misses only the spare check among the levels whose checks ended, and
+commit 4687b1e mends that; the rows stand in signoff/pending
+- the ECO room of release 1.2: 1.608 ns against 2 ns at the ECO A site (run 27). The flow at
+  HEAD holds it (2.105 ns in run 34)
+- the split net's cause: the extraction read the wire of the spare tie net spare_48_low_3 in
+  two pieces where its two branches meet end to end over a diode's pin, while the routing check
+  found no open and LVS passed. Why the extractor reads that wire so is not located. The fix
+  stage's tie move gives the net other wires, and run 34's sign-off read every net whole, but
+  there the move overloaded another tie net (commit 4687b1e mends that, not yet in a whole run).
+  The ECO stages' tie move has run only on the six-cell case, since no ECO's routing in run 34
+  left a net in pieces
+- the spare count, 2,052 gates in run 34 (2,008 in release 1.2), is above the plan's first estimate of about 500 (2%
   of the cells), for the reasons given in the specification, section 10.1
 - the load margin: the fix stage's own routing raised loads on nets that it had not changed by up
   to 45 fF (run 22's database, coef_word[84] from 241.5 to 286.7 fF), and ECO B's routing raised
-  coef_word[295] by 25 fF; the rounds on the new routes hold the base to five sixths of each
-  limit, but what an ECO's routing adds is not bounded by anything in the flow
+  coef_word[295] by 25 fF (run 27). The rounds on the new routes hold the base to five sixths of
+  each limit, but what an ECO's routing adds is not bounded by anything in the flow
 - the clock latencies' correlation across stages: the aim that a sink group's latency moves by
   at most 0.10 ns from the clock-tree stage to global routing and on to the routed wires is
-  missed. In run 27 the latest core_clk sink moved up by 0.269 ns from the tree's estimate to the
-  global routes and by 0.252 ns from the global routes to the routed wires, the earliest by
-  +0.032 and -0.025 ns, and ctl_clk's latest sink by +0.056 and -0.016 ns. Likely causes, read
-  from the reports and the DEF of earlier runs and not tried: the leaf nets route on every signal
-  layer and are estimated with the averaged signal wire, and the root-level nets carry the tree
-  builder's double-spacing rule (CTS_NDR_*), which no estimate reads. The balance on the routed
-  and extracted database makes up for it (final spread 0.200 ns against 0.30 ns)
+  missed. In run 34 the latest core_clk sink moved up by 0.350 ns from the tree's estimate to the
+  global routes and by 0.102 ns from the global routes to the routed wires, the earliest by
+  +0.038 and -0.033 ns, and ctl_clk's latest sink by +0.091 and -0.051 ns
+  (build/flow/reports/*.clock_groups.rpt). Likely causes, read from the reports and the DEF of
+  earlier runs and not tried: the leaf nets route on every signal layer and are estimated with
+  the averaged signal wire, and the root-level nets carry the tree builder's double-spacing rule
+  (CTS_NDR_*), which no estimate reads. The balance on the routed and extracted database makes
+  up for it (final spread 0.189 ns against 0.30 ns, run 34)
 - the reset race's failure has been seen on the synthesized netlist before the mend, not on a
   final netlist before it, since no such netlist is kept
 - the sign-off tool's own notes on what its checks leave out (equivalence with scan held off,
@@ -221,7 +202,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the reset-path check on the synthesized netlist (`make check-resets`) and its bad and good cases (`make check-resets-bad`), the gate-level reset race (`make reset-race`), the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail), and the fix and ECO stages' split-net reader on its test cases (`make split-nets-cases`) |
+| `make test` | the test command: model checks, the CORDIC equivalence check (`make cordic-equiv`), the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state reset check, the reset-path check on the synthesized netlist (`make check-resets`) and its bad and good cases (`make check-resets-bad`), the gate-level reset race (`make reset-race`), the flow through placement, the place check, `signoff run --early` on the placed database, the floorplan check, the spare-cell check on the placed database (`make check-spares`) and its bad-input case (`make check-spares-bad`: the layout without the cluster that alone reaches most cells must fail), the fix and ECO stages' split-net reader on its test cases (`make split-nets-cases`), and their tie move and fill check on a six-cell layout (`make split-retie-case`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` | one flow stage; each is redone only when the content of its inputs changes (`route` evens the clock trees in rounds on the routed and extracted database before its repair; `fix` mends the last load, slew and setup misses and the ECO A site on the routed database); the clock latency by sink group is written at the tree, global routing, routing and final stages (build/flow/reports/*.clock_groups.rpt) |
 | `make all`, `make signoff` | the flow to GDS; then the scan shift simulation, the four-state check, the reset-path check and the gate-level reset race on the final netlist, the floorplan, place, clock, ECO-room, leaf-slot, feed-point and spare-cell checks, and every check of the sign-off tool, for the base (`make signoff-base`), ECO A and ECO B (`make signoff-eco-a`, `make signoff-eco-b`, each with the reset race on its final netlist and the spare check against its start layout) and ECO C (`make signoff-eco-c`: scan shift, four-state, reset-path, reset race and feed-point checks, every check of the sign-off tool, and no cell changed); `make signoff` builds the base and ECO A, then runs the base's and ECO A's sign-offs beside ECO B's stage, after which ECO B's sign-off runs beside ECO C's stage and sign-off; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and with `SIGNOFF_ARGS="--record --release"` (the release run) each level's sign-off runs first with `--record`, then with `--release`, since the sign-off tool writes the record only in a run of its own |
 | `make eco-a`, `make eco-b` | the ECO stages on the routed base (eco/) |
