@@ -471,10 +471,11 @@ figures read worse than the flow's.
      - `Run 33 <run33-fix-stage.rst>`_
    * - 34
      - 2013eb1, clean checkout, ``make signoff SIGNOFF_ARGS="--record --release"``
-     - GDS, ECO A, ECO B and ECO C; SIGNOFF PASS on the base and ECO A with ``--record``; spare
-       check FAIL on the base, ECO A and ECO B (tie net spare_48_low_2 with 9 inputs against
-       8); every other own check of the base passes, ECO room 2.105 ns; the ``--release`` passes and
-       the sign-offs of ECO B and ECO C not ended at the record
+     - GDS, ECO A, ECO B and ECO C; SIGNOFF PASS on the base and ECO A with ``--record`` and
+       ``--release``, on ECO B with ``--record``; spare check FAIL on the base, ECO A and ECO B
+       (tie net spare_48_low_2 with 9 inputs against 8); every other own check of the base
+       passes, ECO room 2.105 ns; ECO B's ``--release`` pass and ECO C's sign-off not ended at
+       the record
      - +0.0682 (sign-off)
      - 0
      - +0.0493 (sign-off)

@@ -14,8 +14,8 @@ the same final layout without ``--record`` ran beside it from 00:51 to 01:27 and
 once run 34's own had started.
 
 The sign-offs of the base and ECO A started at 01:05, those of ECO B at 01:54 and of ECO C at
-02:16. This record was written while the ``--release`` passes and the sign-offs of ECO B and
-ECO C were still running; what had ended by then is given below and the rest is marked as not
+02:16. This record was written at 03:05, while ECO B's ``--release`` pass and ECO C's sign-off
+were still running. What had ended by then is given below, and the rest is marked as not
 ended.
 
 Run 34's final layout:
@@ -88,18 +88,22 @@ ECO C's.
 5 Sign-off
 ==========
 
-The sign-off tool with ``--record`` on the base and ECO A::
+The sign-off tool with ``--record``, and then with ``--release`` where that pass had ended::
 
     SIGNOFF PASS dice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dice_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS dice_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dice_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Both parasitics checks pass, with no net in pieces, and so do both DRC checks, with the fill in
 place. On the base: setup +0.0682 ns, hold +0.0493 ns, cell area 570,282 um2, wire length
 2.394e6 um, power 36.65 mW. On ECO A: setup +0.0633 ns, hold +0.0474 ns. The ctl_clk to
-core_clk paths, which ECO A's routing took 0.18 ns below zero in run 29, pass on ECO A.
+core_clk paths, which ECO A's routing took 0.18 ns below zero in run 29, pass on ECO A. On
+ECO B: setup +0.0633 ns, hold +0.0519 ns.
 
-The ``--release`` passes of the base and ECO A and the sign-offs of ECO B and ECO C had not
-ended when this record was written.
+ECO B's ``--release`` pass and ECO C's sign-off, which had passed every check up to corners,
+had not ended when this record was written, so their verdicts are not known.
 
 6 Figures
 =========
@@ -135,4 +139,7 @@ own checks.
 ======================
 
 runs/signoff.csv is not taken from run 34, since its spare check fails, and ``make views`` was
-run on its base alone (1 thread, about 3 min), whose views are not handed off.
+run on its base alone (1 thread, about 3 min), whose views are not handed off. The fix stage of
+commit 4687b1e was started on a copy of run 34's routes at 01:30 with 4 threads, beside the
+sign-offs, and stopped at 02:40 in its first crossing round, so the mend has no layout result
+yet; it rests on the six-cell case.

@@ -71,9 +71,10 @@ in a clean checkout of commit 022b6bd) are release 1.2's.
 The flow at HEAD meets the ECO room, but none of its whole runs is signed off. Run 34 (record
 runs/run34-release.rst) is `make signoff SIGNOFF_ARGS="--record --release"` of commit 2013eb1
 from a clean checkout with an empty build folder, at 8 threads, where synthesis to GDS took
-2 h 45 min. Its base and ECO A read SIGNOFF PASS with `--record` (29 and 30 checks passed), with
-setup +0.0682 and +0.0633 ns and hold +0.0493 and +0.0474 ns. The `--release` passes and the
-sign-offs of ECO B and ECO C had not ended at this commit. Every own check of the base passes,
+2 h 45 min. The sign-off tool reads SIGNOFF PASS for its base and ECO A with `--record` (29 and
+30 checks passed) and with `--release` (30 and 31), and for ECO B with `--record` (30), with
+setup +0.0682, +0.0633 and +0.0633 ns and hold +0.0493, +0.0474 and +0.0519 ns. ECO B's
+`--release` pass and ECO C's sign-off had not ended at this commit. Every own check of the base passes,
 the ECO room among them (2.105 ns), but one: the spare check fails on the base, ECO A and ECO B,
 because the fix stage's tie move put 9 inputs on the tie net spare_48_low_2 against the spare
 plan's 8. Commit 4687b1e mends that, and no whole run of it has been made. The misses of run 34
